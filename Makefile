@@ -1,0 +1,35 @@
+# ============================================================================
+# Makefile : Birzai-ELM build, test and sign-off entry
+# ============================================================================
+
+SHELL       := /bin/bash
+THREADS     ?= 4
+SIGNOFF_OUT ?= build/signoff_runs
+
+export TMPDIR := /tmp
+
+.PHONY: all help ci test
+
+all: help
+
+help:
+	@echo "make ci          CI checks (lock, design, bench, slice flow to global placement, early checks, floorplan check)"
+	@echo "make bench       testbench runs on the RTL"
+	@echo "make model       protocol models (outside CI)"
+	@echo "make place       both levels through placement"
+
+# ============================================================================
+# Stage fragments
+# ============================================================================
+
+-include tb/tb.mk
+-include model/model.mk
+-include flow/flow.mk
+-include scripts/checks.mk
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+ci test:
+	bash scripts/ci_checks.sh
