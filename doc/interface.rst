@@ -220,7 +220,8 @@ slice, and sets bit 3 of the top error register.
 
 An add stores the extent ``[base, end]`` of the SPID with its permission and
 tag handle. It fails with status 2 when the range overlaps an extent of the
-same SPID, and with status 3 when the slice already holds 512 extents.
+same SPID, and otherwise with status 3 when the slice already holds 512
+extents.
 Extents of different SPIDs may overlap: an extent shared by several hosts is
 added once for each host.
 
@@ -259,9 +260,11 @@ Code    Name           Condition
 4       malformed      see section 2.5
 ======  =============  =====================================================
 
-Each slice keeps a 6-bit add sequence number, cleared by core reset and
-incremented by every add that succeeds. The record generation of an extent
-is the sequence number that its add received, and is stored in its record.
+Each slice keeps a 6-bit add sequence number, cleared by core reset. An
+add that succeeds receives the current sequence number, which then
+increments, so the first add after a reset receives 0. The record
+generation of an extent is the number that its add received, and is stored
+in its record.
 The record generation field of the response holds it for a successful add
 or release, and 0 otherwise. It lets firmware tell which add a release
 removed when a range has been added, released and added again.
