@@ -180,19 +180,24 @@ Bits       Field        Meaning
 
 The drain unit keeps one 16-bit outstanding-grant counter for each live
 generation. A generation is live from the cycle in which it becomes current
-until the last drain entry that holds it completes. A completion is dropped
-and flagged in the top error register (section 5.2) when:
+until the last drain entry that holds it completes. Completions are applied
+5 cycles after they are sampled. A completion is dropped and flagged in the
+top error register (section 5.2) by the first of these checks that
+applies:
 
 * its generation is not live (bit 0),
-* its count is more than its counter holds after the completions of lower
-  numbered ports in the same cycle have been applied (bit 1), or
-* its count is 0 (bit 2).
+* its count is 0 (bit 2),
+* together with the other completions of the same generation sampled in
+  the same cycle and not dropped by the checks above, its count is more
+  than the counter holds when they are applied (bit 1). All of them are
+  then dropped.
 
-Completions of one generation on several ports in one cycle are applied in
-port order 0 to 3, and the check of each uses the counter as left by the
-lower-numbered ports. Grants counted in the same cycle are not available to
-that cycle's completions. A completion is applied no more than 6 cycles
-after it is sampled.
+Completions of one generation on several ports in one cycle are therefore
+applied, or dropped, together, and their order is free. The counter value
+used by the last check includes every grant counted before the cycle in
+which the completions are applied, which may include grants issued after
+the completions were sampled. A memory controller that never retires more
+grants than it has received can never trigger bit 1.
 
 2.5 Update word
 ---------------
@@ -338,7 +343,8 @@ A ring access and a core reset         Answered with an error response
 -----------
 
 The update port accepts one update word into a holding register when the
-register is empty. Updates leave the holding register in the order
+register is empty, which allows one update every 3 cycles. Update
+responses leave at most one every 2 cycles. Updates leave the holding register in the order
 accepted, each to the slice that its SPID selects, when:
 
 * the slice's update engine is idle,
@@ -361,11 +367,14 @@ low.
 3.4 Generation and drain
 ------------------------
 
-The generation is a 9-bit counter, reset to 0, that wraps. Every response
-carries the generation current in the cycle in which it is issued. When
-one or more release markers reach the drain unit in a cycle, the
-generation increments once, and each of those releases enters the 16-entry
-drain table with the previous generation. The drain table completes its
+The generation is a 9-bit counter, reset to 0, that wraps. A release
+marker travels on its slice's result path behind the slice's last result
+of the old tree, and reaches the response merge as a result would. When one or more markers reach the merge
+in a cycle, the generation increments once, and the responses issued in
+that cycle and in the next one still carry the previous generation. Every
+other response carries the generation current when it is issued. The
+markers of one cycle each enter the 16-entry drain table, in slice order,
+with the previous generation. The drain table completes its
 entries in order. The head entry completes when the outstanding-grant
 counter of its generation is 0, and its update response is then issued.
 
@@ -483,8 +492,11 @@ answered with kind 3 and data 0. A request for a node above 8 comes back
 with kind 3. Apart from kind and data, a response equals its request. A
 response leaves the ring within 64 ``ring_clk`` cycles of its request.
 
-A flit on the ring passes through up to ten node registers, so the ring
-adds about 10 ``ring_clk`` cycles to every access.
+A flit for a slice passes through eleven registers (three in the top head
+and one in each slice), so the ring adds about 11 ``ring_clk`` cycles to
+every slice access. A response of the top head leaves on ``ring_out``
+directly, without passing the slices. ``ring_out_data`` is 0 while
+``ring_out_valid`` is 0.
 
 Between the top head and the slices the node field of a request holds a
 hop count, because a slice carries no slice number. The head writes the
@@ -512,8 +524,9 @@ Address  Name        Access  Content
 4        OUTSTAND    RO      [15:0] counter of the current generation
 =======  ==========  ======  ==================================================
 
-Writing 1 to a bit of ERROR clears it. Bits of a register above those
-listed read as 0.
+Writing 1 to a bit of ERROR clears it. A bit that is set and cleared in
+the same cycle stays set. DRAIN and OUTSTAND may read one cycle old. Bits
+of a register above those listed read as 0.
 
 5.3 Slice registers (nodes 1 to 8)
 ----------------------------------
