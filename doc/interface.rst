@@ -320,8 +320,10 @@ extent                                 before or wholly after the update.
                                        response (for an add) or after any
                                        response that carries a later
                                        generation (for a release) sees the
-                                       update. A lookup sampled before the
-                                       update is sampled may see either.
+                                       update, unless a later update of the
+                                       same extent was accepted before the
+                                       lookup is sampled. A lookup sampled
+                                       in between may see either.
 Two updates of the same slice          Performed in the order accepted.
 (an add and a release of one extent)   Their responses may return in either
                                        order, because a successful release
@@ -385,7 +387,10 @@ live.
 
 Allocation of lookups to every slice stops while the counter of the current
 generation is 65,408 (16'hFF80) or more, and resumes when completions bring
-it below that value. So the counter never wraps.
+it below that value. At most eight lookups a slice are then still on
+their way to the merge, so the counter never wraps. The margin of 127
+grants holds as long as the path from the limit check to the grant count
+has at most 14 registers.
 
 4 Slice boundary
 ================
