@@ -194,10 +194,12 @@ applies:
 
 Completions of one generation on several ports in one cycle are therefore
 applied, or dropped, together, and their order is free. The counter value
-used by the last check includes every grant counted before the cycle in
-which the completions are applied, which may include grants issued after
-the completions were sampled. A memory controller that never retires more
-grants than it has received can never trigger bit 1.
+used by the last check includes every grant whose response was sampled
+before the completion was sampled, and may include later grants. A memory
+controller that never retires more grants than it has received can
+therefore never trigger bit 1. Liveness is judged 2 cycles after a
+completion is sampled, so a completion of a generation that stops being
+live in the next 3 cycles is dropped with bit 1 instead of bit 0.
 
 2.5 Update word
 ---------------
@@ -334,8 +336,8 @@ Release markers of several slices      One increment of the generation. All
 reaching the drain unit in one cycle   the releases drain the same previous
                                        generation and enter the drain table
                                        in slice order.
-Completions of one generation on       Applied in port order (section 2.4).
-several ports in one cycle
+Completions of one generation on       Summed, and applied or dropped
+several ports in one cycle             together (section 2.4).
 A ring access and a core reset         Answered with an error response
                                        (section 1.2). A write answered with
                                        an error may have been performed.
@@ -530,7 +532,7 @@ Address  Name        Access  Content
 =======  ==========  ======  ==================================================
 
 Writing 1 to a bit of ERROR clears it. A bit that is set and cleared in
-the same cycle stays set. DRAIN and OUTSTAND may read one cycle old. Bits
+the same cycle stays set. DRAIN and OUTSTAND may read up to 3 cycles old. Bits
 of a register above those listed read as 0.
 
 5.3 Slice registers (nodes 1 to 8)

@@ -63,6 +63,11 @@ module birzai_elm (
   assign core_rst = !core_rst_n_sync;
   assign ring_rst = !ring_rst_n_sync;
 
+  // Clock gates stay open in scan and test
+  logic test_enable;
+
+  assign test_enable = test_mode || scan_en;
+
   // One more stage toward the slices, which register the resets again
   always_ff @(posedge core_clk) begin
     slice_core_rst_n <= core_rst_n_sync;
@@ -76,22 +81,21 @@ module birzai_elm (
   // Request lanes
   // ==========================================================================
 
-  logic [7:0]       head_valid;
   logic [7:0][47:0] head_data;
-  logic [7:0][7:0]  head_slice;
+  logic [7:0][7:0]  head_target;
   logic [7:0]       head_taken;
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     elm_lane_in u_lane (
-      .clk        (core_clk),
-      .rst        (core_rst),
-      .req_valid  (req_valid[lane]),
-      .req_ready  (req_ready[lane]),
-      .req_data   (req_data[48*lane +: 48]),
-      .head_valid (head_valid[lane]),
-      .head_data  (head_data[lane]),
-      .head_slice (head_slice[lane]),
-      .head_taken (head_taken[lane])
+      .clk         (core_clk),
+      .rst         (core_rst),
+      .test_enable (test_enable),
+      .req_valid   (req_valid[lane]),
+      .req_ready   (req_ready[lane]),
+      .req_data    (req_data[48*lane +: 48]),
+      .head_data   (head_data[lane]),
+      .head_target (head_target[lane]),
+      .head_taken  (head_taken[lane])
     );
   end
 
@@ -100,33 +104,22 @@ module birzai_elm (
   // ==========================================================================
 
   logic [7:0]       stall;
-  logic [7:0]       stall_q;
   logic             limit;
   logic [7:0]       alloc_valid;
   logic [7:0][50:0] alloc_data;
   logic [7:0]       lk_valid;
   logic [7:0][50:0] lk_data;
 
-  elm_spine_pipe #(
-    .WIDTH (8)
-  ) u_stall_pipe (
-    .clk (core_clk),
-    .rst (core_rst),
-    .d   (stall),
-    .q   (stall_q)
-  );
-
   elm_req_alloc u_alloc (
-    .clk        (core_clk),
-    .rst        (core_rst),
-    .head_valid (head_valid),
-    .head_data  (head_data),
-    .head_slice (head_slice),
-    .head_taken (head_taken),
-    .stall      (stall_q),
-    .limit      (limit),
-    .lk_valid   (alloc_valid),
-    .lk_data    (alloc_data)
+    .clk         (core_clk),
+    .rst         (core_rst),
+    .head_data   (head_data),
+    .head_target (head_target),
+    .head_taken  (head_taken),
+    .stall       (stall),
+    .limit       (limit),
+    .lk_valid    (alloc_valid),
+    .lk_data     (alloc_data)
   );
 
   for (genvar s = 0; s < 8; s++) begin : g_lookup
@@ -151,7 +144,7 @@ module birzai_elm (
   logic [7:0]       result_valid;
   logic [7:0]       result_marker;
   logic [7:0][17:0] result_data;
-  logic [3:0]       grant_count;
+  logic [7:0]       grant_seen;
   logic [8:0]       grant_generation;
   logic [8:0]       generation;
 
@@ -175,7 +168,7 @@ module birzai_elm (
     .generation       (generation),
     .rsp_valid        (rsp_valid),
     .rsp_data         (rsp_data),
-    .grant_count      (grant_count),
+    .grant_seen       (grant_seen),
     .grant_generation (grant_generation)
   );
 
@@ -203,12 +196,13 @@ module birzai_elm (
   elm_drain u_drain (
     .clk              (core_clk),
     .rst              (core_rst),
+    .test_enable      (test_enable),
     .cpl_valid        (cpl_valid),
     .cpl_data         (cpl_data),
     .marker_valid     (result_marker),
     .marker_data      (result_data),
-    .grant_count      (grant_count),
-    .grant_generation (grant_generation),
+    .grant_seen       (grant_seen),
+    .seen_generation  (grant_generation),
     .credit_take      (credit_take),
     .credit_return    (credit_return),
     .credit_free      (credit_free),
@@ -226,6 +220,7 @@ module birzai_elm (
   elm_update_dispatch u_dispatch (
     .clk            (core_clk),
     .rst            (core_rst),
+    .test_enable    (test_enable),
     .upd_valid      (upd_valid),
     .upd_ready      (upd_ready),
     .upd_data       (upd_data),

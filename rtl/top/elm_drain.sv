@@ -5,6 +5,7 @@
 module elm_drain (
   input  logic              clk,
   input  logic              rst,
+  input  logic              test_enable,
 
   input  logic [3:0]        cpl_valid,
   input  logic [63:0]       cpl_data,
@@ -12,8 +13,8 @@ module elm_drain (
   input  logic [7:0]        marker_valid,
   input  logic [7:0][17:0]  marker_data,
 
-  input  logic [3:0]        grant_count,
-  input  logic [8:0]        grant_generation,
+  input  logic [7:0]        grant_seen,
+  input  logic [8:0]        seen_generation,
 
   input  logic              credit_take,
   input  logic [7:0]        credit_return,
@@ -30,18 +31,6 @@ module elm_drain (
   output logic [4:0]        credits,
   output logic [2:0]        cpl_error
 );
-
-  function automatic logic in_window(
-    input logic [8:0] value,
-    input logic [8:0] lowest,
-    input logic [8:0] highest
-  );
-    logic [8:0] distance;
-    logic [8:0] span;
-    distance = value - lowest;
-    span     = highest - lowest;
-    return distance <= span;
-  endfunction
 
   // ==========================================================================
   // Completion transport
@@ -83,358 +72,494 @@ module elm_drain (
   end
 
   // ==========================================================================
-  // Marker input register
+  // Generation and live window
   // ==========================================================================
 
-  // Markers are registered beside the lane outputs, so the generation steps
-  // one cycle after the results that arrived with them. Those results keep
-  // the older generation, which only makes the drain wait for them as well.
-  logic [7:0]       marker_seen;
-  logic [7:0][17:0] marker_word;
-  logic [7:0][2:0]  marker_rank;
-  logic [3:0]       marker_count;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      marker_seen  <= 8'b0;
-      marker_count <= 4'd0;
-    end else begin
-      logic [3:0] count;
-      count = 4'd0;
-      for (int s = 0; s < 8; s++) begin
-        marker_rank[s] <= count[2:0];
-        count          = count + 4'(marker_valid[s]);
-      end
-      marker_seen  <= marker_valid;
-      marker_count <= count;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    marker_word <= marker_data;
-  end
-
-  // ==========================================================================
-  // Generation and drain table
-  // ==========================================================================
-
-  logic [8:0] generation_next;
-
-  assign generation_next = generation + 9'(marker_count != 4'd0);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      generation <= 9'd0;
-    end else begin
-      generation <= generation_next;
-    end
-  end
-
-  logic [15:0][11:0] entry_id;
-  logic [15:0][5:0]  entry_record;
-  logic [15:0][8:0]  entry_previous;
-  logic [3:0]        read_pointer;
-  logic [3:0]        write_pointer;
-
-  // Markers of one cycle fill consecutive entries in slice order
-  logic [15:0]       entry_write;
-  logic [15:0][17:0] entry_marker;
-
-  always_comb begin
-    for (int entry = 0; entry < 16; entry++) begin
-      logic [3:0] distance;
-      distance            = 4'(entry) - write_pointer;
-      entry_write[entry]  = distance < marker_count;
-      entry_marker[entry] = '0;
-      for (int s = 0; s < 8; s++) begin
-        entry_marker[entry] = entry_marker[entry] |
-                              ({18{marker_seen[s] && 4'(marker_rank[s]) == distance}} & marker_word[s]);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 16; entry++) begin
-      if (entry_write[entry]) begin
-        entry_id[entry]       <= entry_marker[entry][11:0];
-        entry_record[entry]   <= entry_marker[entry][17:12];
-        entry_previous[entry] <= generation;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      read_pointer  <= 4'd0;
-      write_pointer <= 4'd0;
-      entries_used  <= 5'd0;
-    end else begin
-      read_pointer  <= read_pointer + 4'(head_taken);
-      write_pointer <= write_pointer + marker_count;
-      entries_used  <= entries_used + 5'(marker_count) - 5'(head_taken);
-    end
-  end
-
-  assign head_data = {entry_previous[read_pointer], entry_record[read_pointer], entry_id[read_pointer]};
-
-  // Oldest live generation. While the table holds entries it is the
-  // generation that the head entry drains.
+  logic       marker_seen;
   logic [8:0] oldest;
-  logic [8:0] next_previous;
-
-  assign next_previous = entry_previous[read_pointer + 4'd1];
-
-  logic [8:0] oldest_kept;
-  logic [8:0] oldest_popped;
-
-  assign oldest_kept   = entries_used > 5'd0 ? entry_previous[read_pointer] : generation;
-  assign oldest_popped = entries_used > 5'd1 ? next_previous : generation;
+  logic [8:0] span;
+  logic       head_last;
+  logic       head_taken_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      oldest <= 9'd0;
+      marker_seen <= 1'b0;
+      generation  <= 9'd0;
+      oldest      <= 9'd0;
     end else begin
-      oldest <= head_taken ? oldest_popped : oldest_kept;
+      marker_seen <= marker_valid != 8'b0;
+      generation  <= generation + 9'(marker_seen);
+      oldest      <= oldest + 9'(head_taken_q && head_last);
+    end
+  end
+
+  assign span = generation - oldest;
+
+  // ==========================================================================
+  // Completion group stage
+  // ==========================================================================
+
+  // Same-generation pairs above the diagonal feed the sums, those below it
+  // the leader pick
+  logic [3:0]           group_valid;
+  logic [3:0]           group_live;
+  logic [3:0]           group_zero;
+  logic [3:0][4:0]      group_index;
+  logic [3:0][6:0]      group_count;
+  logic [3:0][3:0]      group_same;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_valid <= 4'b0;
+    end else begin
+      group_valid <= west_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 4; port++) begin
+      group_live[port]       <= 9'(west_generation[port] - oldest) <= span;
+      group_zero[port]       <= west_count[port] == 7'd0;
+      group_index[port]      <= west_generation[port][4:0];
+      group_count[port]      <= west_count[port];
+      group_same[port][port] <= 1'b1;
+      for (int other = port + 1; other < 4; other++) begin
+        group_same[port][other] <= west_generation[port] == west_generation[other];
+        group_same[other][port] <= west_generation[port] == west_generation[other];
+      end
     end
   end
 
   // ==========================================================================
-  // Grant counters
+  // Completion sum stage
   // ==========================================================================
 
+  logic [3:0] candidate;
+  logic [3:0] leader;
+
+  always_comb begin
+    candidate = group_valid & group_live & ~group_zero;
+    for (int port = 0; port < 4; port++) begin
+      leader[port] = candidate[port];
+      for (int lower = 0; lower < port; lower++) begin
+        if (candidate[lower] && group_same[port][lower]) begin
+          leader[port] = 1'b0;
+        end
+      end
+    end
+  end
+
+  logic [3:0]      sum_lead;
+  logic [3:0][4:0] sum_index;
+  logic [3:0][8:0] sum_total;
+  logic [1:0]      sum_error;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sum_lead  <= 4'b0;
+      sum_error <= 2'b0;
+    end else begin
+      sum_lead     <= leader;
+      sum_error[0] <= (group_valid & ~group_live) != 4'b0;
+      sum_error[1] <= (group_valid & group_live & group_zero) != 4'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 4; port++) begin
+      logic [8:0] total;
+      total = 9'(group_count[port]);
+      for (int upper = port + 1; upper < 4; upper++) begin
+        if (candidate[upper] && group_same[port][upper]) begin
+          total = total + 9'(group_count[upper]);
+        end
+      end
+      sum_index[port] <= group_index[port];
+      sum_total[port] <= total;
+    end
+  end
+
+  // ==========================================================================
+  // Grant count stage
+  // ==========================================================================
+
+  // Grants are counted three cycles after their responses are registered,
+  // long before a completion of them can be applied.
+  logic [3:0] grant_early;
+  logic [8:0] early_generation;
+  logic [3:0] grant_count;
+  logic [8:0] grant_generation;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grant_early <= 4'd0;
+      grant_count <= 4'd0;
+    end else begin
+      logic [3:0] total;
+      total = 4'd0;
+      for (int s = 0; s < 8; s++) begin
+        total = total + 4'(grant_seen[s]);
+      end
+      grant_early <= total;
+      grant_count <= grant_early;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    early_generation <= seen_generation;
+    grant_generation <= early_generation;
+  end
+
+  // ==========================================================================
+  // Counter file
+  // ==========================================================================
+
+  // Counters have no reset. A counter reads as 0 until it is first written
+  // after reset, which saves the reset gating on 512 flops.
   logic [31:0][15:0] counter;
-  logic [31:0]       counter_zero;
-  logic [31:0]       counter_high;
-  logic [31:0]       grant_select;
-  logic              pending_grant;
+  logic [31:0]       counter_clean;
 
-  always_comb begin
-    for (int index = 0; index < 32; index++) begin
-      counter_zero[index] = counter[index] == 16'd0;
-      counter_high[index] = counter[index][15:7] == 9'h1FF;
-    end
-  end
-
-  assign grant_select  = 32'b1 << grant_generation[4:0];
-  assign pending_grant = grant_count != 4'd0 && grant_generation == oldest;
-
-  // Grants stamped in the cycle of a marker are counted one cycle later,
-  // so the new head entry must not see its counter at 0 before then.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      head_ready <= 1'b0;
-      limit      <= 1'b0;
-    end else begin
-      head_ready <= entries_used != 5'd0 && !head_taken && counter_zero[oldest[4:0]] && !pending_grant;
-      limit      <= counter_high[generation[4:0]];
-    end
-  end
-
-  // Read by the ring only, so one cycle late is fine
-  always_ff @(posedge clk) begin
-    outstanding <= counter[generation[4:0]];
-  end
-
-  // ==========================================================================
-  // Completion read
-  // ==========================================================================
-
-  // Each batch of completions passes a read stage and a precompute stage,
-  // is checked in the third and reaches the counters in the fourth. The
-  // value read is brought up to the check cycle with every change that
-  // reaches the counters in between, except that of the batch just ahead,
-  // which the check adds itself.
-  logic [3:0]       r_valid;
-  logic [3:0][8:0]  r_generation;
-  logic [3:0][6:0]  r_count;
-  logic [3:0][15:0] r_read;
-  logic [3:0][8:0]  d_decrement;
-  logic [3:0][31:0] d_select;
-  logic [3:0][4:0]  d_index;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      r_valid <= 4'b0;
-    end else begin
-      r_valid <= west_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < 4; port++) begin
-      logic [31:0] select;
-      logic [15:0] value;
-      logic [8:0]  removed;
-      select  = 32'b1 << west_generation[port][4:0];
-      value   = 16'd0;
-      removed = 9'd0;
-      for (int index = 0; index < 32; index++) begin
-        value = value | ({16{select[index]}} & counter[index]);
-      end
-      for (int lower = 0; lower < 4; lower++) begin
-        if (d_index[lower] == west_generation[port][4:0]) begin
-          removed = removed | d_decrement[lower];
-        end
-      end
-      r_generation[port] <= west_generation[port];
-      r_count[port]      <= west_count[port];
-      r_read[port]       <= value - 16'(removed) +
-                            16'(grant_generation[4:0] == west_generation[port][4:0] ? grant_count : 4'd0);
-    end
-  end
-
-  // ==========================================================================
-  // Completion precompute
-  // ==========================================================================
-
-  logic [3:0]           a_valid;
-  logic [3:0]           a_zero;
-  logic [3:0]           a_live;
-  logic [3:0][8:0]      a_generation;
-  logic [3:0][3:0]      a_same;
-  logic [3:0][3:0]      a_forward;
-  logic [3:0][7:0][8:0] a_need;
-  logic [3:0][15:0]     a_held;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      a_valid <= 4'b0;
-    end else begin
-      a_valid <= r_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < 4; port++) begin
-      logic [8:0] removed;
-      removed = 9'd0;
-      for (int lower = 0; lower < 4; lower++) begin
-        if (d_index[lower] == r_generation[port][4:0]) begin
-          removed = removed | d_decrement[lower];
-        end
-      end
-      a_held[port]       <= r_read[port] - 16'(removed) +
-                            16'(grant_generation[4:0] == r_generation[port][4:0] ? grant_count : 4'd0);
-      a_zero[port]       <= r_count[port] == 7'd0;
-      // Judged against the table and generation of the check cycle
-      a_live[port]       <= head_taken ? in_window(r_generation[port], oldest_popped, generation_next)
-                                       : in_window(r_generation[port], oldest_kept, generation_next);
-      a_generation[port] <= r_generation[port];
-      for (int lower = 0; lower < 4; lower++) begin
-        a_same[port][lower]    <= lower < port && r_generation[port] == r_generation[lower];
-        a_forward[port][lower] <= r_generation[port][4:0] == a_generation[lower][4:0];
+  function automatic logic [15:0] read_counter(
+    input logic [31:0][15:0] values,
+    input logic [31:0]       clean,
+    input logic [4:0]        index
+  );
+    logic [15:0] value;
+    value = 16'd0;
+    for (int entry = 0; entry < 32; entry++) begin
+      if (clean[entry] && index == 5'(entry)) begin
+        value = value | values[entry];
       end
     end
-  end
-
-  // Need of each port with every set of lower ports applied before it
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < 4; port++) begin
-      for (int applied = 0; applied < 8; applied++) begin
-        logic [8:0] sum;
-        sum = 9'(r_count[port]);
-        for (int lower = 0; lower < 3; lower++) begin
-          if (applied[lower]) begin
-            sum = sum + 9'(r_count[lower]);
-          end
-        end
-        a_need[port][applied] <= applied < (1 << port) ? sum : 9'd0;
-      end
-    end
-  end
-
-  // ==========================================================================
-  // Completion check
-  // ==========================================================================
-
-  // The decrements decided last cycle are not yet in a_held, so they are
-  // added to every need on the same counter.
-  logic [3:0]            candidate;
-  logic [3:0]            apply;
-  logic [3:0]            last_applied;
-  logic [3:0][8:0]       forward;
-  logic [3:0][7:0]       fits;
-  logic [3:0][10:0]      available;
-  logic [3:0][2:0]       applied_lower;
-  logic [3:0][8:0]       total;
-
-  always_comb begin
-    for (int port = 0; port < 4; port++) begin
-      candidate[port] = a_valid[port] && a_live[port] && !a_zero[port];
-      forward[port]   = 9'd0;
-      for (int lower = 0; lower < 4; lower++) begin
-        forward[port] = forward[port] | ({9{a_forward[port][lower]}} & d_decrement[lower]);
-      end
-      available[port] = 11'(a_held[port][9:0]) - 11'(forward[port]);
-      for (int applied = 0; applied < 8; applied++) begin
-        fits[port][applied] = a_held[port][15:10] != 6'd0 ||
-                              (!available[port][10] && available[port][9:0] >= 10'(a_need[port][applied]));
-      end
-    end
-
-    apply = 4'b0;
-    for (int port = 0; port < 4; port++) begin
-      applied_lower[port] = 3'b0;
-      for (int lower = 0; lower < 3; lower++) begin
-        if (lower < port) begin
-          applied_lower[port][lower] = a_same[port][lower] && apply[lower];
-        end
-      end
-      apply[port] = candidate[port] && fits[port][applied_lower[port]];
-      total[port] = a_need[port][applied_lower[port]];
-    end
-
-    for (int port = 0; port < 4; port++) begin
-      last_applied[port] = apply[port];
-      for (int upper = 0; upper < 4; upper++) begin
-        if (upper > port && a_same[upper][port] && apply[upper]) begin
-          last_applied[port] = 1'b0;
-        end
-      end
-    end
-  end
-
-  // One port per generation carries the whole decrement of that generation
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      d_decrement <= '0;
-      cpl_error   <= 3'b0;
-    end else begin
-      for (int port = 0; port < 4; port++) begin
-        d_decrement[port] <= last_applied[port] ? total[port] : 9'd0;
-      end
-      cpl_error[0] <= (a_valid & ~a_live) != 4'b0;
-      cpl_error[1] <= (candidate & ~apply) != 4'b0;
-      cpl_error[2] <= (a_valid & a_live & a_zero) != 4'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < 4; port++) begin
-      d_select[port] <= 32'b1 << a_generation[port][4:0];
-      d_index[port]  <= a_generation[port][4:0];
-    end
-  end
+    return value;
+  endfunction
 
   // ==========================================================================
   // Counter update
   // ==========================================================================
 
-  // Applied ports of one batch never share a counter
+  // Each leader applies the whole sum of its generation and adds the
+  // grants when they land on the same counter. The grant port writes only
+  // when no leader holds its counter.
+  logic [3:0]       apply_lead;
+  logic [3:0][4:0]  apply_index;
+  logic [3:0][8:0]  apply_total;
+  logic [3:0]       apply_grant;
+  logic [3:0][3:0]  apply_add;
+  logic [3:0][9:0]  apply_change;
+  logic [3:0][15:0] apply_value;
+  logic [1:0]       apply_error;
+  logic [15:0]      current_value;
+
+  logic [3:0]       fits;
+  logic [3:0][15:0] write_value;
+  logic             grant_write;
+  logic [15:0]      grant_value;
+
+  // The low nine bits are added in full and the high seven only step by
+  // one, which keeps the loop to a nine-bit carry.
+  always_comb begin
+    for (int port = 0; port < 4; port++) begin
+      logic [6:0] high;
+      logic [6:0] high_up;
+      logic [6:0] high_down;
+      logic [9:0] taken_low;
+      logic [9:0] kept_low;
+      logic       negative;
+      high       = apply_value[port][15:9];
+      high_up    = high + 7'd1;
+      high_down  = high - 7'd1;
+      negative   = apply_change[port][9];
+      taken_low  = 10'(apply_value[port][8:0]) + 10'(apply_change[port][8:0]);
+      kept_low   = 10'(apply_value[port][8:0]) + 10'(apply_add[port]);
+      fits[port] = high != 7'd0 || apply_value[port][8:0] >= apply_total[port];
+      if (!fits[port]) begin
+        write_value[port] = {kept_low[9] ? high_up : high, kept_low[8:0]};
+      end else if (negative == taken_low[9]) begin
+        write_value[port] = {high, taken_low[8:0]};
+      end else if (negative) begin
+        write_value[port] = {high_down, taken_low[8:0]};
+      end else begin
+        write_value[port] = {high_up, taken_low[8:0]};
+      end
+    end
+    grant_write = grant_count != 4'd0 && (apply_lead & apply_grant) == 4'b0;
+    grant_value = current_value + 16'(grant_count);
+  end
+
+  // Results are written to the file one cycle later from their own
+  // registers, which keeps the wide write fanout out of the update loop.
+  logic [3:0]       store_lead;
+  logic [3:0][4:0]  store_index;
+  logic [3:0][15:0] store_value;
+  logic             store_grant;
+  logic [4:0]       store_grant_index;
+  logic [15:0]      store_grant_value;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      counter <= '0;
+      store_lead  <= 4'b0;
+      store_grant <= 1'b0;
     end else begin
-      for (int index = 0; index < 32; index++) begin
-        logic [8:0] removed;
-        logic [3:0] added;
-        removed = 9'd0;
-        for (int port = 0; port < 4; port++) begin
-          removed = removed | ({9{d_select[port][index]}} & d_decrement[port]);
+      store_lead  <= apply_lead;
+      store_grant <= grant_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    store_index       <= apply_index;
+    store_value       <= write_value;
+    store_grant_index <= grant_generation[4:0];
+    store_grant_value <= grant_value;
+  end
+
+  logic [31:0]       counter_write;
+  logic [31:0][15:0] counter_data;
+
+  always_comb begin
+    for (int entry = 0; entry < 32; entry++) begin
+      logic grant_hit;
+      grant_hit            = store_grant && store_grant_index == 5'(entry);
+      counter_write[entry] = grant_hit;
+      counter_data[entry]  = {16{grant_hit}} & store_grant_value;
+      for (int port = 0; port < 4; port++) begin
+        if (store_lead[port] && store_index[port] == 5'(entry)) begin
+          counter_write[entry] = 1'b1;
+          counter_data[entry]  = counter_data[entry] | store_value[port];
         end
-        added          = grant_select[index] ? grant_count : 4'd0;
-        counter[index] <= counter[index] + 16'(added) - 16'(removed);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 32; entry++) begin
+      if (counter_write[entry]) begin
+        counter[entry] <= counter_data[entry];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      counter_clean <= 32'b0;
+    end else begin
+      counter_clean <= counter_clean | counter_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cpl_error <= 3'b0;
+    end else begin
+      cpl_error[0] <= apply_error[0];
+      cpl_error[1] <= (apply_lead & ~fits) != 4'b0;
+      cpl_error[2] <= apply_error[1];
+    end
+  end
+
+  // ==========================================================================
+  // Counter read with forwarding
+  // ==========================================================================
+
+  // Reads are taken one cycle ahead and patched with the stored results
+  // and with those of the same edge, so the update loop never passes the
+  // 32-way read.
+  function automatic logic [15:0] forward_counter(
+    input logic [15:0]      stored,
+    input logic [4:0]       index,
+    input logic [3:0]       lead,
+    input logic [3:0][4:0]  lead_index,
+    input logic [3:0][15:0] lead_value,
+    input logic             grant_hit,
+    input logic [4:0]       grant_index,
+    input logic [15:0]      grant_result
+  );
+    logic [15:0] value;
+    logic        hit;
+    hit   = grant_hit && grant_index == index;
+    value = {16{hit}} & grant_result;
+    for (int port = 0; port < 4; port++) begin
+      if (lead[port] && lead_index[port] == index) begin
+        hit   = 1'b1;
+        value = value | lead_value[port];
+      end
+    end
+    return hit ? value : stored;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      apply_lead  <= 4'b0;
+      apply_error <= 2'b0;
+    end else begin
+      apply_lead  <= sum_lead;
+      apply_error <= sum_error;
+    end
+  end
+
+  function automatic logic [15:0] counter_now(
+    input logic [31:0][15:0] values,
+    input logic [31:0]       clean,
+    input logic [4:0]        index,
+    input logic [3:0]        lead,
+    input logic [3:0][4:0]   lead_index,
+    input logic [3:0][15:0]  lead_value,
+    input logic              grant_hit,
+    input logic [4:0]        grant_index,
+    input logic [15:0]       grant_result
+  );
+    return forward_counter(read_counter(values, clean, index), index, lead, lead_index, lead_value,
+                           grant_hit, grant_index, grant_result);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 4; port++) begin
+      logic [15:0] stored;
+      stored = counter_now(counter, counter_clean, sum_index[port], store_lead, store_index,
+                           store_value, store_grant, store_grant_index, store_grant_value);
+      apply_index[port]  <= sum_index[port];
+      apply_total[port]  <= sum_total[port];
+      apply_grant[port]  <= sum_index[port] == early_generation[4:0];
+      apply_add[port]    <= sum_index[port] == early_generation[4:0] ? grant_early : 4'd0;
+      apply_change[port] <= (sum_index[port] == early_generation[4:0] ? 10'(grant_early) : 10'd0) -
+                            10'(sum_total[port]);
+      apply_value[port] <= forward_counter(stored, sum_index[port], apply_lead, apply_index,
+                                           write_value, grant_write, grant_generation[4:0],
+                                           grant_value);
+    end
+  end
+
+  // Read for the grants of the next cycle
+  logic [15:0] current_stored;
+
+  assign current_stored = counter_now(counter, counter_clean, early_generation[4:0], store_lead, store_index,
+                                      store_value, store_grant, store_grant_index, store_grant_value);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      current_value <= 16'd0;
+      limit         <= 1'b0;
+    end else begin
+      current_value <= forward_counter(current_stored, early_generation[4:0], apply_lead, apply_index,
+                                       write_value, grant_write, grant_generation[4:0], grant_value);
+      limit         <= current_value[15:7] == 9'h1FF;
+    end
+  end
+
+  assign outstanding = current_value;
+
+  // ==========================================================================
+  // Drain table
+  // ==========================================================================
+
+  // Markers of one cycle fill consecutive entries, one per bank of eight,
+  // so each bank picks at most one slice. The last marker of the cycle
+  // marks the end of its generation's group.
+  logic [3:0]       write_pointer;
+  logic [3:0]       read_pointer;
+  logic [3:0]       marker_count;
+  logic [7:0][3:0]  marker_position;
+  logic [7:0]       marker_last;
+  logic [7:0]       bank_valid;
+  logic [7:0]       bank_row;
+  logic [7:0][18:0] bank_word;
+
+  always_comb begin
+    logic [3:0] count;
+    count = 4'd0;
+    for (int s = 0; s < 8; s++) begin
+      marker_position[s] = write_pointer + count;
+      count              = count + 4'(marker_valid[s]);
+    end
+    marker_count = count;
+
+    for (int s = 0; s < 8; s++) begin
+      marker_last[s] = marker_valid[s];
+      for (int upper = s + 1; upper < 8; upper++) begin
+        if (marker_valid[upper]) begin
+          marker_last[s] = 1'b0;
+        end
+      end
+    end
+
+    for (int bank = 0; bank < 8; bank++) begin
+      bank_valid[bank] = 1'b0;
+      bank_row[bank]   = 1'b0;
+      bank_word[bank]  = '0;
+      for (int s = 0; s < 8; s++) begin
+        if (marker_valid[s] && marker_position[s][2:0] == 3'(bank)) begin
+          bank_valid[bank] = 1'b1;
+          bank_row[bank]   = bank_row[bank] | marker_position[s][3];
+          bank_word[bank]  = bank_word[bank] | {marker_last[s], marker_data[s]};
+        end
+      end
+    end
+  end
+
+  logic [15:0][18:0] entry_word;
+
+  for (genvar entry = 0; entry < 16; entry++) begin : g_entry
+    logic        entry_clk;
+    logic [18:0] word;
+
+    elm_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (bank_valid[entry % 8] && bank_row[entry % 8] == 1'(entry / 8)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= bank_word[entry % 8];
+    end
+
+    assign entry_word[entry] = word;
+  end
+
+  // The dispatcher's take is registered before it moves the pointers. The
+  // dispatcher ignores head_ready in the cycle after a take.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_taken_q  <= 1'b0;
+      read_pointer  <= 4'd0;
+      write_pointer <= 4'd0;
+      entries_used  <= 5'd0;
+    end else begin
+      head_taken_q  <= head_taken;
+      read_pointer  <= read_pointer + 4'(head_taken_q);
+      write_pointer <= write_pointer + marker_count;
+      entries_used  <= entries_used + 5'(marker_count) - 5'(head_taken_q);
+    end
+  end
+
+  assign head_last = entry_word[read_pointer][18];
+  assign head_data = {oldest, entry_word[read_pointer][17:0]};
+
+  // ==========================================================================
+  // Head check
+  // ==========================================================================
+
+  // The head group waits until its generation is no longer current, then
+  // for its counter to reach 0 with no grant of it still on the way.
+  logic oldest_zero;
+  logic pending_grant;
+
+  assign oldest_zero   = counter_now(counter, counter_clean, oldest[4:0], store_lead, store_index,
+                                    store_value, store_grant, store_grant_index,
+                                    store_grant_value) == 16'd0;
+  assign pending_grant = (grant_count != 4'd0 && grant_generation == oldest) ||
+                         (grant_early != 4'd0 && early_generation == oldest) ||
+                         (grant_seen != 8'b0 && seen_generation == oldest);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_ready <= 1'b0;
+    end else begin
+      head_ready <= entries_used != 5'd0 &&
+                    !head_taken_q &&
+                    oldest != generation &&
+                    oldest_zero &&
+                    !pending_grant;
     end
   end
 
@@ -442,25 +567,16 @@ module elm_drain (
   // Drain credits
   // ==========================================================================
 
-  // Takes and returns are counted one cycle late. A take cannot be missed
-  // by the next release, which leaves the holding register two cycles on.
-  logic       taken_late;
-  logic [3:0] returned_late;
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      taken_late    <= 1'b0;
-      returned_late <= 4'd0;
-      credits       <= 5'd16;
+      credits <= 5'd16;
     end else begin
-      logic [3:0] returned;
-      returned = 4'(head_taken);
+      logic [4:0] returned;
+      returned = 5'(head_taken_q);
       for (int s = 0; s < 8; s++) begin
-        returned = returned + 4'(credit_return[s]);
+        returned = returned + 5'(credit_return[s]);
       end
-      taken_late    <= credit_take;
-      returned_late <= returned;
-      credits       <= credits - 5'(taken_late) + 5'(returned_late);
+      credits <= credits - 5'(credit_take) + returned;
     end
   end
 
@@ -477,6 +593,6 @@ module elm_drain (
     credits <= 5'd16);
 
   live_window : assert property (@(posedge clk) disable iff (rst)
-    9'(generation - oldest) <= 9'd16);
+    span <= 9'd16);
 
 endmodule

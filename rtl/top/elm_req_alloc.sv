@@ -6,9 +6,8 @@ module elm_req_alloc (
   input  logic              clk,
   input  logic              rst,
 
-  input  logic [7:0]        head_valid,
   input  logic [7:0][47:0]  head_data,
-  input  logic [7:0][7:0]   head_slice,
+  input  logic [7:0][7:0]   head_target,
   output logic [7:0]        head_taken,
 
   input  logic [7:0]        stall,
@@ -17,6 +16,22 @@ module elm_req_alloc (
   output logic [7:0]        lk_valid,
   output logic [7:0][50:0]  lk_data
 );
+
+  // ==========================================================================
+  // Slice blocking
+  // ==========================================================================
+
+  // The only register between a slice's stall and the arbiters. The limit
+  // shares it and so takes effect one cycle later, which its margin allows.
+  logic [7:0] blocked;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      blocked <= 8'b0;
+    end else begin
+      blocked <= stall | {8{limit}};
+    end
+  end
 
   // ==========================================================================
   // Arbitration
@@ -29,7 +44,7 @@ module elm_req_alloc (
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       for (int lane = 0; lane < 8; lane++) begin
-        requests[s][lane] = head_valid[lane] && head_slice[lane][s];
+        requests[s][lane] = head_target[lane][s];
       end
     end
   end
@@ -50,7 +65,7 @@ module elm_req_alloc (
 
     assign masked   = requests[s] & priority_mask[s];
     assign first    = masked != 8'b0 ? first_one(masked) : first_one(requests[s]);
-    assign grant[s] = (stall[s] || limit) ? 8'b0 : first;
+    assign grant[s] = blocked[s] ? 8'b0 : first;
 
     always_ff @(posedge clk) begin
       if (rst) begin

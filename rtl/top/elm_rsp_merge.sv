@@ -13,7 +13,7 @@ module elm_rsp_merge (
   output logic [7:0]        rsp_valid,
   output logic [7:0][23:0]  rsp_data,
 
-  output logic [3:0]        grant_count,
+  output logic [7:0]        grant_seen,
   output logic [8:0]        grant_generation
 );
 
@@ -57,22 +57,14 @@ module elm_rsp_merge (
   // Grant count
   // ==========================================================================
 
-  logic [3:0] grants;
-
-  always_comb begin
-    grants = 4'd0;
-    for (int s = 0; s < 8; s++) begin
-      if (res_valid[s] && res_data[s][2:1] == 2'b00) begin
-        grants = grants + 4'd1;
-      end
-    end
-  end
-
+  // The drain counts the bits in its own stage
   always_ff @(posedge clk) begin
     if (rst) begin
-      grant_count <= 4'd0;
+      grant_seen <= 8'b0;
     end else begin
-      grant_count <= grants;
+      for (int s = 0; s < 8; s++) begin
+        grant_seen[s] <= res_valid[s] && res_data[s][2:1] == 2'b00;
+      end
     end
   end
 

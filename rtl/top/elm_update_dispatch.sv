@@ -5,6 +5,7 @@
 module elm_update_dispatch (
   input  logic              clk,
   input  logic              rst,
+  input  logic              test_enable,
 
   input  logic              upd_valid,
   output logic              upd_ready,
@@ -51,8 +52,10 @@ module elm_update_dispatch (
   logic [7:0]  hold_target;
   logic [83:0] hold_word;
   logic        hold_release;
+  logic        hold_clk;
   logic        accept;
-  logic        sent;
+  logic [7:0]  send;
+  logic        sending;
   logic        malformed_leave;
   logic        malformed_valid;
   logic [7:0]  result_valid;
@@ -64,6 +67,19 @@ module elm_update_dispatch (
   assign hold_release = hold_word[0];
   assign su_data      = hold_word;
 
+  elm_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (test_enable),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_word     <= upd_data[83:0];
+    hold_reserved <= upd_data[127:84] != 44'd0;
+    hold_target   <= 8'b1 << slice_index;
+  end
+
   // The word is checked in the cycle after it is accepted, to keep the
   // range compare away from the port.
   always_ff @(posedge clk) begin
@@ -73,38 +89,45 @@ module elm_update_dispatch (
                       (hold_word[1:0] == 2'd0 && hold_word[71:70] == 2'd0);
   end
 
-  // A slice gets an update only while its result register is empty, so its
-  // done pulse always finds room.
+  // ==========================================================================
+  // Dispatch to the slices
+  // ==========================================================================
+
+  // su_ready is registered at the spine, so it is one cycle old here. It
+  // falls only after a transfer that this unit made, and the next update
+  // cannot be checked before that fall is seen, so a registered su_valid
+  // pulse is always taken. The slice also needs its result register empty.
+  logic [7:0] ready_seen;
+
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      su_valid[s] = hold_checked && !hold_malformed && hold_target[s] &&
-                    !result_valid[s] && (!hold_release || credit_free);
+      send[s] = hold_checked && !hold_malformed && hold_target[s] && ready_seen[s] &&
+                !result_valid[s] && (!hold_release || credit_free);
     end
   end
 
-  assign sent            = (su_valid & su_ready) != 8'b0;
-  assign credit_take     = sent && hold_release;
+  assign sending         = send != 8'b0;
   assign malformed_leave = hold_checked && hold_malformed && !malformed_valid;
   assign malformed_seen  = malformed_leave;
-  assign hold_valid_next = hold_valid ? !(sent || malformed_leave) : accept;
+  assign hold_valid_next = hold_valid ? !(sending || malformed_leave) : accept;
 
+  // The holding register is released when the pulse is registered. A new
+  // word can load no earlier than the edge at which the slice takes this one.
   always_ff @(posedge clk) begin
     if (rst) begin
+      ready_seen   <= 8'b0;
+      su_valid     <= 8'b0;
+      credit_take  <= 1'b0;
       hold_valid   <= 1'b0;
       hold_checked <= 1'b0;
       upd_ready    <= 1'b0;
     end else begin
+      ready_seen   <= su_ready;
+      su_valid     <= send;
+      credit_take  <= sending && hold_release;
       hold_valid   <= hold_valid_next;
       hold_checked <= hold_valid && hold_valid_next;
       upd_ready    <= !hold_valid_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      hold_word     <= upd_data[83:0];
-      hold_reserved <= upd_data[127:84] != 44'd0;
-      hold_target   <= 8'b1 << slice_index;
     end
   end
 
@@ -120,27 +143,38 @@ module elm_update_dispatch (
     if (rst) begin
       result_valid    <= 8'b0;
       malformed_valid <= 1'b0;
+      credit_return   <= 8'b0;
     end else begin
       result_valid    <= (result_valid & ~({8{take}} & pick[7:0])) | sd_valid;
       malformed_valid <= (malformed_valid && !(take && pick[8])) || malformed_leave;
+      for (int s = 0; s < 8; s++) begin
+        credit_return[s] <= sd_valid[s] && sd_data[s][21] && sd_data[s][14:12] == 3'd1;
+      end
     end
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : g_result
+    logic        result_clk;
+    logic [21:0] word;
+
+    elm_clock_gate u_result_gate (
+      .clk         (clk),
+      .enable      (sd_valid[s]),
+      .test_enable (test_enable),
+      .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      word <= sd_data[s];
+    end
+
+    assign result_word[s] = word;
   end
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 8; s++) begin
-      if (sd_valid[s]) begin
-        result_word[s] <= sd_data[s];
-      end
-    end
     if (malformed_leave) begin
       malformed_id     <= hold_word[13:2];
       malformed_opcode <= hold_word[1:0];
-    end
-  end
-
-  always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      credit_return[s] = sd_valid[s] && sd_data[s][21] && sd_data[s][14:12] == 3'd1;
     end
   end
 
@@ -158,7 +192,19 @@ module elm_update_dispatch (
   logic [9:0][31:0] source_word;
   logic [31:0]      issue_word;
 
-  assign requests   = {head_ready, malformed_valid, result_valid};
+  // The drain sees a take one cycle late, so its head_ready is ignored for
+  // that cycle.
+  logic head_taken_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_taken_q <= 1'b0;
+    end else begin
+      head_taken_q <= head_taken;
+    end
+  end
+
+  assign requests   = {head_ready && !head_taken_q, malformed_valid, result_valid};
   assign masked     = requests & priority_mask;
   assign candidates = masked != 10'b0 ? masked : requests;
   assign grant      = pick_valid ? 10'b0 : candidates & (~candidates + 10'd1);
@@ -213,10 +259,17 @@ module elm_update_dispatch (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      upd_rsp_data <= issue_word;
-    end
+  logic response_clk;
+
+  elm_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (test_enable),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    upd_rsp_data <= issue_word;
   end
 
   // ==========================================================================
@@ -225,5 +278,8 @@ module elm_update_dispatch (
 
   result_room : assert property (@(posedge clk) disable iff (rst)
     (sd_valid & result_valid) == 8'b0);
+
+  pulse_taken : assert property (@(posedge clk) disable iff (rst)
+    (su_valid & ~su_ready) == 8'b0);
 
 endmodule
