@@ -53,22 +53,24 @@
       "rtl/top/elm_spine_pipe.sv",
       "rtl/top/elm_update_dispatch.sv",
       "tb/elm_ref_model.sv",
+      "tb/elm_stimulus.sv",
       "tb/birzai_elm_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload",
-      "+test=contention",
-      "+test=fill",
-      "+test=drain",
-      "+test=limit",
-      "+test=update_stall",
-      "+test=reset_core",
-      "+test=reset_ring",
-      "+test=reset_both",
-      "+test=ring"
-    ]
+      "+test=workload +seed=1",
+      "+test=contention +seed=2",
+      "+test=fill +seed=3",
+      "+test=drain +seed=4",
+      "+test=limit +seed=5",
+      "+test=update_stall +seed=6",
+      "+test=reset_core +seed=7",
+      "+test=reset_ring +seed=8",
+      "+test=reset_both +seed=9",
+      "+test=ring +seed=10"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/elm_ref_model.sv",

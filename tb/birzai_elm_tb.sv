@@ -1,0 +1,2069 @@
+// ============================================================================
+// birzai_elm_tb.sv : self-checking top-level testbench
+// ============================================================================
+`timescale 1ns/1ps
+
+module birzai_elm_tb;
+  import elm_ref_pkg::*;
+  import elm_stimulus_pkg::*;
+
+  // ==========================================================================
+  // Ports of the design
+  // ==========================================================================
+  logic           core_clk;
+  logic           ring_clk;
+  logic           core_rst_n;
+  logic           ring_rst_n;
+  logic [7:0]     req_valid;
+  logic [7:0]     req_ready;
+  logic [383:0]   req_data;
+  logic [7:0]     rsp_valid;
+  logic [191:0]   rsp_data;
+  logic [3:0]     cpl_valid;
+  logic [63:0]    cpl_data;
+  logic           upd_valid;
+  logic           upd_ready;
+  logic [127:0]   upd_data;
+  logic           upd_rsp_valid;
+  logic           upd_rsp_ready;
+  logic [31:0]    upd_rsp_data;
+  logic           ring_in_valid;
+  logic [46:0]    ring_in_data;
+  logic           ring_out_valid;
+  logic [46:0]    ring_out_data;
+  logic           scan_en;
+  logic           test_mode;
+  logic [7:0]     scan_in;
+  logic [7:0]     scan_out;
+
+  birzai_elm dut (
+    .core_clk       (core_clk),
+    .ring_clk       (ring_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_data       (req_data),
+    .rsp_valid      (rsp_valid),
+    .rsp_data       (rsp_data),
+    .cpl_valid      (cpl_valid),
+    .cpl_data       (cpl_data),
+    .upd_valid      (upd_valid),
+    .upd_ready      (upd_ready),
+    .upd_data       (upd_data),
+    .upd_rsp_valid  (upd_rsp_valid),
+    .upd_rsp_ready  (upd_rsp_ready),
+    .upd_rsp_data   (upd_rsp_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+  localparam int  NEVER          = 32'h7FFF_FFFF;
+  localparam int  RESET_QUIET    = 4;
+  localparam int  READY_AFTER    = 4;
+  localparam int  RING_READY     = 2;
+  localparam int  RING_LIMIT     = 64;
+  localparam int  WINDOW         = 12;
+  localparam real RING_PERIOD    = 4.0;
+  localparam real CORE_DRIVE     = 0.1;
+  localparam real CORE_STEP      = 0.05;
+  localparam real RING_DRIVE     = 0.3;
+
+  elm_checks      checks;
+  elm_ref_model   model;
+  elm_stimulus    stimulus;
+
+  string          test_name;
+  int             seed;
+  real            core_period;
+  real            watchdog_ns;
+  bit             checking;
+  bit             ring_checking;
+  bit             random_inputs;
+  int             core_edge;
+  int             ring_edge;
+
+  // request lanes
+  logic [47:0]    lane_queue [LANES][$];
+  bit             lane_taken [LANES];
+  lookup_t        expected   [LANES][$];
+  int             tag_next   [LANES];
+  typedef struct {
+    int sample;
+    int last_wait;
+    int cycle;
+  } waited_t;
+
+  waited_t        slice_waits [SLICES][$];
+  int             lane_busy_until [LANES];
+  int             last_latency [LANES];
+  int             last_status [LANES];
+  int             response_edges [LANES][$];
+  bit             record_response_edges;
+
+  // update port
+  logic [127:0]   upd_queue[$];
+  bit             upd_taken;
+  int             update_id_next;
+  int             rsp_ready_mode;
+  int             slice_update_open [SLICES];
+  int             slice_update_edge [SLICES];
+  bit             prev_upd_rsp_valid;
+  bit             prev_upd_rsp_ready;
+  logic [31:0]    prev_upd_rsp_data;
+  int             update_responses;
+  bit             updates_stuck;
+
+  // memory controller
+  typedef struct {
+    int gen9;
+    int due;
+  } due_t;
+
+  typedef struct {
+    logic [3:0]  valid;
+    logic [63:0] data;
+  } cpl_cycle_t;
+
+  due_t           cpl_due[$];
+  int             cpl_pool[int];
+  bit             cpl_auto;
+  cpl_cycle_t     cpl_forced[$];
+
+  // reset windows
+  int             core_fall_edge;
+  int             core_rise_edge;
+  int             ready_seen;
+  bit             upd_ready_seen;
+  int             ring_fall_edge;
+  int             ring_rise_edge;
+  int             contention_until;
+
+  // register ring
+  typedef struct {
+    logic [46:0] flit;
+    int          cycle;
+  } ring_rx_t;
+
+  ring_rx_t       ring_rx[$];
+  int             ring_sequence;
+  int             ring_request_edge;
+  int             ring_command_node;
+  int             ring_command_address;
+  int             ring_command_kind;
+  int             ring_command_data;
+  bit             ring_command_may_drop;
+  int             ring_tickets_issued;
+  int             ring_tickets_done;
+  int             register_slice_first;
+  int             ring_reply_kind;
+  int             ring_reply_data;
+  bit             ring_replied;
+
+  // figures
+  int             max_uncontended_latency;
+  int             uncontended_lookups;
+  int             measure_on;
+  int             measure_accepted;
+  int             measure_first;
+  int             measure_last;
+  int             burst_accepted;
+  int             burst_cycles;
+  int             limit_high_since;
+  int             limit_reached;
+  int             limit_gen;
+  int             responses_total;
+
+  // stimulus
+  bit             background_on;
+  int             background_rate;
+  bit             background_updates;
+
+  // ==========================================================================
+  // Clocks, observers and drivers
+  // ==========================================================================
+  always @(posedge core_clk) begin
+    core_edge = core_edge + 1;
+    #(CORE_DRIVE);
+    drive_core();
+  end
+
+  always @(posedge ring_clk)
+    ring_edge = ring_edge + 1;
+
+  always @(negedge core_clk)
+    observe_core(core_edge + 1);
+
+  always @(negedge ring_clk)
+    observe_ring(ring_edge + 1);
+
+  // ==========================================================================
+  // Small helpers
+  // ==========================================================================
+  task automatic tick(input int cycles = 1);
+    repeat (cycles) @(posedge core_clk);
+    #(CORE_STEP);
+  endtask
+
+  task automatic ring_tick(input int cycles = 1);
+    repeat (cycles) @(posedge ring_clk);
+    #(RING_DRIVE);
+  endtask
+
+  function automatic int random_range(int low, int high);
+    return low + int'($urandom % (high - low + 1));
+  endfunction
+
+  function automatic bit lanes_idle();
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane_queue[lane].size() != 0 || expected[lane].size() != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit updates_idle(bit allow_drain);
+    if (upd_queue.size() != 0)
+      return 0;
+    foreach (model.pending[id])
+      if (!(allow_drain && model.drain_waiting(id)))
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit completions_idle();
+    return cpl_due.size() == 0 && cpl_pool.size() == 0 && cpl_forced.size() == 0;
+  endfunction
+
+  // ==========================================================================
+  // Stimulus queues
+  // ==========================================================================
+  function automatic void lookup(int lane, int spid, int block, int opcode);
+    lane_queue[lane].push_back(request_word(tag_next[lane], opcode, block, spid));
+    tag_next[lane] = (tag_next[lane] + 1) % 4096;
+  endfunction
+
+  function automatic int next_update_id();
+    int id;
+    id = update_id_next;
+    update_id_next = (update_id_next + 1) % 4096;
+    return id;
+  endfunction
+
+  function automatic int add_extent(int spid, int base, int last, int perm, int handle);
+    int id;
+    id = next_update_id();
+    upd_queue.push_back(update_word(OP_ADD, id, spid, base, last, perm, handle));
+    return id;
+  endfunction
+
+  function automatic int release_extent(int spid, int base, int last, int handle);
+    int id;
+    id = next_update_id();
+    upd_queue.push_back(update_word(OP_RELEASE, id, spid, base, last, 0, handle));
+    return id;
+  endfunction
+
+  function automatic int raw_update(logic [127:0] word);
+    int id;
+    id = next_update_id();
+    word[13:2] = id[11:0];
+    upd_queue.push_back(word);
+    return id;
+  endfunction
+
+  // ==========================================================================
+  // Core driver
+  // ==========================================================================
+  task automatic drive_core();
+    if (random_inputs) begin
+      req_valid     = 8'($urandom);
+      for (int i = 0; i < 12; i++)
+        req_data[32*i +: 32] = $urandom;
+      upd_valid     = 1'($urandom);
+      for (int i = 0; i < 4; i++)
+        upd_data[32*i +: 32] = $urandom;
+      upd_rsp_ready = 1'($urandom);
+      cpl_valid     = 4'($urandom);
+      cpl_data      = {$urandom, $urandom};
+      return;
+    end
+
+    // request lanes
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_taken[lane]) begin
+        if (lane_queue[lane].size() > 0)
+          void'(lane_queue[lane].pop_front());
+        lane_taken[lane] = 0;
+      end
+      if (lane_queue[lane].size() > 0) begin
+        req_valid[lane]          = 1'b1;
+        req_data[48*lane +: 48]  = lane_queue[lane][0];
+      end else begin
+        req_valid[lane]          = 1'b0;
+      end
+    end
+
+    // update port
+    if (upd_taken) begin
+      if (upd_queue.size() > 0)
+        void'(upd_queue.pop_front());
+      upd_taken = 0;
+    end
+    if (upd_queue.size() > 0) begin
+      upd_valid = 1'b1;
+      upd_data  = upd_queue[0];
+    end else begin
+      upd_valid = 1'b0;
+    end
+    case (rsp_ready_mode)
+      0:       upd_rsp_ready = 1'b1;
+      1:       upd_rsp_ready = 1'b0;
+      default: upd_rsp_ready = 1'($urandom);
+    endcase
+
+    // completions
+    while (cpl_due.size() > 0 && cpl_due[0].due <= core_edge) begin
+      int g;
+      g = cpl_due[0].gen9;
+      cpl_pool[g] = (cpl_pool.exists(g) ? cpl_pool[g] : 0) + 1;
+      void'(cpl_due.pop_front());
+    end
+    cpl_valid = '0;
+    cpl_data  = '0;
+    if (cpl_forced.size() > 0) begin
+      cpl_valid = cpl_forced[0].valid;
+      cpl_data  = cpl_forced[0].data;
+      $display("NOTE edge %0d: completions valid %b data %016h", core_edge + 1, cpl_valid, cpl_data);
+      void'(cpl_forced.pop_front());
+    end else if (cpl_auto) begin
+      for (int port = 0; port < CPL_PORTS; port++) begin
+        int g;
+        int count;
+        if (cpl_pool.size() == 0 || ($urandom % 4) == 0)
+          continue;
+        void'(cpl_pool.first(g));
+        count = random_range(1, 40);
+        if (count > cpl_pool[g])
+          count = cpl_pool[g];
+        cpl_pool[g] = cpl_pool[g] - count;
+        if (cpl_pool[g] == 0)
+          cpl_pool.delete(g);
+        cpl_valid[port]         = 1'b1;
+        cpl_data[16*port +: 16] = {g[8:0], count[6:0]};
+      end
+    end
+  endtask
+
+  // Takes grants of one generation out of the memory controller's pool.
+  function automatic int take_from_pool(int gen9, int count);
+    int moved;
+    for (int i = cpl_due.size() - 1; i >= 0; i--)
+      if (cpl_due[i].gen9 == gen9) begin
+        cpl_pool[gen9] = (cpl_pool.exists(gen9) ? cpl_pool[gen9] : 0) + 1;
+        cpl_due.delete(i);
+      end
+    if (!cpl_pool.exists(gen9))
+      return 0;
+    moved = (count < cpl_pool[gen9]) ? count : cpl_pool[gen9];
+    cpl_pool[gen9] = cpl_pool[gen9] - moved;
+    if (cpl_pool[gen9] == 0)
+      cpl_pool.delete(gen9);
+    return moved;
+  endfunction
+
+  function automatic void force_completions(logic [3:0] valid, int gen0, int count0, int gen1, int count1,
+                                            int gen2, int count2, int gen3, int count3);
+    cpl_cycle_t c;
+    c.valid = valid;
+    c.data  = {gen3[8:0], count3[6:0], gen2[8:0], count2[6:0], gen1[8:0], count1[6:0], gen0[8:0], count0[6:0]};
+    cpl_forced.push_back(c);
+  endfunction
+
+  // ==========================================================================
+  // Core observer
+  // ==========================================================================
+  function automatic void discard_core_state();
+    for (int lane = 0; lane < LANES; lane++) begin
+      expected[lane].delete();
+      lane_busy_until[lane]    = -1000;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      slice_update_open[s] = 0;
+      slice_waits[s].delete();
+    end
+    cpl_due.delete();
+    cpl_pool.delete();
+    cpl_forced.delete();
+    model.reset();
+    limit_high_since = -1;
+  endfunction
+
+  // True when another lane's lookup to the slice was waiting for the arbiter in the
+  // cycle in which this one, sampled at edge sample, first asked for it.
+  function automatic bit slice_was_busy(int slice, int lane, int sample, int e);
+    while (slice_waits[slice].size() > 0 && slice_waits[slice][0].cycle < e - 400)
+      void'(slice_waits[slice].pop_front());
+    foreach (slice_waits[slice][i])
+      if (slice_waits[slice][i].sample <= sample && slice_waits[slice][i].last_wait >= sample)
+        return 1;
+    for (int other = 0; other < LANES; other++)
+      if (other != lane)
+        foreach (expected[other][i])
+          if (expected[other][i].slice == slice && expected[other][i].sample_edge <= sample)
+            return 1;
+    return 0;
+  endfunction
+
+  function automatic void observe_core(int e);
+    bit      quiet_window;
+    bit      quiet;
+    bit      cpl_seen_valid [4];
+    int      cpl_seen_count [4];
+    int      cpl_seen_gen [4];
+    int      accepted_lanes[$];
+    int      gens[$];
+    lookup_t l;
+
+    if (core_fall_edge >= 0 && e == core_fall_edge + RESET_QUIET)
+      discard_core_state();
+    if (!checking && core_fall_edge >= 0 && e >= core_fall_edge + RESET_QUIET)
+      checking = 1;
+    if (!checking)
+      return;
+
+    // ------------------------------------------------------------------------
+    // Reset windows
+    // ------------------------------------------------------------------------
+    quiet_window = core_fall_edge >= 0 && e >= core_fall_edge + RESET_QUIET && e <= core_rise_edge;
+    if (quiet_window) begin
+      checks.record("reset_ready_low", req_ready == 8'h00 && upd_ready == 1'b0,
+                    $sformatf("edge %0d: req_ready %02h upd_ready %0d while the core is in reset",
+                              e, req_ready, upd_ready));
+      checks.record("reset_responses_low", rsp_valid == 8'h00 && upd_rsp_valid == 1'b0,
+                    $sformatf("edge %0d: rsp_valid %02h upd_rsp_valid %0d while the core is in reset",
+                              e, rsp_valid, upd_rsp_valid));
+    end
+    if (core_rise_edge != NEVER && e > core_rise_edge && e <= core_rise_edge + READY_AFTER) begin
+      ready_seen     = ready_seen | int'(req_ready);
+      upd_ready_seen = upd_ready_seen | upd_ready;
+      if (e == core_rise_edge + READY_AFTER)
+        checks.record("ready_after_reset", ready_seen == 8'hFF && upd_ready_seen,
+                      $sformatf("edge %0d: ready lanes %02h upd_ready %0d within %0d cycles of the reset",
+                                e, ready_seen, upd_ready_seen, READY_AFTER));
+    end
+
+    // ------------------------------------------------------------------------
+    // Request handshakes
+    // ------------------------------------------------------------------------
+    for (int lane = 0; lane < LANES; lane++)
+      if (req_valid[lane] && req_ready[lane]) begin
+        logic [47:0] word;
+        word = req_data[48*lane +: 48];
+        lane_taken[lane] = 1;
+        accepted_lanes.push_back(lane);
+        l.tag         = int'(word[11:0]);
+        l.opcode      = int'(word[13:12]);
+        l.block       = int'(word[35:14]);
+        l.spid        = int'(word[47:36]);
+        l.slice       = slice_of(l.spid);
+        l.lane        = lane;
+        l.sample_edge = e;
+        l.visible     = model.slices[l.slice].visible_length;
+        l.contended   = 0;
+        expected[lane].push_back(l);
+        if (measure_on) begin
+          measure_accepted++;
+          if (measure_first < 0)
+            measure_first = e;
+          measure_last = e;
+        end
+      end
+    foreach (accepted_lanes[i]) begin
+      int lane;
+      int slice;
+      bit contended;
+      lane      = accepted_lanes[i];
+      slice     = expected[lane][$].slice;
+      contended = (e <= contention_until) || (model.current_outstanding() >= GRANT_LIMIT - 4096);
+      foreach (accepted_lanes[j])
+        if (j != i && expected[accepted_lanes[j]][$].slice == slice)
+          contended = 1;
+      expected[lane][$].contended = contended;
+    end
+
+    // ------------------------------------------------------------------------
+    // Update handshake
+    // ------------------------------------------------------------------------
+    if (upd_valid && upd_ready) begin
+      update_t u;
+      bit      alone;
+      upd_taken = 1;
+      alone = 1;
+      foreach (model.pending[id])
+        if (!model.drain_waiting(id))
+          alone = 0;
+      u = model.accept_update(upd_data, e, alone);
+      if (!u.malformed) begin
+        slice_update_open[u.slice]++;
+        slice_update_edge[u.slice] = e;
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Lookup responses
+    // ------------------------------------------------------------------------
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [23:0] word;
+      int          status;
+      int          gen9;
+      int          tag;
+      int          latency;
+      bit          contended;
+      if (!rsp_valid[lane])
+        continue;
+      word   = rsp_data[24*lane +: 24];
+      gen9   = int'(word[8:0]);
+      status = int'(word[11:9]);
+      tag    = int'(word[23:12]);
+      responses_total++;
+      checks.record("response_expected", expected[lane].size() > 0,
+                    $sformatf("edge %0d lane %0d: response tag %03h with no request outstanding", e, lane, tag));
+      if (expected[lane].size() == 0)
+        continue;
+      l = expected[lane].pop_front();
+      checks.record("response_tag", tag == l.tag,
+                    $sformatf("edge %0d lane %0d: tag %03h, expected %03h (lane order)", e, lane, tag, l.tag));
+      checks.record("response_status_code", status <= RSP_OPCODE,
+                    $sformatf("edge %0d lane %0d: status code %0d", e, lane, status));
+      gens.push_back(gen9);
+      void'(model.see_generation(gen9, e, "lookup"));
+      model.judge_lookup(l, status, model.gen, e);
+
+      latency   = e - l.sample_edge;
+      contended = l.contended || (slice_update_open[l.slice] > 0) ||
+                  (slice_update_edge[l.slice] >= l.sample_edge - WINDOW) ||
+                  (lane_busy_until[lane] >= l.sample_edge) || (e <= contention_until) ||
+                  (model.current_outstanding() >= GRANT_LIMIT - 4096) ||
+                  slice_was_busy(l.slice, lane, l.sample_edge, e);
+      if (!contended) begin
+        uncontended_lookups++;
+        checks.record("latency_uncontended", latency == LOOKUP_LATENCY,
+                      $sformatf("edge %0d lane %0d tag %03h slice %0d: latency %0d cycles",
+                                e, lane, tag, l.slice, latency));
+        if (latency > max_uncontended_latency)
+          max_uncontended_latency = latency;
+      end
+      if (latency > LOOKUP_LATENCY) begin
+        waited_t w;
+        w.sample = l.sample_edge;
+        w.last_wait  = l.sample_edge + latency - LOOKUP_LATENCY;
+        w.cycle  = e;
+        slice_waits[l.slice].push_back(w);
+        if (w.last_wait > lane_busy_until[lane])
+          lane_busy_until[lane] = w.last_wait;
+      end
+      checks.record("latency_bound", latency <= 2048 + 100 || model.current_outstanding() >= GRANT_LIMIT - 4096,
+                    $sformatf("edge %0d lane %0d tag %03h: latency %0d cycles", e, lane, tag, latency));
+      checks.record("latency_at_least", latency >= LOOKUP_LATENCY,
+                    $sformatf("edge %0d lane %0d: latency %0d below %0d", e, lane, latency, LOOKUP_LATENCY));
+      last_latency[lane] = latency;
+      last_status[lane]  = status;
+      if (record_response_edges)
+        response_edges[lane].push_back(e);
+
+      // The memory controller is reset with the core, so grants seen after the
+      // reset pin falls are never completed.
+      if ((status == RSP_GRANT_READ || status == RSP_GRANT_WRITE) && core_rst_n) begin
+        due_t d;
+        d.gen9 = gen9;
+        d.due  = e + random_range(0, 3);
+        cpl_due.push_back(d);
+      end
+
+      if (limit_high_since >= 0 && model.gen == limit_gen)
+        checks.record("limit_stops_allocation", e <= limit_high_since + 16,
+                      $sformatf("edge %0d: response while %0d grants outstanding since cycle %0d",
+                                e, model.current_outstanding(), limit_high_since));
+    end
+    foreach (gens[i])
+      checks.record("response_generation_same_edge", gens[i] == gens[0],
+                    $sformatf("edge %0d: generations %0d and %0d in one cycle", e, gens[0], gens[i]));
+
+    // ------------------------------------------------------------------------
+    // Update responses
+    // ------------------------------------------------------------------------
+    if (prev_upd_rsp_valid && !prev_upd_rsp_ready && !quiet_window)
+      checks.record("update_response_stable", upd_rsp_valid && upd_rsp_data == prev_upd_rsp_data,
+                    $sformatf("edge %0d: update response changed while not taken (%08h to %0d/%08h)",
+                              e, prev_upd_rsp_data, upd_rsp_valid, upd_rsp_data));
+    if (upd_rsp_valid && !(prev_upd_rsp_valid && !prev_upd_rsp_ready)) begin
+      int id;
+      id = int'(upd_rsp_data[11:0]);
+      if (!model.drain_waiting(id))
+        void'(model.see_generation(int'(upd_rsp_data[31:23]), e, "update response"));
+    end
+    if (upd_rsp_valid && upd_rsp_ready) begin
+      int      id;
+      update_t u;
+      bit      known;
+      id    = int'(upd_rsp_data[11:0]);
+      known = model.pending.exists(id);
+      if (known)
+        u = model.pending[id];
+      model.update_response(upd_rsp_data, e);
+      update_responses++;
+      if (known) begin
+        if (!u.malformed) begin
+          slice_update_open[u.slice]--;
+          slice_update_edge[u.slice] = e;
+        end
+        if (u.quiet_accept && !(u.opcode == OP_RELEASE && u.status == UPD_DONE && !u.malformed))
+          checks.record("update_response_time", e - u.accept_edge <= 2100 + 4,
+                        $sformatf("edge %0d update %0d: answered %0d cycles after acceptance",
+                                  e, id, e - u.accept_edge));
+      end
+    end
+    prev_upd_rsp_valid = upd_rsp_valid;
+    prev_upd_rsp_ready = upd_rsp_ready;
+    prev_upd_rsp_data  = upd_rsp_data;
+
+    // ------------------------------------------------------------------------
+    // Completions
+    // ------------------------------------------------------------------------
+    quiet = lanes_idle();
+    for (int port = 0; port < CPL_PORTS; port++) begin
+      cpl_seen_valid[port] = cpl_valid[port];
+      cpl_seen_count[port] = int'(cpl_data[16*port +: 7]);
+      cpl_seen_gen[port]   = int'(cpl_data[16*port+7 +: 9]);
+    end
+    if (|cpl_valid)
+      model.completion_cycle(cpl_seen_valid, cpl_seen_count, cpl_seen_gen, e, quiet);
+
+    // ------------------------------------------------------------------------
+    // Grant limit
+    // ------------------------------------------------------------------------
+    if (model.current_outstanding() >= GRANT_LIMIT) begin
+      if (limit_high_since < 0 || limit_gen != model.gen) begin
+        limit_high_since = e;
+        limit_gen        = model.gen;
+        limit_reached++;
+      end
+    end else begin
+      limit_high_since = -1;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Ring observer and access
+  // ==========================================================================
+  function automatic void observe_ring(int e);
+    if (!ring_checking && ring_fall_edge >= 0 && e >= ring_fall_edge + RESET_QUIET)
+      ring_checking = 1;
+    if (!ring_checking)
+      return;
+    if (ring_fall_edge >= 0 && e >= ring_fall_edge + RESET_QUIET && e <= ring_rise_edge)
+      checks.record("ring_reset_quiet", !ring_out_valid,
+                    $sformatf("ring cycle %0d: ring_out_valid while the ring is in reset", e));
+    if (ring_out_valid) begin
+      ring_rx_t r;
+      r.flit = ring_out_data;
+      r.cycle = e;
+      ring_rx.push_back(r);
+    end
+    if (ring_in_valid)
+      ring_request_edge = e;
+  endfunction
+
+  // One process performs every ring access, so the access code exists once.
+  task automatic ring_server();
+    forever begin
+      logic [46:0] flit;
+      int          flit_sequence;
+      int          waited;
+      wait (ring_tickets_issued != ring_tickets_done);
+      flit_sequence = ring_sequence;
+      ring_sequence = (ring_sequence + 1) % 16;
+      flit = {flit_sequence[3:0], ring_command_kind[1:0], ring_command_node[3:0],
+              ring_command_address[4:0], ring_command_data[31:0]};
+      if (!ring_command_may_drop)
+        checks.record("ring_no_stray_flit", ring_rx.size() == 0,
+                      $sformatf("ring flit %012h seen with no access outstanding",
+                                ring_rx.size() ? ring_rx[0].flit : '0));
+      ring_rx.delete();
+
+      @(posedge ring_clk);
+      #(RING_DRIVE);
+      ring_in_valid = 1'b1;
+      ring_in_data  = flit;
+      @(posedge ring_clk);
+      #(RING_DRIVE);
+      ring_in_valid = 1'b0;
+      ring_in_data  = 47'($urandom);
+
+      ring_replied    = 0;
+      ring_reply_kind = -1;
+      ring_reply_data = 0;
+      for (waited = 0; waited < RING_LIMIT + 16 && !ring_replied; waited++) begin
+        @(negedge ring_clk);
+        #(0.01);
+        while (ring_rx.size() > 0 && !ring_replied) begin
+          ring_rx_t r;
+          r = ring_rx.pop_front();
+          if (r.flit[46:43] != flit_sequence[3:0]) begin
+            checks.record("ring_sequence", ring_command_may_drop,
+                          $sformatf("ring edge %0d: flit %012h, waiting for sequence %0d",
+                                    r.cycle, r.flit, flit_sequence));
+            continue;
+          end
+          ring_replied    = 1;
+          ring_reply_kind = int'(r.flit[42:41]);
+          ring_reply_data = int'(r.flit[31:0]);
+          checks.record("ring_response_fields",
+                        r.flit[40:37] == flit[40:37] && r.flit[36:32] == flit[36:32] &&
+                        (ring_reply_kind == 2 || ring_reply_kind == 3),
+                        $sformatf("ring request %012h answered by %012h", flit, r.flit));
+          checks.record("ring_response_time", r.cycle - ring_request_edge <= RING_LIMIT,
+                        $sformatf("ring request %012h answered after %0d ring cycles",
+                                  flit, r.cycle - ring_request_edge));
+          checks.record("ring_error_data", ring_reply_kind != 3 || ring_reply_data == 0,
+                        $sformatf("ring error response %012h carries data", r.flit));
+          checks.record("ring_write_data", ring_command_kind != 1 || ring_reply_kind != 2 || ring_reply_data == 0,
+                        $sformatf("ring write response %012h carries data", r.flit));
+        end
+      end
+      if (!ring_command_may_drop)
+        checks.record("ring_response", ring_replied,
+                      $sformatf("ring request %012h (node %0d address %0d) not answered",
+                                flit, ring_command_node, ring_command_address));
+      ring_tickets_done = ring_tickets_done + 1;
+    end
+  endtask
+
+  task automatic ring_access(input int node, input int address, input int kind, input int data,
+                             output int reply_kind, output int reply_data, output bit replied,
+                             input bit may_drop = 0);
+    ring_command_node     = node;
+    ring_command_address  = address;
+    ring_command_kind     = kind;
+    ring_command_data     = data;
+    ring_command_may_drop = may_drop;
+    ring_tickets_issued   = ring_tickets_issued + 1;
+    wait (ring_tickets_done == ring_tickets_issued);
+    reply_kind = ring_reply_kind;
+    reply_data = ring_reply_data;
+    replied    = ring_replied;
+  endtask
+
+  task automatic ring_expect(input int node, input int address, input int kind, input int data,
+                             input int expect_kind, input int expect_data, input string name,
+                             input int ignore_mask = 0);
+    int reply_kind;
+    int reply_data;
+    bit replied;
+    ring_access(node, address, kind, data, reply_kind, reply_data, replied);
+    checks.record(name, replied && reply_kind == expect_kind &&
+                        ((reply_data & ~ignore_mask) == (expect_data & ~ignore_mask)),
+                  $sformatf("ring node %0d address %0d kind %0d: reply kind %0d data %08h, expected kind %0d data %08h",
+                            node, address, kind, reply_kind, reply_data, expect_kind, expect_data));
+  endtask
+
+  task automatic ring_read(input int node, input int address, output int value);
+    int reply_kind;
+    bit replied;
+    ring_access(node, address, 0, 0, reply_kind, value, replied);
+    checks.record("ring_read", replied && reply_kind == 2,
+                  $sformatf("ring read of node %0d address %0d answered with kind %0d", node, address, reply_kind));
+  endtask
+
+  // Every register of the top and of each slice against the model, with the core at rest.
+  task automatic ring_check_registers(input int slice_count = 2);
+    for (int n = 0; n < 5 + 6 * slice_count; n++) begin
+      int    node;
+      int    address;
+      int    value;
+      int    ignore;
+      string name;
+      node    = (n < 5) ? 0 : 1 + (register_slice_first + (n - 5) / 6) % SLICES;
+      address = (n < 5) ? n : (n - 5) % 6;
+      ignore  = 0;
+      if (node == 0) begin
+        value = model.top_register(address);
+        name  = $sformatf("register_top_%0d", address);
+        if (address == 3)
+          ignore = model.error_unsure;
+      end else begin
+        value = model.slice_register(node - 1, address);
+        name  = $sformatf("register_slice_%0d", address);
+        if (address == 4 && model.slices[node - 1].last_status_either)
+          ignore = 32'h3800;
+      end
+      ring_expect(node, address, 0, 0, 2, value, name, ignore);
+    end
+    register_slice_first = (register_slice_first + slice_count) % SLICES;
+  endtask
+
+  // ==========================================================================
+  // Waiting
+  // ==========================================================================
+  task automatic wait_lookups(input int limit = 20000);
+    int cycles;
+    cycles = 0;
+    while (!lanes_idle() && cycles < limit) begin
+      tick();
+      cycles++;
+    end
+    checks.record("lookups_finish", lanes_idle(),
+                  $sformatf("edge %0d: lookups still outstanding after %0d cycles", core_edge, limit));
+  endtask
+
+  task automatic wait_updates(input int limit = 40000, input bit allow_drain = 0);
+    int cycles;
+    cycles = 0;
+    if (updates_stuck)
+      limit = 500;
+    while (!updates_idle(allow_drain) && cycles < limit) begin
+      tick();
+      cycles++;
+    end
+    if (!updates_idle(allow_drain))
+      updates_stuck = 1;
+    checks.record("updates_finish", updates_idle(allow_drain),
+                  $sformatf("edge %0d: %0d updates unanswered after %0d cycles", core_edge,
+                            model.pending.size() + upd_queue.size(), limit));
+  endtask
+
+  task automatic settle();
+    wait_lookups();
+    wait_updates();
+    for (int cycles = 0; cycles < 2000 && cpl_auto && !completions_idle(); cycles++)
+      tick();
+    checks.record("completions_finish", completions_idle() || !cpl_auto,
+                  $sformatf("edge %0d: completions not sent", core_edge));
+    tick(12);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  task automatic core_reset_low();
+    core_rst_n     = 1'b0;
+    core_fall_edge = core_edge;
+    core_rise_edge = NEVER;
+    cpl_due.delete();
+    cpl_pool.delete();
+    cpl_forced.delete();
+  endtask
+
+  task automatic core_reset_high();
+    core_rst_n     = 1'b1;
+    core_rise_edge = core_edge;
+    ready_seen     = 0;
+    upd_ready_seen = 0;
+  endtask
+
+  task automatic ring_reset_low();
+    ring_rst_n     = 1'b0;
+    ring_fall_edge = ring_edge;
+    ring_rise_edge = NEVER;
+  endtask
+
+  task automatic ring_reset_high();
+    ring_rst_n     = 1'b1;
+    ring_rise_edge = ring_edge;
+  endtask
+
+  function automatic real core_reset_ns();
+    real core_ns;
+    core_ns = 16.0 * core_period;
+    return (core_ns > 3.0 * RING_PERIOD) ? core_ns : 3.0 * RING_PERIOD;
+  endfunction
+
+  // Core reset at its minimum length; requesters and memory controller reset with it.
+  task automatic core_reset_pulse(input real length_ns = 0.0);
+    core_reset_low();
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_queue[lane].delete();
+      lane_taken[lane] = 0;
+    end
+    upd_queue.delete();
+    upd_taken = 0;
+    #((length_ns > 0.0) ? length_ns : core_reset_ns());
+    core_reset_high();
+  endtask
+
+  task automatic ring_reset_pulse();
+    ring_reset_low();
+    #(6.0 * RING_PERIOD);
+    ring_reset_high();
+  endtask
+
+  // Waits for the ring to take requests again after a ring reset.
+  task automatic ring_after_reset();
+    while (ring_edge < ring_rise_edge + RING_READY - 1)
+      ring_tick();
+  endtask
+
+  // ==========================================================================
+  // Extent set-up
+  // ==========================================================================
+  task automatic populate(input int hosts_per_slice, input int extents_per_host, input int perm_fixed = 0);
+    logic [127:0] words[$];
+    stimulus.add_hosts(hosts_per_slice);
+    stimulus.populate_words(extents_per_host, perm_fixed, words);
+    foreach (words[i])
+      void'(raw_update(words[i]));
+    wait_updates();
+  endtask
+
+  function automatic void queue_random_update();
+    logic [127:0] word;
+    if (stimulus.random_update(word))
+      void'(raw_update(word));
+  endfunction
+
+  task automatic background_traffic();
+    while (background_on) begin
+      for (int lane = 0; lane < LANES; lane++)
+        if (lane_queue[lane].size() < 2 && int'($urandom % 100) < background_rate) begin
+          int spid;
+          int block;
+          int opcode;
+          stimulus.pick_key(int'($urandom % SLICES), spid, block, opcode);
+          lookup(lane, spid, block, opcode);
+        end
+      if (background_updates && upd_queue.size() == 0 && ($urandom % 100) < 4)
+        queue_random_update();
+      tick();
+    end
+  endtask
+
+  // One isolated lookup per slice, so that every run measures uncontended latency.
+  task automatic probe_latency();
+    settle();
+    for (int s = 0; s < SLICES; s++) begin
+      int spid;
+      int block;
+      int opcode;
+      stimulus.pick_key(s, spid, block, opcode);
+      lookup(s, spid, block, opcode);
+      tick(WINDOW + 2);
+    end
+    wait_lookups();
+  endtask
+
+  // ==========================================================================
+  // Test: workload
+  // ==========================================================================
+  task automatic test_workload();
+    populate(3, 6);
+    cpl_auto = 1;
+    for (int burst = 0; burst < 8; burst++) begin
+      int cycles;
+      int accepted;
+      cycles = 280;
+      measure_on       = 1;
+      measure_accepted = 0;
+      measure_first    = -1;
+      measure_last     = -1;
+      for (int c = 0; c < cycles; c++) begin
+        int order[LANES];
+        for (int lane = 0; lane < LANES; lane++)
+          order[lane] = lane;
+        for (int lane = LANES - 1; lane > 0; lane--) begin
+          int other;
+          int keep;
+          other        = int'($urandom % (lane + 1));
+          keep         = order[lane];
+          order[lane]  = order[other];
+          order[other] = keep;
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+          int spid;
+          int block;
+          int opcode;
+          stimulus.pick_key(order[lane], spid, block, opcode);
+          lookup(lane, spid, block, opcode);
+        end
+      end
+      wait_lookups();
+      measure_on = 0;
+      accepted   = measure_accepted;
+      burst_accepted += accepted;
+      burst_cycles   += measure_last - measure_first + 1;
+      checks.record("throughput_eight", accepted == LANES * (measure_last - measure_first + 1),
+                    $sformatf("burst %0d: %0d lookups accepted in %0d cycles",
+                              burst, accepted, measure_last - measure_first + 1));
+
+      // updates between bursts
+      for (int k = 0; k < 6; k++)
+        queue_random_update();
+      wait_updates();
+      for (int cycles_left = 0; cycles_left < 200 && !completions_idle(); cycles_left++)
+        tick();
+    end
+    settle();
+    ring_expect(0, 1, 0, 0, 2, model.top_register(1), "register_gen");
+    ring_expect(0, 2, 0, 0, 2, model.top_register(2), "register_drain");
+    $display("FIGURE lookups_per_cycle %0.3f", (burst_cycles > 0) ? real'(burst_accepted) / real'(burst_cycles) : 0.0);
+  endtask
+
+  // ==========================================================================
+  // Test: contention
+  // ==========================================================================
+  task automatic test_contention();
+    populate(2, 4);
+    cpl_auto = 1;
+
+    // several lanes on one slice in one cycle
+    for (int rep = 0; rep < 21; rep++) begin
+      int count;
+      int slice;
+      int lanes[$];
+      int seen[$];
+      int latencies[$];
+      count = 2 + rep % 7;
+      slice = int'($urandom % SLICES);
+      for (int lane = 0; lane < LANES; lane++)
+        lanes.push_back(lane);
+      lanes.shuffle();
+      for (int i = 0; i < count; i++) begin
+        int spid;
+        int block;
+        int opcode;
+        stimulus.pick_key(slice, spid, block, opcode);
+        lookup(lanes[i], spid, block, opcode);
+      end
+      wait_lookups();
+      for (int i = 0; i < count; i++)
+        latencies.push_back(last_latency[lanes[i]]);
+      latencies.sort();
+      for (int i = 0; i < count; i++)
+        seen.push_back(LOOKUP_LATENCY + i);
+      checks.record("contention_latencies", latencies == seen,
+                    $sformatf("%0d lanes on slice %0d: latencies %p", count, slice, latencies));
+      tick(WINDOW + 2);
+    end
+
+    // all lanes saturating one slice
+    for (int rep = 0; rep < 2; rep++) begin
+      int slice;
+      int first;
+      int last;
+      int worst_gap;
+      slice = int'($urandom % SLICES);
+      for (int lane = 0; lane < LANES; lane++)
+        response_edges[lane].delete();
+      record_response_edges = 1;
+      for (int n = 0; n < 48; n++)
+        for (int lane = 0; lane < LANES; lane++) begin
+          int spid;
+          int block;
+          int opcode;
+          stimulus.pick_key(slice, spid, block, opcode);
+          lookup(lane, spid, block, opcode);
+        end
+      wait_lookups();
+      record_response_edges = 0;
+      first     = NEVER;
+      last      = 0;
+      worst_gap = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (response_edges[lane][0] < first)
+          first = response_edges[lane][0];
+        if (response_edges[lane][$] > last)
+          last = response_edges[lane][$];
+        for (int i = 1; i < response_edges[lane].size(); i++)
+          if (response_edges[lane][i] - response_edges[lane][i-1] > worst_gap)
+            worst_gap = response_edges[lane][i] - response_edges[lane][i-1];
+      end
+      checks.record("contention_one_per_cycle", last - first + 1 == 48 * LANES,
+                    $sformatf("slice %0d: %0d lookups answered over %0d cycles", slice, 48 * LANES, last - first + 1));
+      checks.record("contention_round_robin", worst_gap <= LANES,
+                    $sformatf("slice %0d: a lane waited %0d cycles between responses", slice, worst_gap));
+      tick(WINDOW + 2);
+    end
+
+    // two slices, four lanes each
+    begin
+      int first;
+      int last;
+      for (int lane = 0; lane < LANES; lane++)
+        response_edges[lane].delete();
+      record_response_edges = 1;
+      for (int n = 0; n < 40; n++)
+        for (int lane = 0; lane < LANES; lane++) begin
+          int spid;
+          int block;
+          int opcode;
+          stimulus.pick_key((lane < 4) ? 2 : 5, spid, block, opcode);
+          lookup(lane, spid, block, opcode);
+        end
+      wait_lookups();
+      record_response_edges = 0;
+      first = NEVER;
+      last  = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (response_edges[lane][0] < first)
+          first = response_edges[lane][0];
+        if (response_edges[lane][$] > last)
+          last = response_edges[lane][$];
+      end
+      checks.record("contention_two_slices", last - first + 1 == 40 * 4,
+                    $sformatf("two slices: %0d lookups answered over %0d cycles", 40 * LANES, last - first + 1));
+      tick(WINDOW + 2);
+    end
+
+    // one lane behind a contended head, then free mixed traffic
+    for (int lane = 1; lane < LANES; lane++)
+      for (int n = 0; n < 6; n++) begin
+        int spid;
+        int block;
+        int opcode;
+        stimulus.pick_key(1, spid, block, opcode);
+        lookup(lane, spid, block, opcode);
+      end
+    for (int n = 0; n < 6; n++) begin
+      int spid;
+      int block;
+      int opcode;
+      stimulus.pick_key((n % 2) ? 1 : 6, spid, block, opcode);
+      lookup(0, spid, block, opcode);
+    end
+    wait_lookups();
+    for (int c = 0; c < 400; c++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        if (lane_queue[lane].size() < 3) begin
+          int spid;
+          int block;
+          int opcode;
+          stimulus.pick_key(int'($urandom % SLICES), spid, block, opcode);
+          lookup(lane, spid, block, opcode);
+        end
+      tick();
+    end
+    wait_lookups();
+  endtask
+
+  // ==========================================================================
+  // Test: fill
+  // ==========================================================================
+  task automatic test_fill();
+    int spid_other;
+    int filled[$];
+    int released[$];
+    int handles[int];
+    int perms[int];
+    cpl_auto = 1;
+
+    // host 0x008 alone in slice 1
+    void'(add_extent(12'h008, 100, 199, 3, 12'h0A1));
+    wait_updates();
+    spid_other = stimulus.spid_for_slice(1);
+    while (spid_other == 12'h001 || spid_other == 12'h008)
+      spid_other = stimulus.spid_for_slice(1);
+    lookup(0, 12'h001, 150, 0);
+    lookup(1, 12'h008, 150, 0);
+    lookup(2, 12'h008, 99, 0);
+    lookup(3, 12'h008, 200, 1);
+    lookup(4, 12'h008, 100, 1);
+    lookup(5, 12'h008, 199, 0);
+    lookup(6, spid_other, 150, 0);
+    lookup(7, 12'h001, 0, 0);
+    wait_lookups();
+
+    // fill slice 1 with both hosts interleaved, in key order
+    for (int i = 1; i < 511; i += 2)
+      filled.push_back(i);
+    for (int i = 0; i < 511; i += 2)
+      filled.push_back(i);
+    foreach (filled[k]) begin
+      int i;
+      int spid;
+      int base;
+      i    = filled[k];
+      spid = (i % 2) ? 12'h001 : 12'h008;
+      base = 1000 + 64 * (i / 2) + ((i % 2) ? 0 : 32);
+      handles[i] = int'($urandom % 4096);
+      perms[i]   = random_range(1, 3);
+      void'(add_extent(spid, base, base + 19, perms[i], handles[i]));
+    end
+    wait_updates(400000);
+    checks.record("fill_count", model.slices[1].count == SLICE_CAPACITY,
+                  $sformatf("model holds %0d extents in slice 1", model.slices[1].count));
+    ring_expect(2, 4, 0, 0, 2, model.slice_register(1, 4), "register_tree");
+
+    // full slice refuses one more
+    void'(add_extent(12'h001, 32'h30_0000, 32'h30_0010, 3, 1));
+    wait_updates();
+
+    // first, last and gap blocks of every extent
+    foreach (model.slices[1].extents[spid]) begin
+      foreach (model.slices[1].extents[spid][i]) begin
+        extent_t e;
+        int      lane;
+        e    = model.slices[1].extents[spid][i];
+        lane = int'($urandom % LANES);
+        lookup(lane, spid, e.base, 0);
+        lookup(lane, spid, e.last, 1);
+        lookup(lane, spid, e.base - 1, 0);
+        lookup(lane, spid, e.last + 1, 1);
+        lookup(lane, spid, (e.base + e.last) / 2, int'($urandom % 4));
+      end
+      wait_lookups();
+    end
+
+    // releases and failed releases
+    for (int k = 0; k < 6; k++) begin
+      int i;
+      int spid;
+      int base;
+      i    = 2 * random_range(0, 254) + 1;
+      while (released.size() > 0 && i == released[$])
+        i = 2 * random_range(0, 254) + 1;
+      spid = 12'h001;
+      base = 1000 + 64 * (i / 2);
+      void'(release_extent(spid, base, base + 19, handles[i]));
+      released.push_back(i);
+    end
+    wait_updates();
+    begin
+      int i;
+      int base;
+      i    = released[0];
+      base = 1000 + 64 * (i / 2);
+      void'(release_extent(12'h001, base, base + 19, handles[i]));
+      void'(release_extent(12'h001, base + 64, base + 64 + 19, handles[i + 2] ^ 1));
+      void'(release_extent(12'h001, base + 128, base + 128 + 18, handles[i + 4]));
+      wait_updates();
+
+      // overlapping below a released extent
+      void'(add_extent(12'h001, base - 10, base + 9, 1, 12'h777));
+      wait_updates();
+      lookup(0, 12'h001, base - 10, 0);
+      lookup(1, 12'h001, base + 5, 0);
+      lookup(2, 12'h001, base + 5, 1);
+      lookup(3, 12'h001, base + 15, 0);
+      lookup(4, 12'h001, base - 11, 0);
+      lookup(5, 12'h001, base + 10, 0);
+      wait_lookups();
+    end
+
+    // fill again to capacity
+    for (int k = 1; k < released.size(); k++) begin
+      int base;
+      base = 1000 + 64 * (released[k] / 2);
+      void'(add_extent(12'h001, base + 1, base + 18, 3, k));
+    end
+    void'(add_extent(12'h008, 32'h20_0000, 32'h20_0000, 3, 9));
+    void'(add_extent(12'h008, 32'h20_0002, 32'h20_0002, 3, 9));
+    wait_updates();
+    checks.record("fill_count", model.slices[1].count == SLICE_CAPACITY,
+                  $sformatf("model holds %0d extents in slice 1", model.slices[1].count));
+    void'(add_extent(12'h008, 32'h20_0001, 32'h20_0001, 3, 9));
+    wait_updates();
+    lookup(0, 12'h008, 32'h20_0000, 0);
+    lookup(1, 12'h008, 32'h20_0001, 0);
+    lookup(2, 12'h008, 32'h20_0002, 1);
+    wait_lookups();
+
+    // highest and lowest keys
+    lookup(0, 12'hFFF, 32'h3F_FFFF, 0);
+    lookup(1, 12'h000, 0, 0);
+    wait_lookups();
+    void'(add_extent(12'hFFF, 32'h3F_FFF0, 32'h3F_FFFF, 1, 12'hFFF));
+    void'(add_extent(12'h000, 0, 0, 2, 0));
+    wait_updates();
+    lookup(0, 12'hFFF, 32'h3F_FFFF, 0);
+    lookup(1, 12'hFFF, 32'h3F_FFFF, 1);
+    lookup(2, 12'hFFF, 32'h3F_FFEF, 0);
+    lookup(3, 12'h000, 0, 0);
+    lookup(4, 12'h000, 0, 1);
+    lookup(5, 12'h000, 1, 1);
+    lookup(6, 12'hFFF, 32'h3F_FFF0, 2);
+    lookup(7, 12'hFFF, 32'h3F_FFF0, 3);
+    wait_lookups();
+
+    // overlap and not-found errors, shared ranges
+    void'(add_extent(12'hFFF, 32'h3F_FFF0, 32'h3F_FFFF, 3, 1));
+    void'(add_extent(12'hFFF, 32'h3F_FF00, 32'h3F_FFF0, 3, 1));
+    void'(add_extent(12'hFFF, 32'h3F_FFFF, 32'h3F_FFFF, 3, 1));
+    void'(add_extent(12'h0FF, 32'h3F_FFF0, 32'h3F_FFFF, 3, 1));
+    void'(release_extent(12'hFFF, 32'h3F_FFF0, 32'h3F_FFFE, 12'hFFF));
+    void'(release_extent(12'h0FF, 32'h3F_FFF0, 32'h3F_FFFF, 2));
+    wait_updates();
+    lookup(0, 12'h0FF, 32'h3F_FFF8, 1);
+    lookup(1, 12'hFFF, 32'h3F_FFF8, 1);
+    wait_lookups();
+
+    // malformed updates
+    begin
+      logic [127:0] word;
+      word = update_word(OP_ADD, 0, 12'h123, 10, 20, 3, 1);
+      word[84] = 1'b1;
+      void'(raw_update(word));
+      word = update_word(OP_ADD, 0, 12'h123, 10, 20, 3, 1);
+      word[127] = 1'b1;
+      void'(raw_update(word));
+      void'(raw_update(update_word(2, 0, 12'h123, 10, 20, 3, 1)));
+      void'(raw_update(update_word(3, 0, 12'h123, 10, 20, 3, 1)));
+      void'(raw_update(update_word(OP_ADD, 0, 12'h123, 21, 20, 3, 1)));
+      void'(raw_update(update_word(OP_RELEASE, 0, 12'h123, 21, 20, 3, 1)));
+      void'(raw_update(update_word(OP_ADD, 0, 12'h123, 10, 20, 0, 1)));
+      void'(raw_update(update_word(OP_RELEASE, 0, 12'h123, 10, 20, 0, 1)));
+      wait_updates();
+      lookup(0, 12'h123, 15, 0);
+      wait_lookups();
+      settle();
+      ring_expect(0, 3, 0, 0, 2, model.top_register(3), "register_error", model.error_unsure);
+      ring_expect(0, 3, 1, ERR_MALFORMED, 2, 0, "register_error_write");
+      model.error_bits = model.error_bits & ~ERR_MALFORMED;
+      ring_expect(0, 3, 0, 0, 2, model.top_register(3), "register_error_clear", model.error_unsure);
+    end
+    settle();
+    ring_check_registers();
+  endtask
+
+  // ==========================================================================
+  // Test: drain
+  // ==========================================================================
+  task automatic grant_burst(input int count);
+    for (int k = 0; k < count; k++) begin
+      int spid;
+      int block;
+      int opcode;
+      int slice;
+      slice = k % SLICES;
+      if (stimulus.grant_key(slice, spid, block, opcode))
+        lookup(k % LANES, spid, block, opcode);
+    end
+    wait_lookups();
+  endtask
+
+  function automatic int release_one(int slice);
+    logic [127:0] word;
+    if (!stimulus.release_of(slice, word))
+      return -1;
+    return raw_update(word);
+  endfunction
+
+  // Retires every grant of one generation through the memory controller.
+  task automatic retire_generation(input int gen9, input int keep = 0);
+    int left;
+    left = (cpl_pool.exists(gen9) ? cpl_pool[gen9] : 0);
+    foreach (cpl_due[i])
+      if (cpl_due[i].gen9 == gen9)
+        left++;
+    left = left - keep;
+    while (left > 0) begin
+      int count;
+      count = (left > 100) ? 100 : left;
+      count = take_from_pool(gen9, count);
+      if (count == 0)
+        break;
+      force_completions(4'b0001, gen9, count, 0, 0, 0, 0, 0, 0);
+      left = left - count;
+    end
+    tick(cpl_forced.size() + 8);
+  endtask
+
+  task automatic test_drain();
+    int positions[SLICES];
+    int seventeenth;
+    populate(1, 8, 3);
+    cpl_auto = 0;
+
+    // Releases leave the update port three cycles apart, and a release takes two
+    // cycles longer for each record behind it. The record positions below bring the
+    // markers of slices 7, 5, 3 into one cycle and those of 6, 4, 2 into the next,
+    // in reverse slice order of acceptance.
+    grant_burst(16);
+    positions = '{1, 1, 4, 4, 7, 7, 2, 2};
+    for (int i = 0; i < SLICES; i++) begin
+      extent_t e;
+      e = model.slices[SLICES - 1 - i].extents[stimulus.hosts[SLICES - 1 - i][0]][positions[i]];
+      void'(release_extent(e.spid, e.base, e.last, e.handle));
+    end
+    tick(60);
+    grant_burst(8);
+    tick(300);
+    checks.record("drain_withheld", model.drain_responses == 0,
+                  $sformatf("%0d release responses while grants were outstanding", model.drain_responses));
+
+    // eight more, with grants on each new generation
+    for (int s = 0; s < SLICES; s++) begin
+      void'(release_one((s + 3) % SLICES));
+      tick(40);
+      grant_burst(4);
+    end
+    wait_updates(4000, 1);
+    ring_expect(0, 2, 0, 0, 2, model.top_register(2), "register_drain");
+
+    // the seventeenth release waits for a credit
+    seventeenth = release_one(6);
+    tick(10);
+    void'(add_extent(stimulus.hosts[2][0], 32'h3F_0000, 32'h3F_0004, 3, 1));
+    tick(200);
+    checks.record("seventeenth_release_waits", !upd_ready && model.pending.exists(seventeenth) && upd_queue.size() == 1,
+                  $sformatf("upd_ready %0d, update queue %0d", upd_ready, upd_queue.size()));
+    if (model.pending.exists(seventeenth)) begin
+      update_t u;
+      u = model.pending[seventeenth];
+      lookup(3, u.spid, u.base, 0);
+      wait_lookups();
+      checks.record("seventeenth_release_not_performed", last_status[3] == RSP_GRANT_READ,
+                    $sformatf("lookup of the waiting release's extent answered with status %0d", last_status[3]));
+    end
+
+    // completion errors with the core at rest
+    settle_quiet();
+    force_completions(4'b0001, (model.gen + 200) % GEN_MODULO, 3, 0, 0, 0, 0, 0, 0);
+    tick(10);
+    force_completions(4'b0001, model.gen % GEN_MODULO, 0, 0, 0, 0, 0, 0, 0);
+    tick(10);
+    begin
+      int g;
+      int n;
+      g = model.gen % GEN_MODULO;
+      grant_burst(8);
+      n = model.current_outstanding();
+      tick(12);
+
+      // four valid completions of one generation in one cycle
+      void'(take_from_pool(g, 4));
+      force_completions(4'b1111, g, 1, g, 1, g, 1, g, 1);
+      tick(12);
+      ring_expect(0, 4, 0, 0, 2, model.top_register(4), "completion_ports_same_generation");
+
+      // a group of one generation over its counter, and a count of 0
+      n = model.current_outstanding();
+      force_completions(4'b1111, g, 1, g, n, g, n - 2, g, 0);
+      tick(12);
+      ring_expect(0, 4, 0, 0, 2, model.top_register(4), "completion_group_dropped");
+
+      // the same generation again, within its counter
+      void'(take_from_pool(g, 1));
+      void'(take_from_pool(g, n - 2));
+      force_completions(4'b0101, g, 1, 0, 0, g, n - 2, 0, 0);
+      tick(12);
+      ring_expect(0, 4, 0, 0, 2, model.top_register(4), "completion_group_applied");
+      ring_expect(0, 3, 0, 0, 2, model.top_register(3), "register_error", model.error_unsure);
+      ring_expect(0, 3, 1, ERR_NOT_LIVE, 2, 0, "register_error_write");
+      model.error_bits = model.error_bits & ~ERR_NOT_LIVE;
+      ring_expect(0, 3, 0, 0, 2, model.top_register(3), "register_error_clear", model.error_unsure);
+      ring_expect(0, 3, 1, ERR_OVERCOUNT | ERR_ZERO, 2, 0, "register_error_write");
+      model.error_bits = model.error_bits & ~(ERR_OVERCOUNT | ERR_ZERO);
+      ring_expect(0, 3, 0, 0, 2, model.top_register(3), "register_error_clear", model.error_unsure);
+    end
+
+    // drain generation by generation, holding one grant back each time
+    for (int g = 0; g < 40 && (cpl_pool.size() > 0 || cpl_due.size() > 0); g++) begin
+      int gen9;
+      int earlier;
+      if (cpl_due.size() > 0)
+        gen9 = cpl_due[0].gen9;
+      else
+        void'(cpl_pool.first(gen9));
+      earlier = model.drain_responses;
+      retire_generation(gen9, 1);
+      tick(40);
+      checks.record("drain_waits_for_last_grant", model.drain_responses == earlier || gen9 == model.gen % GEN_MODULO,
+                    $sformatf("release answered with a grant of generation %0d outstanding", gen9));
+      retire_generation(gen9, 0);
+      tick(40);
+    end
+    cpl_auto = 1;
+    wait_updates(3000);
+    settle();
+    ring_check_registers();
+  endtask
+
+  task automatic settle_quiet();
+    wait_lookups();
+    tick(20);
+  endtask
+
+  // ==========================================================================
+  // Test: limit
+  // ==========================================================================
+  task automatic stream_grants(input int cycles, input bit until_limit);
+    for (int c = 0; c < cycles; c++) begin
+      if (until_limit && limit_high_since >= 0)
+        break;
+      for (int lane = 0; lane < LANES; lane++)
+        if (lane_queue[lane].size() < 4) begin
+          int spid;
+          int block;
+          int opcode;
+          if (stimulus.grant_key((lane + c) % SLICES, spid, block, opcode))
+            lookup(lane, spid, block, opcode);
+        end
+      tick();
+    end
+  endtask
+
+  task automatic test_limit();
+    int responses_before;
+    int release_id;
+    populate(1, 2, 3);
+    cpl_auto = 0;
+
+    stream_grants(12000, 1);
+    checks.record("limit_reached", limit_high_since >= 0,
+                  $sformatf("%0d grants outstanding after streaming", model.current_outstanding()));
+    stream_grants(120, 0);
+    checks.record("limit_backpressure", req_ready == 8'h00,
+                  $sformatf("req_ready %02h with the grant limit reached", req_ready));
+    tick(10);
+    ring_expect(0, 4, 0, 0, 2, model.top_register(4), "register_outstanding");
+
+    // completions bring the counter below the limit
+    begin
+      int g;
+      int count;
+      g = model.gen % GEN_MODULO;
+      count = take_from_pool(g, 300);
+      for (int k = 0; k < count; k += 100)
+        force_completions(4'b0001, g, (count - k < 100) ? count - k : 100, 0, 0, 0, 0, 0, 0);
+      responses_before = responses_total;
+      stream_grants(60, 0);
+      checks.record("limit_resumes", responses_total > responses_before,
+                    "no responses after completions brought the counter below the limit");
+      stream_grants(200, 1);
+    end
+
+    // a release drains the full generation
+    release_id = release_one(3);
+    stream_grants(400, 0);
+    checks.record("limit_release_waits", model.pending.exists(release_id),
+                  "release answered with grants outstanding");
+    stream_grants(40, 0);
+    settle_quiet();
+    cpl_auto = 1;
+    wait_updates(40000);
+    settle();
+    ring_check_registers();
+  endtask
+
+  // ==========================================================================
+  // Test: update response stall
+  // ==========================================================================
+  task automatic test_update_stall();
+    int answered;
+    populate(2, 4);
+    cpl_auto = 1;
+    background_rate    = 40;
+    background_updates = 0;
+    background_on      = 1;
+    fork
+      background_traffic();
+    join_none
+
+    answered = update_responses;
+    rsp_ready_mode = 1;
+    for (int k = 0; k < 40; k++)
+      queue_random_update();
+    void'(raw_update(update_word(3, 0, 12'h010, 1, 2, 3, 4)));
+    tick(600);
+    checks.record("stall_holds_updates", !upd_ready && upd_queue.size() > 0,
+                  $sformatf("upd_ready %0d with %0d updates queued and responses held", upd_ready, upd_queue.size()));
+    checks.record("stall_no_response", update_responses == answered,
+                  $sformatf("%0d update responses taken while upd_rsp_ready was low", update_responses - answered));
+    rsp_ready_mode = 2;
+    wait_updates(40000);
+    for (int k = 0; k < 30; k++)
+      queue_random_update();
+    wait_updates(40000);
+    rsp_ready_mode = 0;
+    background_on = 0;
+    tick(2);
+    settle();
+    ring_check_registers();
+  endtask
+
+  // ==========================================================================
+  // Test: core reset
+  // ==========================================================================
+  task automatic test_reset_core();
+    extent_t earlier[$];
+    int      reply_kind;
+    int      reply_data;
+    bit      replied;
+
+    populate(2, 3);
+    cpl_auto = 1;
+    foreach (stimulus.hosts[s])
+      foreach (stimulus.hosts[s][h])
+        if (model.slices[s].extents.exists(stimulus.hosts[s][h]))
+          foreach (model.slices[s].extents[stimulus.hosts[s][h]][i])
+            earlier.push_back(model.slices[s].extents[stimulus.hosts[s][h]][i]);
+
+    // mid-traffic, with requests offered through the reset
+    background_rate    = 70;
+    background_updates = 1;
+    background_on      = 1;
+    fork
+      background_traffic();
+    join_none
+    tick(150);
+    background_on = 0;
+    #(core_period * real'(random_range(1, 99)) / 100.0);
+    fork
+      core_reset_pulse();
+      begin
+        #(0.2);
+        for (int lane = 0; lane < LANES; lane++) begin
+          extent_t e;
+          e = earlier[$urandom % earlier.size()];
+          lookup(lane, e.spid, e.base, (e.perm & 1) ? 0 : 1);
+        end
+        void'(add_extent(stimulus.hosts[4][0], 32'h3E_0000, 32'h3E_0010, 3, 7));
+      end
+    join
+    contention_until = core_edge + 30;
+    wait_lookups();
+    wait_updates();
+    foreach (earlier[i])
+      if (i < 64)
+        lookup(i % LANES, earlier[i].spid, earlier[i].base, 0);
+    lookup(0, stimulus.hosts[4][0], 32'h3E_0008, 1);
+    wait_lookups();
+    stimulus.forget_hosts();
+    settle();
+    ring_check_registers();
+
+    // ring accesses while the core is held in reset
+    core_reset_low();
+    ring_tick(4);
+    for (int node = 0; node <= 8; node++) begin
+      ring_expect(node, 0, 0, 0, 3, 0, "ring_error_in_core_reset");
+      ring_expect(node, (node == 0) ? 3 : 5, 1, 1, 3, 0, "ring_error_in_core_reset");
+    end
+    core_reset_high();
+    tick(8);
+    discard_pending_stimulus();
+    ring_expect(0, 0, 0, 0, 2, TOP_ID, "register_top_id");
+    ring_expect(4, 0, 0, 0, 2, SLICE_ID, "register_slice_id");
+
+    // core reset in each cycle of a ring access
+    for (int k = 0; k < 26; k++) begin
+      int node;
+      int kind;
+      node = k % 9;
+      kind = (k % 3 == 2) ? 1 : 0;
+      fork
+        ring_access(node, (kind == 1) ? ((node == 0) ? 3 : 5) : 0, kind, (kind == 1) ? 1 : 0,
+                    reply_kind, reply_data, replied);
+        begin
+          ring_tick(k);
+          #(RING_PERIOD * real'(random_range(0, 99)) / 100.0);
+          core_reset_pulse();
+        end
+      join
+      checks.record("ring_reset_race_reply",
+                    replied && (reply_kind == 3 || (kind == 0 && reply_data == ((node == 0) ? TOP_ID : SLICE_ID)) ||
+                                (kind == 1 && reply_data == 0)),
+                    $sformatf("core reset %0d ring cycles into an access of node %0d: kind %0d data %08h",
+                              k, node, reply_kind, reply_data));
+      while (core_edge < core_rise_edge + READY_AFTER + 2)
+        tick();
+    end
+
+    // normal operation after the last reset
+    stimulus.forget_hosts();
+    populate(1, 2);
+    probe_latency();
+    settle();
+    ring_check_registers();
+  endtask
+
+
+  function automatic void discard_pending_stimulus();
+    for (int lane = 0; lane < LANES; lane++)
+      lane_queue[lane].delete();
+    upd_queue.delete();
+  endfunction
+
+  // ==========================================================================
+  // Test: ring reset
+  // ==========================================================================
+  task automatic test_reset_ring();
+    int reply_kind;
+    int reply_data;
+    bit replied;
+
+    populate(2, 3);
+    cpl_auto           = 1;
+    background_rate    = 50;
+    background_updates = 1;
+    background_on      = 1;
+    fork
+      background_traffic();
+    join_none
+
+    ring_expect(0, 0, 0, 0, 2, TOP_ID, "register_top_id");
+    ring_tick(3);
+    #(RING_PERIOD * real'(random_range(1, 99)) / 100.0);
+    ring_reset_pulse();
+    ring_after_reset();
+    ring_expect(3, 0, 0, 0, 2, SLICE_ID, "ring_first_access_after_reset");
+    ring_expect(0, 0, 0, 0, 2, TOP_ID, "register_top_id");
+
+    // a flit offered during the reset is dropped
+    ring_reset_low();
+    ring_tick(4);
+    ring_access(0, 0, 0, 0, reply_kind, reply_data, replied, 1);
+    checks.record("ring_dropped_in_reset", !replied, "flit offered during ring reset was answered");
+    ring_reset_high();
+    ring_after_reset();
+    ring_expect(5, 0, 0, 0, 2, SLICE_ID, "ring_first_access_after_reset");
+
+    // ring reset in each cycle of an access
+    for (int k = 0; k < 24; k++) begin
+      int node;
+      int kind;
+      node = (k * 5) % 9;
+      kind = (k % 4 == 3) ? 1 : 0;
+      fork
+        ring_access(node, (kind == 1) ? ((node == 0) ? 3 : 5) : 0, kind, 0,
+                    reply_kind, reply_data, replied, 1);
+        begin
+          ring_tick(k);
+          #(RING_PERIOD * real'(random_range(0, 99)) / 100.0);
+          ring_reset_pulse();
+        end
+      join
+      checks.record("ring_reset_race_reply",
+                    !replied || reply_kind == 3 ||
+                    (kind == 0 && reply_data == ((node == 0) ? TOP_ID : SLICE_ID)) || (kind == 1 && reply_data == 0),
+                    $sformatf("ring reset %0d cycles into an access of node %0d: kind %0d data %08h",
+                              k, node, reply_kind, reply_data));
+      ring_after_reset();
+      ring_expect((k % 8) + 1, 0, 0, 0, 2, SLICE_ID, "ring_first_access_after_reset");
+    end
+
+    background_on = 0;
+    tick(2);
+    settle();
+    for (int s = 0; s < SLICES; s++) begin
+      ring_expect(s + 1, 5, 1, 1, 2, 0, "register_clear_write");
+      model.slices[s].clear_counters();
+    end
+    probe_latency();
+    settle();
+    ring_check_registers();
+  endtask
+
+  // ==========================================================================
+  // Test: both resets
+  // ==========================================================================
+  task automatic both_resets(input real ring_offset_ns);
+    if (ring_offset_ns >= 0.0) begin
+      fork
+        core_reset_pulse();
+        begin
+          #(ring_offset_ns);
+          ring_reset_pulse();
+        end
+      join
+    end else begin
+      fork
+        ring_reset_pulse();
+        begin
+          #(-ring_offset_ns);
+          core_reset_pulse();
+        end
+      join
+    end
+    ring_after_reset();
+    while (core_edge < core_rise_edge + READY_AFTER + 2)
+      tick();
+  endtask
+
+  task automatic test_reset_both();
+    real offsets[$];
+    cpl_auto = 1;
+    stimulus.forget_hosts();
+    populate(1, 2);
+    probe_latency();
+    ring_check_registers();
+
+    offsets = '{-23.1, -11.7, -4.3, -1.9, 0.0, 2.2, 5.9, 13.3, 27.5};
+    foreach (offsets[i]) begin
+      int spid;
+      int block;
+      int opcode;
+      #(core_period * real'(random_range(1, 99)) / 100.0);
+      both_resets(offsets[i]);
+      stimulus.forget_hosts();
+      ring_expect(0, 0, 0, 0, 2, TOP_ID, "register_top_id");
+      ring_expect(0, 1, 0, 0, 2, 0, "register_gen");
+      ring_expect((i % 8) + 1, 4, 0, 0, 2, 0, "register_tree");
+      populate(1, 1);
+      stimulus.pick_key(i % SLICES, spid, block, opcode);
+      lookup(i % LANES, spid, block, opcode);
+      void'(release_one(i % SLICES));
+      void'(release_extent(stimulus.hosts[(i + 1) % SLICES][0], 1, 2, 3));
+      settle();
+    end
+    probe_latency();
+    settle();
+    ring_check_registers();
+  endtask
+
+  // ==========================================================================
+  // Test: register ring
+  // ==========================================================================
+  task automatic test_ring();
+    populate(2, 3);
+    cpl_auto = 1;
+    ring_check_registers(SLICES);
+
+    // known traffic, then every counter
+    for (int c = 0; c < 200; c++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        if (($urandom % 2) == 0) begin
+          int spid;
+          int block;
+          int opcode;
+          stimulus.pick_key(int'($urandom % SLICES), spid, block, opcode);
+          lookup(lane, spid, block, opcode);
+        end
+      tick();
+    end
+    for (int s = 0; s < SLICES; s++)
+      void'(release_one(s));
+    void'(add_extent(stimulus.hosts[3][0], 10, 5, 3, 1));
+    void'(add_extent(stimulus.hosts[3][0], 32'h3F_0000, 32'h3F_0000, 3, 1));
+    void'(add_extent(stimulus.hosts[3][0], 32'h3F_0000, 32'h3F_0002, 3, 1));
+    settle();
+    ring_check_registers();
+
+    // outstanding grants of the current generation
+    cpl_auto = 0;
+    grant_burst(24);
+    tick(10);
+    ring_expect(0, 4, 0, 0, 2, model.top_register(4), "register_outstanding");
+    cpl_auto = 1;
+    settle();
+
+    // clear, with and without bit 0
+    ring_expect(4, 5, 1, 0, 2, 0, "register_clear_write");
+    ring_expect(4, 1, 0, 0, 2, model.slice_register(3, 1), "register_lookups");
+    for (int s = 0; s < SLICES; s++) begin
+      ring_expect(s + 1, 5, 1, 32'hFFFF_FFFF, 2, 0, "register_clear_write");
+      model.slices[s].clear_counters();
+    end
+    ring_check_registers();
+
+    // error register, write one to clear
+    force_completions(4'b0001, model.gen % GEN_MODULO, 0, 0, 0, 0, 0, 0, 0);
+    force_completions(4'b0010, 0, 0, (model.gen + 100) % GEN_MODULO, 1, 0, 0, 0, 0);
+    tick(12);
+    ring_expect(0, 3, 0, 0, 2, model.top_register(3), "register_error", model.error_unsure);
+    ring_expect(0, 3, 1, ERR_ZERO, 2, 0, "register_error_write");
+    model.error_bits = model.error_bits & ~ERR_ZERO;
+    ring_expect(0, 3, 0, 0, 2, model.top_register(3), "register_error_clear", model.error_unsure);
+    ring_expect(0, 3, 1, 32'hFFFF_FFFF, 2, 0, "register_error_write");
+    model.error_bits = 0;
+    model.error_unsure = 0;
+    ring_expect(0, 3, 0, 0, 2, 0, "register_error_clear");
+
+    // read-only writes, unknown addresses, nodes above 8
+    for (int address = 0; address < 5; address++)
+      if (address != 3)
+        ring_expect(0, address, 1, 32'h5A5A_5A5A, 3, 0, "ring_write_read_only");
+    for (int s = 0; s < SLICES; s++)
+      for (int address = 0; address < 5; address++)
+        ring_expect(s + 1, address, 1, 32'h1234_5678, 3, 0, "ring_write_read_only");
+    for (int address = 5; address < 32; address += 3) begin
+      ring_expect(0, address, 0, 0, 3, 0, "ring_unknown_address");
+      ring_expect(0, address, 1, 1, 3, 0, "ring_unknown_address");
+    end
+    for (int address = 6; address < 32; address += 5) begin
+      ring_expect(1 + address % 8, address, 0, 0, 3, 0, "ring_unknown_address");
+      ring_expect(1 + address % 8, address, 1, 1, 3, 0, "ring_unknown_address");
+    end
+    for (int node = 9; node < 16; node++) begin
+      ring_expect(node, 0, 0, 0, 3, 0, "ring_node_above_eight");
+      ring_expect(node, 3, 1, 1, 3, 0, "ring_node_above_eight");
+    end
+    ring_check_registers(SLICES);
+    probe_latency();
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  initial begin
+    checks  = new();
+    model   = new(checks);
+    stimulus = new(model);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 0.943;
+    void'($urandom(seed));
+
+    core_clk        = 1'b0;
+    ring_clk        = 1'b0;
+    scan_en         = 1'b0;
+    test_mode       = 1'b0;
+    scan_in         = '0;
+    req_valid       = '0;
+    req_data        = '0;
+    cpl_valid       = '0;
+    cpl_data        = '0;
+    upd_valid       = 1'b0;
+    upd_data        = '0;
+    upd_rsp_ready   = 1'b1;
+    ring_in_valid   = 1'b0;
+    ring_in_data    = '0;
+    core_edge       = 0;
+    ring_edge       = 0;
+    checking        = 0;
+    ring_checking   = 0;
+    random_inputs   = 0;
+    upd_taken       = 0;
+    update_id_next  = 1;
+    rsp_ready_mode  = 0;
+    cpl_auto        = 0;
+    core_fall_edge  = -1;
+    core_rise_edge  = NEVER;
+    ring_fall_edge  = -1;
+    ring_rise_edge  = NEVER;
+    ready_seen      = 0;
+    upd_ready_seen  = 0;
+    contention_until = 0;
+    ring_sequence   = 0;
+    ring_tickets_issued = 0;
+    ring_tickets_done   = 0;
+    register_slice_first = 0;
+    ring_replied    = 0;
+    ring_reply_kind = 0;
+    ring_reply_data = 0;
+    ring_request_edge = 0;
+    max_uncontended_latency = 0;
+    uncontended_lookups = 0;
+    measure_on      = 0;
+    measure_accepted = 0;
+    measure_first   = -1;
+    measure_last    = -1;
+    burst_accepted  = 0;
+    burst_cycles    = 0;
+    limit_high_since = -1;
+    limit_reached   = 0;
+    limit_gen       = 0;
+    responses_total = 0;
+    update_responses = 0;
+    updates_stuck    = 0;
+    background_on   = 0;
+    background_rate = 0;
+    background_updates = 0;
+    record_response_edges = 0;
+    prev_upd_rsp_valid = 0;
+    prev_upd_rsp_ready = 1;
+    prev_upd_rsp_data  = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_taken[lane]          = 0;
+      tag_next[lane]            = int'($urandom % 4096);
+      lane_busy_until[lane]     = -1000;
+      last_latency[lane]        = 0;
+      last_status[lane]         = 0;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      slice_update_open[s] = 0;
+      slice_update_edge[s] = -1000;
+      slice_waits[s].delete();
+    end
+
+    watchdog_ns = 400_000.0;
+    fork
+      ring_server();
+      forever #(core_period / 2.0) core_clk = ~core_clk;
+      begin
+        #(1.37);
+        forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+      end
+      begin
+        #(watchdog_ns);
+        $display("MISMATCH watchdog: test %s still running at %0t", test_name, $time);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    // power-up reset, or random inputs first
+    if (test_name == "reset_both") begin
+      core_rst_n    = 1'b1;
+      ring_rst_n    = 1'b1;
+      random_inputs = 1;
+      #(40.0 * core_period + 0.37);
+      random_inputs = 0;
+      req_valid     = '0;
+      upd_valid     = 1'b0;
+      cpl_valid     = '0;
+      ring_in_valid = 1'b0;
+      upd_rsp_ready = 1'b1;
+      both_resets(0.0);
+    end else begin
+      core_reset_low();
+      ring_reset_low();
+      fork
+        begin
+          #(core_reset_ns());
+          core_reset_high();
+        end
+        begin
+          #(6.0 * RING_PERIOD + 1.37);
+          ring_reset_high();
+        end
+      join
+      ring_after_reset();
+      while (core_edge < core_rise_edge + READY_AFTER + 2)
+        tick();
+    end
+
+    case (test_name)
+      "workload":     test_workload();
+      "contention":   test_contention();
+      "fill":         test_fill();
+      "drain":        test_drain();
+      "limit":        test_limit();
+      "update_stall": test_update_stall();
+      "reset_core":   test_reset_core();
+      "reset_ring":   test_reset_ring();
+      "reset_both":   test_reset_both();
+      "ring":         test_ring();
+      default:        checks.record("test_name", 0, $sformatf("unknown test %s", test_name));
+    endcase
+    if (test_name != "reset_both" && test_name != "reset_core")
+      probe_latency();
+    settle();
+
+    checks.record("uncontended_measured", uncontended_lookups > 0, "no uncontended lookup in this run");
+    checks.record("responses_all_matched", lanes_idle(), "lookups left without a response");
+    checks.summary();
+    $display("NOTE test %s seed %0d: %0d core cycles, %0d lookups answered, %0d update responses, drains %0d (%0d sharing a generation)",
+             test_name, seed, core_edge, responses_total, update_responses, model.drain_responses,
+             model.shared_drain_groups);
+    $display("FIGURE lookup_latency %0d", max_uncontended_latency);
+    $display("FIGURE released_grants %0d", model.released_grants);
+    if (checks.failures() == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
