@@ -36,3 +36,14 @@ name = "elm_slice"
 lef  = "build/elm_slice/views/elm_slice.lef"
 gds  = "build/elm_slice/6_final.gds"
 lib  = { slow = "build/elm_slice/views/elm_slice_slow.lib", fast = "build/elm_slice/views/elm_slice_fast.lib", typical = "build/elm_slice/views/elm_slice_typical.lib" }
+
+# ============================================================================
+# Scan ports in functional mode
+# ============================================================================
+# The scan inputs and outputs are timed in func mode like the request lanes
+# beside them on the south edge, so that no port is left without a budget.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.42]
+output_ns = [0.0, 0.42]

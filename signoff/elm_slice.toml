@@ -30,3 +30,33 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 [[macro]]
 name  = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
+
+# ============================================================================
+# Port budgets of the slice
+# ============================================================================
+# The lookup and update ports are driven by spine registers at the top and
+# the slice's outputs come from flops, so 600 ps of the 943 ps period stays
+# outside the slice in each direction (the specification, port budgets).
+[[timing.port]]
+name      = ["ring_*"]
+modes     = ["func"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name    = "*"
+modes   = ["func", "shift"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

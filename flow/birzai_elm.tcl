@@ -1,0 +1,76 @@
+# ============================================================================
+# birzai_elm.tcl : top-level settings by flow stage
+# ============================================================================
+
+set top_module     birzai_elm
+set core_period    943
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# The slices are hardened blocks, read as black boxes from their views.
+set rtl_fallback   {rtl/common/*.sv rtl/top/*.sv}
+set rtl_exclude    {rtl/models/* rtl/slice/*}
+set slice_master   elm_slice
+set block_views    build/elm_slice/views/elm_slice_%s.lib
+set blackboxes     [list [format $block_views slow]]
+set block_lefs     {build/elm_slice/views/elm_slice.lef}
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+set sdc_func       constraints/birzai_elm_func.sdc
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Two rows of four slices beside the spine. The spine height follows from
+# the aspect ratio once the slice size is known.
+set aspect_ratio   1.75
+set core_margin    1.08
+set die_margin     6.0
+set slice_channel  12.0
+set macro_halo     2.16
+set long_edge_layer  M5
+set short_edge_layer M4
+
+# Pin groups: edge, then the span along it as fractions of the edge. The
+# lanes enter on the west beside the spine, completions on the east, and the
+# update port, ring, clocks and test pins rise from the south through the
+# centre channel.
+set pin_groups {
+    {req_* rsp_*}                             {left   0.32 0.68}
+    {cpl_*}                                   {right  0.40 0.60}
+    {upd_*}                                   {bottom 0.38 0.48}
+    {core_clk ring_clk core_rst_n ring_rst_n} {bottom 0.48 0.52}
+    {ring_*}                                  {bottom 0.52 0.58}
+    {scan_* test_mode}                        {bottom 0.58 0.62}
+}
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set rail_pitch     0.54
+set m5_strap_pitch 10.8
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density  0.45
+set signal_layers  {M2 M7}
+set clock_layers   {M6 M7}
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set scan_chains      8
+set scan_enable      scan_en
+set scan_main_clock  core_clk
+set scan_strip       10.8
+set sync_first_stage {*sync*.meta*}

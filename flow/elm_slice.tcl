@@ -1,0 +1,79 @@
+# ============================================================================
+# elm_slice.tcl : slice settings by flow stage
+# ============================================================================
+
+set top_module     elm_slice
+set core_period    943
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+set rtl_fallback   {rtl/common/*.sv rtl/slice/*.sv}
+set rtl_exclude    {rtl/models/*}
+set blackboxes     {}
+set block_views    ""
+set block_lefs     {}
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+set sdc_func       constraints/elm_slice_func.sdc
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set utilization    0.52
+set aspect_ratio   1.2
+set core_margin    1.08
+set macro_halo     2.16
+set compare_channel 20.0
+set long_edge_layer  M5
+set short_edge_layer M4
+
+# Pin groups in the R0 view: edge, then the span along it as fractions of
+# the edge. The spine is to the north. Lookups come in over the tree flops,
+# results leave next to them, the clocks enter in the middle, and the update
+# engine takes the east half. The ring crosses the short edges west to east,
+# between the RAM row and the spine.
+set pin_groups {
+    {lk_valid lk_data*}                       {top   0.06 0.30}
+    {stall res_*}                             {top   0.30 0.44}
+    {core_clk ring_clk core_rst_n ring_rst_n
+     scan_en test_mode scan_in* scan_out*}    {top   0.45 0.55}
+    {su_* sd_*}                               {top   0.56 0.94}
+    {ring_in_*}                               {left  0.58 0.96}
+    {ring_out_*}                              {right 0.58 0.96}
+}
+
+# One third of the M6 tracks is kept for the top, as bands spread evenly
+# over the height between the supply strap pairs.
+set m6_bands       6
+set m6_reserved    [expr {1.0 / 3.0}]
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set rail_pitch     0.54
+set m5_strap_pitch 5.40
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density  0.62
+set signal_layers  {M2 M6}
+set clock_layers   {M5 M6}
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set scan_chains      2
+set scan_enable      scan_en
+set scan_main_clock  core_clk
+set scan_strip       5.4
+set sync_first_stage {*sync*.meta*}

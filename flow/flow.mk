@@ -1,0 +1,130 @@
+# ============================================================================
+# flow.mk : flow stages of both levels, redone on content change
+# ============================================================================
+
+# Each stage depends on a sum file that holds the hashes of its inputs. The
+# sum file is rewritten only when a hash changes, so a stage is redone when
+# the content of an input changes and not when only its date does.
+
+OPENROAD   := openroad -no_init -threads 4 -exit
+YOSYS      := yosys -c
+FLOW_COMMON = flow/platform.tcl flow/$*.tcl $(BLOCK_VIEWS)
+BLOCK_VIEWS = $(if $(filter birzai_elm,$*),$(SLICE_VIEWS))
+RTL_FILES   = $(sort $(shell find rtl -name '*.sv' -o -name '*.svh'))
+SLICE_VIEWS = build/elm_slice/views/elm_slice.lef \
+              $(foreach corner,slow typical fast,build/elm_slice/views/elm_slice_$(corner).lib)
+
+.PHONY: synth floorplan place views pictures ci-place FORCE
+FORCE:
+
+define hash_inputs
+	@mkdir -p $(@D)/logs
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	@echo "=== $(2) $*"
+	@DESIGN=$* TMPDIR=/tmp $(1) > build/$*/logs/$(2).log 2>&1 || \
+	    { tail -n 40 build/$*/logs/$(2).log; exit 1; }
+endef
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+build/%/1_synth.sum: FORCE
+	$(call hash_inputs,flow/synth.tcl $(FLOW_COMMON) $(wildcard designs/$*.json design.json) $(RTL_FILES))
+
+build/birzai_elm/1_synth.sum: $(SLICE_VIEWS)
+
+build/%/1_synth.v: build/%/1_synth.sum
+	@mkdir -p build/$*/reports
+	$(call run_stage,$(YOSYS) flow/synth.tcl,1_synth)
+	@grep -h "^cells" build/$*/logs/1_synth.log || true
+
+build/%/2_1_floorplan.sum: build/%/1_synth.v FORCE
+	$(call hash_inputs,flow/floorplan.tcl flow/open.tcl flow/$*_floorplan.tcl $(FLOW_COMMON) $<)
+
+build/%/2_1_floorplan.odb: build/%/2_1_floorplan.sum
+	$(call run_stage,$(OPENROAD) flow/floorplan.tcl,2_1_floorplan)
+	@grep -h "^outline" build/$*/logs/2_1_floorplan.log
+
+build/%/2_2_pdn.sum: build/%/2_1_floorplan.odb FORCE
+	$(call hash_inputs,flow/pdn.tcl flow/open.tcl flow/$*_pdn.tcl $(FLOW_COMMON) $<)
+
+build/%/2_2_pdn.odb: build/%/2_2_pdn.sum
+	$(call run_stage,$(OPENROAD) flow/pdn.tcl,2_2_pdn)
+
+build/%/3_1_gpl.sum: build/%/2_2_pdn.odb FORCE
+	$(call hash_inputs,flow/global_place.tcl flow/scan.tcl flow/open.tcl $(FLOW_COMMON) \
+	    constraints/$*_func.sdc constraints/grade.tcl $<)
+
+build/%/3_1_gpl.odb: build/%/3_1_gpl.sum
+	$(call run_stage,$(OPENROAD) flow/global_place.tcl,3_1_gpl)
+	@grep -h "^scan:\|checks passed" build/$*/logs/3_1_gpl.log
+
+build/%/3_place.sum: build/%/3_1_gpl.odb FORCE
+	$(call hash_inputs,flow/detail_place.tcl flow/open.tcl $(FLOW_COMMON) \
+	    constraints/$*_func.sdc constraints/grade.tcl $<)
+
+build/%/3_place.odb: build/%/3_place.sum
+	$(call run_stage,$(OPENROAD) flow/detail_place.tcl,3_place)
+	@grep -h "^threshold mix\|^placed timing" build/$*/logs/3_place.log
+
+# ============================================================================
+# Slice views for the top
+# ============================================================================
+
+build/elm_slice/views/views.sum: build/elm_slice/3_place.odb FORCE
+	@mkdir -p $(@D)
+	@sha256sum flow/views.tcl flow/open.tcl flow/platform.tcl flow/elm_slice.tcl \
+	    constraints/elm_slice_func.sdc constraints/grade.tcl $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SLICE_VIEWS) &: build/elm_slice/views/views.sum
+	@echo "=== views elm_slice"
+	@for corner in slow typical fast; do \
+	    DESIGN=elm_slice VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl \
+	        > build/elm_slice/logs/views_$$corner.log 2>&1 || \
+	        { tail -n 40 build/elm_slice/logs/views_$$corner.log; exit 1; }; \
+	done
+
+# ============================================================================
+# Layout pictures
+# ============================================================================
+
+KIT_LEF  = $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef \
+               $(foreach vt,L SL R,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(KIT_LEF)/fakeram7_64x256.lef $(KIT_LEF)/fakeram_256x64.lef
+
+runs/%_place.png: build/%/3_place.odb flow/picture.py
+	PICTURE_DEF=build/$*/3_place.def PICTURE_PNG=$@ \
+	    PICTURE_LEFS="$(PICTURE_LEFS) $(if $(filter birzai_elm,$*),$(abspath build/elm_slice/views/elm_slice.lef))" \
+	    klayout -b -r flow/picture.py
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+synth: build/elm_slice/1_synth.v build/birzai_elm/1_synth.v
+floorplan: build/elm_slice/2_2_pdn.odb build/birzai_elm/2_2_pdn.odb
+place: build/elm_slice/3_place.odb build/birzai_elm/3_place.odb
+views: $(SLICE_VIEWS)
+pictures: runs/elm_slice_place.png runs/birzai_elm_place.png
+
+# The slice through global placement, for CI: the stage stops on an
+# unconstrained endpoint, an SDC name that matches nothing, an illegal macro
+# or an unconnected supply. The top's netlist, which its early check reads,
+# needs the slice's views from detailed placement.
+ci-place: build/elm_slice/3_1_gpl.odb build/birzai_elm/1_synth.v
+
+# The floorplan and scan targets, held against the placed database (or
+# CHECK_DB) and the flow's settings.
+check-floorplan-%: build/%/3_1_gpl.odb
+	DESIGN=$* CHECK_DB=$(or $(CHECK_DB),build/$*/3_1_gpl.odb) \
+	    $(OPENROAD) scripts/check_floorplan.tcl
+
+.SECONDARY:
+.PRECIOUS: build/%.sum build/%.odb build/%.v
