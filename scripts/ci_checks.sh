@@ -32,7 +32,7 @@ step() {
 # ----------------------------------------------------------------------------
 # Function checks on both levels
 # ----------------------------------------------------------------------------
-function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench,mutants}
+function_checks=${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 step slice_function signoff run signoff/elm_slice.toml --only "$function_checks" -j 8 --out build/ci/signoff_slice_function
 step top_function   signoff run signoff/birzai_elm.toml --only "$function_checks" -j 8 --out build/ci/signoff_top_function
 

@@ -109,6 +109,9 @@ module birzai_elm_tb;
   int             last_status [LANES];
   int             response_edges [LANES][$];
   bit             record_response_edges;
+  int             watch_lane;
+  int             watch_status[$];
+  int             watch_gen[$];
 
   // update port
   logic [127:0]   upd_queue[$];
@@ -122,6 +125,11 @@ module birzai_elm_tb;
   logic [31:0]    prev_upd_rsp_data;
   int             update_responses;
   bit             updates_stuck;
+  int             watch_update;
+  bit             watch_update_seen;
+  int             watch_update_status;
+  int             watch_update_gen;
+  int             watch_update_edge;
 
   // memory controller
   typedef struct {
@@ -199,6 +207,13 @@ module birzai_elm_tb;
 
   always @(posedge ring_clk)
     ring_edge = ring_edge + 1;
+
+  // Flit data moves while no flit is offered
+  always @(posedge ring_clk) begin
+    #(2.0 * RING_DRIVE);
+    if (!ring_in_valid)
+      ring_in_data = 47'($urandom);
+  end
 
   always @(negedge core_clk)
     observe_core(core_edge + 1);
@@ -309,6 +324,7 @@ module birzai_elm_tb;
         req_data[48*lane +: 48]  = lane_queue[lane][0];
       end else begin
         req_valid[lane]          = 1'b0;
+        req_data[48*lane +: 48]  = {16'($urandom), $urandom};
       end
     end
 
@@ -323,6 +339,8 @@ module birzai_elm_tb;
       upd_data  = upd_queue[0];
     end else begin
       upd_valid = 1'b0;
+      for (int i = 0; i < 4; i++)
+        upd_data[32*i +: 32] = $urandom;
     end
     case (rsp_ready_mode)
       0:       upd_rsp_ready = 1'b1;
@@ -338,10 +356,12 @@ module birzai_elm_tb;
       void'(cpl_due.pop_front());
     end
     cpl_valid = '0;
-    cpl_data  = '0;
+    cpl_data  = {$urandom, $urandom};
     if (cpl_forced.size() > 0) begin
       cpl_valid = cpl_forced[0].valid;
-      cpl_data  = cpl_forced[0].data;
+      for (int port = 0; port < CPL_PORTS; port++)
+        if (cpl_valid[port])
+          cpl_data[16*port +: 16] = cpl_forced[0].data[16*port +: 16];
       $display("NOTE edge %0d: completions valid %b data %016h", core_edge + 1, cpl_valid, cpl_data);
       void'(cpl_forced.pop_front());
     end else if (cpl_auto) begin
@@ -579,6 +599,10 @@ module birzai_elm_tb;
       last_status[lane]  = status;
       if (record_response_edges)
         response_edges[lane].push_back(e);
+      if (lane == watch_lane) begin
+        watch_status.push_back(status);
+        watch_gen.push_back(gen9);
+      end
 
       // The memory controller is reset with the core, so grants seen after the
       // reset pin falls are never completed.
@@ -621,6 +645,12 @@ module birzai_elm_tb;
         u = model.pending[id];
       model.update_response(upd_rsp_data, e);
       update_responses++;
+      if (id == watch_update) begin
+        watch_update_seen   = 1;
+        watch_update_status = int'(upd_rsp_data[14:12]);
+        watch_update_gen    = int'(upd_rsp_data[31:23]);
+        watch_update_edge   = e;
+      end
       if (known) begin
         if (!u.malformed) begin
           slice_update_open[u.slice]--;
@@ -1023,6 +1053,38 @@ module birzai_elm_tb;
     populate(2, 4);
     cpl_auto = 1;
 
+    // refused updates with nine extents a slice, the highest alone in its row
+    begin
+      extent_t top_extent [SLICES];
+      for (int s = 0; s < SLICES; s++) begin
+        top_extent[s].spid   = (stimulus.hosts[s][0] > stimulus.hosts[s][1]) ? stimulus.hosts[s][0] : stimulus.hosts[s][1];
+        top_extent[s].base   = 32'h3F_0000;
+        top_extent[s].last   = 32'h3F_0010;
+        top_extent[s].handle = 12'h0C3;
+        void'(add_extent(top_extent[s].spid, top_extent[s].base, top_extent[s].last, 3, top_extent[s].handle));
+      end
+      wait_updates();
+      for (int s = 0; s < SLICES; s++) begin
+        extent_t list[$];
+        stimulus.sorted_extents(s, list);
+        void'(add_extent(list[0].spid, list[0].base, list[0].base, 3, 1));
+        void'(release_extent(top_extent[s].spid, top_extent[s].base, top_extent[s].last, top_extent[s].handle ^ 1));
+      end
+      wait_updates();
+      for (int s = 0; s < SLICES; s++) begin
+        lookup(s, top_extent[s].spid, top_extent[s].base, 0);
+        lookup(s, top_extent[s].spid, top_extent[s].last, 1);
+        for (int n = 0; n < 6; n++) begin
+          int spid;
+          int block;
+          int opcode;
+          stimulus.pick_key(s, spid, block, opcode);
+          lookup(s, spid, block, opcode);
+        end
+      end
+      wait_lookups();
+    end
+
     // several lanes on one slice in one cycle
     for (int rep = 0; rep < 21; rep++) begin
       int count;
@@ -1053,17 +1115,15 @@ module birzai_elm_tb;
       tick(WINDOW + 2);
     end
 
-    // all lanes saturating one slice
-    for (int rep = 0; rep < 2; rep++) begin
-      int slice;
+    // all lanes saturating each slice in turn
+    for (int slice = 0; slice < SLICES; slice++) begin
       int first;
       int last;
       int worst_gap;
-      slice = int'($urandom % SLICES);
       for (int lane = 0; lane < LANES; lane++)
         response_edges[lane].delete();
       record_response_edges = 1;
-      for (int n = 0; n < 48; n++)
+      for (int n = 0; n < 12; n++)
         for (int lane = 0; lane < LANES; lane++) begin
           int spid;
           int block;
@@ -1085,8 +1145,8 @@ module birzai_elm_tb;
           if (response_edges[lane][i] - response_edges[lane][i-1] > worst_gap)
             worst_gap = response_edges[lane][i] - response_edges[lane][i-1];
       end
-      checks.record("contention_one_per_cycle", last - first + 1 == 48 * LANES,
-                    $sformatf("slice %0d: %0d lookups answered over %0d cycles", slice, 48 * LANES, last - first + 1));
+      checks.record("contention_one_per_cycle", last - first + 1 == 12 * LANES,
+                    $sformatf("slice %0d: %0d lookups answered over %0d cycles", slice, 12 * LANES, last - first + 1));
       checks.record("contention_round_robin", worst_gap <= LANES,
                     $sformatf("slice %0d: a lane waited %0d cycles between responses", slice, worst_gap));
       tick(WINDOW + 2);
@@ -1151,134 +1211,235 @@ module birzai_elm_tb;
       tick();
     end
     wait_lookups();
+
+    // release of the highest key of each slice, then that extent looked up
+    begin
+      extent_t gone [SLICES];
+      bit      present [SLICES];
+      for (int s = 0; s < SLICES; s++) begin
+        extent_t list[$];
+        stimulus.sorted_extents(s, list);
+        present[s] = list.size() > 0;
+        if (present[s]) begin
+          gone[s] = list[$];
+          void'(release_extent(gone[s].spid, gone[s].base, gone[s].last, gone[s].handle));
+        end
+      end
+      wait_updates();
+      for (int s = 0; s < SLICES; s++)
+        if (present[s]) begin
+          lookup(s, gone[s].spid, gone[s].base, 0);
+          lookup(s, gone[s].spid, gone[s].last, 1);
+          lookup(s, gone[s].spid, (gone[s].base + gone[s].last) / 2, 0);
+        end
+      wait_lookups();
+    end
   endtask
+
+  // ==========================================================================
+  // Tree walks
+  // ==========================================================================
+  function automatic int allowed_opcode(int perm);
+    if (perm == 1)
+      return 0;
+    if (perm == 2)
+      return 1;
+    return int'($urandom % 2);
+  endfunction
+
+  function automatic void walk_extents(int slice, int lane);
+    extent_t list[$];
+    stimulus.sorted_extents(slice, list);
+    foreach (list[i]) begin
+      lookup(lane, list[i].spid, list[i].base, allowed_opcode(list[i].perm));
+      lookup(lane, list[i].spid, list[i].last, allowed_opcode(list[i].perm));
+    end
+  endfunction
+
+  // Row r holds the key of position 8r, so every eighth key is compared in
+  // flops. The keys sent differ from it in one bit, in one bit and all bits
+  // below, or in SPID bits j and j+3, which keeps the slice.
+  function automatic void walk_separators(int slice, int lane);
+    extent_t list[$];
+    stimulus.sorted_extents(slice, list);
+    for (int p = 0; p < list.size(); p += 8) begin
+      int spid;
+      int base;
+      spid = list[p].spid;
+      base = list[p].base;
+      if (base > 0)
+        lookup(lane, spid, base - 1, int'($urandom % 2));
+      lookup(lane, spid, base + 1, int'($urandom % 2));
+      for (int b = 0; b < 22; b++) begin
+        lookup(lane, spid, base ^ (1 << b), int'($urandom % 2));
+        lookup(lane, spid, base ^ ((2 << b) - 1), int'($urandom % 2));
+      end
+      for (int j = 0; j < 9; j++)
+        lookup(lane, spid ^ (9 << j), base, int'($urandom % 2));
+    end
+  endfunction
 
   // ==========================================================================
   // Test: fill
   // ==========================================================================
   task automatic test_fill();
-    int spid_other;
-    int filled[$];
-    int released[$];
-    int handles[int];
-    int perms[int];
+    int      low_host [SLICES];
+    int      high_host [SLICES];
+    int      spid_other;
+    int      low;
+    int      high;
+    int      released[$];
+    extent_t list[$];
     cpl_auto = 1;
 
-    // host 0x008 alone in slice 1
-    void'(add_extent(12'h008, 100, 199, 3, 12'h0A1));
+    // two hosts a slice, the higher one differing in SPID bits 0 and 3
+    low_host[0]  = 12'h480;
+    high_host[0] = 12'h489;
+    for (int s = 1; s < SLICES; s++) begin
+      low_host[s] = stimulus.spid_for_slice(s) & ~32'h009;
+      while (slice_of(low_host[s]) != s || low_host[s] == 0 || (low_host[s] | 32'h009) == 12'hFFF)
+        low_host[s] = stimulus.spid_for_slice(s) & ~32'h009;
+      high_host[s] = low_host[s] | 32'h009;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      stimulus.hosts[s].delete();
+      stimulus.hosts[s].push_back(low_host[s]);
+      stimulus.hosts[s].push_back(high_host[s]);
+    end
+    low  = low_host[0];
+    high = high_host[0];
+
+    // one extent alone in slice 0
+    void'(add_extent(high, 100, 199, 3, 12'h0A1));
     wait_updates();
-    spid_other = stimulus.spid_for_slice(1);
-    while (spid_other == 12'h001 || spid_other == 12'h008)
-      spid_other = stimulus.spid_for_slice(1);
-    lookup(0, 12'h001, 150, 0);
-    lookup(1, 12'h008, 150, 0);
-    lookup(2, 12'h008, 99, 0);
-    lookup(3, 12'h008, 200, 1);
-    lookup(4, 12'h008, 100, 1);
-    lookup(5, 12'h008, 199, 0);
+    spid_other = stimulus.spid_for_slice(0);
+    while (spid_other == low || spid_other == high)
+      spid_other = stimulus.spid_for_slice(0);
+    lookup(0, low, 150, 0);
+    lookup(1, high, 150, 0);
+    lookup(2, high, 99, 0);
+    lookup(3, high, 200, 1);
+    lookup(4, high, 100, 1);
+    lookup(5, high, 199, 0);
     lookup(6, spid_other, 150, 0);
-    lookup(7, 12'h001, 0, 0);
+    lookup(7, low, 0, 0);
     wait_lookups();
 
-    // fill slice 1 with both hosts interleaved, in key order
-    for (int i = 1; i < 511; i += 2)
-      filled.push_back(i);
-    for (int i = 0; i < 511; i += 2)
-      filled.push_back(i);
-    foreach (filled[k]) begin
-      int i;
-      int spid;
-      int base;
-      i    = filled[k];
-      spid = (i % 2) ? 12'h001 : 12'h008;
-      base = 1000 + 64 * (i / 2) + ((i % 2) ? 0 : 32);
-      handles[i] = int'($urandom % 4096);
-      perms[i]   = random_range(1, 3);
-      void'(add_extent(spid, base, base + 19, perms[i], handles[i]));
-    end
-    wait_updates(400000);
-    checks.record("fill_count", model.slices[1].count == SLICE_CAPACITY,
-                  $sformatf("model holds %0d extents in slice 1", model.slices[1].count));
-    ring_expect(2, 4, 0, 0, 2, model.slice_register(1, 4), "register_tree");
-
-    // full slice refuses one more
-    void'(add_extent(12'h001, 32'h30_0000, 32'h30_0010, 3, 1));
-    wait_updates();
-
-    // first, last and gap blocks of every extent
-    foreach (model.slices[1].extents[spid]) begin
-      foreach (model.slices[1].extents[spid][i]) begin
-        extent_t e;
-        int      lane;
-        e    = model.slices[1].extents[spid][i];
-        lane = int'($urandom % LANES);
-        lookup(lane, spid, e.base, 0);
-        lookup(lane, spid, e.last, 1);
-        lookup(lane, spid, e.base - 1, 0);
-        lookup(lane, spid, e.last + 1, 1);
-        lookup(lane, spid, (e.base + e.last) / 2, int'($urandom % 4));
+    // every slice to capacity, each host's extents covering its block range
+    begin
+      int bases [2*SLICES][$];
+      int lasts [2*SLICES][$];
+      for (int s = 0; s < SLICES; s++) begin
+        int first[$];
+        int last[$];
+        stimulus.tile(0, (s == 0) ? 255 : 256, first, last);
+        bases[2*s] = first;
+        lasts[2*s] = last;
+        stimulus.tile((s == 0) ? 200 : 0, 256, first, last);
+        bases[2*s+1] = first;
+        lasts[2*s+1] = last;
       end
-      wait_lookups();
+      for (int h = 0; h < 2; h++)
+        for (int k = 0; k < 256; k++)
+          for (int s = 0; s < SLICES; s++)
+            if (k < bases[2*s+h].size())
+              void'(add_extent(h ? high_host[s] : low_host[s], bases[2*s+h][k], lasts[2*s+h][k],
+                               (($urandom % 8) == 0) ? random_range(1, 3) : 3, int'($urandom % 4096)));
+      wait_updates(400000);
     end
+    for (int s = 0; s < SLICES; s++)
+      checks.record("fill_count", model.slices[s].count == SLICE_CAPACITY,
+                    $sformatf("model holds %0d extents in slice %0d", model.slices[s].count, s));
+    ring_expect(1, 4, 0, 0, 2, model.slice_register(0, 4), "register_tree");
+    for (int s = 0; s < SLICES; s++) begin
+      walk_extents(s, s);
+      walk_separators(s, s);
+    end
+    wait_lookups(40000);
 
-    // releases and failed releases
+    // refused updates in full trees
+    void'(add_extent(low, 32'h30_0000, 32'h30_0010, 3, 1));
+    for (int s = 0; s < SLICES; s++) begin
+      extent_t e;
+      stimulus.sorted_extents(s, list);
+      e = list[random_range(100, 400)];
+      void'(add_extent(e.spid, e.base, e.base, 3, 1));
+      e = list[random_range(8, 200)];
+      void'(release_extent(e.spid, e.base, e.last, e.handle ^ 1));
+    end
+    wait_updates();
+    for (int s = 0; s < SLICES; s++)
+      walk_extents(s, s);
+    wait_lookups(40000);
+
+    // releases low in slice 0 and further up, then failed ones
+    stimulus.sorted_extents(0, list);
     for (int k = 0; k < 6; k++) begin
-      int i;
-      int spid;
-      int base;
-      i    = 2 * random_range(0, 254) + 1;
-      while (released.size() > 0 && i == released[$])
-        i = 2 * random_range(0, 254) + 1;
-      spid = 12'h001;
-      base = 1000 + 64 * (i / 2);
-      void'(release_extent(spid, base, base + 19, handles[i]));
+      int  i;
+      bit  fresh;
+      fresh = 0;
+      while (!fresh) begin
+        i = (k < 3) ? random_range(1, 78) : random_range(79, 250);
+        fresh = 1;
+        foreach (released[j])
+          if (released[j] == i)
+            fresh = 0;
+      end
       released.push_back(i);
+      void'(release_extent(list[i].spid, list[i].base, list[i].last, list[i].handle));
     end
     wait_updates();
     begin
-      int i;
-      int base;
-      i    = released[0];
-      base = 1000 + 64 * (i / 2);
-      void'(release_extent(12'h001, base, base + 19, handles[i]));
-      void'(release_extent(12'h001, base + 64, base + 64 + 19, handles[i + 2] ^ 1));
-      void'(release_extent(12'h001, base + 128, base + 128 + 18, handles[i + 4]));
+      extent_t e;
+      extent_t next;
+      e    = list[released[0]];
+      next = list[released[0] + 1];
+      void'(release_extent(e.spid, e.base, e.last, e.handle));
+      void'(release_extent(next.spid, next.base, next.last, next.handle ^ 1));
+      void'(release_extent(next.spid, next.base, next.last - 1, next.handle));
       wait_updates();
 
-      // overlapping below a released extent
-      void'(add_extent(12'h001, base - 10, base + 9, 1, 12'h777));
+      // across the extent below a hole, then inside the hole
+      void'(add_extent(low, e.base - 10, e.base + 9, 1, 12'h777));
       wait_updates();
-      lookup(0, 12'h001, base - 10, 0);
-      lookup(1, 12'h001, base + 5, 0);
-      lookup(2, 12'h001, base + 5, 1);
-      lookup(3, 12'h001, base + 15, 0);
-      lookup(4, 12'h001, base - 11, 0);
-      lookup(5, 12'h001, base + 10, 0);
+      void'(add_extent(low, e.base + 1, e.base + 9, 1, 12'h778));
+      wait_updates();
+      lookup(0, low, e.base - 10, 0);
+      lookup(1, low, e.base + 5, 0);
+      lookup(2, low, e.base + 5, 1);
+      lookup(3, low, e.base + 15, 0);
+      lookup(4, low, e.base - 11, 0);
+      lookup(5, low, e.base + 10, 0);
+      lookup(6, low, e.base, 0);
       wait_lookups();
     end
 
     // fill again to capacity
     for (int k = 1; k < released.size(); k++) begin
-      int base;
-      base = 1000 + 64 * (released[k] / 2);
-      void'(add_extent(12'h001, base + 1, base + 18, 3, k));
+      extent_t e;
+      e = list[released[k]];
+      void'(add_extent(low, e.base + 1, e.base + 18, 3, k));
     end
-    void'(add_extent(12'h008, 32'h20_0000, 32'h20_0000, 3, 9));
-    void'(add_extent(12'h008, 32'h20_0002, 32'h20_0002, 3, 9));
     wait_updates();
-    checks.record("fill_count", model.slices[1].count == SLICE_CAPACITY,
-                  $sformatf("model holds %0d extents in slice 1", model.slices[1].count));
-    void'(add_extent(12'h008, 32'h20_0001, 32'h20_0001, 3, 9));
+    for (int block = 10; model.slices[0].count + upd_queue.size() < SLICE_CAPACITY; block += 2)
+      void'(add_extent(high, block, block, 3, 9));
     wait_updates();
-    lookup(0, 12'h008, 32'h20_0000, 0);
-    lookup(1, 12'h008, 32'h20_0001, 0);
-    lookup(2, 12'h008, 32'h20_0002, 1);
+    checks.record("fill_count", model.slices[0].count == SLICE_CAPACITY,
+                  $sformatf("model holds %0d extents in slice 0", model.slices[0].count));
+    void'(add_extent(high, 9, 9, 3, 9));
+    wait_updates();
+    lookup(0, high, 10, 0);
+    lookup(1, high, 9, 0);
+    lookup(2, high, 12, 1);
     wait_lookups();
 
-    // highest and lowest keys
+    // highest and lowest keys, after two releases make room
     lookup(0, 12'hFFF, 32'h3F_FFFF, 0);
     lookup(1, 12'h000, 0, 0);
     wait_lookups();
+    stimulus.sorted_extents(0, list);
+    for (int i = 300; i < 302; i++)
+      void'(release_extent(list[i].spid, list[i].base, list[i].last, list[i].handle));
     void'(add_extent(12'hFFF, 32'h3F_FFF0, 32'h3F_FFFF, 1, 12'hFFF));
     void'(add_extent(12'h000, 0, 0, 2, 0));
     wait_updates();
@@ -1303,6 +1464,11 @@ module birzai_elm_tb;
     lookup(0, 12'h0FF, 32'h3F_FFF8, 1);
     lookup(1, 12'hFFF, 32'h3F_FFF8, 1);
     wait_lookups();
+
+    // the shifted tree of slice 0, key by key
+    walk_extents(0, 0);
+    walk_separators(0, 1);
+    wait_lookups(40000);
 
     // malformed updates
     begin
@@ -1513,8 +1679,15 @@ module birzai_elm_tb;
   task automatic test_limit();
     int responses_before;
     int release_id;
-    populate(1, 2, 3);
+    populate(1, 4, 3);
     cpl_auto = 0;
+
+    // The limit is reached on generation 12 rather than 0, so that large
+    // counts and their completions also meet a counter other than the first.
+    for (int step = 0; step < 40 && model.gen % 32 != 12; step++) begin
+      void'(release_one(step % SLICES));
+      wait_updates(4000);
+    end
 
     stream_grants(12000, 1);
     checks.record("limit_reached", limit_high_since >= 0,
@@ -1586,7 +1759,67 @@ module birzai_elm_tb;
     background_on = 0;
     tick(2);
     settle();
+    release_race();
     ring_check_registers();
+  endtask
+
+  // Reads of an extent whose release is accepted while the add's response is
+  // still held. Any status is allowed until a read response carries a
+  // generation after the drained one, and only denials from then on.
+  task automatic release_race();
+    int release_id;
+    int drained;
+    int later;
+    int waited;
+    bit ordered;
+    int granted_after;
+
+    rsp_ready_mode = 1;
+    void'(add_extent(12'h001, 100, 199, 3, 12'h5A5));
+    release_id = release_extent(12'h001, 100, 199, 12'h5A5);
+    for (waited = 0; waited < 500 && upd_queue.size() > 0; waited++)
+      tick();
+    checks.record("race_release_accepted", upd_queue.size() == 0 && model.pending.exists(release_id),
+                  $sformatf("edge %0d: release not accepted with the add's response held", core_edge));
+    tick(20);
+
+    watch_status.delete();
+    watch_gen.delete();
+    watch_lane        = 2;
+    watch_update      = release_id;
+    watch_update_seen = 0;
+    rsp_ready_mode    = 0;
+    for (waited = 0; waited < 4000 && !(watch_update_seen && core_edge > watch_update_edge + 24); waited++) begin
+      if (lane_queue[watch_lane].size() < 2)
+        lookup(watch_lane, 12'h001, 150, 0);
+      tick();
+    end
+    wait_lookups();
+    watch_lane   = -1;
+    watch_update = -1;
+
+    drained = watch_update_gen;
+    later   = -1;
+    ordered = 1;
+    granted_after = 0;
+    foreach (watch_gen[i]) begin
+      if (later < 0 && watch_gen[i] != drained)
+        later = i;
+      if (later >= 0 && watch_status[i] != RSP_NO_EXTENT)
+        granted_after++;
+    end
+    if (later >= 0 && watch_gen[later] != (drained + 1) % GEN_MODULO)
+      ordered = 0;
+    checks.record("race_release_done", watch_update_seen && watch_update_status == UPD_DONE,
+                  $sformatf("release %0d: answered %0d with status %0d", release_id, watch_update_seen,
+                            watch_update_status));
+    checks.record("race_drained_generation", later >= 0 && ordered,
+                  $sformatf("release drained generation %0d, reads carried %0d then %0d",
+                            drained, watch_gen.size() ? watch_gen[0] : -1, (later >= 0) ? watch_gen[later] : -1));
+    checks.record("race_denied_after", granted_after == 0,
+                  $sformatf("%0d of %0d reads after generation %0d not denied", granted_after,
+                            watch_gen.size() - later, (drained + 1) % GEN_MODULO));
+    settle();
   endtask
 
   // ==========================================================================
@@ -1654,25 +1887,43 @@ module birzai_elm_tb;
     ring_expect(4, 0, 0, 0, 2, SLICE_ID, "register_slice_id");
 
     // core reset in each cycle of a ring access
-    for (int k = 0; k < 26; k++) begin
+    for (int k = 0; k < 44; k++) begin
       int node;
       int kind;
-      node = k % 9;
-      kind = (k % 3 == 2) ? 1 : 0;
+      int delay;
+      int address;
+      int expect_data;
+      if (k < 18) begin
+        node  = 1;
+        kind  = 0;
+        delay = 2 + k / 2;
+      end else begin
+        node  = (k - 18) % 9;
+        kind  = (k % 3 == 2) ? 1 : 0;
+        delay = k - 18;
+      end
+      address = (kind == 1) ? ((node == 0) ? 3 : 5) : ((node == 0) ? 0 : 1);
+
+      // Slice reads are of LOOKUPS, made non-zero first, so that a read
+      // answered after the counters cleared is seen.
+      if (node != 0) begin
+        for (int n = 0; n < 3 + k % 4; n++)
+          lookup(n, stimulus.spid_for_slice(node - 1), int'($urandom % 32'h40_0000), 0);
+        wait_lookups();
+      end
+      expect_data = (kind == 1) ? 0 : (node == 0) ? TOP_ID : model.slice_register(node - 1, 1);
+
       fork
-        ring_access(node, (kind == 1) ? ((node == 0) ? 3 : 5) : 0, kind, (kind == 1) ? 1 : 0,
-                    reply_kind, reply_data, replied);
+        ring_access(node, address, kind, (kind == 1) ? 1 : 0, reply_kind, reply_data, replied);
         begin
-          ring_tick(k);
+          ring_tick(delay);
           #(RING_PERIOD * real'(random_range(0, 99)) / 100.0);
           core_reset_pulse();
         end
       join
-      checks.record("ring_reset_race_reply",
-                    replied && (reply_kind == 3 || (kind == 0 && reply_data == ((node == 0) ? TOP_ID : SLICE_ID)) ||
-                                (kind == 1 && reply_data == 0)),
-                    $sformatf("core reset %0d ring cycles into an access of node %0d: kind %0d data %08h",
-                              k, node, reply_kind, reply_data));
+      checks.record("ring_reset_race_reply", replied && (reply_kind == 3 || reply_data == expect_data),
+                    $sformatf("core reset %0d ring cycles into an access of node %0d address %0d: kind %0d data %08h, expected %08h",
+                              delay, node, address, reply_kind, reply_data, expect_data));
       while (core_edge < core_rise_edge + READY_AFTER + 2)
         tick();
     end
@@ -1877,13 +2128,18 @@ module birzai_elm_tb;
     model.error_unsure = 0;
     ring_expect(0, 3, 0, 0, 2, 0, "register_error_clear");
 
-    // read-only writes, unknown addresses, nodes above 8
+    // read-only writes, unknown addresses, nodes above 8, with counts held
+    grant_burst(24);
+    for (int s = 0; s < SLICES; s++)
+      for (int n = 0; n <= 2 * s; n++)
+        lookup(s, stimulus.spid_for_slice(s), int'($urandom % 32'h40_0000), 2 + n % 2);
+    settle();
     for (int address = 0; address < 5; address++)
       if (address != 3)
-        ring_expect(0, address, 1, 32'h5A5A_5A5A, 3, 0, "ring_write_read_only");
+        ring_expect(0, address, 1, 32'h5A5A_5A5B, 3, 0, "ring_write_read_only");
     for (int s = 0; s < SLICES; s++)
       for (int address = 0; address < 5; address++)
-        ring_expect(s + 1, address, 1, 32'h1234_5678, 3, 0, "ring_write_read_only");
+        ring_expect(s + 1, address, 1, (address % 2) ? 32'hFFFF_FFFF : 32'h1234_5679, 3, 0, "ring_write_read_only");
     for (int address = 5; address < 32; address += 3) begin
       ring_expect(0, address, 0, 0, 3, 0, "ring_unknown_address");
       ring_expect(0, address, 1, 1, 3, 0, "ring_unknown_address");
@@ -1971,6 +2227,9 @@ module birzai_elm_tb;
     background_rate = 0;
     background_updates = 0;
     record_response_edges = 0;
+    watch_lane      = -1;
+    watch_update    = -1;
+    watch_update_seen = 0;
     prev_upd_rsp_valid = 0;
     prev_upd_rsp_ready = 1;
     prev_upd_rsp_data  = '0;

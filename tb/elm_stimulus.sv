@@ -111,6 +111,31 @@ package elm_stimulus_pkg;
       return 0;
     endfunction
 
+    // Every extent of a slice in key order, so that list[8*r] is the key of row r
+    function void sorted_extents(int slice, ref extent_t list[$]);
+      elm_slice_model s;
+      s = model.slices[slice];
+      list.delete();
+      foreach (s.extents[spid])
+        foreach (s.extents[spid][i])
+          list.push_back(s.extents[spid][i]);
+      list.sort() with (longint'(item.spid) * 64'h40_0000 + longint'(item.base));
+    endfunction
+
+    // Extents that cover [first, 22'h3F_FFFF] without gaps, with random bases
+    function void tile(int first, int count, ref int bases[$], ref int lasts[$]);
+      int step;
+      step = (32'h40_0000 - first) / count;
+      bases.delete();
+      lasts.delete();
+      bases.push_back(first);
+      for (int k = 1; k < count; k++)
+        bases.push_back(first + k * step + random_range(0, step / 2));
+      for (int k = 0; k < count - 1; k++)
+        lasts.push_back(bases[k + 1] - 1);
+      lasts.push_back(32'h3F_FFFF);
+    endfunction
+
     // ------------------------------------------------------------------------
     // Updates
     // ------------------------------------------------------------------------
