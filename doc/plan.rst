@@ -45,7 +45,7 @@ The following table lists the units of the slice.
 Unit                   Function
 =====================  =======================================================
 ``elm_lookup_pipe``    stage registers, lane and tag carried with the lookup
-``elm_node_compare``   seven 34-bit compares and child select, three instances
+``elm_node_compare``   seven 34-bit compares and child select, ten instances
 ``elm_tree_regs``      first key, root and second level in clock-gated flops
 ``elm_sram_node``      wrapper of one ``fakeram7_64x256``
 ``elm_sram_rec``       wrapper of one ``fakeram_256x64``, two instances
@@ -72,8 +72,10 @@ Edge   Stage         Unit                  Logic before the edge
 1      allocate      ``elm_req_alloc``     SPID fold, arbiter and 8:1 mux per slice
 2      spine         ``elm_spine_pipe``    transport, register halfway to the slice
 3      slice in      ``elm_lookup_pipe``   slice input register (``lk_*`` sampled)
-4      root          ``elm_node_compare``  compares against the root keys, child c0
-5      second level  ``elm_node_compare``  node c0 selected, compares, child c1,
+4      root          ``elm_node_compare``  compares against the root keys, child c0,
+                                           compares against all eight second-level
+                                           nodes
+5      second level  ``elm_lookup_pipe``   result of node c0 selected, child c1,
                                            node RAM latches row {c0, c1}
 6      leaf parent   ``elm_node_compare``  node RAM data, compares, child c2,
                                            record RAM latches address {c0, c1, c2}
@@ -90,9 +92,9 @@ changes the latency fixed in the interface specification (section 3.1),
 so it is a change of the interface.
 
 A lookup takes the same number of cycles whichever slice it visits, so
-that responses from different slices cannot meet on one lane. Slices near the
-west end get a padding register where a far slice has its halfway
-transport register. The farthest slice pin is about 441 um from the west
+that responses from different slices cannot meet on one lane. Every slice
+has one transport register in each direction, placed halfway along its
+route, so near slices need no padding register. The farthest slice pin is about 441 um from the west
 end (section 8.3), and the transport registers split that route into
 segments of about 220 um.
 
@@ -104,6 +106,11 @@ the 34-bit lookup key ``{SPID, block}``, and that count is the child
 index. A slot takes part only when it is valid, because the maximum key
 ``{12'hFFF, 22'h3FFFFF}`` is a legal lookup key and would otherwise match
 a stale or empty slot.
+
+The second level is compared in the root stage for all eight nodes at
+once (63 compares), so the second stage only selects the count of node
+c0. This keeps the wide 8:1 key select out of the path into the node RAM
+address.
 
 A record holds no SPID, so each stage also carries the floor key, which is
 the key of the position reached so far. A stage whose child is 0 passes on
