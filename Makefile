@@ -17,6 +17,8 @@ help:
 	@echo "make bench       testbench runs on the RTL"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make place       both levels through placement"
+	@echo "make own-checks  the project's own sign-off scripts"
+	@echo "make signoff     both levels to GDS, signoff on each, then own-checks"
 
 # ============================================================================
 # Stage fragments
