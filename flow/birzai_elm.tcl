@@ -66,6 +66,26 @@ set signal_layers  {M2 M7}
 set clock_layers   {M6 M7}
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+
+set clock_root_buffer      BUFx16f_ASAP7_75t_L
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size     20
+set clock_cluster_diameter 50
+set setup_margin           5
+set hold_margin            12
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set route_adjustments  {M2 0.10 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
+set fill_masters       {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+                        DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L
+                        FILLERxp5_ASAP7_75t_L}
+
+# ============================================================================
 # Scan
 # ============================================================================
 

@@ -14,7 +14,7 @@ RTL_FILES   = $(sort $(shell find rtl -name '*.sv' -o -name '*.svh'))
 SLICE_VIEWS = build/elm_slice/views/elm_slice.lef \
               $(foreach corner,slow typical fast,build/elm_slice/views/elm_slice_$(corner).lib)
 
-.PHONY: synth floorplan place views pictures ci-place FORCE
+.PHONY: synth floorplan place cts route final gds views pictures ci-place FORCE
 FORCE:
 
 define hash_inputs
@@ -72,14 +72,70 @@ build/%/3_place.odb: build/%/3_place.sum
 	$(call run_stage,$(OPENROAD) flow/detail_place.tcl,3_place)
 	@grep -h "^threshold mix\|^placed timing" build/$*/logs/3_place.log
 
+build/%/4_cts.sum: build/%/3_place.odb FORCE
+	$(call hash_inputs,flow/clock_tree.tcl flow/timing.tcl flow/open.tcl $(FLOW_COMMON) \
+	    constraints/$*_func.sdc constraints/grade.tcl $<)
+
+build/%/4_cts.odb: build/%/4_cts.sum
+	$(call run_stage,$(OPENROAD) flow/clock_tree.tcl,4_cts)
+	@grep -h "^clock tree:\|^tree timing" build/$*/logs/4_cts.log
+
+build/%/5_1_grt.sum: build/%/4_cts.odb FORCE
+	$(call hash_inputs,flow/global_route.tcl flow/timing.tcl flow/open.tcl $(FLOW_COMMON) \
+	    constraints/$*_func.sdc constraints/grade.tcl $<)
+
+build/%/5_1_grt.odb: build/%/5_1_grt.sum
+	$(call run_stage,$(OPENROAD) flow/global_route.tcl,5_1_grt)
+	@grep -h "^global route timing\|Total.*overflow\|^Total " build/$*/logs/5_1_grt.log | tail -n 6
+
+build/%/5_2_route.sum: build/%/5_1_grt.odb FORCE
+	$(call hash_inputs,flow/detail_route.tcl flow/open.tcl $(FLOW_COMMON) $<)
+
+build/%/5_2_route.odb: build/%/5_2_route.sum
+	$(call run_stage,$(OPENROAD) flow/detail_route.tcl,5_2_route)
+	@grep -h "Number of violations\|DRT-0199" build/$*/logs/5_2_route.log | tail -n 1
+
+build/%/5_3_eco.sum: build/%/5_2_route.odb FORCE
+	$(call hash_inputs,flow/eco.tcl flow/timing.tcl flow/open.tcl $(FLOW_COMMON) \
+	    constraints/$*_func.sdc constraints/grade.tcl $<)
+
+build/%/5_3_eco.odb: build/%/5_3_eco.sum
+	$(call run_stage,$(OPENROAD) flow/eco.tcl,5_3_eco)
+	@grep -h "^eco\|^routed timing" build/$*/logs/5_3_eco.log
+
+build/%/6_final.sum: build/%/5_3_eco.odb FORCE
+	$(call hash_inputs,flow/final.tcl flow/timing.tcl flow/open.tcl $(FLOW_COMMON) \
+	    constraints/$*_func.sdc constraints/grade.tcl $<)
+
+build/%/6_final.odb: build/%/6_final.sum
+	$(call run_stage,$(OPENROAD) flow/final.tcl,6_final)
+	@grep -h "^final timing" build/$*/logs/6_final.log
+
+build/%/6_final.def build/%/6_final.v build/%/6_final.spef: build/%/6_final.odb ;
+
+# The GDS takes the cells' own layouts, and the top the slice's, as
+# instances under the design's top cell.
+GDS_CELLS = $(foreach vt,L SL R,$(KIT_GDS)/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+build/%/6_final.gds: build/%/6_final.def flow/stream.py
+	@echo "=== 6_gds $*"
+	@STREAM_DEF=$< STREAM_GDS=$@ STREAM_TOP=$* \
+	    STREAM_LEFS="$(PICTURE_LEFS) $(if $(filter birzai_elm,$*),$(abspath build/elm_slice/views/elm_slice.lef))" \
+	    STREAM_CELLS="$(GDS_CELLS) $(if $(filter birzai_elm,$*),build/elm_slice/6_final.gds)" \
+	    klayout -b -r flow/stream.py > build/$*/logs/6_gds.log 2>&1 || \
+	    { tail -n 40 build/$*/logs/6_gds.log; exit 1; }
+	@grep -h "^stream:" build/$*/logs/6_gds.log
+
+build/birzai_elm/6_final.gds: build/elm_slice/6_final.gds
+
 # ============================================================================
 # Slice views for the top
 # ============================================================================
 
-build/elm_slice/views/views.sum: build/elm_slice/3_place.odb FORCE
+build/elm_slice/views/views.sum: build/elm_slice/6_final.odb FORCE
 	@mkdir -p $(@D)
 	@sha256sum flow/views.tcl flow/open.tcl flow/platform.tcl flow/elm_slice.tcl \
-	    constraints/elm_slice_func.sdc constraints/grade.tcl $< > $@.new
+	    constraints/elm_slice_func.sdc constraints/grade.tcl $< build/elm_slice/6_final.spef > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SLICE_VIEWS) &: build/elm_slice/views/views.sum
@@ -95,12 +151,18 @@ $(SLICE_VIEWS) &: build/elm_slice/views/views.sum
 # ============================================================================
 
 KIT_LEF  = $(FLOW_HOME)/platforms/asap7/lef
+KIT_GDS  = $(FLOW_HOME)/platforms/asap7/gds
 PICTURE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef \
                $(foreach vt,L SL R,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(KIT_LEF)/fakeram7_64x256.lef $(KIT_LEF)/fakeram_256x64.lef
 
 runs/%_place.png: build/%/3_place.odb flow/picture.py
 	PICTURE_DEF=build/$*/3_place.def PICTURE_PNG=$@ \
+	    PICTURE_LEFS="$(PICTURE_LEFS) $(if $(filter birzai_elm,$*),$(abspath build/elm_slice/views/elm_slice.lef))" \
+	    klayout -b -r flow/picture.py
+
+runs/%_route.png: build/%/6_final.def flow/picture.py
+	PICTURE_DEF=build/$*/6_final.def PICTURE_PNG=$@ PICTURE_ROUTED=1 \
 	    PICTURE_LEFS="$(PICTURE_LEFS) $(if $(filter birzai_elm,$*),$(abspath build/elm_slice/views/elm_slice.lef))" \
 	    klayout -b -r flow/picture.py
 
@@ -111,8 +173,13 @@ runs/%_place.png: build/%/3_place.odb flow/picture.py
 synth: build/elm_slice/1_synth.v build/birzai_elm/1_synth.v
 floorplan: build/elm_slice/2_2_pdn.odb build/birzai_elm/2_2_pdn.odb
 place: build/elm_slice/3_place.odb build/birzai_elm/3_place.odb
+cts: build/elm_slice/4_cts.odb build/birzai_elm/4_cts.odb
+route: build/elm_slice/5_2_route.odb build/birzai_elm/5_2_route.odb
+final: build/elm_slice/6_final.odb build/birzai_elm/6_final.odb
+gds: build/elm_slice/6_final.gds build/birzai_elm/6_final.gds
 views: $(SLICE_VIEWS)
-pictures: runs/elm_slice_place.png runs/birzai_elm_place.png
+pictures: runs/elm_slice_place.png runs/birzai_elm_place.png \
+          runs/elm_slice_route.png runs/birzai_elm_route.png
 
 # The slice through global placement, for CI: the stage stops on an
 # unconstrained endpoint, an SDC name that matches nothing, an illegal macro

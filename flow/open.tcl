@@ -17,12 +17,27 @@ if {![info exists ::flow_corner]} {
 # ignores.
 suppress_message STA 1212
 
-# Standard cells first, so the session takes their units (ps, fF).
-foreach lib [corner_libs $::flow_corner] {
-    read_liberty $lib
-}
-if {$block_views ne ""} {
-    read_liberty [format $block_views $::flow_corner]
+# Standard cells first, so the session takes their units (ps, fF). From
+# the clock tree on, a stage loads the slow and fast corners together, so
+# hold is repaired where it binds. The grade derates then stay those of
+# ::flow_corner in both.
+if {[info exists ::flow_corners]} {
+    define_corners {*}$::flow_corners
+    foreach corner $::flow_corners {
+        foreach lib [corner_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+        if {$block_views ne ""} {
+            read_liberty -corner $corner [format $block_views $corner]
+        }
+    }
+} else {
+    foreach lib [corner_libs $::flow_corner] {
+        read_liberty $lib
+    }
+    if {$block_views ne ""} {
+        read_liberty [format $block_views $::flow_corner]
+    }
 }
 
 # ============================================================================

@@ -30,16 +30,28 @@ view.set_config("ghost-cells-visible", "false")
 # Layers
 # ============================================================================
 
-# Cell and macro outlines, the RAM and slice blockages on M4, the M6 straps
-# and reserved bands, and the pins. Everything else is hidden.
-styles = {
-    "OUTLINE": ("#8c8c8c", 1),
-    "M4": ("#1f3a93", 5),
-    "M6": ("#d35400", 0),
-    "M6.BLK": ("#f5b041", 9),
-    "M4.PIN": ("#c0392b", 0),
-    "M5.PIN": ("#c0392b", 0),
-}
+# Placed: cell and macro outlines, the RAM and slice blockages on M4, the
+# M6 straps and reserved bands, and the pins. Routed: the wires from M2 up,
+# over the outlines. Everything else is hidden.
+if os.environ.get("PICTURE_ROUTED"):
+    styles = {
+        "OUTLINE": ("#8c8c8c", 1),
+        "M2": ("#2e86c1", 0),
+        "M3": ("#27ae60", 0),
+        "M4": ("#8e44ad", 0),
+        "M5": ("#d4ac0d", 0),
+        "M6": ("#d35400", 0),
+        "M7": ("#c0392b", 0),
+    }
+else:
+    styles = {
+        "OUTLINE": ("#8c8c8c", 1),
+        "M4": ("#1f3a93", 5),
+        "M6": ("#d35400", 0),
+        "M6.BLK": ("#f5b041", 9),
+        "M4.PIN": ("#c0392b", 0),
+        "M5.PIN": ("#c0392b", 0),
+    }
 iterator = view.begin_layers()
 while not iterator.at_end():
     node = iterator.current().dup()

@@ -5,10 +5,11 @@
 # One corner per session, because with several loaded every view takes the
 # slow corner's clock-to-output. The clock ports carry no driving cell here,
 # since the model would add its delay to every arc.
-set ::flow_corner  $::env(VIEW_CORNER)
-set ::timing_views 1
+set ::flow_corner      $::env(VIEW_CORNER)
+set ::timing_views     1
+set ::clock_tree_built 1
 source flow/open.tcl
-read_db $out/3_place.odb
+read_db $out/6_final.odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -18,9 +19,8 @@ file mkdir $out/views
 # Timing view
 # ============================================================================
 
+read_spef $out/6_final.spef
 read_constraints $sdc_func
-estimate_wires
-estimate_parasitics -placement
 write_timing_model -library_name ${top_module}_$::flow_corner -cell_name $top_module \
     $out/views/${top_module}_$::flow_corner.lib
 
@@ -29,6 +29,9 @@ write_timing_model -library_name ${top_module}_$::flow_corner -cell_name $top_mo
 # ============================================================================
 
 if {$::flow_corner eq "slow"} {
+    write_verilog -remove_cells [concat $fill_masters $tap_master] $out/views/$top_module.v
+    file copy -force $out/6_final.spef $out/views/$top_module.spef
+
     write_abstract_lef -bloat_occupied_layers $out/views/$top_module.lef
 
     # The abstract blocks every layer up to M6 over the whole slice. M6 is

@@ -9,31 +9,38 @@ Birzai-ELM runs
 1 Runs
 ======
 
-Each run goes from synthesis through detailed placement with the flow of
+Each run goes from synthesis through the stage given with the flow of
 ``flow/flow.mk``. Timing is read at SS with the grade derates, 5% OCV,
-10% on the RAMs and 28 ps of setup uncertainty, on estimated wires and
-ideal clocks. Hold, routing overflow and DRC need a clock tree and a
-route, so they are not yet measured. The following table lists the runs.
+10% on the RAMs and 28 ps of setup uncertainty. Up to placement it rests
+on estimated wires and ideal clocks. From the clock tree on, the clocks
+are propagated and hold is read at FF, on estimated wires at the tree
+and on global routes after it. The following table lists the runs.
 
-==================  =========  ======  ======  =======  ========  =======  ==========  =========
-Run                 Stage      WNS     TNS     Hold     Overflow  DRC      Area        Commit
-==================  =========  ======  ======  =======  ========  =======  ==========  =========
-elm_slice_place_1   placement  -111.5  -219.3  not run  not kept  not run  5,950 um2   9739aa5 +
-elm_slice_place_2   placement  +3.7    0.0     not run  2.05%     not run  6,095 um2   51e89f2 +
-elm_slice_place_3   placement  -2.3    -37.9   not run  1.64%     not run  6,096 um2   51e89f2 +
-elm_slice_place_4   placement  +22.4   0.0     not run  1.35%     not run  6,100 um2   fa57b72 +
-birzai_elm_place_1  placement  -11.8   -23.2   not run  19.86%    not run  91,787 um2  1eb764d +
-birzai_elm_place_2  placement  -42.7   -52.7   not run  19.86%    not run  91,813 um2  fa57b72 +
-birzai_elm_place_3  placement  -1.4    -1.4    not run  19.86%    not run  91,801 um2  fa57b72 +
-birzai_elm_place_4  placement  +11.0   0.0     not run  18.98%    not run  91,807 um2  fa57b72 +
-==================  =========  ======  ======  =======  ========  =======  ==========  =========
+==================  ============  ======  ======  =======  ========  =======  ==========  =========
+Run                 Stage         WNS     TNS     Hold     Overflow  DRC      Area        Commit
+==================  ============  ======  ======  =======  ========  =======  ==========  =========
+elm_slice_place_1   placement     -111.5  -219.3  not run  not kept  not run  5,950 um2   9739aa5 +
+elm_slice_place_2   placement     +3.7    0.0     not run  2.05%     not run  6,095 um2   51e89f2 +
+elm_slice_place_3   placement     -2.3    -37.9   not run  1.64%     not run  6,096 um2   51e89f2 +
+elm_slice_place_4   placement     +22.4   0.0     not run  1.35%     not run  6,100 um2   fa57b72 +
+birzai_elm_place_1  placement     -11.8   -23.2   not run  19.86%    not run  91,787 um2  1eb764d +
+birzai_elm_place_2  placement     -42.7   -52.7   not run  19.86%    not run  91,813 um2  fa57b72 +
+birzai_elm_place_3  placement     -1.4    -1.4    not run  19.86%    not run  91,801 um2  fa57b72 +
+birzai_elm_place_4  placement     +11.0   0.0     not run  18.98%    not run  91,807 um2  fa57b72 +
+elm_slice_route_1   global route  -0.2    -0.2    +6.7     0         15,080   6,529 um2   a9c8d6f +
+birzai_elm_cts_1    tree          -463.0  -5,743  -236.7   not run   not run  not kept    fa57b72 +
+==================  ============  ======  ======  =======  ========  =======  ==========  =========
 
 WNS is the worst setup slack in ps, positive where the period is met, and
-TNS is in ps. Overflow is the global placer's estimate of overflowed
-routing tiles, not a global route. Area is the design area with the RAMs,
-and for the top with the slices. Each commit is the one checked out at
-the run, marked + because the flow and constraints, and in part the RTL,
-were not yet committed. The top's figures rest on the slice's timing views
+TNS and hold are in ps. Overflow is the global placer's estimate of
+overflowed routing tiles up to placement and the global router's count
+of overflowed tiles after it. DRC is the detailed router's marker count,
+for ``elm_slice_route_1`` after its first pass, while the route was still
+running. The figures of ``birzai_elm_cts_1`` are from its fourth trial,
+before timing repair, on the slice views from placement. Area is the
+design area with the RAMs, and for the top with the slices. Each commit
+is the one checked out at the run, marked + because the flow and
+constraints, and in part the RTL, were not yet committed. The top's figures rest on the slice's timing views
 from placement, so they are estimates.
 
 2 Records
@@ -49,10 +56,16 @@ Record                      Decision
 ``elm_slice_place_3.rst``   RAM row as planned, worst paths of the slice
 ``birzai_elm_place_1.rst``  scan tails beside their slice pins, ring pins
                             of the slice between the RAM row and the spine
+``elm_slice_route_1.rst``   RAM clocks on flop leaves through buffers of
+                            their own, global route adjustments of 0.10
+``birzai_elm_cts_1.rst``    slice clock pins off the tree, fed by buffers
+                            at the arrival less the slice's insertion
 ==========================  ================================================
 
 3 Pictures
 ==========
 
 ``elm_slice_place.png`` and ``birzai_elm_place.png`` show the last placed
-run of each level. They are made by ``make pictures``.
+run of each level. ``elm_slice_route.png`` and ``birzai_elm_route.png``
+show the wires of the final database of each level. They are made by
+``make pictures``.

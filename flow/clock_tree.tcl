@@ -1,0 +1,187 @@
+# ============================================================================
+# clock_tree.tcl : clock tree, timing repair and legal placement
+# ============================================================================
+
+set ::flow_corners {slow fast}
+source flow/open.tcl
+source flow/timing.tcl
+read_db $out/3_place.odb
+
+set block [ord::get_db_block]
+
+read_constraints $sdc_func
+estimate_wires
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# ============================================================================
+# Macro clock pins off the tree
+# ============================================================================
+
+# The tree builder would give the RAMs and slices a macro tree of their
+# own, with no regard to the registers, so their clock pins are taken off
+# the net here and hung on the register tree afterwards.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        lappend macro_clock_pins [list $iterm [$net getName]]
+        $iterm disconnect
+    }
+}
+
+# A slice registers its inputs behind its own tree, whose insertion at the
+# slow corner its timing view gives for each clock pin.
+set block_insertion {}
+if {$block_views ne ""} {
+    set channel [open [format $block_views slow]]
+    set text [read $channel]
+    close $channel
+    foreach section [lrange [split [string map {"pin(" \x01} $text] \x01] 1 end] {
+        if {[regexp {^"?(\w+)"?\).*?max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"} \
+                $section match pin value]} {
+            dict set block_insertion $pin $value
+        }
+    }
+}
+
+# ============================================================================
+# Tree
+# ============================================================================
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -repair_clock_nets -apply_ndr root_only
+
+# ============================================================================
+# Macro clock pins on the register tree
+# ============================================================================
+
+set ::clock_tree_built 1
+read_constraints $sdc_func
+estimate_wires
+estimate_parasitics -placement
+
+# Taps are the tree buffers that hang, through buffers only, on the net
+# that the macro had. A tap behind a clock gate would stop the macro's
+# clock with the gate.
+proc root_net {inst} {
+    while {[string match BUFx* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm A] getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [$net getName]
+        }
+        set inst [$driver getInst]
+    }
+    return ""
+}
+
+set taps {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set output [$inst getFirstOutput]
+    set arrival [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] arrival_max_rise]
+    lappend taps [list $inst [root_net $inst] $arrival]
+}
+
+# The registers' mean arrival by clock
+set register_arrival {}
+foreach clock {core_clk ring_clk} {
+    set pins [get_pins -quiet -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"]
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    dict set register_arrival $clock [expr {[llength $pins] ? $total / [llength $pins] : 0.0}]
+}
+
+# Each pin gets a buffer of its own at the pin, so the macro's clock pin
+# and its wire load no leaf of the register tree. The buffer takes the tap
+# whose arrival, plus about 0.1 ps/um of wire and 20 ps for the buffer,
+# comes nearest the registers' mean less the macro's own insertion. A RAM
+# has none, so its buffer lands on a nearby leaf. Long tap wires are
+# buffered by repair_clock_nets below.
+set dbu    [$block getDbUnitsPerMicron]
+set master [[ord::get_db] findMaster [lindex $clock_buffers end]]
+set index  0
+foreach item $macro_clock_pins {
+    lassign $item iterm root
+    set pin_name [[$iterm getMTerm] getName]
+    set insertion [expr {[dict exists $block_insertion $pin_name] ? [dict get $block_insertion $pin_name] : 0.0}]
+    set target [expr {[dict get $register_arrival $root] - $insertion - 20.0}]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set chosen ""
+    foreach tap $taps {
+        lassign $tap inst tap_root arrival
+        if {$tap_root ne $root} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+        set cost [expr {abs($arrival + 0.1 * $distance - $target) + 0.2 * $distance}]
+        if {$chosen eq "" || $cost < $best} {
+            set chosen $inst
+            set best $cost
+            set chosen_distance $distance
+            set chosen_arrival $arrival
+        }
+    }
+    if {$chosen eq ""} {
+        error "clock tree: no tap of $root for [[$iterm getInst] getName]/$pin_name"
+    }
+
+    set buffer [odb::dbInst_create $block $master clkbuf_macro_$index]
+    set net [odb::dbNet_create $block clknet_macro_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$chosen getFirstOutput] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    incr index
+
+    puts [format "clock tree: %s/%s from %s, %.1f um away, tap %.1f ps for %.1f ps" \
+        [[$iterm getInst] getName] $pin_name [$chosen getName] $chosen_distance $chosen_arrival $target]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+repair_clock_nets
+
+# ============================================================================
+# Propagated clocks
+# ============================================================================
+
+# The port budgets count from the mean register arrival, so the SDC is
+# read again once every sink is on the tree.
+read_constraints $sdc_func
+estimate_wires
+estimate_parasitics -placement
+report_stage "tree before repair" $out/reports/4_cts_tree.txt
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
+
+set guarded [ram_input_nets $block $ram_masters]
+if {[llength $guarded]} {
+    set_dont_touch [get_nets $guarded]
+}
+repair_timing -hold -hold_margin $hold_margin -max_utilization 80
+if {[llength $guarded]} {
+    unset_dont_touch [get_nets $guarded]
+}
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage "tree" $out/reports/4_cts_timing.txt
+
+write_db $out/4_cts.odb

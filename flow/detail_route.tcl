@@ -1,0 +1,23 @@
+# ============================================================================
+# detail_route.tcl : detailed route and antenna check
+# ============================================================================
+
+set ::flow_corners     {slow fast}
+set ::clock_tree_built 1
+source flow/open.tcl
+read_db $out/5_1_grt.odb
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# ============================================================================
+# Route
+# ============================================================================
+
+detailed_route -output_drc $out/reports/5_2_route_drc.rpt -output_maze $out/logs/5_2_maze.log \
+    -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+
+# ASAP7's technology LEF states no antenna rules and the kit has no diode
+# cell, so the check stands in for a repair.
+check_antennas -report_file $out/reports/5_2_antenna.rpt
+
+write_db $out/5_2_route.odb

@@ -1,0 +1,63 @@
+# ============================================================================
+# global_route.tcl : global route, repair on routed wires
+# ============================================================================
+
+set ::flow_corners     {slow fast}
+set ::clock_tree_built 1
+source flow/open.tcl
+source flow/timing.tcl
+read_db $out/4_cts.odb
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Route
+# ============================================================================
+
+# The clock range binds only the nets above the leaves. Leaf nets route as
+# signals, down to the register pins.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The router repeats rounds of extra iterations, each time taking the tree's
+# rule off a few more clock nets, and here it had not stopped after 90
+# iterations of 50 or 10 a round. With 5 a round and congestion allowed it
+# ended in half a minute without overflow. The first route runs before the
+# constraints are read, so it is not timing driven.
+global_route -congestion_iterations 5 -allow_congestion \
+    -congestion_report_file $out/reports/5_1_congestion.rpt -verbose
+
+read_constraints $sdc_func
+estimate_wires
+set_dont_use $dont_use_cells
+estimate_parasitics -global_routing
+report_stage "global route" $out/reports/5_1_grt_before.txt
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+global_route -start_incremental
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
+
+set guarded [ram_input_nets $block $ram_masters]
+if {[llength $guarded]} {
+    set_dont_touch [get_nets $guarded]
+}
+repair_timing -hold -hold_margin $hold_margin -max_utilization 80
+if {[llength $guarded]} {
+    unset_dont_touch [get_nets $guarded]
+}
+
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/5_1_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_stage "global route" $out/reports/5_1_grt_timing.txt
+
+write_db $out/5_1_grt.odb
