@@ -27,7 +27,7 @@ birzai_elm_place_1  placement     -11.8   -23.2   not run  19.86%    not run  91
 birzai_elm_place_2  placement     -42.7   -52.7   not run  19.86%    not run  91,813 um2  fa57b72 +
 birzai_elm_place_3  placement     -1.4    -1.4    not run  19.86%    not run  91,801 um2  fa57b72 +
 birzai_elm_place_4  placement     +11.0   0.0     not run  18.98%    not run  91,807 um2  fa57b72 +
-elm_slice_route_1   global route  -0.2    -0.2    +6.7     0         15,080   6,529 um2   a9c8d6f +
+elm_slice_route_1   global route  -0.2    -0.2    +6.7     0         3,049    6,529 um2   a9c8d6f +
 birzai_elm_cts_1    tree          -463.0  -5,743  -236.7   not run   not run  not kept    fa57b72 +
 ==================  ============  ======  ======  =======  ========  =======  ==========  =========
 
@@ -35,8 +35,8 @@ WNS is the worst setup slack in ps, positive where the period is met, and
 TNS and hold are in ps. Overflow is the global placer's estimate of
 overflowed routing tiles up to placement and the global router's count
 of overflowed tiles after it. DRC is the detailed router's marker count,
-for ``elm_slice_route_1`` after its first pass, while the route was still
-running. The figures of ``birzai_elm_cts_1`` are from its fourth trial,
+for ``elm_slice_route_1`` after its second pass, while the route was
+still running. The figures of ``birzai_elm_cts_1`` are from its fourth trial,
 before timing repair, on the slice views from placement. Area is the
 design area with the RAMs, and for the top with the slices. Each commit
 is the one checked out at the run, marked + because the flow and

@@ -13,8 +13,8 @@ The slice went from the placement of run 4 through the clock tree and
 global route with make, on the flow's slow and fast corners together.
 After repair at global route it missed setup at SS by 0.2 ps and met
 hold at FF by 6.7 ps, with no routing overflow. Detailed routing was
-still running when this record was written, at 15,080 router markers
-after its first pass, so no routed, extracted or sign-off figure exists
+still running when this record was written, at 3,049 router markers
+after its second pass, so no routed, extracted or sign-off figure exists
 yet.
 
 2 Cause and fix
@@ -80,8 +80,9 @@ global route, 29 data pins were still over the 90 ps transition limit,
 the worst a record RAM data input at 122 ps, which the ECO stage is
 meant to repair. The clock gate enables (``u_icg/ENA``) are among them.
 Hold was repaired in the functional mode only, so scan shift hold was
-not checked. The router's markers after its first pass were:
+not checked. The router's markers after its first two passes were:
 
 .. code-block:: text
 
    [INFO DRT-0199]   Number of violations = 15080.
+   [INFO DRT-0199]   Number of violations = 3049.
