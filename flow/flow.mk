@@ -132,16 +132,20 @@ build/birzai_elm/6_final.gds: build/elm_slice/6_final.gds
 # Slice views for the top
 # ============================================================================
 
-build/elm_slice/views/views.sum: build/elm_slice/6_final.odb FORCE
+# VIEW_SOURCE = 3_place gives estimate views from the placed slice (CI).
+VIEW_SOURCE ?= 6_final
+
+build/elm_slice/views/views.sum: build/elm_slice/$(VIEW_SOURCE).odb FORCE
 	@mkdir -p $(@D)
 	@sha256sum flow/views.tcl flow/open.tcl flow/platform.tcl flow/elm_slice.tcl \
-	    constraints/elm_slice_func.sdc constraints/grade.tcl $< build/elm_slice/6_final.spef > $@.new
+	    constraints/elm_slice_func.sdc constraints/grade.tcl $< \
+	    $(if $(filter 6_final,$(VIEW_SOURCE)),build/elm_slice/6_final.spef) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SLICE_VIEWS) &: build/elm_slice/views/views.sum
 	@echo "=== views elm_slice"
 	@for corner in slow typical fast; do \
-	    DESIGN=elm_slice VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl \
+	    DESIGN=elm_slice VIEW_CORNER=$$corner VIEW_SOURCE=$(VIEW_SOURCE) $(OPENROAD) flow/views.tcl \
 	        > build/elm_slice/logs/views_$$corner.log 2>&1 || \
 	        { tail -n 40 build/elm_slice/logs/views_$$corner.log; exit 1; }; \
 	done
@@ -184,7 +188,7 @@ pictures: runs/elm_slice_place.png runs/birzai_elm_place.png \
 # The slice through global placement, for CI: the stage stops on an
 # unconstrained endpoint, an SDC name that matches nothing, an illegal macro
 # or an unconnected supply. The top's netlist, which its early check reads,
-# needs the slice's views from detailed placement.
+# needs slice views, which CI takes from the placed slice (VIEW_SOURCE).
 ci-place: build/elm_slice/3_1_gpl.odb build/birzai_elm/1_synth.v
 
 # The floorplan and scan targets, held against the placed database (or

@@ -9,7 +9,14 @@ set ::flow_corner      $::env(VIEW_CORNER)
 set ::timing_views     1
 set ::clock_tree_built 1
 source flow/open.tcl
-read_db $out/6_final.odb
+
+# CI writes estimate views from the placed slice, so that the top's netlist
+# can be made without a routed slice.
+set view_source 6_final
+if {[info exists ::env(VIEW_SOURCE)] && $::env(VIEW_SOURCE) ne ""} {
+    set view_source $::env(VIEW_SOURCE)
+}
+read_db $out/$view_source.odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -19,8 +26,13 @@ file mkdir $out/views
 # Timing view
 # ============================================================================
 
-read_spef $out/6_final.spef
-read_constraints $sdc_func
+if {$view_source eq "6_final"} {
+    read_spef $out/6_final.spef
+    read_constraints $sdc_func
+} else {
+    read_constraints $sdc_func
+    estimate_parasitics -placement
+}
 write_timing_model -library_name ${top_module}_$::flow_corner -cell_name $top_module \
     $out/views/${top_module}_$::flow_corner.lib
 
@@ -30,7 +42,9 @@ write_timing_model -library_name ${top_module}_$::flow_corner -cell_name $top_mo
 
 if {$::flow_corner eq "slow"} {
     write_verilog -remove_cells [concat $fill_masters $tap_master] $out/views/$top_module.v
-    file copy -force $out/6_final.spef $out/views/$top_module.spef
+    if {$view_source eq "6_final"} {
+        file copy -force $out/6_final.spef $out/views/$top_module.spef
+    }
 
     write_abstract_lef -bloat_occupied_layers $out/views/$top_module.lef
 

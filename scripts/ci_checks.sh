@@ -39,7 +39,7 @@ step top_function   signoff run signoff/birzai_elm.toml --only "$function_checks
 # ----------------------------------------------------------------------------
 # Slice flow through global placement
 # ----------------------------------------------------------------------------
-step slice_place make ci-place
+step slice_place make ci-place VIEW_SOURCE=3_place
 
 # ----------------------------------------------------------------------------
 # Early constraint checks on both levels
