@@ -80,7 +80,7 @@ The following items are open, each with its reason.
 | Eight release markers in one cycle | the bench reaches four releases sharing one generation; eight in one cycle are checked by the pipeline model only |
 | Mutant survivors | slice 2, 6, 97, 101, 104 and top 7, 25, 92, 96 survive; each was read and none changes an output that the ports show, but none is proved equivalent |
 | Message model run time | 250 s against the 300 s bound, on 4 threads |
-| CI time | about 20 minutes on a fresh clone, of which the top's mutants take about 10 |
+| CI time | about 20 minutes on a fresh clone of 02a794f (passed), of which the top's mutants take about 10 |
 | Top RTL repeats | the eight slice instances are written out by hand, so `duplicates` lists them |
 
 The own sign-off scripts (`make own-checks`: clock layers, clock slew,
