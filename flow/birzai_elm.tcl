@@ -81,6 +81,11 @@ set hold_margin            12
 # ============================================================================
 
 set route_adjustments  {M2 0.10 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
+# With 5 iterations a round the placed top kept 484 overflowed tiles: five
+# nets from the south pins to the spine crossed a slice on M7. With 40 the
+# router took them round through the centre channel and ended in 70 s
+# without overflow.
+set congestion_iterations 40
 set fill_masters       {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
                         DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L
                         FILLERxp5_ASAP7_75t_L}

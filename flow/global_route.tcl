@@ -22,11 +22,15 @@ foreach {layer adjustment} $route_adjustments {
 }
 
 # The router repeats rounds of extra iterations, each time taking the tree's
-# rule off a few more clock nets, and here it had not stopped after 90
-# iterations of 50 or 10 a round. With 5 a round and congestion allowed it
-# ended in half a minute without overflow. The first route runs before the
-# constraints are read, so it is not timing driven.
-global_route -congestion_iterations 5 -allow_congestion \
+# rule off a few more clock nets. In the slice it had not stopped after 90
+# iterations of 50 or 10 a round; with 5 a round and congestion allowed it
+# ended in half a minute without overflow. A level can set its own rounds
+# (congestion_iterations). The first route runs before the constraints are
+# read, so it is not timing driven.
+if {![info exists congestion_iterations]} {
+    set congestion_iterations 5
+}
+global_route -congestion_iterations $congestion_iterations -allow_congestion \
     -congestion_report_file $out/reports/5_1_congestion.rpt -verbose
 
 read_constraints $sdc_func
