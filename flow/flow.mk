@@ -7,9 +7,6 @@
 # the content of an input changes and not when only its date does.
 
 OPENROAD   := openroad -no_init -threads 4 -exit
-# Detailed route is half of a level's run time and scales with threads: it
-# takes 8, pinned like the rest so that runs repeat.
-OPENROAD_DRT := openroad -no_init -threads 8 -exit
 YOSYS      := yosys -c
 FLOW_COMMON = flow/platform.tcl flow/$*.tcl $(BLOCK_VIEWS)
 BLOCK_VIEWS = $(if $(filter birzai_elm,$*),$(SLICE_VIEWS))
@@ -95,7 +92,7 @@ build/%/5_2_route.sum: build/%/5_1_grt.odb FORCE
 	$(call hash_inputs,flow/detail_route.tcl flow/open.tcl $(FLOW_COMMON) $<)
 
 build/%/5_2_route.odb: build/%/5_2_route.sum
-	$(call run_stage,$(OPENROAD_DRT) flow/detail_route.tcl,5_2_route)
+	$(call run_stage,$(OPENROAD) flow/detail_route.tcl,5_2_route)
 	@grep -h "Number of violations\|DRT-0199" build/$*/logs/5_2_route.log | tail -n 1
 
 build/%/5_3_eco.sum: build/%/5_2_route.odb FORCE
