@@ -103,7 +103,9 @@ C2   high      The plan turned the node RAM by 90    All RAMs are upright (R0, R
 C3   medium    Release markers of several slices     One increment. Each of those      ``drain`` (eight
                can reach the merge in one cycle,     releases drains the same          releases on eight
                and the plan defined the generation   previous generation and enters    slices, up to four
-               increment for one marker only.        the drain table in slice order.   sharing a generation)
+               increment for one marker only.        the drain table in slice order.   sharing a generation),
+                                                                                       ``drain_eight`` (eight
+                                                                                       markers in one cycle)
                                                                                        and the pipeline model
 C4   high      ``sd_valid`` has no ready, so an      Each slice has one result         ``update_stall``
                update result that arrives while      register at the top, and no

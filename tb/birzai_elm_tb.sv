@@ -196,6 +196,15 @@ module birzai_elm_tb;
   int             background_rate;
   bit             background_updates;
 
+  // release markers at the drain unit, driven by the drain tap when it is built
+  wire  [7:0]     drain_marker_tap;
+  wire            drain_tap_present;
+  bit             marker_watch;
+  int             marker_edges[$];
+  logic [7:0]     marker_vectors[$];
+  bit             record_update_words;
+  logic [31:0]    update_words[$];
+
   // ==========================================================================
   // Clocks, observers and drivers
   // ==========================================================================
@@ -645,6 +654,8 @@ module birzai_elm_tb;
         u = model.pending[id];
       model.update_response(upd_rsp_data, e);
       update_responses++;
+      if (record_update_words)
+        update_words.push_back(upd_rsp_data);
       if (id == watch_update) begin
         watch_update_seen   = 1;
         watch_update_status = int'(upd_rsp_data[14:12]);
@@ -677,6 +688,14 @@ module birzai_elm_tb;
     end
     if (|cpl_valid)
       model.completion_cycle(cpl_seen_valid, cpl_seen_count, cpl_seen_gen, e, quiet);
+
+    // ------------------------------------------------------------------------
+    // Release markers at the drain unit
+    // ------------------------------------------------------------------------
+    if (marker_watch && drain_tap_present === 1'b1 && drain_marker_tap != 8'h00) begin
+      marker_edges.push_back(e);
+      marker_vectors.push_back(drain_marker_tap);
+    end
 
     // ------------------------------------------------------------------------
     // Grant limit
@@ -1658,6 +1677,141 @@ module birzai_elm_tb;
   endtask
 
   // ==========================================================================
+  // Test: eight markers in one cycle
+  // ==========================================================================
+  // A release spends two cycles on each record above its position and three
+  // on each node row from its own to the last. Every release below rebuilds
+  // rows 0 and 1 and leaves the update port four cycles after the one before
+  // it with two records fewer to move, so all eight finish in one cycle.
+  task automatic test_drain_eight();
+    extent_t released [SLICES];
+    int      release_ids [SLICES];
+    int      accepted [SLICES];
+    int      drained;
+    int      answered;
+    string   timing;
+    string   seen;
+
+    // one host a slice, 9 extents in slices 0 to 3 and 16 in slices 4 to 7
+    stimulus.add_hosts(1);
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < ((s < 4) ? 9 : 16); k++) begin
+        int base;
+        base = k * 32'h4_0000 + random_range(0, 32'h2_0000);
+        void'(add_extent(stimulus.hosts[s][0], base, base + random_range(0, 32'h1000), 3,
+                         int'($urandom % 4096)));
+      end
+    wait_updates();
+
+    // one release first, so that the shared generation is not the reset value
+    void'(add_extent(stimulus.hosts[0][0], 32'h3F_0000, 32'h3F_0004, 3, 12'h0E8));
+    void'(release_extent(stimulus.hosts[0][0], 32'h3F_0000, 32'h3F_0004, 12'h0E8));
+    wait_updates();
+
+    // grants of the generation to be drained
+    cpl_auto = 0;
+    grant_burst(16);
+    drained = model.gen;
+    ring_expect(0, 1, 0, 0, 2, drained % GEN_MODULO, "drain_eight_generation_before");
+
+    // releases in reverse slice order, each with a read of its extent
+    marker_edges.delete();
+    marker_vectors.delete();
+    marker_watch = 1;
+    answered     = model.drain_responses;
+
+    // The ring access above returns on a ring edge, and the spacing of the
+    // releases counts from a core edge, so step to one first.
+    tick();
+    for (int k = 0; k < SLICES; k++) begin
+      int s;
+      int position;
+      s              = SLICES - 1 - k;
+      position       = model.slices[s].count - 1 - (15 - 2 * k);
+      released[s]    = model.slices[s].extents[stimulus.hosts[s][0]][position];
+      release_ids[s] = release_extent(released[s].spid, released[s].base, released[s].last,
+                                      released[s].handle);
+      lookup(k, released[s].spid, released[s].last, 0);
+      tick(4);
+    end
+    tick(200);
+    marker_watch = 0;
+
+    // arrival at the drain unit
+    timing = "";
+    for (int k = 0; k < SLICES; k++) begin
+      int s;
+      s = SLICES - 1 - k;
+      accepted[s] = model.pending.exists(release_ids[s]) ? model.pending[release_ids[s]].accept_edge : -1;
+      timing = $sformatf("%s %0d", timing, accepted[s]);
+    end
+    seen = "";
+    foreach (marker_edges[i])
+      seen = $sformatf("%s %0d:%02h", seen, marker_edges[i], marker_vectors[i]);
+    $display("NOTE drain_eight: releases of slices 7 to 0 accepted at edges%s, markers at edge:slices%s",
+             timing, seen);
+    checks.record("drain_eight_tap", drain_tap_present === 1'b1,
+                  "drain tap not built into this bench, so marker arrival is not observed");
+    checks.record("drain_eight_one_cycle", marker_vectors.size() == 1 && marker_vectors[0] == 8'hFF,
+                  $sformatf("releases accepted at edges%s, markers at edge:slices%s", timing,
+                            (seen == "") ? " none" : seen));
+
+    // held for the old grants
+    checks.record("drain_eight_withheld", model.drain_responses == answered,
+                  $sformatf("%0d release responses with grants of generation %0d outstanding",
+                            model.drain_responses - answered, drained % GEN_MODULO));
+    ring_expect(0, 2, 0, 0, 2, SLICES | ((DRAIN_ENTRIES - SLICES) << 5), "drain_eight_table");
+
+    // reads of the released extents, denied in the next generation
+    for (int s = 0; s < SLICES; s++)
+      lookup(s, released[s].spid, released[s].base, 0);
+    wait_lookups();
+    for (int s = 0; s < SLICES; s++)
+      checks.record("drain_eight_released_denied", last_status[s] == RSP_NO_EXTENT,
+                    $sformatf("slice %0d: read of released [%06h,%06h] answered with status %0d",
+                              s, released[s].base, released[s].last, last_status[s]));
+    checks.record("drain_eight_one_increment", model.gen == drained + 1,
+                  $sformatf("responses carry generation %0d after eight markers on generation %0d",
+                            model.gen % GEN_MODULO, drained % GEN_MODULO));
+    ring_expect(0, 1, 0, 0, 2, (drained + 1) % GEN_MODULO, "drain_eight_generation");
+
+    // grants of the new generation, then the old ones retired
+    grant_burst(8);
+    update_words.delete();
+    record_update_words = 1;
+    retire_generation(drained % GEN_MODULO, 1);
+    tick(40);
+    checks.record("drain_eight_waits_for_last_grant", model.drain_responses == answered,
+                  $sformatf("%0d release responses with one grant of generation %0d outstanding",
+                            model.drain_responses - answered, drained % GEN_MODULO));
+    retire_generation(drained % GEN_MODULO, 0);
+    wait_updates(2000);
+    record_update_words = 0;
+
+    // one response a slice, in slice order, all on the old generation
+    checks.record("drain_eight_responses", update_words.size() == SLICES,
+                  $sformatf("%0d update responses after the old grants were retired", update_words.size()));
+    foreach (update_words[i])
+      if (i < SLICES)
+        checks.record("drain_eight_entry",
+                      int'(update_words[i][11:0]) == release_ids[i] &&
+                      int'(update_words[i][14:12]) == UPD_DONE &&
+                      int'(update_words[i][16:15]) == OP_RELEASE &&
+                      int'(update_words[i][22:17]) == released[i].add_number % 64 &&
+                      int'(update_words[i][31:23]) == drained % GEN_MODULO,
+                      $sformatf("response %0d: %08h, expected update %0d of slice %0d, record generation %0d, generation %0d",
+                                i, update_words[i], release_ids[i], i, released[i].add_number % 64,
+                                drained % GEN_MODULO));
+    checks.record("drain_eight_no_released_grant", model.released_grants == 0,
+                  $sformatf("%0d grants on released extents", model.released_grants));
+
+    cpl_auto = 1;
+    settle();
+    ring_expect(0, 1, 0, 0, 2, (drained + 1) % GEN_MODULO, "drain_eight_generation");
+    ring_check_registers();
+  endtask
+
+  // ==========================================================================
   // Test: limit
   // ==========================================================================
   task automatic stream_grants(input int cycles, input bit until_limit);
@@ -2227,6 +2381,8 @@ module birzai_elm_tb;
     background_rate = 0;
     background_updates = 0;
     record_response_edges = 0;
+    marker_watch    = 0;
+    record_update_words = 0;
     watch_lane      = -1;
     watch_update    = -1;
     watch_update_seen = 0;
@@ -2304,6 +2460,7 @@ module birzai_elm_tb;
       "reset_ring":   test_reset_ring();
       "reset_both":   test_reset_both();
       "ring":         test_ring();
+      "drain_eight":  test_drain_eight();
       default:        checks.record("test_name", 0, $sformatf("unknown test %s", test_name));
     endcase
     if (test_name != "reset_both" && test_name != "reset_core")

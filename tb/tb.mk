@@ -12,15 +12,22 @@ CORE_PERIOD   ?= 0.943
 # ============================================================================
 # Sources
 # ============================================================================
-RTL_FILES     := $(PROJECT_ROOT)/rtl/slice/elm_slice_pkg.sv \
+# The RTL list has its own name because flow.mk sets RTL_FILES later, in
+# sorted order, and that definition would replace this one.
+TB_RTL_FILES  := $(PROJECT_ROOT)/rtl/slice/elm_slice_pkg.sv \
                  $(filter-out %_pkg.sv,$(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
                  $(filter-out %_pkg.sv,$(wildcard $(PROJECT_ROOT)/rtl/slice/*.sv)) \
                  $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv) \
                  $(wildcard $(PROJECT_ROOT)/rtl/models/*.sv)
 CELL_MODELS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# The drain tap reads a signal inside the design. It is built here only and
+# stays out of the bench list in design.json, because the flattened top
+# netlist has no drain instance.
 TB_FILES      := $(PROJECT_ROOT)/tb/elm_ref_model.sv \
                  $(PROJECT_ROOT)/tb/elm_stimulus.sv \
-                 $(PROJECT_ROOT)/tb/birzai_elm_tb.sv
+                 $(PROJECT_ROOT)/tb/birzai_elm_tb.sv \
+                 $(PROJECT_ROOT)/tb/elm_drain_tap.sv
 
 # ============================================================================
 # Runs, one per line of plusargs
@@ -34,7 +41,8 @@ TB_RUNS       := workload:+test=workload+seed=1 \
                  reset_core:+test=reset_core+seed=7 \
                  reset_ring:+test=reset_ring+seed=8 \
                  reset_both:+test=reset_both+seed=9 \
-                 ring:+test=ring+seed=10
+                 ring:+test=ring+seed=10 \
+                 drain_eight:+test=drain_eight+seed=11
 
 TB_BINARY     := $(TB_BUILD)/Vbirzai_elm_tb
 
@@ -42,11 +50,11 @@ TB_BINARY     := $(TB_BUILD)/Vbirzai_elm_tb
 
 bench-build: $(TB_BINARY)
 
-$(TB_BINARY): $(RTL_FILES) $(TB_FILES)
+$(TB_BINARY): $(TB_RTL_FILES) $(TB_FILES)
 	mkdir -p $(TB_BUILD)
 	$(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module birzai_elm_tb --Mdir $(TB_BUILD) \
-	  $(RTL_FILES) $(CELL_MODELS) $(TB_FILES) > $(TB_BUILD)/verilator.log 2>&1 \
+	  $(TB_RTL_FILES) $(CELL_MODELS) $(TB_FILES) > $(TB_BUILD)/verilator.log 2>&1 \
 	  || (tail -40 $(TB_BUILD)/verilator.log; exit 1)
 
 # The plusargs of a run are joined by '+' in TB_RUNS and split again here.

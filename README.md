@@ -77,7 +77,7 @@ The following items are open, each with its reason.
 | Top's own cells | 19,088 at synthesis against the plan's 16,000 (locked limit 32,000); the drain unit's counter file is most of it |
 | Top transition at placement | 51 ring nets from the ring head to slice 0 reach 132 ps against 90 ps, on estimated wires across two slices |
 | Shift mode in the flow | the flow times and repairs the functional mode only; signoff times both |
-| Eight release markers in one cycle | the bench reaches four releases sharing one generation; eight in one cycle are checked by the pipeline model only |
+| Eight release markers in one cycle | `make bench` run `drain_eight` brings one marker from every slice into one cycle and proves it through a read-only tap on the drain unit's marker inputs; the tap reaches inside the design, so the run is not in the bench list of `design.json` and neither CI nor `signoff` runs it |
 | Mutant survivors | slice 2, 6, 97, 101, 104 and top 7, 25, 92, 96 survive; each was read and none changes an output that the ports show, but none is proved equivalent |
 | Message model run time | 250 s against the 300 s bound, on 4 threads |
 | CI time | about 20 minutes on a fresh clone of 02a794f (passed), of which the top's mutants take about 10 |
