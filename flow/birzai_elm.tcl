@@ -73,6 +73,9 @@ set clock_root_buffer      BUFx16f_ASAP7_75t_L
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size     20
 set clock_cluster_diameter 50
+# On the first tree the gated drain counters arrived at 512 to 595 ps and
+# the ungated lane registers at 487 to 537 ps.
+set clock_balance_levels   1
 set setup_margin           5
 set hold_margin            12
 

@@ -51,10 +51,16 @@ if {$block_views ne ""} {
 # Tree
 # ============================================================================
 
+# A level whose registers sit behind clock gates at several depths can ask
+# for the levels to be balanced (clock_balance_levels).
+set tree_options {}
+if {[info exists clock_balance_levels] && $clock_balance_levels} {
+    lappend tree_options -balance_levels
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
-    -repair_clock_nets -apply_ndr root_only
+    -repair_clock_nets -apply_ndr root_only {*}$tree_options
 
 # ============================================================================
 # Macro clock pins on the register tree
