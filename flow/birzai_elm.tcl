@@ -12,6 +12,7 @@ set core_period    943
 # The slices are hardened blocks, read as black boxes from their views.
 set rtl_fallback   {rtl/common/*.sv rtl/top/*.sv}
 set rtl_exclude    {rtl/models/* rtl/slice/*}
+set keep_port_registers 1
 set slice_master   elm_slice
 set block_views    build/elm_slice/views/elm_slice_%s.lib
 set blackboxes     [list [format $block_views slow]]
@@ -76,6 +77,9 @@ set clock_cluster_diameter 50
 # On the first tree the gated drain counters arrived at 512 to 595 ps and
 # the ungated lane registers at 487 to 537 ps.
 set clock_balance_levels   1
+# Tap wires to the slice clock pins run up to 230 um, and their repeaters
+# made them about 0.4 ps/um, against the 0.1 that a RAM pin's short wire takes.
+set clock_wire_delay       0.4
 set setup_margin           5
 set hold_margin            12
 
@@ -89,6 +93,7 @@ set route_adjustments  {M2 0.10 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
 # router took them round through the centre channel and ended in 70 s
 # without overflow.
 set congestion_iterations 40
+set incremental_repair     0
 set fill_masters       {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
                         DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L
                         FILLERxp5_ASAP7_75t_L}

@@ -107,10 +107,14 @@ foreach clock {core_clk ring_clk} {
 
 # Each pin gets a buffer of its own at the pin, so the macro's clock pin
 # and its wire load no leaf of the register tree. The buffer takes the tap
-# whose arrival, plus about 0.1 ps/um of wire and 20 ps for the buffer,
-# comes nearest the registers' mean less the macro's own insertion. A RAM
-# has none, so its buffer lands on a nearby leaf. Long tap wires are
-# buffered by repair_clock_nets below.
+# whose arrival, plus the wire and 20 ps for the buffer, comes nearest the
+# registers' mean less the macro's own insertion. A RAM has none, so its
+# buffer lands on a nearby leaf. Long tap wires are buffered by
+# repair_clock_nets below, and a level can set their delay a micron
+# (clock_wire_delay).
+if {![info exists clock_wire_delay]} {
+    set clock_wire_delay 0.1
+}
 set dbu    [$block getDbUnitsPerMicron]
 set master [[ord::get_db] findMaster [lindex $clock_buffers end]]
 set index  0
@@ -126,7 +130,7 @@ foreach item $macro_clock_pins {
         if {$tap_root ne $root} continue
         lassign [$inst getLocation] x y
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        set cost [expr {abs($arrival + 0.1 * $distance - $target) + 0.2 * $distance}]
+        set cost [expr {abs($arrival + $clock_wire_delay * $distance - $target) + 0.2 * $distance}]
         if {$chosen eq "" || $cost < $best} {
             set chosen $inst
             set best $cost

@@ -198,4 +198,9 @@ check-floorplan-%: build/%/3_1_gpl.odb
 	    $(OPENROAD) scripts/check_floorplan.tcl
 
 .SECONDARY:
-.PRECIOUS: build/%.sum build/%.odb build/%.v
+
+# A stage's output survives an interrupted make. .PRECIOUS takes the rules'
+# own target patterns, so every stage is named.
+STAGES := 1_synth 2_1_floorplan 2_2_pdn 3_1_gpl 3_place 4_cts 5_1_grt 5_2_route 5_3_eco 6_final
+.PRECIOUS: $(foreach stage,$(STAGES),build/%/$(stage).sum build/%/$(stage).odb) \
+           build/%/1_synth.v build/%/6_final.def build/%/6_final.v build/%/6_final.spef

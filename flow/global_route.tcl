@@ -43,7 +43,16 @@ report_stage "global route" $out/reports/5_1_grt_before.txt
 # Repair
 # ============================================================================
 
-global_route -start_incremental
+# The incremental router kept the routes up to date through repair in the
+# slice. In the top it stopped in repair_timing with a horizontal edge usage
+# of 65535 (GRT-0228), so there the repair works on the first route and the
+# design is routed again afterwards (incremental_repair).
+if {![info exists incremental_repair]} {
+    set incremental_repair 1
+}
+if {$incremental_repair} {
+    global_route -start_incremental
+}
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
@@ -59,7 +68,13 @@ if {[llength $guarded]} {
 
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/5_1_congestion_repair.rpt
+if {$incremental_repair} {
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $out/reports/5_1_congestion_repair.rpt
+} else {
+    global_route -congestion_iterations $congestion_iterations -allow_congestion \
+        -congestion_report_file $out/reports/5_1_congestion_repair.rpt -verbose
+}
 
 estimate_parasitics -global_routing
 report_stage "global route" $out/reports/5_1_grt_timing.txt

@@ -84,7 +84,19 @@ chformal -remove
 # Generic synthesis
 # ============================================================================
 
-synth -top $top_module -flatten -noabc
+# Registers that drive output ports can be kept apart (keep_port_registers).
+# Merged, one generation register drove the response ports of all eight
+# lanes along the west edge, and each response missed its budget.
+if {[info exists keep_port_registers] && $keep_port_registers} {
+    synth -top $top_module -flatten -noabc -run :coarse
+    yosys proc
+    flatten
+    opt_clean
+    setattr -set keep 1 o:* %ci3 t:\$dff t:\$adff %u %i
+    synth -top $top_module -flatten -noabc -run coarse:
+} else {
+    synth -top $top_module -flatten -noabc
+}
 opt_clean -purge
 
 # Flops are named after the nets they drive, so the netlist, the layout and
