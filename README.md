@@ -78,7 +78,7 @@ The following items are open, each with its reason.
 | Top transition at placement | 51 ring nets from the ring head to slice 0 reach 132 ps against 90 ps, on estimated wires across two slices |
 | Shift mode in the flow | the flow times and repairs the functional mode only; signoff times both |
 | Eight release markers in one cycle | `make bench` run `drain_eight` brings one marker from every slice into one cycle and proves it through a read-only tap on the drain unit's marker inputs; the tap reaches inside the design, so the run is not in the bench list of `design.json` and neither CI nor `signoff` runs it |
-| Mutant survivors | slice 2, 6, 97, 101, 104 and top 7, 25, 92, 96 survive; `doc/mutants.rst` argues for each why no port shows it (top 25 only lengthens a release within the specification's limits), but none is proved equivalent |
+| Mutant survivors | slice 2, 6, 97, 101, 104 and top 7, 25, 92, 96 survive; the notes on surviving mutants argue for each why no port shows it (top 25 only lengthens a release within the specification's limits), but none is proved equivalent |
 | Message model run time | 250 s against the 300 s bound, on 4 threads |
 | CI time | about 20 minutes on a fresh clone of 02a794f (passed), of which the top's mutants take about 10 |
 | Top RTL repeats | the eight slice instances are written out by hand, so `duplicates` lists them |
@@ -119,4 +119,5 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Build results go to
 | `doc/integration.rst` | integration notes |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 | `doc/models.rst` | the protocol models and what they found |
+| `doc/mutants.rst` | surviving mutants and why no port shows them |
 | `runs/README.rst` | the table of flow runs and their records |
