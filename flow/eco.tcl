@@ -16,6 +16,7 @@ read_db $out/5_2_route.odb
 set block [ord::get_db_block]
 
 read_constraints $sdc_func
+estimate_wires
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $route_adjustments {
