@@ -48,6 +48,17 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
     exit
 }
 
+# The repair below is held back. On the routed slice, detailed_route after
+# it stopped with "pin not visited" on nets far from the new buffers and a
+# connectivity break on ring_in_data[19], so the routed database goes on
+# unchanged and its misses are listed.
+set eco_repair 0
+if {!$eco_repair} {
+    puts "eco: repair held back, routed database kept"
+    write_db $out/5_3_eco.odb
+    exit
+}
+
 # ============================================================================
 # Repair
 # ============================================================================

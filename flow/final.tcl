@@ -14,7 +14,18 @@ set block [ord::get_db_block]
 # Fill
 # ============================================================================
 
-filler_placement $fill_masters
+# The rows hold cells of all three thresholds, and the filler of a gap must
+# match its implant (DPL-0050), so each fill master comes in every flavour.
+set fill_cells {}
+foreach master $fill_masters {
+    regsub {_[A-Z]+$} $master {} base
+    foreach flavour {L R SL} {
+        if {[[ord::get_db] findMaster ${base}_$flavour] ne "NULL"} {
+            lappend fill_cells ${base}_$flavour
+        }
+    }
+}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
@@ -26,7 +37,7 @@ check_placement -verbose
 # and DEF are written first.
 write_db $out/6_final.odb
 write_def $out/6_final.def
-write_verilog -remove_cells [concat $fill_masters $tap_master] $out/6_final.v
+write_verilog -remove_cells [concat $fill_cells $tap_master] $out/6_final.v
 
 # ============================================================================
 # Extracted timing

@@ -41,7 +41,16 @@ write_timing_model -library_name ${top_module}_$::flow_corner -cell_name $top_mo
 # ============================================================================
 
 if {$::flow_corner eq "slow"} {
-    write_verilog -remove_cells [concat $fill_masters $tap_master] $out/views/$top_module.v
+    set fill_cells {}
+    foreach master $fill_masters {
+        regsub {_[A-Z]+$} $master {} base
+        foreach flavour {L R SL} {
+            if {[[ord::get_db] findMaster ${base}_$flavour] ne "NULL"} {
+                lappend fill_cells ${base}_$flavour
+            }
+        }
+    }
+    write_verilog -remove_cells [concat $fill_cells $tap_master] $out/views/$top_module.v
     if {$view_source eq "6_final"} {
         file copy -force $out/6_final.spef $out/views/$top_module.spef
     }
