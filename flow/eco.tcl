@@ -27,6 +27,10 @@ foreach {layer adjustment} $route_adjustments {
 # Extracted timing
 # ============================================================================
 
+# Extraction drops the router's patches from the database, so the routed
+# database is written first and stands unless a repair replaces it.
+write_db $out/5_3_eco.odb
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/5_3_eco_routed.spef
@@ -44,7 +48,6 @@ puts [format "eco: routed setup %.1f ps, hold %.1f ps, %d slew or capacitance mi
     $setup_slack $hold_slack $electrical]
 if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
     puts "eco: nothing to repair"
-    write_db $out/5_3_eco.odb
     exit
 }
 
@@ -55,7 +58,6 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
 set eco_repair 0
 if {!$eco_repair} {
     puts "eco: repair held back, routed database kept"
-    write_db $out/5_3_eco.odb
     exit
 }
 

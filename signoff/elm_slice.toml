@@ -60,3 +60,40 @@ name    = "*"
 modes   = ["func", "shift"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# ============================================================================
+# Scan added by the flow
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and lockup latches are added at placement, and the RTL ties the scan outputs"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from ring_clk to core_clk flops"
+
+# ============================================================================
+# Crossings between core_clk and ring_clk
+# ============================================================================
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_slice_ring.u_ring_access.acknowledge_reg", "u_slice_ring.u_ring_access.request_reg"]
+reason = "request and acknowledge of the register access handshake, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_reg"]
+reason = "the core reset, seen by the ring side through two flops so that an access cut short ends with an error"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_slice_ring.reg_address[*]_reg", "u_slice_ring.reg_write_reg", "u_slice_ring.reg_wdata[*]_reg"]
+reason = "access fields held from start until done, read by the core side only while the synchronised request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_slice_ring.u_ring_access.held_rdata[*]_reg", "u_slice_ring.u_ring_access.held_error_reg"]
+reason = "read data and error held from the core side's access, taken by the ring side only once the acknowledge is seen"
