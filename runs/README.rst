@@ -29,6 +29,9 @@ birzai_elm_place_3  placement     -1.4    -1.4    not run  19.86%    not run  91
 birzai_elm_place_4  placement     +11.0   0.0     not run  18.98%    not run  91,807 um2  fa57b72 +
 elm_slice_route_1   global route  -0.2    -0.2    +6.7     0         3,049    6,529 um2   a9c8d6f +
 birzai_elm_cts_1    tree          -463.0  -5,743  -236.7   not run   not run  not kept    fa57b72 +
+elm_slice_route_2   GDS           +7.1    0.0     +6.8     0         0        6,529 um2   6a7f186
+birzai_elm_probe_1  global route  not run not run not run  484, 0    not run  91,807 um2  74e2585
+birzai_elm_grt_1    global route  -26.7   -65.0   +3.6     0         not run  92,320 um2  7194f04 +
 ==================  ============  ======  ======  =======  ========  =======  ==========  =========
 
 WNS is the worst setup slack in ps, positive where the period is met, and
@@ -40,8 +43,14 @@ still running. The figures of ``birzai_elm_cts_1`` are from its fourth trial,
 before timing repair, on the slice views from placement. Area is the
 design area with the RAMs, and for the top with the slices. Each commit
 is the one checked out at the run, marked + because the flow and
-constraints, and in part the RTL, were not yet committed. The top's figures rest on the slice's timing views
-from placement, so they are estimates.
+constraints, and in part the RTL, were not yet committed. The top's
+figures up to ``birzai_elm_cts_1`` rest on the slice's timing views from
+placement, and those of ``birzai_elm_grt_1`` on views from the slice's
+global route, so they are estimates. ``elm_slice_route_2`` gives the
+extracted timing of the final database, the router's markers after its
+last pass, and the area at global route, which the route kept.
+``birzai_elm_probe_1`` is a global route alone of the placed top, with 484
+overflowed tiles at 5 congestion iterations a round and none at 40.
 
 2 Records
 =========
@@ -60,6 +69,11 @@ Record                      Decision
                             their own, global route adjustments of 0.10
 ``birzai_elm_cts_1.rst``    slice clock pins off the tree, fed by buffers
                             at the arrival less the slice's insertion
+``elm_slice_route_2.rst``   slice routed clean on 8 threads, ECO repair
+                            held back, patches kept through the ECO stage
+``birzai_elm_probe_1.rst``  40 congestion iterations a round in the top
+``birzai_elm_grt_1.rst``    output port registers kept apart, repair on the
+                            first route, tree levels balanced
 ==========================  ================================================
 
 3 Pictures

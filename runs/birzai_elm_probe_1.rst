@@ -1,5 +1,5 @@
 .. ============================================================================
-.. birzai_elm_grt_probe.rst : global route probe of the placed top
+.. birzai_elm_probe_1.rst : global route probe of the placed top
 .. ============================================================================
 
 =============================================
