@@ -32,6 +32,7 @@ birzai_elm_cts_1    tree          -463.0  -5,743  -236.7   not run   not run  no
 elm_slice_route_2   GDS           +7.1    0.0     +6.8     0         0        6,529 um2   6a7f186
 birzai_elm_probe_1  global route  not run not run not run  484, 0    not run  91,807 um2  74e2585
 birzai_elm_grt_1    global route  -26.7   -65.0   +3.6     0         not run  92,320 um2  7194f04 +
+birzai_elm_route_1  GDS           -13.7   -161.7  -5.2     0         0        92,374 um2  6a7f186 +
 ==================  ============  ======  ======  =======  ========  =======  ==========  =========
 
 WNS is the worst setup slack in ps, positive where the period is met, and
@@ -74,6 +75,8 @@ Record                      Decision
 ``birzai_elm_probe_1.rst``  40 congestion iterations a round in the top
 ``birzai_elm_grt_1.rst``    output port registers kept apart, repair on the
                             first route, tree levels balanced
+``birzai_elm_route_1.rst``  top routed clean on the final slice views,
+                            ECO repair held back
 ==========================  ================================================
 
 3 Pictures
