@@ -41,12 +41,12 @@ write_timing_model -library_name ${top_module}_$::flow_corner -cell_name $top_mo
 # ============================================================================
 
 if {$::flow_corner eq "slow"} {
+    # Fill of every flavour, as the final stage placed it
     set fill_cells {}
-    foreach master $fill_masters {
-        regsub {_[A-Z]+$} $master {} base
-        foreach flavour {L R SL} {
-            if {[[ord::get_db] findMaster ${base}_$flavour] ne "NULL"} {
-                lappend fill_cells ${base}_$flavour
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+                lappend fill_cells [$master getName]
             }
         }
     }

@@ -53,9 +53,9 @@ output_ns = [0.0, 0.42]
 # ============================================================================
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
 stage  = "layout"
-reason = "scan flops, chains and lockup latches are added at placement, and the RTL ties the scan outputs"
+reason = "scan flops, chains and lockup latches are added at placement, the RTL ties the scan outputs, and each slice's scan input is rewired to the end of a top chain"
 
 [[allow]]
 what   = "latch"
@@ -69,6 +69,11 @@ reason = "lockup latches where a scan chain passes from ring_clk to core_clk flo
 scheme = "synchroniser"
 from   = ["u_ring_head.u_access.acknowledge_reg", "u_ring_head.u_access.request_reg"]
 reason = "request and acknowledge of the register access handshake, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+reason = "the reset pins, asynchronous, each into its own reset synchroniser"
 
 [[crossing]]
 scheme = "reset"
