@@ -53,9 +53,9 @@ output_ns = [0.0, 0.42]
 # ============================================================================
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops, chains and lockup latches are added at placement, the RTL ties the scan outputs, and each slice's scan input is rewired to the end of a top chain"
+reason = "scan flops, chains and lockup latches are added at placement, and the RTL ties the scan outputs"
 
 [[allow]]
 what   = "latch"
