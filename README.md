@@ -58,7 +58,7 @@ The following table gives the targets against the measured results.
 | Slice insertion, skew, clock slew at SS | 350 ps, 80 ps, 60 ps | 252.3 ps, 51.6 ps, 53.3 ps | `make own-checks` |
 | Top insertion, skew from the top root | 600 ps, 100 ps | 594.4 ps, 187.7 ps (core_clk) | `make own-checks` |
 | Clock slew at every tree pin | 60 ps | slice 53.3 ps, top 107.0 ps at SS | `make own-checks` |
-| SLVT share | at most 35% | 0.9% slice | `make own-checks` |
+| SLVT share | at most 35% | 0.9% slice, 0.7% top | `make own-checks` |
 | Static IR drop | 0.5% slice, 1.5% top | 0.552% slice, 6.55% top | both sign-off runs |
 | Slice power at the workload | none set | 28.0 mW | slice sign-off run |
 | DRC, LVS, routing, antennas | clean | clean at both levels (DRC beyond the stock cells' markers) | both sign-off runs |
@@ -83,6 +83,7 @@ are in `signoff/pending`.
 | Eight release markers in one cycle | `make bench` run `drain_eight` brings one marker from every slice into one cycle and proves it through a read-only tap on the drain unit's marker inputs; the tap reaches inside the design, so the run is not in the bench list of `design.json` and neither CI nor `signoff` runs it |
 | Mutant survivors | slice 2, 6, 97, 101, 104 and top 7, 25, 92, 96 survive; the notes on surviving mutants argue for each why no port shows it (top 25 only lengthens a release within the specification's limits), but none is proved equivalent |
 | Hand-refreshed stage sums | three flow scripts gained top-only settings while the slice was being built; the slice's stage sums were refreshed by hand where its commands stayed the same, so a clean `make` has not yet rebuilt the slice with them |
+| `make signoff` from a clean checkout | not yet run as one command; its parts (both flows, both sign-off runs, `make own-checks`) were run in this state |
 | Message model run time | 250 s against the 300 s bound, on 4 threads |
 | CI time | about 20 minutes on a fresh clone of 4f98dc3 (passed) |
 | Top RTL repeats | the eight slice instances are written out by hand, so `duplicates` lists them |
@@ -90,13 +91,14 @@ are in `signoff/pending`.
 The project's own sign-off scripts (`make own-checks`, each seen to fail
 on a bad input in `tests/cases/`) were run on both routed levels after
 the sign-off runs. The grade set-up check passes in all 12 timing runs,
-the SLVT share and utilization check passes (slice 0.9% SLVT and 62.7%
-utilization), the four-state simulation passes (441 core and 103 ring
+the SLVT share and utilization check passes (0.9% SLVT and 62.7%
+utilization in the slice, 0.7% and 64.5% in the top), the four-state simulation passes (441 core and 103 ring
 samples known after reset), and the scan shift simulation passes through
-both slice chains (1,716 flops each). SCAN_TOP_RESULT The slice passes the
-clock slew check (53.3 ps) and the insertion and skew check. The top fails
-clock slew, insertion and skew, flat timing fails at both levels'
-joint netlist, and the clock layer check fails at both levels; each is a
+both slice chains (1,716 flops each) and all eight top chains (3,967
+flops each, through the slices' chains). The slice passes the clock slew
+check (53.3 ps) and the insertion and skew check. The top fails clock slew
+and skew, flat timing across both netlists fails, and the clock layer
+check fails at both levels; each is a
 row in `signoff/pending`.
 
 ## Use
