@@ -89,17 +89,17 @@ are in `signoff/pending`.
 | Top RTL repeats | the eight slice instances are written out by hand, so `duplicates` lists them |
 
 The project's own sign-off scripts (`make own-checks`, each seen to fail
-on a bad input in `tests/cases/`) were run on both routed levels after
-the sign-off runs. The grade set-up check passes in all 12 timing runs,
-the SLVT share and utilization check passes (0.9% SLVT and 62.7%
-utilization in the slice, 0.7% and 64.5% in the top), the four-state simulation passes (441 core and 103 ring
-samples known after reset), and the scan shift simulation passes through
-both slice chains (1,716 flops each) and all eight top chains (3,967
-flops each, through the slices' chains). The slice passes the clock slew
-check (53.3 ps) and the insertion and skew check. The top fails clock slew
-and skew, flat timing across both netlists fails, and the clock layer
-check fails at both levels; each is a
-row in `signoff/pending`.
+on a bad input in `tests/cases/`) were run on both routed levels after the
+sign-off runs. The grade set-up check passes in all 12 timing runs, the
+SLVT share and utilization check passes (0.9% SLVT and 62.7% utilization
+in the slice, 0.7% and 64.5% in the top), the four-state simulation passes
+(441 core and 103 ring samples known after reset), and the scan shift
+simulation passes through both slice chains (1,716 flops each) and all
+eight top chains (3,967 flops each, through the slices' chains). The slice
+passes the clock slew check (53.3 ps) and the insertion and skew check.
+The top fails clock slew and skew, flat timing across both netlists fails,
+and the clock layer check fails at both levels; each is a row in
+`signoff/pending`.
 
 ## Use
 
