@@ -85,7 +85,7 @@ are in `signoff/pending`.
 | Hand-refreshed stage sums | three flow scripts gained top-only settings while the slice was being built; the slice's stage sums were refreshed by hand where its commands stayed the same, so a clean `make` has not yet rebuilt the slice with them |
 | `make signoff` from a clean checkout | not yet run as one command; its parts (both flows, both sign-off runs, `make own-checks`) were run in this state |
 | Message model run time | 250 s against the 300 s bound, on 4 threads |
-| CI time | about 20 minutes on a fresh clone of 4f98dc3 (passed) |
+| CI time | about 20 minutes on a fresh clone of 43bfe36 (passed); later commits change only the README |
 | Top RTL repeats | the eight slice instances are written out by hand, so `duplicates` lists them |
 
 The project's own sign-off scripts (`make own-checks`, each seen to fail
