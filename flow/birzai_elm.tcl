@@ -23,14 +23,16 @@ set block_lefs     {build/elm_slice/views/elm_slice.lef}
 # ============================================================================
 
 set sdc_func       constraints/birzai_elm_func.sdc
+set sdc_shift      constraints/birzai_elm_shift.sdc
 
 # ============================================================================
 # Floorplan
 # ============================================================================
 
-# Two rows of four slices beside the spine. The spine height follows from
-# the aspect ratio once the slice size is known.
-set aspect_ratio   1.75
+# Two rows of four slices beside the spine. The outline was fixed at RTL
+# freeze, from four slices and three channels across at 1.75:1, and what
+# the two slice rows leave of its height is the spine.
+set die_size       {503.77 287.82}
 set core_margin    1.08
 set die_margin     6.0
 set slice_channel  12.0

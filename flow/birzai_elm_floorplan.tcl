@@ -19,12 +19,11 @@ set slice_height [expr {[[[lindex $slices 0] getMaster] getHeight] / double($dbu
 # Outline
 # ============================================================================
 
-# Four slices and three channels across. The height follows from the aspect
-# ratio, and what the two slice rows leave of it is the spine.
-set die_width   [expr {2 * $die_margin + 4 * $slice_width + 3 * $slice_channel}]
-set die_width   [expr {ceil($die_width / $site_width) * $site_width}]
-set die_height  [expr {round($die_width / $aspect_ratio / $row_height) * $row_height}]
-set spine       [expr {$die_height - 2 * $die_margin - 2 * $slice_height}]
+lassign $die_size die_width die_height
+set spine [expr {$die_height - 2 * $die_margin - 2 * $slice_height}]
+if {2 * $die_margin + 4 * $slice_width + 3 * $slice_channel > $die_width + 0.01} {
+    error "floorplan: four slices and three channels do not fit in $die_width um"
+}
 
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_width $die_height] \

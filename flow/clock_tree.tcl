@@ -161,6 +161,58 @@ estimate_parasitics -placement
 repair_clock_nets
 
 # ============================================================================
+# Ring tree against the core tree
+# ============================================================================
+
+# The tester drives both clock ports from one clock in shift mode, so the
+# earlier tree is delayed at its root until the two register means agree
+# within half a buffer. Functional timing is unchanged, because the port
+# budgets follow the mean arrival of each clock.
+proc mean_arrival {clock} {
+    set pins [get_pins -quiet -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"]
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {[llength $pins] ? $total / [llength $pins] : 0.0}]
+}
+
+set delay_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+for {set step 0} {$step < 24} {incr step} {
+    estimate_parasitics -placement
+    set core_mean [mean_arrival core_clk]
+    set ring_mean [mean_arrival ring_clk]
+    set early [expr {$ring_mean < $core_mean ? "ring_clk" : "core_clk"}]
+    set gap [expr {abs($core_mean - $ring_mean)}]
+    puts [format "clock tree: core_clk mean %.1f ps, ring_clk mean %.1f ps" $core_mean $ring_mean]
+    if {$gap < 8.0} break
+
+    set port [$block findBTerm $early]
+    set net  [$port getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set buffer [odb::dbInst_create $block $delay_master clkbuf_${early}_delay_$step]
+    set delayed [odb::dbNet_create $block clknet_${early}_delay_$step]
+    $delayed setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $delayed
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    set pin_box [$port getBBox]
+    $buffer setLocation [$pin_box xCenter] [$pin_box yCenter]
+    $buffer setPlacementStatus PLACED
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# ============================================================================
 # Propagated clocks
 # ============================================================================
 
@@ -175,7 +227,7 @@ report_stage "tree before repair" $out/reports/4_cts_tree.txt
 # Repair
 # ============================================================================
 
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
 
 set guarded [ram_input_nets $block $ram_masters]

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/open.tcl
+source flow/timing.tcl
 read_db $out/3_1_gpl.odb
 
 set block [ord::get_db_block]
@@ -16,16 +17,11 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # Repair
 # ============================================================================
 
-# The test enables are constant under case analysis in both modes, and the
-# resizer leaves constant nets alone. They are buffered with it lifted.
-set test_ports [get_ports [list $scan_enable test_mode]]
-unset_case_analysis $test_ports
 repair_tie_fanout [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout [lindex $tie_high 0]/[lindex $tie_high 1]
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
-set_case_analysis 0 $test_ports
+repair_electrical
 
 repair_timing -setup -skip_last_gasp -max_utilization 80
 
@@ -38,9 +34,7 @@ detailed_placement
 # Legalization moves some repair buffers away from the wires they were
 # sized for, so repair and legalization run once more.
 estimate_parasitics -placement
-unset_case_analysis $test_ports
-repair_design
-set_case_analysis 0 $test_ports
+repair_electrical
 detailed_placement
 optimize_mirroring
 check_placement -verbose

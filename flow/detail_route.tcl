@@ -9,7 +9,7 @@ source flow/open.tcl
 # Detailed route is half of a level's run time and scales with threads, so
 # it takes 8, pinned like the rest so that runs repeat.
 set_thread_count 8
-read_db $out/5_1_grt.odb
+read_db $out/5_1_shift.odb
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 

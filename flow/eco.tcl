@@ -37,6 +37,10 @@ write_spef $out/5_3_eco_routed.spef
 foreach corner $::flow_corners {
     read_spef -corner $corner $out/5_3_eco_routed.spef
 }
+
+# Sign-off reads the SDC after the parasitics, and the port budgets follow
+# the register arrivals that they give, so the constraints are read again.
+read_constraints $sdc_func
 report_stage "routed" $out/reports/5_3_routed_timing.txt
 
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -48,78 +52,4 @@ puts [format "eco: routed setup %.1f ps, hold %.1f ps, %d slew or capacitance mi
     $setup_slack $hold_slack $electrical]
 if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
     puts "eco: nothing to repair"
-    exit
 }
-
-# The repair below is held back. On the routed slice, detailed_route after
-# it stopped with "pin not visited" on nets far from the new buffers and a
-# connectivity break on ring_in_data[19], so the routed database goes on
-# unchanged and its misses are listed.
-set eco_repair 0
-if {!$eco_repair} {
-    puts "eco: repair held back, routed database kept"
-    exit
-}
-
-# ============================================================================
-# Repair
-# ============================================================================
-
-# Cells are recorded with their master and place, so the nets of every new,
-# resized or moved cell can be rerouted afterwards.
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-global_route -start_incremental
-
-repair_design
-repair_timing -setup -setup_margin $setup_margin -max_utilization 85
-set guarded [ram_input_nets $block $ram_masters]
-if {[llength $guarded]} {
-    set_dont_touch [get_nets $guarded]
-}
-repair_timing -hold -hold_margin $hold_margin -max_utilization 85
-if {[llength $guarded]} {
-    unset_dont_touch [get_nets $guarded]
-}
-
-# Only new and resized cells move in legalization.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq
-        [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-foreach net [dict values $touched] {
-    odb::dbWire_destroy [$net getWire]
-}
-puts "eco: [dict size $touched] nets rerouted"
-
-global_route -end_incremental -allow_congestion
-detailed_route -output_drc $out/reports/5_3_eco_drc.rpt \
-    -droute_end_iter 64 -verbose 1
-
-write_db $out/5_3_eco.odb

@@ -20,13 +20,15 @@ set block_lefs     {}
 # ============================================================================
 
 set sdc_func       constraints/elm_slice_func.sdc
+set sdc_shift      constraints/elm_slice_shift.sdc
 
 # ============================================================================
 # Floorplan
 # ============================================================================
 
-set utilization    0.52
-set aspect_ratio   1.2
+# The outline was fixed at RTL freeze, where 52% starting utilization at
+# 1.2:1 gave it. A later netlist change no longer moves it.
+set die_size       {113.94 95.31}
 set core_margin    1.08
 set macro_halo     2.16
 set compare_channel 20.0

@@ -6,8 +6,6 @@
 # Outline
 # ============================================================================
 
-# The core is sized from the synthesized cell and macro area at the starting
-# utilization, in the planned aspect ratio, on whole sites and rows.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -20,11 +18,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [expr {round(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $aspect_ratio / $row_height) * $row_height}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
+lassign $die_size die_width die_height
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_width $die_height] \

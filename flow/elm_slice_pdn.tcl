@@ -39,10 +39,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 # RAM grid
 # ============================================================================
 
-# The RAMs' supply stripes run on M4 across the macro and are joined by the
-# M5 straps that pass over it.
+# The RAMs' supply stripes run on M4 across the macro. The core's M5 straps
+# left the low record RAM 0.55% down at its far pins, so the RAMs get M5
+# straps of their own at half the core pitch, tied to the M6 straps above.
 define_pdn_grid -name rams -voltage_domains CORE -macro -cells $ram_masters \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$m5_strap_pitch / 2}] \
+    -offset 1.0
 add_pdn_connect -grid rams -layers {M4 M5}
+add_pdn_connect -grid rams -layers {M5 M6}
 
 pdngen

@@ -88,7 +88,15 @@ build/%/5_1_grt.odb: build/%/5_1_grt.sum
 	$(call run_stage,$(OPENROAD) flow/global_route.tcl,5_1_grt)
 	@grep -h "^global route timing\|Total.*overflow\|^Total " build/$*/logs/5_1_grt.log | tail -n 6
 
-build/%/5_2_route.sum: build/%/5_1_grt.odb FORCE
+build/%/5_1_shift.sum: build/%/5_1_grt.odb FORCE
+	$(call hash_inputs,flow/shift_hold.tcl flow/timing.tcl flow/open.tcl $(FLOW_COMMON) \
+	    constraints/$*_shift.sdc constraints/grade.tcl $<)
+
+build/%/5_1_shift.odb: build/%/5_1_shift.sum
+	$(call run_stage,$(OPENROAD) flow/shift_hold.tcl,5_1_shift)
+	@grep -h "^shift.*timing" build/$*/logs/5_1_shift.log | tail -n 4
+
+build/%/5_2_route.sum: build/%/5_1_shift.odb FORCE
 	$(call hash_inputs,flow/detail_route.tcl flow/open.tcl $(FLOW_COMMON) $<)
 
 build/%/5_2_route.odb: build/%/5_2_route.sum
@@ -96,12 +104,13 @@ build/%/5_2_route.odb: build/%/5_2_route.sum
 	@grep -h "Number of violations\|DRT-0199" build/$*/logs/5_2_route.log | tail -n 1
 
 build/%/5_3_eco.sum: build/%/5_2_route.odb FORCE
-	$(call hash_inputs,flow/eco.tcl flow/timing.tcl flow/open.tcl $(FLOW_COMMON) \
+	$(call hash_inputs,flow/eco.tcl flow/eco_repair.tcl flow/timing.tcl flow/open.tcl $(FLOW_COMMON) \
 	    constraints/$*_func.sdc constraints/grade.tcl $<)
 
 build/%/5_3_eco.odb: build/%/5_3_eco.sum
 	$(call run_stage,$(OPENROAD) flow/eco.tcl,5_3_eco)
-	@grep -h "^eco\|^routed timing" build/$*/logs/5_3_eco.log
+	$(call run_stage,$(OPENROAD) flow/eco_repair.tcl,5_3_eco_repair)
+	@grep -h "^eco\|^routed timing\|^repaired timing" build/$*/logs/5_3_eco.log build/$*/logs/5_3_eco_repair.log
 
 build/%/6_final.sum: build/%/5_3_eco.odb FORCE
 	$(call hash_inputs,flow/final.tcl flow/timing.tcl flow/open.tcl $(FLOW_COMMON) \
@@ -201,6 +210,6 @@ check-floorplan-%: build/%/3_1_gpl.odb
 
 # A stage's output survives an interrupted make. .PRECIOUS takes the rules'
 # own target patterns, so every stage is named.
-STAGES := 1_synth 2_1_floorplan 2_2_pdn 3_1_gpl 3_place 4_cts 5_1_grt 5_2_route 5_3_eco 6_final
+STAGES := 1_synth 2_1_floorplan 2_2_pdn 3_1_gpl 3_place 4_cts 5_1_grt 5_1_shift 5_2_route 5_3_eco 6_final
 .PRECIOUS: $(foreach stage,$(STAGES),build/%/$(stage).sum build/%/$(stage).odb) \
            build/%/1_synth.v build/%/6_final.def build/%/6_final.v build/%/6_final.spef

@@ -54,7 +54,7 @@ if {$incremental_repair} {
     global_route -start_incremental
 }
 
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
 
 set guarded [ram_input_nets $block $ram_masters]

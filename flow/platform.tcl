@@ -67,6 +67,10 @@ set lockup_master  DLLx1_ASAP7_75t_L
 # flops and clock gates come only from scan insertion and the RTL.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG* DFFASRHQNx1*}
 
+# Routed slews came out up to 36% over the estimates that repair had met at
+# global route, so repair before routing keeps this share in hand (percent).
+set electrical_margin 20
+
 # ============================================================================
 # Layers
 # ============================================================================

@@ -174,23 +174,43 @@ proc scan_stitch {block chains main_clock strip sync_pattern lockup_master buffe
         }
     }
 
-    # Where a scan input already feeds a hardened block's chain, this level's
-    # flops go ahead of it and the block's pin becomes the chain's tail.
-    # Chains are ranked by the position of that tail, or by number.
-    set tails {}
-    set tail_at {}
+    # Where a scan output is driven by a hardened block's chain, this level's
+    # flops follow it, from the block's pin to the port. Only the output port
+    # is then rewired, and the block's own scan pins keep their RTL nets.
+    # Chains are ranked by the position of that head, or by number.
+    set heads {}
+    set head_at {}
     set ranked {}
     for {set chain 0} {$chain < $chains} {incr chain} {
-        set sinks [loads_through_buffers [port_net $block scan_in\[$chain\]]]
-        set tail_x [$die xCenter]
-        foreach iterm $sinks {
-            set box [[$iterm getInst] getBBox]
-            set tail_x [expr {([$box xMin] + [$box xMax]) / 2}]
-            $iterm disconnect
+        set out_port [$block findBTerm scan_out\[$chain\]]
+        set head_x [$die xCenter]
+        set head ""
+        set net [$out_port getNet]
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set inst [$driver getInst]
+            if {[[$inst getMaster] isBlock]} {
+                set box [$inst getBBox]
+                set head_x [expr {([$box xMin] + [$box xMax]) / 2}]
+                $out_port disconnect
+                if {[string match scan_out* [$net getName]]} {
+                    $net rename scan_head_$chain
+                }
+                set head $net
+                break
+            }
+            if {![string match BUF* [[$inst getMaster] getName]]} break
+            set upstream [[$inst findITerm A] getNet]
+            $out_port disconnect
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            $out_port connect $upstream
+            set net $upstream
         }
-        dict set tails $chain $sinks
-        dict set tail_at $chain $tail_x
-        lappend ranked [list $tail_x $chain]
+        dict set heads $chain $head
+        dict set head_at $chain $head_x
+        lappend ranked [list $head_x $chain]
     }
     set ranked [lsort -integer -index 0 [lsort -integer -index 1 $ranked]]
 
@@ -234,15 +254,15 @@ proc scan_stitch {block chains main_clock strip sync_pattern lockup_master buffe
     }
     set other_chain [lindex $ranked $other_rank 1]
 
-    # Each chain runs south through the half of its flops farther from its
-    # tail and back north through the nearer half, so it ends beside the
-    # block pin it feeds, or beside the scan pins in the middle of the die.
+    # Each chain runs out through the half of its flops nearer its head and
+    # back through the farther half, so it starts beside the block pin that
+    # feeds it, or beside the scan pins in the middle of the die.
     set lockups 0
     for {set chain 0} {$chain < $chains} {incr chain} {
         set members [dict get $groups $chain]
         set by_distance {}
         foreach flop $members {
-            set distance [expr {abs([lindex [$flop getLocation] 0] - [dict get $tail_at $chain])}]
+            set distance [expr {abs([lindex [$flop getLocation] 0] - [dict get $head_at $chain])}]
             lappend by_distance [list $distance $flop]
         }
         set outer {}
@@ -255,7 +275,7 @@ proc scan_stitch {block chains main_clock strip sync_pattern lockup_master buffe
                 lappend inner [lindex $item 1]
             }
         }
-        set order [concat [snake_order $outer $strip_dbu] [lreverse [snake_order $inner $strip_dbu]]]
+        set order [concat [snake_order $inner $strip_dbu] [lreverse [snake_order $outer $strip_dbu]]]
         set segments [list $order]
         if {$chain == $other_chain && [llength $other]} {
             set split 1
@@ -275,7 +295,8 @@ proc scan_stitch {block chains main_clock strip sync_pattern lockup_master buffe
 
         # Walk the chain, with a lockup latch on the launching clock at every
         # change of domain.
-        set previous_net [port_net $block scan_in\[$chain\]]
+        set head [dict get $heads $chain]
+        set previous_net [expr {$head ne "" ? $head : [port_net $block scan_in\[$chain\]]}]
         set previous_flop ""
         foreach segment $segments {
             if {![llength $segment]} continue
@@ -295,15 +316,6 @@ proc scan_stitch {block chains main_clock strip sync_pattern lockup_master buffe
                 set previous_net [output_net $flop QN]
                 set previous_flop $flop
             }
-        }
-
-        set sinks [dict get $tails $chain]
-        if {[llength $sinks]} {
-            foreach iterm $sinks {
-                $iterm connect $previous_net
-            }
-            puts "scan: chain $chain holds [llength [join $segments]] flops ahead of its block chain"
-            continue
         }
 
         # The scan output port leaves the tie cell that the RTL gave it and is
@@ -336,7 +348,11 @@ proc scan_stitch {block chains main_clock strip sync_pattern lockup_master buffe
         lassign [$previous_flop getLocation] x y
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        puts "scan: chain $chain holds [llength [join $segments]] flops"
+        if {$head ne ""} {
+            puts "scan: chain $chain holds [llength [join $segments]] flops after its block chain"
+        } else {
+            puts "scan: chain $chain holds [llength [join $segments]] flops"
+        }
     }
     puts "scan: $lockups lockup latches"
 }

@@ -25,6 +25,21 @@ proc ram_input_nets {block ram_masters} {
     return [lsort -unique $nets]
 }
 
+# The test enables are constant under case analysis in both modes, and the
+# resizer leaves constant nets alone, so they are repaired with it lifted.
+# Wires are estimated short of the routed ones, so slew and capacitance are
+# met with a margin at every stage before routing.
+proc repair_electrical {{margin ""}} {
+    global scan_enable electrical_margin
+    if {$margin eq ""} {
+        set margin $electrical_margin
+    }
+    set test_ports [get_ports [list $scan_enable test_mode]]
+    unset_case_analysis $test_ports
+    repair_design -slew_margin $margin -cap_margin $margin
+    set_case_analysis 0 $test_ports
+}
+
 # Setup and hold at every loaded corner, clock insertion and skew, and the
 # transition and capacitance misses.
 proc report_stage {stage report} {

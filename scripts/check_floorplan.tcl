@@ -13,6 +13,7 @@ read_db $::env(CHECK_DB)
 
 set targets {
     elm_slice {
+        die           {113.94 95.31}
         aspect        1.2
         utilization   0.52
         ceiling       0.70
@@ -25,6 +26,7 @@ set targets {
                        scan_* top test_mode top ring_in_* left ring_out_* right}
     }
     birzai_elm {
+        die           {503.77 287.82}
         aspect        1.75
         utilization   0.0
         ceiling       0.80
@@ -77,9 +79,12 @@ set aspect      [expr {double([$core dx]) / [$core dy]}]
 if {abs($aspect - [dict get $target aspect]) > 0.02 * [dict get $target aspect]} {
     lappend misses [format "core aspect %.3f, planned %.3f" $aspect [dict get $target aspect]]
 }
-if {$aspect_ratio != [dict get $target aspect] ||
-    ([dict get $target utilization] > 0 && $utilization != [dict get $target utilization])} {
-    lappend misses "flow settings: aspect $aspect_ratio, utilization $utilization"
+lassign [dict get $target die] die_width die_height
+if {abs([$die dx] - $die_width * $dbu) > 1 || abs([$die dy] - $die_height * $dbu) > 1} {
+    lappend misses "die [um [$die dx]] x [um [$die dy]] um, frozen at $die_width x $die_height um"
+}
+if {$die_size ne [dict get $target die]} {
+    lappend misses "flow settings: die $die_size"
 }
 if {$placed_utilization > [dict get $target ceiling]} {
     lappend misses [format "placed utilization %.1f%% is over %.0f%%" \

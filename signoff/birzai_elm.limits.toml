@@ -80,3 +80,8 @@ max = 13
 [[goal]]
 figure = "bench_max_released_grants"
 max = 0
+
+# Outline at RTL freeze: four slices and three 12 um channels across, 1.75:1
+[[goal]]
+figure = "die_area_um2"
+max = 145000

@@ -33,3 +33,8 @@ top_layer = "M6"
 [power.macro_mw]
 fakeram7_64x256 = 6.0
 fakeram_256x64 = 4.0
+
+# Outline at RTL freeze: 52% starting utilization at 1.2:1
+[[goal]]
+figure = "die_area_um2"
+max = 10860

@@ -488,10 +488,25 @@ module elm_update_engine
   // Assertions
   // ==========================================================================
 
+  // A random start leaves the registers arbitrary until the first reset, so
+  // the checks begin once a reset has been seen.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen) begin
       assert (!(lk_valid && (state != Idle) && !((state == Quiesce) && (timer < 3'd3))));
     end
   end
+
+`endif
 
 endmodule

@@ -586,13 +586,28 @@ module elm_drain (
   // Assertions
   // ==========================================================================
 
-  table_fits : assert property (@(posedge clk) disable iff (rst)
+  // A random start leaves the registers arbitrary until the first reset, so
+  // the checks begin once a reset has been seen.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  table_fits : assert property (@(posedge clk) disable iff (rst || !reset_seen)
     entries_used + 5'(marker_count) <= 5'd16);
 
-  credits_bounded : assert property (@(posedge clk) disable iff (rst)
+  credits_bounded : assert property (@(posedge clk) disable iff (rst || !reset_seen)
     credits <= 5'd16);
 
-  live_window : assert property (@(posedge clk) disable iff (rst)
+  live_window : assert property (@(posedge clk) disable iff (rst || !reset_seen)
     span <= 9'd16);
+
+`endif
 
 endmodule

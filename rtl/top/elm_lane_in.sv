@@ -92,10 +92,25 @@ module elm_lane_in (
   // Assertions
   // ==========================================================================
 
-  no_overflow : assert property (@(posedge clk) disable iff (rst)
+  // A random start leaves the registers arbitrary until the first reset, so
+  // the checks begin once a reset has been seen.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow : assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !(push && count_after_take == 2'd2));
 
-  take_needs_head : assert property (@(posedge clk) disable iff (rst)
+  take_needs_head : assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !head_taken || count != 2'd0);
+
+`endif
 
 endmodule

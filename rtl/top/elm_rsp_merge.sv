@@ -92,7 +92,22 @@ module elm_rsp_merge (
     end
   end
 
-  one_result_per_lane : assert property (@(posedge clk) disable iff (rst)
+  // A random start leaves the registers arbitrary until the first reset, so
+  // the checks begin once a reset has been seen.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_result_per_lane : assert property (@(posedge clk) disable iff (rst || !reset_seen)
     lane_collision == 8'b0);
+
+`endif
 
 endmodule

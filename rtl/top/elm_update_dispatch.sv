@@ -276,10 +276,25 @@ module elm_update_dispatch (
   // Assertions
   // ==========================================================================
 
-  result_room : assert property (@(posedge clk) disable iff (rst)
+  // A random start leaves the registers arbitrary until the first reset, so
+  // the checks begin once a reset has been seen.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  result_room : assert property (@(posedge clk) disable iff (rst || !reset_seen)
     (sd_valid & result_valid) == 8'b0);
 
-  pulse_taken : assert property (@(posedge clk) disable iff (rst)
+  pulse_taken : assert property (@(posedge clk) disable iff (rst || !reset_seen)
     (su_valid & ~su_ready) == 8'b0);
+
+`endif
 
 endmodule

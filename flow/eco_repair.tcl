@@ -1,0 +1,163 @@
+# ============================================================================
+# eco_repair.tcl : repair and reroute on the routed database
+# ============================================================================
+
+set ::flow_corners     {slow fast}
+set ::clock_tree_built 1
+source flow/open.tcl
+set_thread_count 8
+source flow/timing.tcl
+
+# The routed database is read afresh, with its router patches, and timed
+# on the parasitics that the ECO stage extracted from it.
+read_db $out/5_2_route.odb
+set block [ord::get_db_block]
+
+read_constraints $sdc_func
+estimate_wires
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+foreach corner $::flow_corners {
+    read_spef -corner $corner $out/5_3_eco_routed.spef
+}
+read_constraints $sdc_func
+
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+utl::teeStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set electrical [regexp -all {VIOLATED} [utl::teeStringEnd]]
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
+    puts "eco: nothing to repair, routed database kept"
+    exit
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Cells are recorded with their master and place, so the nets of every new,
+# resized or moved cell can be rerouted afterwards.
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+
+repair_electrical 0
+repair_timing -setup -setup_margin $setup_margin -max_utilization 85
+set guarded [ram_input_nets $block $ram_masters]
+if {[llength $guarded]} {
+    set_dont_touch [get_nets $guarded]
+}
+repair_timing -hold -hold_margin $hold_margin -max_utilization 85
+if {[llength $guarded]} {
+    unset_dont_touch [get_nets $guarded]
+}
+
+# Only new and resized cells move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq
+        [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+# Each touched net loses its wires, and its pins are connected again so
+# that the incremental router sees the net as changed and writes it new
+# guides. Without that, resized cells kept guides that missed their pins.
+foreach net [dict values $touched] {
+    odb::dbWire_destroy [$net getWire]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+puts "eco: [dict size $touched] nets rerouted"
+
+global_route -end_incremental -allow_congestion
+
+# The router can still stop on nets that were not touched (pins not
+# visited, a connectivity break). Those nets lose their wires too and the
+# route is run again, twice at most. The routed database stands if it
+# never finishes.
+set log_file build/$design/logs/5_3_eco_repair.log
+for {set attempt 1} {1} {incr attempt} {
+    set log_start [expr {[file exists $log_file] ? [file size $log_file] : 0}]
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+
+    if {[file exists $log_file]} {
+        set channel [open $log_file]
+        seek $channel $log_start
+        append log [read $channel]
+        close $channel
+    }
+    set broken {}
+    foreach {line name} [regexp -all -inline -line {^.*?(\S+) \d+ pin not visited.*$} $log] {
+        dict set broken $name 1
+    }
+    foreach {line name} [regexp -all -inline -line {^.*checkConnectivity break, net (\S+).*$} $log] {
+        dict set broken $name 1
+    }
+    puts "eco: detailed route attempt $attempt stopped ($message), [dict size $broken] nets named"
+    if {$attempt == 3 || ![dict size $broken]} {
+        puts "eco: repair abandoned, routed database kept"
+        exit
+    }
+    foreach name [dict keys $broken] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
+# Extraction drops the router's patches, so the database is written first.
+write_db $out/5_3_eco.odb
+
+# ============================================================================
+# Repaired timing
+# ============================================================================
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/5_3_eco_repaired.spef
+foreach corner $::flow_corners {
+    read_spef -corner $corner $out/5_3_eco_repaired.spef
+}
+read_constraints $sdc_func
+report_stage "repaired" $out/reports/5_3_repaired_timing.txt
+utl::teeStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set electrical [regexp -all {VIOLATED} [utl::teeStringEnd]]
+puts [format "eco: repaired setup %.1f ps, hold %.1f ps, %d slew or capacitance misses" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] $electrical]
