@@ -161,12 +161,135 @@ estimate_parasitics -placement
 repair_clock_nets
 
 # ============================================================================
+# Leaf arrivals evened out
+# ============================================================================
+
+# The tree builder balances branches behind clock gates, and long taps to
+# the slices, only coarsely. A level can ask for the early leaves to be
+# delayed (clock_equalize): every driver whose loads are all sinks gets a
+# chain of buffers at its input, until its sinks' mean arrival, a slice's
+# own insertion included, comes within clock_tolerance of the clock's
+# latest leaves.
+proc leaf_groups {block clock insertion} {
+    set groups {}
+    set pins [get_pins -quiet -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"]
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set extra 0.0
+        if {[[$iterm getInst] getMaster] ne "" && [[[$iterm getInst] getMaster] isBlock]} {
+            set pin_name [[$iterm getMTerm] getName]
+            if {[dict exists $insertion $pin_name]} {
+                set extra [dict get $insertion $pin_name]
+            }
+        }
+        dict lappend groups [[$driver getInst] getName] [expr {[get_property $pin arrival_max_rise] + $extra}]
+    }
+    set leaves {}
+    dict for {driver arrivals} $groups {
+        set inst [$block findInst $driver]
+        set pure 1
+        foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {[regexp {^(BUF|INV|ICG|DLL)} [[[$iterm getInst] getMaster] getName]]} {
+                set pure 0
+                break
+            }
+        }
+        if {!$pure} continue
+        set total 0.0
+        foreach arrival $arrivals {
+            set total [expr {$total + $arrival}]
+        }
+        lappend leaves [list $inst [expr {$total / [llength $arrivals]}]]
+    }
+    return $leaves
+}
+
+proc delay_input {block inst count master tag} {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL"} {
+        set pin [$inst findITerm A]
+    }
+    set net [$pin getNet]
+    lassign [$inst getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer [odb::dbInst_create $block $master clkbuf_even_${tag}_$index]
+        set delayed [odb::dbNet_create $block clknet_even_${tag}_$index]
+        $delayed setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $delayed
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net $delayed
+    }
+    $pin disconnect
+    $pin connect $net
+}
+
+if {[info exists clock_equalize] && $clock_equalize} {
+    set delay_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+    set step 18.0
+    set serial 0
+    foreach clock {core_clk ring_clk} {
+        estimate_parasitics -placement
+        set leaves [leaf_groups $block $clock $block_insertion]
+        if {![llength $leaves]} continue
+        set means [lsort -real [lmap leaf $leaves {lindex $leaf 1}]]
+        set target [lindex $means [expr {int(0.95 * ([llength $means] - 1))}]]
+        puts [format "clock tree: %s leaves %d, mean arrival %.1f to %.1f ps, target %.1f ps" \
+            $clock [llength $leaves] [lindex $means 0] [lindex $means end] $target]
+        for {set round 0} {$round < 3} {incr round} {
+            set inserted 0
+            set wanted 0.0
+            foreach leaf $leaves {
+                lassign $leaf inst mean
+                set gap [expr {$target - $mean}]
+                if {$gap <= $clock_tolerance} continue
+                set count [expr {max(1, int(round($gap / $step)))}]
+                delay_input $block $inst $count $delay_master $serial
+                incr serial
+                incr inserted $count
+                set wanted [expr {$wanted + $gap}]
+            }
+            if {!$inserted} break
+            global_connect
+            estimate_parasitics -placement
+            set before {}
+            foreach leaf $leaves {
+                dict set before [lindex $leaf 0] [lindex $leaf 1]
+            }
+            set leaves [leaf_groups $block $clock $block_insertion]
+            set gained 0.0
+            foreach leaf $leaves {
+                lassign $leaf inst mean
+                if {[dict exists $before $inst]} {
+                    set gained [expr {$gained + $mean - [dict get $before $inst]}]
+                }
+            }
+            if {$gained > 0} {
+                set step [expr {max(8.0, $gained / $inserted)}]
+            }
+            set means [lsort -real [lmap leaf $leaves {lindex $leaf 1}]]
+            puts [format "clock tree: %s round %d, %d buffers, %.1f ps a buffer, leaves %.1f to %.1f ps" \
+                $clock $round $inserted $step [lindex $means 0] [lindex $means end]]
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# ============================================================================
 # Ring tree against the core tree
 # ============================================================================
 
 # The tester drives both clock ports from one clock in shift mode, so the
 # earlier tree is delayed at its root until the two register means agree
-# within half a buffer. Functional timing is unchanged, because the port
+# within about half a buffer. Functional timing is unchanged, because the port
 # budgets follow the mean arrival of each clock.
 proc mean_arrival {clock} {
     set pins [get_pins -quiet -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"]
@@ -178,14 +301,17 @@ proc mean_arrival {clock} {
 }
 
 set delay_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set early ""
 for {set step 0} {$step < 24} {incr step} {
     estimate_parasitics -placement
     set core_mean [mean_arrival core_clk]
     set ring_mean [mean_arrival ring_clk]
-    set early [expr {$ring_mean < $core_mean ? "ring_clk" : "core_clk"}]
-    set gap [expr {abs($core_mean - $ring_mean)}]
     puts [format "clock tree: core_clk mean %.1f ps, ring_clk mean %.1f ps" $core_mean $ring_mean]
-    if {$gap < 8.0} break
+    if {$early eq ""} {
+        set early [expr {$ring_mean < $core_mean ? "ring_clk" : "core_clk"}]
+    }
+    set gap [expr {$early eq "ring_clk" ? $core_mean - $ring_mean : $ring_mean - $core_mean}]
+    if {$gap < 15.0} break
 
     set port [$block findBTerm $early]
     set net  [$port getNet]
