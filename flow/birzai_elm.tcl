@@ -82,6 +82,13 @@ set clock_balance_levels   1
 # Tap wires to the slice clock pins run up to 230 um, and their repeaters
 # made them about 0.4 ps/um, against the 0.1 that a RAM pin's short wire takes.
 set clock_wire_delay       0.4
+# The first tree spread the spine's registers from 218 to 513 ps, so early
+# leaves are delayed to the latest twentieth (clock_tree.tcl). The small
+# repeaters of the tree builder's repair took the far slices' taps to
+# 1 ps/um, so the taps get large ones at a fixed spacing.
+set clock_equalize         1
+set clock_tolerance        15.0
+set clock_tap_spacing      60
 set setup_margin           5
 set hold_margin            12
 

@@ -94,10 +94,22 @@ foreach inst [$block getInsts] {
     lappend taps [list $inst [root_net $inst] $arrival]
 }
 
+# The clock pins of a clock's registers. A slice is a register of both
+# clocks, so only the pins that the clock reaches count.
+proc clock_sinks {clock} {
+    set sinks {}
+    foreach pin [get_pins -quiet -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] {
+        if {$clock in [lmap found [get_property $pin clocks] {get_full_name $found}]} {
+            lappend sinks $pin
+        }
+    }
+    return $sinks
+}
+
 # The registers' mean arrival by clock
 set register_arrival {}
 foreach clock {core_clk ring_clk} {
-    set pins [get_pins -quiet -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"]
+    set pins [clock_sinks $clock]
     set total 0.0
     foreach pin $pins {
         set total [expr {$total + [get_property $pin arrival_max_rise]}]
@@ -117,6 +129,43 @@ if {![info exists clock_wire_delay]} {
 }
 set dbu    [$block getDbUnitsPerMicron]
 set master [[ord::get_db] findMaster [lindex $clock_buffers end]]
+
+# A level can ask for long taps to be driven by the largest tree buffer at
+# a fixed spacing (clock_tap_spacing, um), placed along the tap's path. The
+# tree builder's repair would use small repeaters, which took up to 1 ps/um
+# on the far slices' taps.
+proc tap_wire {block net from to master index} {
+    global clock_tap_spacing dbu
+    if {![info exists clock_tap_spacing]} {
+        return $net
+    }
+    lassign $from from_x from_y
+    lassign $to to_x to_y
+    set dx [expr {$to_x - $from_x}]
+    set dy [expr {$to_y - $from_y}]
+    set length [expr {abs($dx) + abs($dy)}]
+    set count [expr {int(ceil($length / ($clock_tap_spacing * $dbu))) - 1}]
+    for {set step 1} {$step <= $count} {incr step} {
+        set along [expr {double($step) * $length / ($count + 1)}]
+        if {$along <= abs($dx)} {
+            set x [expr {$from_x + ($dx < 0 ? -$along : $along)}]
+            set y $from_y
+        } else {
+            set x $to_x
+            set y [expr {$from_y + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
+        }
+        set repeater [odb::dbInst_create $block $master clkbuf_tap_${index}_$step]
+        set next [odb::dbNet_create $block clknet_tap_${index}_$step]
+        $next setSigType CLOCK
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm Y] connect $next
+        $repeater setLocation [expr {int($x)}] [expr {int($y)}]
+        $repeater setPlacementStatus PLACED
+        set net $next
+    }
+    return $net
+}
+
 set index  0
 foreach item $macro_clock_pins {
     lassign $item iterm root
@@ -145,7 +194,8 @@ foreach item $macro_clock_pins {
     set buffer [odb::dbInst_create $block $master clkbuf_macro_$index]
     set net [odb::dbNet_create $block clknet_macro_$index]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$chosen getFirstOutput] getNet]
+    [$buffer findITerm A] connect [tap_wire $block [[$chosen getFirstOutput] getNet] \
+        [$chosen getLocation] [list $pin_x $pin_y] $master $index]
     [$buffer findITerm Y] connect $net
     $iterm connect $net
     $buffer setLocation $pin_x $pin_y
@@ -172,7 +222,7 @@ repair_clock_nets
 # latest leaves.
 proc leaf_groups {block clock insertion} {
     set groups {}
-    set pins [get_pins -quiet -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"]
+    set pins [clock_sinks $clock]
     foreach pin $pins {
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL" || $iterm eq ""} continue
@@ -292,7 +342,7 @@ if {[info exists clock_equalize] && $clock_equalize} {
 # within about half a buffer. Functional timing is unchanged, because the port
 # budgets follow the mean arrival of each clock.
 proc mean_arrival {clock} {
-    set pins [get_pins -quiet -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"]
+    set pins [clock_sinks $clock]
     set total 0.0
     foreach pin $pins {
         set total [expr {$total + [get_property $pin arrival_max_rise]}]
