@@ -68,7 +68,8 @@
       "+test=reset_core +seed=7",
       "+test=reset_ring +seed=8",
       "+test=reset_both +seed=9",
-      "+test=ring +seed=10"
+      "+test=ring +seed=10",
+      "+test=eight_markers +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

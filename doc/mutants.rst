@@ -7,64 +7,113 @@ Birzai-ELM surviving mutants
 =================================
 
 The mutation check of ``signoff`` plants 30 mutants over all modules and 20
-in control logic at each level. The bench catches 28 and 17 at the slice
-and 28 and 18 at the top. Each of the nine survivors was applied by hand to
-every instance of its module in a scratch copy of the RTL, and every top
-output was compared with the unmutated RTL on every core and ring cycle of
-the eleven bench runs. Seven matched on every output of every run. That
-comparison is not kept in the repository and is not a proof. The arguments
-below rest on the RTL and on the interface specification, at the 943 ps and
-4 ns periods and the shortest resets that the specification allows.
+in control logic at each level. In the sign-off runs (record Sign-off 1)
+the bench caught 28 and 17 at the slice and 28 and 18 at the top, against
+bars of 26 and 14. A run of the mutation check alone on both levels
+(``signoff run --only mutants``) with the present bench list, which adds
+``eight_markers`` and the released neighbours of ``fill``, gave the same
+counts and the same nine survivors. The check proved none of them
+equivalent, and none is proved here either. Each row below gives an
+argument from the RTL and the interface specification and is marked as
+not proved.
 
-1 Survivors
+1 Search for a test
+===================
+
+A test for a survivor must show it at the ports of ``birzai_elm``, within
+the Birzai-ELM interface (the reset lengths of section 1.2 and the closure
+and response limits of section 3.3) and within the bench rules of
+``signoff`` (at most twelve runs, under 40 seconds together, nothing read
+inside the design). No such test was found for any of the nine.
+
+Each survivor was then applied by hand to a scratch copy of the RTL outside
+the repository, in all eight slices where it sits in the slice RTL, and the
+eleven runs of the bench list were run on it with every top output traced
+in every core and ring cycle. Every run passed with every survivor. For
+eight survivors the traces equal those of the unmutated RTL in every cycle
+of every run. For top 25 they differ in nine runs, from the first release
+of a slice's last extent on, because that slice's lookup and update
+responses return later. The scratch copy and its traces are not kept, and
+the comparison is not a proof.
+
+2 Survivors
 ===========
 
 The following table gives each survivor by level and number, as the check
 reports it, with the reason that no port shows it.
 
-=====  ======  ==========================================  ==========================================
-Level  Number  Mutant                                      Why no port shows it
-=====  ======  ==========================================  ==========================================
-top    7       ``hold_checked`` in the update dispatcher   ``hold_valid`` and ``ready_seen`` keep
-               loses its reset                             their reset, so the register can differ
-                                                           for one cycle only, while every output it
-                                                           reaches is still held in reset. With a
-                                                           one-cycle reset the mutant sends an extra
-                                                           malformed response, but the interface
-                                                           specification requires 16 core cycles.
-top    25      release position bit 5 held at 1 in the     The row loop of a release of the last
-               update engine                               extent wraps through 61 rows instead of
-                                                           one and writes only invalid positions, so
-                                                           the tree ends the same. The slice stays
-                                                           closed 199 cycles instead of 19, inside
-                                                           the closure and response limits of the
-                                                           interface specification (section 3.3).
-                                                           Only a tighter limit there would catch it.
-top    92      base probe hit taken outside WaitBase       Where the two probes differ, the base
-                                                           probe stops before the slice's first key.
-                                                           An add then still reports overlap and a
-                                                           release is still not found.
-top    96      ring access request cleared in the          ``pending`` is set only while the
-slice  6       pending branch (two forms)                  previous acknowledge is still seen, and
-                                                           that clears within three core edges, well
-                                                           before the next access can start. The
-                                                           branch is never reached, and coverage
-                                                           shows it unreached at both levels.
-slice  2       stale node address after a failed release   Every path into the row read loads the
-                                                           address first, so the stale value reaches
-                                                           only the node RAM's address pin with chip
-                                                           enable low.
-slice  97      ring flit register loads without valid      The next slice and the ring head read the
-                                                           flit only with valid, and the unmutated
-                                                           slice also holds old data while valid is
-                                                           low.
-slice  101     ring access acknowledge follows the         The two differ only while ``armed`` is
-               request without ``armed``                   low after a core reset. The ring has
-                                                           dropped the request before that reset
-                                                           ends, and with both resets the access is
-                                                           answered with an error either way.
-slice  104     low record RAM read while idle              The extra reads come after the cycle
-                                                           that uses the read data, and they change
-                                                           ``res_data`` only while ``res_valid`` and
-                                                           ``res_marker`` are low.
-=====  ======  ==========================================  ==========================================
+=====  ======  ================================  ==============================================  ==========
+Level  Number  Mutant                            Why no port shows it                            Result
+=====  ======  ================================  ==============================================  ==========
+top    7       ``hold_checked`` in the update    In reset the register loads the AND of          not proved
+               dispatcher loses its reset        ``hold_valid`` and ``hold_valid_next``, and
+                                                 ``hold_valid`` is cleared at the first reset
+                                                 edge, so the register can differ only between
+                                                 the first and the second. In that cycle
+                                                 ``ready_seen`` and ``malformed_valid`` are
+                                                 already cleared, so nothing is sent. A
+                                                 malformed word can raise ``malformed_seen``,
+                                                 but ERROR and ``malformed_valid`` are still in
+                                                 reset at the next edge. Only a core reset of
+                                                 one cycle shows it, against the 16 cycles that
+                                                 the interface requires.
+top    25      release position bit 5 held at 1  The row loop of a release of the last extent    not proved
+               when the engine loads the node    starts four rows above the released row and
+               address                           wraps through 61 rows instead of one. The rows
+                                                 above the count are written invalid and those
+                                                 below are written back unchanged, so the tree
+                                                 and every later result are the same. The slice
+                                                 stays closed 180 cycles longer (60 rows at
+                                                 three cycles), inside the 2,048-cycle closure
+                                                 and 2,100-cycle response limits. Only a
+                                                 tighter limit in the interface would catch it.
+top    92      base probe hit taken outside      ``base_hit`` then holds the end key's hit. The  not proved
+               ``WaitBase``                      two differ only when the slice's first key
+                                                 lies above the update's base key and not above
+                                                 its end key. The base probe's floor is then
+                                                 that key, of the update's SPID and with an end
+                                                 not below the update's base, so an add still
+                                                 reports overlap, and a release is still not
+                                                 found because the floor is not the base key. A
+                                                 release takes its position from the base
+                                                 probe's position, not from its hit.
+top    96      ring access request cleared in    ``pending`` is set only when an access starts   not proved
+slice  6       the pending branch (head, slice)  while the previous acknowledge is still seen.
+                                                 That acknowledge is seen low from the third
+                                                 ring edge after the previous access is done
+                                                 (two core edges to see the request fall, one
+                                                 to clear the acknowledge, then two ring
+                                                 flops). A new access starts at the head no
+                                                 earlier than that edge, even when firmware
+                                                 answers the response in the cycle that shows
+                                                 it, and at a slice more than 11 ring cycles
+                                                 later. Either reset clears the acknowledge or
+                                                 its synchronizer first. Coverage shows the
+                                                 branch unreached at both levels.
+slice  2       stale node address after a        Every path of the next update into the row      not proved
+               failed release                    loop loads the address first. Until then the
+                                                 engine holds the node RAM's chip enable low
+                                                 and writes no key flop, so the stale value
+                                                 reaches only an idle address pin.
+slice  97      ring flit register loads without  The slice's ring output data then follows its   not proved
+               valid                             input while ``ring_out_valid`` is low. The
+                                                 next slice and the ring head take a flit only
+                                                 with valid, and the head drives
+                                                 ``ring_out_data`` to 0 between flits, so no
+                                                 top port changes.
+slice  101     ring access acknowledge follows   The two differ only while ``armed`` is low,     not proved
+               the request without ``armed``     from a core reset until the core side has seen
+                                                 the request low. The ring side drops the
+                                                 request at most 3 ring edges after the slice's
+                                                 core reset rises, and the core side sees it
+                                                 low 2 core edges later, 13.9 ns in all. The
+                                                 shortest core reset of the interface holds the
+                                                 slice for 16 core cycles (15.1 ns), so
+                                                 ``armed`` is set in the first cycle after it.
+slice  104     low record RAM read while idle    The extra reads write nothing, because the      not proved
+                                                 write enable belongs to the engine. They come
+                                                 after the cycle that uses the read data, so
+                                                 they change ``res_data`` only while
+                                                 ``res_valid`` and ``res_marker`` are low, and
+                                                 the top reads it only with one of them.
+=====  ======  ================================  ==============================================  ==========

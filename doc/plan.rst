@@ -576,3 +576,55 @@ Level               Cells    RAMs              Contents
                                                update dispatch, ring head
 placed total        184,000  24                8 x 21,000 + 16,000
 ==================  =======  ================  ======================================
+
+11 Verification
+===============
+
+11.1 Testbench
+--------------
+
+The self-checking testbench ``birzai_elm_tb`` drives only the ports of
+``birzai_elm`` and judges every lookup response, update response and
+register read against the reference model ``tb/elm_ref_model.sv``, which is
+written from the interface specification. The runs of the bench list in
+``design.json`` are those that ``signoff`` runs at both levels.
+``make bench`` runs them and ``drain_eight``, which reads the drain unit's
+marker inputs through a tap and is therefore kept out of that list. The
+following table gives the runs.
+
+=================  ==========================================================
+Run                Content
+=================  ==========================================================
+``workload``       eight lanes on eight slices in bursts, updates between
+                   them, lookups per cycle
+``contention``     several lanes on one slice, refused updates, release of
+                   the highest key
+``fill``           every slice to 512 extents, every key and separator,
+                   releases and refill, extreme keys, malformed updates
+``drain``          completions held, 16 releases and a 17th that waits,
+                   faulty completions
+``limit``          the outstanding-grant limit reached and left
+``update_stall``   update responses held, reads racing a release
+``reset_core``     core reset in traffic, ring accesses in and across it
+``reset_ring``     ring reset in traffic and in each cycle of an access
+``reset_both``     both resets at nine offsets, from random inputs
+``ring``           every register, clear, error flags, refused accesses
+``eight_markers``  release markers of all eight slices in one cycle
+``drain_eight``    the same releases, markers also read at the drain unit
+=================  ==========================================================
+
+11.2 Eight markers in one cycle
+-------------------------------
+
+The interface gives only upper limits for the duration of an update, but
+the engine's steps fix it (section 4). A release takes two cycles for each
+record above its position and three for each node row from its own to the
+last. ``eight_markers`` sends eight releases, slice 7 first, four cycles
+apart. Each has two records fewer above it than the one before and every
+one rebuilds rows 0 and 1, so all eight end, and send their markers, in
+the same cycle. The ports show that they met. The DRAIN register goes from
+0 to 8 entries in use while GEN advances by exactly one, which markers
+spread over two or more cycles cannot give, and the eight release
+responses carry the same generation in slice order. The run fails when the
+releases do not meet, so it must be retimed if the engine's step counts
+change.

@@ -245,7 +245,7 @@ proc leaf_groups {block clock insertion} {
         set pure 1
         foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
             if {[$iterm isOutputSignal]} continue
-            if {[regexp {^(BUF|INV|ICG|DLL)} [[[$iterm getInst] getMaster] getName]]} {
+            if {[regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
                 set pure 0
                 break
             }

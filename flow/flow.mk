@@ -33,8 +33,16 @@ endef
 # Stages
 # ============================================================================
 
+# Synthesis reads only the top, files, include folders and defines of the
+# design's JSON, so the bench list and the rest stay out of its inputs.
 build/%/1_synth.sum: FORCE
-	$(call hash_inputs,flow/synth.tcl $(FLOW_COMMON) $(wildcard designs/$*.json design.json) $(RTL_FILES))
+	@mkdir -p $(@D)
+	@python3 -c 'import json, sys; \
+	    designs = [json.load(open(path)) for path in sys.argv[2:]]; \
+	    chosen = next((d for d in designs if d["top"] == sys.argv[1]), {}); \
+	    print(json.dumps({key: chosen.get(key) for key in ("top", "files", "inc", "defines")}, sort_keys=True))' \
+	    $* $(wildcard designs/$*.json) design.json > $(@D)/synth_manifest.json
+	$(call hash_inputs,flow/synth.tcl $(FLOW_COMMON) $(@D)/synth_manifest.json $(RTL_FILES))
 
 build/birzai_elm/1_synth.sum: $(SLICE_VIEWS)
 

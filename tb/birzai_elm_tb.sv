@@ -1513,6 +1513,42 @@ module birzai_elm_tb;
       model.error_bits = model.error_bits & ~ERR_MALFORMED;
       ring_expect(0, 3, 0, 0, 2, model.top_register(3), "register_error_clear", model.error_unsure);
     end
+
+    // two neighbours released, then one extent across their boundary
+    begin
+      extent_t below;
+      extent_t above;
+      int      pair;
+      int      first;
+      int      last;
+      settle();
+      stimulus.sorted_extents(0, list);
+      pair = -1;
+      for (int i = list.size() - 3; i > 0 && pair < 0; i--)
+        if (list[i].spid == high && list[i + 1].spid == high && list[i].last + 1 == list[i + 1].base &&
+            list[i].last - list[i].base >= 4 && list[i + 1].last - list[i + 1].base >= 4)
+          pair = i;
+      checks.record("fill_neighbours_found", pair >= 0, "no two adjacent extents of one host in slice 0");
+      if (pair >= 0) begin
+        below = list[pair];
+        above = list[pair + 1];
+        first = (below.base + below.last) / 2;
+        last  = (above.base + above.last) / 2;
+        void'(release_extent(below.spid, below.base, below.last, below.handle));
+        void'(release_extent(above.spid, above.base, above.last, above.handle));
+        wait_updates();
+        void'(add_extent(high, first, last, 3, 12'h4A4));
+        wait_updates();
+        lookup(0, high, above.base + 1, 0);
+        lookup(1, high, above.base, 1);
+        lookup(2, high, last, 0);
+        lookup(3, high, last + 1, 0);
+        lookup(4, high, first, 1);
+        lookup(5, high, first - 1, 0);
+        lookup(6, high, above.last, 0);
+        wait_lookups();
+      end
+    end
     settle();
     ring_check_registers();
   endtask
@@ -1683,12 +1719,17 @@ module birzai_elm_tb;
   // on each node row from its own to the last. Every release below rebuilds
   // rows 0 and 1 and leaves the update port four cycles after the one before
   // it with two records fewer to move, so all eight finish in one cycle.
-  task automatic test_drain_eight();
+  // The tapped run also watches the markers at the drain unit. The other
+  // run judges from the ports alone: eight new drain entries behind a single
+  // increment of the generation can only come from eight markers in one cycle.
+  task automatic test_drain_eight(input bit tapped);
     extent_t released [SLICES];
     int      release_ids [SLICES];
     int      accepted [SLICES];
     int      drained;
     int      answered;
+    int      table_after;
+    int      generation_after;
     string   timing;
     string   seen;
 
@@ -1713,6 +1754,7 @@ module birzai_elm_tb;
     grant_burst(16);
     drained = model.gen;
     ring_expect(0, 1, 0, 0, 2, drained % GEN_MODULO, "drain_eight_generation_before");
+    ring_expect(0, 2, 0, 0, 2, DRAIN_ENTRIES << 5, "drain_eight_table_before");
 
     // releases in reverse slice order, each with a read of its extent
     marker_edges.delete();
@@ -1748,19 +1790,30 @@ module birzai_elm_tb;
     seen = "";
     foreach (marker_edges[i])
       seen = $sformatf("%s %0d:%02h", seen, marker_edges[i], marker_vectors[i]);
-    $display("NOTE drain_eight: releases of slices 7 to 0 accepted at edges%s, markers at edge:slices%s",
-             timing, seen);
-    checks.record("drain_eight_tap", drain_tap_present === 1'b1,
-                  "drain tap not built into this bench, so marker arrival is not observed");
-    checks.record("drain_eight_one_cycle", marker_vectors.size() == 1 && marker_vectors[0] == 8'hFF,
-                  $sformatf("releases accepted at edges%s, markers at edge:slices%s", timing,
-                            (seen == "") ? " none" : seen));
+    $display("NOTE %s: releases of slices 7 to 0 accepted at edges%s, markers at edge:slices%s",
+             test_name, timing, tapped ? seen : " not watched");
+    if (tapped) begin
+      checks.record("drain_eight_tap", drain_tap_present === 1'b1,
+                    "drain tap not built into this bench, so marker arrival is not observed");
+      checks.record("drain_eight_one_cycle", marker_vectors.size() == 1 && marker_vectors[0] == 8'hFF,
+                    $sformatf("releases accepted at edges%s, markers at edge:slices%s", timing,
+                              (seen == "") ? " none" : seen));
+    end
 
     // held for the old grants
     checks.record("drain_eight_withheld", model.drain_responses == answered,
                   $sformatf("%0d release responses with grants of generation %0d outstanding",
                             model.drain_responses - answered, drained % GEN_MODULO));
-    ring_expect(0, 2, 0, 0, 2, SLICES | ((DRAIN_ENTRIES - SLICES) << 5), "drain_eight_table");
+
+    // arrival in one cycle, seen at the ports
+    ring_read(0, 2, table_after);
+    ring_read(0, 1, generation_after);
+    checks.record("drain_eight_table", table_after == (SLICES | ((DRAIN_ENTRIES - SLICES) << 5)),
+                  $sformatf("DRAIN reads %08h after eight releases", table_after));
+    checks.record("drain_eight_markers_together",
+                  (table_after & 32'h1F) == SLICES && generation_after == (drained + 1) % GEN_MODULO,
+                  $sformatf("%0d drain entries and generation %0d after eight releases on generation %0d",
+                            table_after & 32'h1F, generation_after, drained % GEN_MODULO));
 
     // reads of the released extents, denied in the next generation
     for (int s = 0; s < SLICES; s++)
@@ -2450,18 +2503,19 @@ module birzai_elm_tb;
     end
 
     case (test_name)
-      "workload":     test_workload();
-      "contention":   test_contention();
-      "fill":         test_fill();
-      "drain":        test_drain();
-      "limit":        test_limit();
-      "update_stall": test_update_stall();
-      "reset_core":   test_reset_core();
-      "reset_ring":   test_reset_ring();
-      "reset_both":   test_reset_both();
-      "ring":         test_ring();
-      "drain_eight":  test_drain_eight();
-      default:        checks.record("test_name", 0, $sformatf("unknown test %s", test_name));
+      "workload":      test_workload();
+      "contention":    test_contention();
+      "fill":          test_fill();
+      "drain":         test_drain();
+      "limit":         test_limit();
+      "update_stall":  test_update_stall();
+      "reset_core":    test_reset_core();
+      "reset_ring":    test_reset_ring();
+      "reset_both":    test_reset_both();
+      "ring":          test_ring();
+      "drain_eight":   test_drain_eight(1);
+      "eight_markers": test_drain_eight(0);
+      default:         checks.record("test_name", 0, $sformatf("unknown test %s", test_name));
     endcase
     if (test_name != "reset_both" && test_name != "reset_core")
       probe_latency();

@@ -42,6 +42,7 @@ TB_RUNS       := workload:+test=workload+seed=1 \
                  reset_ring:+test=reset_ring+seed=8 \
                  reset_both:+test=reset_both+seed=9 \
                  ring:+test=ring+seed=10 \
+                 eight_markers:+test=eight_markers+seed=11 \
                  drain_eight:+test=drain_eight+seed=11
 
 TB_BINARY     := $(TB_BUILD)/Vbirzai_elm_tb
