@@ -18,6 +18,8 @@ help:
 	@echo "make model       protocol models (outside CI)"
 	@echo "make place       both levels through placement"
 	@echo "make own-checks  the project's own sign-off scripts"
+	@echo "make views       hand-off views of both levels from their final databases"
+	@echo "make check-views views read back, slice timing model against its layout"
 	@echo "make signoff     both levels to GDS, signoff on each, then own-checks"
 
 # ============================================================================
@@ -28,6 +30,7 @@ help:
 -include model/model.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+-include flow/views.mk
 
 # ============================================================================
 # Continuous integration

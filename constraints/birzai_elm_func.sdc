@@ -33,8 +33,14 @@ set_case_analysis 0 [get_ports test_mode]
 # Drivers and loads
 # ============================================================================
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 4 [all_outputs]
+
+# The timing views are written without a driver on the clock ports, because
+# the model would add the driver's delay to every arc.
+if {![info exists ::timing_views] || !$::timing_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk ring_clk}]
+}
 
 # ============================================================================
 # Port budgets

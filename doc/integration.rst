@@ -6,100 +6,202 @@
 Birzai-ELM integration notes
 =============================
 
-Birzai-ELM is delivered as one hard block, ``birzai_elm``, of 504 x 288 um
-on ASAP7. It contains eight copies of the hardened slice ``elm_slice`` and
-the top logic in a central spine. The ports, fields and ordering rules are
-given in the interface specification, and the design, floorplan and
-budgets in the specification. These notes give what a chip integrator
-needs beyond them.
+Birzai-ELM is delivered as one hard block, ``birzai_elm``, of 503.766 x
+287.820 um on ASAP7. It contains eight copies of the hardened slice
+``elm_slice`` (113.940 x 95.310 um) in two rows, with the top logic in a
+central spine. The ports, fields and ordering rules are given in the
+interface specification, and the design, floorplan and budgets in the
+specification. These notes give what a chip integrator needs beyond them.
+The block is not signed off. Its state and the misses that stand are
+given in the README.
 
-1 Hand-off views
-================
+1 Pins
+======
 
-The Makefile builds all views from a clean checkout. The following table
-lists them.
+1.1 Signal pins
+---------------
 
-======================  =====  ================================
-View                    Level  Notes
-======================  =====  ================================
-GDS                     both   slice GDS merged into the top's
-abstract (LEF)          slice  M6 bands left open for the top
-timing model (Liberty)  slice  one file per corner (SS, TT, FF)
-netlist                 both   final, with scan chains
-parasitics (SPEF)       both   one file per corner
-constraints (SDC)       both   one file per mode (func, shift)
-grade set-up script     both   ``constraints/grade.tcl``
-======================  =====  ================================
+Every signal pin of the top is a 0.024 um wide shape on the die edge. The
+following table gives the pins as the final database places them (run
+``views_1``).
+Positions count along the edge from its south end on the west and east
+edges, and from its west end on the south edge. No pin lies on the north
+edge.
 
-Each SDC reads ``constraints/grade.tcl``, which sets the derates, the
-transition limits and the clock uncertainty of the long-life grade. A
-chip-level timing run must read it too. The slice timing model leaves out
-the paths inside the slice, so the reference for the top is a flat run
-with the slice netlists and SPEF. Figures that rest on the RAMs'
-typical-only views are estimates.
+===============================  =====================================  =====  =====  ====  ================
+Group                            Ports                                  Edge   Layer  Pins  Position (um)
+===============================  =====================================  =====  =====  ====  ================
+request lanes                    ``req_valid``, ``req_ready``,          west   M4     400   118.9 to 157.3
+                                 ``req_data``
+response lanes                   ``rsp_valid``, ``rsp_data``            west   M4     200   157.3 to 176.5
+completions                      ``cpl_valid``, ``cpl_data``            east   M4     68    140.6 to 147.1
+update port and update response  ``upd_*``                              south  M5     164   226.1 to 241.7
+clocks                           ``core_clk``, ``ring_clk``             south  M5     2     241.8 to 241.9
+resets                           ``core_rst_n``, ``ring_rst_n``         south  M5     2     251.8 to 251.9
+register ring                    ``ring_in_*``, ``ring_out_*``          south  M5     96    262.0 to 271.1
+test                             ``scan_en``, ``test_mode``,            south  M5     18    292.2 to 312.3
+                                 ``scan_in``, ``scan_out``
+===============================  =====================================  =====  =====  ====  ================
 
-2 Clocks and resets
-===================
+The slice, as its abstract shows it in the R0 orientation, has every
+signal pin on its north edge on M5, facing the spine, except the ring. The
+ring enters on the west edge and leaves on the east edge, both on M4, at
+55.3 to 59.8 um. The north row of slices is placed R180, so every slice
+faces the spine.
 
-The following table gives the clocks. Both enter on the south edge.
+1.2 Supply pins and layers
+--------------------------
 
-============  ======  =======================================
-Clock         Period  Rule
-============  ======  =======================================
-``core_clk``  943 ps  insertion delay 600 ps to the registers
-``ring_clk``  4.0 ns  asynchronous to ``core_clk``
-============  ======  =======================================
+The block has one supply, ``VDD`` with ``VSS``. Its supply pins are 12
+``VDD`` and 12 ``VSS`` straps on M9, 1.6 um wide, running the full height
+of the block at a pitch of 43.2 um per net, with each ``VSS`` strap 3.2 um
+west of its ``VDD`` strap. Signals are routed on M1 to M7, and M8 and M9
+carry the power mesh. The abstract obstructs every layer over the whole
+block, M9 included, so no chip signal crosses the block.
 
-In shift mode both clock ports must be driven from one tester clock of
-10 ns. Both clocks must run during a reset. The resets are asynchronous at
-the pins, and their minimum lengths are given in the interface
-specification (section 1.2).
+The slice's supply pins are 12 pairs of ``VDD`` and ``VSS`` straps on M6,
+running east to west. Its abstract obstructs M1 to M5 over the whole slice
+and leaves one third of the M6 tracks open, in bands between the strap
+pairs, for the top's routing.
 
-A core reset alone discards the lookups and updates in flight without a
-response. The requesters and the memory controller must therefore be reset
+2 Clocks
+========
+
+The block has two asynchronous clocks, both entering on the south edge.
+The following table gives them.
+
+============  ======  ====================================================
+Clock         Period  Logic
+============  ======  ====================================================
+``core_clk``  943 ps  lanes, crossbars, slices, drain unit, update dispatch
+``ring_clk``  4.0 ns  register ring nodes
+============  ======  ====================================================
+
+The clock reaches the registers through the block's own trees, and the
+slice registers through the top's tree and the slice's. The following
+table gives the arrival at the block's registers, RAM clock pins included,
+after an edge at the clock pin, with the grade derates and 5% OCV of each
+corner. It comes from a flat timing session on the hand-off netlists and
+parasitics of both levels (run ``views_1``). The latest ``core_clk``
+arrival is at a slice RAM clock pin and rests on the RAM's typical-only
+view, so it is an estimate.
+
+============  ======  ============  ============  ==============================
+Clock         Corner  Earliest      Latest        Mean at the top's registers
+============  ======  ============  ============  ==============================
+``core_clk``  SS      332.5 ps      594.4 ps      420.6 ps
+``core_clk``  TT      248.4 ps      428.1 ps      308.4 ps
+``core_clk``  FF      196.7 ps      351.6 ps      248.6 ps
+``ring_clk``  SS      84.5 ps       342.8 ps      135.1 ps
+``ring_clk``  TT      61.4 ps       254.0 ps      97.4 ps
+``ring_clk``  FF      47.8 ps       213.8 ps      77.3 ps
+============  ======  ============  ============  ==============================
+
+The port budgets of section 4 count from the mean arrival at the top's own
+port registers, which the last column gives. A chip register that
+exchanges data with the block should therefore be clocked about that much
+after the edge at the block's clock pin. The skew inside the block is over
+its target (the README lists it), so chip timing across the boundary must
+be closed on these figures or on a flat run, not on the clock tree
+figures of the top's timing model (section 7.3).
+
+The chip must bring each clock to its pin with a transition of at most
+60 ps, the grade's limit on clock nets. In scan shift both clock ports
+must be driven from one tester clock of 10 ns.
+
+3 Resets
+========
+
+``core_rst_n`` and ``ring_rst_n`` are active low and asynchronous at the
+pins. Each passes a two-flop synchronizer of its own clock at the top and
+is then distributed as a synchronous reset, registered once more at every
+slice. Both clocks must run while either reset is asserted. The following
+table gives the minimum lengths from the interface specification (section
+1.2) and the first accepted transfer after release.
+
+================  ===============================  ====================================
+Reset             Minimum low time                 Ready after release
+================  ===============================  ====================================
+``core_rst_n``    16 ``core_clk`` cycles and 3     ``req_ready`` and ``upd_ready`` high
+                  ``ring_clk`` cycles, whichever   within 4 ``core_clk`` cycles
+                  is longer
+``ring_rst_n``    6 ``ring_clk`` cycles            new ring access after 2
+                                                   ``ring_clk`` cycles
+================  ===============================  ====================================
+
+The two resets may be asserted and released in either order, alone or
+together. A core reset alone empties every tree, the drain table and the
+generation counters, and discards every lookup and update in flight
+without a response. The requesters and the memory controller must be reset
 with the core domain, or be idle, because the block cannot tell a
 completion of a grant from before the reset from a later one. A ring reset
-alone leaves the core domain running.
+alone drops the flit in flight and leaves the core domain running. While
+the core domain is in reset, every ring access to a core register is
+answered with an error, so a ring access never hangs.
+
+4 What the chip must give the block
+===================================
+
+Beyond the clocks and resets above, the chip must meet the port budgets,
+respect the flow rules of the ports and feed the supply. The port delays
+count from the mean clock arrival at the top's port registers (section 2).
+The block is timed with a ``BUFx4_ASAP7_75t_R`` driving each input and a
+4 fF load on each output. The following table gives the delay outside the
+block that each group allows.
+
+===============================  =====  ======  ======
+Group                            Edge   Clock   Delay
+===============================  =====  ======  ======
+request and response lanes       west   core    420 ps
+completions                      east   core    380 ps
+update port and update response  south  core    330 ps
+register ring                    south  ring    2.0 ns
+scan, in shift                   south  tester  3.0 ns
+===============================  =====  ======  ======
 
 The response lanes have no ready. A requester must reserve room for a
-response before it sends the request.
+response before it sends the request. A memory controller must never
+retire more grants of a generation than it has received, and one that
+withholds completions stalls every lane once 65,408 grants of the current
+generation are outstanding. In functional mode ``scan_en`` and
+``test_mode`` must be held at 0.
 
-3 Ports
+5 Power
 =======
 
-Port delays count from the mean clock arrival at the port registers. All
-ports are constrained with a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF
-load. The following table gives the external delay allowed to the chip on each
-group, with the pin edge.
+5.1 IR drop
+-----------
 
-===============================  =====  =====  ======  ======
-Group                            Edge   Pins   Clock   Delay
-===============================  =====  =====  ======  ======
-request and response lanes       west   600    core    420 ps
-completions                      east   68     core    380 ps
-update port and update response  south  164    core    330 ps
-register ring                    south  96     ring    2.0 ns
-clocks and resets                south  4
-scan                             south  18     tester  3.0 ns
-===============================  =====  =====  ======  ======
+Static IR drop is at most 2% per rail from the block's M9 pins to any
+cell, shared out between the levels, because their drops add. The
+following table gives the shares, which are the sign-off limits of each
+level. The drop of the chip grid up to the block's pins is outside this
+budget.
 
-West and east pins are on M4 and M6, and south pins on M5. The west pins
-are gathered at the spine, in the middle 86 um of the west edge.
+===========================  ===========
+Part                         Drop limit
+===========================  ===========
+top grid, M9 pins to slices  1.5%
+inside a slice               0.5%
+===========================  ===========
 
-4 Power
-=======
-
-The block has one supply, ``VDD`` with ``VSS``. Signals are routed on M1 to
-M7, and M8 and M9 carry a power mesh whose M9 straps are the block's
-supply pins. No tracks over the block are left for chip routing.
-
-The block's static IR drop is at most 2% per rail, measured from its M9
-pins, of which 0.5% is inside a slice and 1.5% in the top grid. The drop
-of the chip grid up to those pins is outside this budget. The analysis
-counts 6 mW for each ``fakeram7_64x256`` and 4 mW for each
+The analysis counts 6 mW for each ``fakeram7_64x256`` and 4 mW for each
 ``fakeram_256x64``, 112 mW for the 24 RAMs.
 
-5 Scan
+5.2 Feed points
+---------------
+
+The following table is to give the points at which the chip feeds the
+block's M9 straps.
+
+=====  =====  ===============================================
+Net    Layer  Pitch
+=====  =====  ===============================================
+VDD    M9     to be stated with the power grid closure
+VSS    M9     to be stated with the power grid closure
+=====  =====  ===============================================
+
+6 Scan
 ======
 
 The block has full scan with eight chains, on ``scan_in[7:0]`` and
@@ -107,21 +209,148 @@ The block has full scan with eight chains, on ``scan_in[7:0]`` and
 chain and through the two chains of slice i. Shift runs at 100 MHz with
 ``scan_en`` and ``test_mode`` both 1. Clock gates take
 ``test_mode | scan_en`` as their test enable, and the chains cross between
-the clock domains through lockup latches. RAM contents are neither
-scanned nor reset.
+the clock domains through lockup latches. RAM contents are neither scanned
+nor reset.
 
-6 Known limits
-==============
+7 Hand-off views
+================
 
+7.1 Views and corners
+---------------------
+
+``make views`` builds every view from the final databases of both levels
+and the committed files, without running a flow stage. The views of a
+level lie in ``build/<level>/views/``. The following table lists them.
+
+=====================  ==================================  =====================
+View                   File                                Covers
+=====================  ==================================  =====================
+layout (GDS)           ``<level>.gds``                     the top holds the
+                                                           slice's GDS
+abstract (LEF)         ``<level>.lef``                     all corners
+timing model           ``<level>_slow.lib``,               SS 0.63 V 100 C,
+(Liberty)              ``<level>_typical.lib``,            TT 0.70 V 25 C,
+                       ``<level>_fast.lib``                FF 0.77 V 0 C
+netlist                ``<level>.v``                       all corners, with
+                                                           scan chains
+parasitics (SPEF)      ``<level>_slow.spef``,              one extraction
+                       ``<level>_typical.spef``,           under each corner's
+                       ``<level>_fast.spef``               name
+constraints (SDC)      ``<level>_func.sdc``,               functional and scan
+                       ``<level>_shift.sdc``               shift modes
+grade set-up           ``grade.tcl``                       the corner given
+                                                           when it is read
+=====================  ==================================  =====================
+
+The ASAP7 platform has one extraction rule set, of one corner, so the
+SPEF of every corner is the final extraction of the level copied under
+the corner's name, and wire RC does not change between corners.
+
+Each timing model is written in a session of its own corner, from the
+functional SDC without a driving cell on the clock ports, because the
+model would add that cell's delay to every arc. The top's models are
+written with the slice's model of the same corner.
+
+The SDCs are those of the project's ``constraints/`` folder. They read
+``constraints/grade.tcl`` and the installed sign-off command's
+``/opt/signoff/sdc.tcl`` by path, so they are read from the project's root.
+
+7.2 Grade set-up script
+-----------------------
+
+``grade.tcl`` sets the long-life grade for one corner. It needs no file of
+the project and runs in OpenSTA or OpenROAD on the kit's Liberty files in
+``$FLOW_HOME/platforms/asap7/lib/NLDM``. It must be read after the Liberty
+files and the clocks, as in this example for the slow corner:
+
+.. code-block:: tcl
+
+   read_liberty ...                  ;# kit cells of one corner and the block's model
+   link_design chip
+   create_clock -name core_clk -period 943 [get_ports core_clk]
+   set ::env(FLOW_CORNER) slow       ;# slow, typical or fast
+   source build/birzai_elm/views/grade.tcl
+
+The corner is taken from the first of ``SIGNOFF_ROLE``, ``SIGNOFF_CORNER``,
+the Tcl variable ``flow_corner`` and ``FLOW_CORNER`` that is set, and the
+script stops with an error when none is. It applies these settings to
+every cell in the session:
+
+* 5% early and late derates on cells and nets at every corner,
+* a further 4% late on data cells and 6% late on clock cells at SS,
+* a further 3% early on clock cells at FF,
+* 10% early and late on the RAM cells, which have a typical view only,
+  and the 4% data addition on top at SS,
+* a maximum transition of 90 ps, and 60 ps on clock paths.
+
+Clock uncertainty is set by the SDCs, 28 ps for setup and 8 ps for hold.
+
+7.3 View checks
+---------------
+
+``make check-views`` reads every view back once with the tool that uses it
+and compares the slice's timing model with the slice's own timing. The GDS
+is read in KLayout against the abstract's outline, the abstract in
+OpenROAD against the netlist's ports and the models' pins, and the
+netlist, parasitics and SDCs in OpenROAD's OpenSTA at each corner. The model
+comparison times the model under a one-instance wrapper and the slice's
+final database with its SPEF, both with every port at 0 against its clock,
+and fails where a figure differs by more than 5 ps.
+
+The following table gives the largest difference, model less layout, in
+each group of boundary figures (run ``views_1``). Input figures are the
+setup and hold margins against the clock pin, output figures the arrival
+after the clock edge at the 4 fF load, and insertion the earliest and
+latest clock arrival at the slice's registers. Every figure that is marked
+with an asterisk is over the 5 ps margin.
+
+=========================  ===========  ===========  ===========
+Group                      SS           TT           FF
+=========================  ===========  ===========  ===========
+input setup                -33.6 ps \*  -15.1 ps \*  -14.2 ps \*
+input hold                 -27.3 ps \*  -13.2 ps \*  -10.5 ps \*
+output, late               -22.5 ps \*  -5.4 ps \*   -4.5 ps
+output, early              +50.4 ps \*  +35.4 ps \*  +29.4 ps \*
+core_clk insertion, early  +8.0 ps \*   +5.9 ps \*   +7.2 ps \*
+core_clk insertion, late   -22.3 ps \*  -7.9 ps \*   -6.5 ps \*
+ring_clk insertion, early  +3.2 ps      +2.5 ps      +3.1 ps
+ring_clk insertion, late   -7.4 ps \*   -3.2 ps      -2.8 ps
+=========================  ===========  ===========  ===========
+
+No corner is within the margin. The model leaves out the derates, because
+the timing model writer of the installed OpenROAD ignores them. Without
+derates the slice's input and clock figures equal the model's. The
+model's output tables count the SDC's 4 fF load a second time, which
+makes them 5 to 12 ps late, and give each output one arc from its latest
+path. Without derates the early arrival then reads 18 to 35 ps late. A chip run that reads ``grade.tcl``
+derates the model's clock-to-output arcs but not its setup and hold arcs,
+so the slice's boundary setup and hold at the top read up to 34 ps
+optimistic at SS. The top's own models are written the same way. Their
+clock tree figures also leave out the slices' internal insertion, so
+their latest ``core_clk`` insertion at SS reads 327.9 ps, below the
+earliest. Until the models carry the derates, boundary timing is closed on
+a flat run with the netlist and SPEF of both levels.
+
+8 Estimates and open items
+==========================
+
+The following figures and views rest on estimates or are open.
+
+* The RAMs have a typical view only, taken with a 10% derate at every
+  corner. Every figure that crosses a RAM, the critical lookup path and
+  the latest ``core_clk`` insertion included, is an estimate.
+* The RAM cells have no layout in the kit, so they are empty cells in both
+  GDS files.
+* Wire RC is the same at every corner (section 7.1).
+* The timing models of both levels are over the 5% margin at every corner
+  (section 7.3).
+* In the top's GDS, the standard cells and vias that both levels use hold
+  every shape twice, with the same geometry, because the slice's GDS
+  brought them a second time. The GDS step now reads each cell once, and
+  the next GDS of the top is free of them.
 * An update closes its slice to lookups for up to 2,048 ``core_clk``
   cycles, so lookups of the hosts of that slice wait meanwhile.
 * Eight lookups a cycle are reached only when the eight lane heads target
   different slices. The slice of a host is fixed by its SPID.
-* Allocation stops while 65,408 or more grants of the current generation
-  are outstanding, so a memory controller that withholds completions
-  stalls all lanes.
 * A completion of a generation that is not live, or with a count above
   its counter, is dropped and flagged in the top error register.
-* The RAM timing, and the critical path through it, rest on typical-only
-  views and are estimates.
-* The sign-off state of the block is given in the README.

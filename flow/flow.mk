@@ -198,7 +198,6 @@ cts: build/elm_slice/4_cts.odb build/birzai_elm/4_cts.odb
 route: build/elm_slice/5_2_route.odb build/birzai_elm/5_2_route.odb
 final: build/elm_slice/6_final.odb build/birzai_elm/6_final.odb
 gds: build/elm_slice/6_final.gds build/birzai_elm/6_final.gds
-views: $(SLICE_VIEWS)
 pictures: runs/elm_slice_place.png runs/birzai_elm_place.png \
           runs/elm_slice_route.png runs/birzai_elm_route.png
 

@@ -32,12 +32,19 @@ top = layout.cell(top_name)
 
 # The DEF reader makes each cell from its LEF. Those are emptied and filled
 # again from the cells' GDS, except the vias that the reader makes itself.
+# The slice's GDS holds the cells and vias that the top uses as well, so an
+# emptied cell is marked as a ghost and filled only from the first file
+# that has it. Read with the default, every shared cell held each shape
+# twice.
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+        cell.ghost_cell = True
 
+cell_options = pya.LoadLayoutOptions()
+cell_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for path in os.environ["STREAM_CELLS"].split():
-    layout.read(path)
+    layout.read(path, cell_options)
 
 result = pya.Layout()
 result.dbu = layout.dbu

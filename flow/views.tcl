@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl : slice abstract and timing view for one corner
+# views.tcl : abstract and timing view of a level, one corner
 # ============================================================================
 
 # One corner per session, because with several loaded every view takes the
@@ -56,7 +56,18 @@ if {$::flow_corner eq "slow"} {
     }
 
     write_abstract_lef -bloat_occupied_layers $out/views/$top_module.lef
+}
 
+# Only the slice keeps M6 bands for the level above, as M6 blockages. A
+# level without them keeps the abstract as written.
+set m6_bands 0
+foreach obstruction [$block getObstructions] {
+    if {[[$obstruction getBBox] getTechLayer] eq [[ord::get_db_tech] findLayer M6]} {
+        incr m6_bands
+    }
+}
+
+if {$::flow_corner eq "slow" && $m6_bands} {
     # The abstract blocks every layer up to M6 over the whole slice. M6 is
     # then opened in the reserved bands and along the supply straps, so the
     # top routes over the slice on M6 in the bands and reaches the straps

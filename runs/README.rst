@@ -77,6 +77,8 @@ Record                      Decision
                             first route, tree levels balanced
 ``birzai_elm_route_1.rst``  top routed clean on the final slice views,
                             ECO repair held back
+``views_1.rst``             hand-off views of both levels, timing models
+                            without derates, GDS step reads each cell once
 ``signoff_1.rst``           first full sign-off runs of both levels, the
                             misses that stand in signoff/pending
 ==========================  ================================================
