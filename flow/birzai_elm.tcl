@@ -89,6 +89,8 @@ set clock_wire_delay       0.4
 set clock_equalize         1
 set clock_tolerance        15.0
 set clock_tap_spacing      60
+# With BUFx8 leaves, 72 register clock pins were over 60 ps at SS.
+set clock_leaf_buffer      BUFx12f_ASAP7_75t_L
 set setup_margin           5
 set hold_margin            12
 

@@ -57,6 +57,9 @@ set tree_options {}
 if {[info exists clock_balance_levels] && $clock_balance_levels} {
     lappend tree_options -balance_levels
 }
+if {[info exists clock_leaf_buffer]} {
+    lappend tree_options -sink_clustering_buffer $clock_leaf_buffer
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
@@ -216,12 +219,14 @@ repair_clock_nets
 
 # The tree builder balances branches behind clock gates, and long taps to
 # the slices, only coarsely. A level can ask for the early leaves to be
-# delayed (clock_equalize): every driver whose loads are all sinks gets a
-# chain of buffers at its input, until its sinks' mean arrival, a slice's
-# own insertion included, comes within clock_tolerance of the clock's
-# latest leaves.
+# delayed (clock_equalize), until their sinks' mean arrival, a slice's own
+# insertion included, comes within clock_tolerance of the clock's latest
+# leaves. A driver whose loads are all sinks gets a chain of buffers at its
+# input. One that also drives the tree keeps it, and its sinks move behind
+# a chain of their own.
 proc leaf_groups {block clock insertion} {
     set groups {}
+    set sinks {}
     set pins [clock_sinks $clock]
     foreach pin $pins {
         set iterm [sta::sta_to_db_pin $pin]
@@ -238,34 +243,41 @@ proc leaf_groups {block clock insertion} {
             }
         }
         dict lappend groups [[$driver getInst] getName] [expr {[get_property $pin arrival_max_rise] + $extra}]
+        dict lappend sinks [[$driver getInst] getName] $iterm
     }
     set leaves {}
     dict for {driver arrivals} $groups {
         set inst [$block findInst $driver]
         set pure 1
         foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
-            if {[$iterm isOutputSignal]} continue
+            if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue
             if {[regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
                 set pure 0
                 break
             }
         }
-        if {!$pure} continue
         set total 0.0
         foreach arrival $arrivals {
             set total [expr {$total + $arrival}]
         }
-        lappend leaves [list $inst [expr {$total / [llength $arrivals]}]]
+        lappend leaves [list $inst [expr {$total / [llength $arrivals]}] $pure [dict get $sinks $driver]]
     }
     return $leaves
 }
 
-proc delay_input {block inst count master tag} {
-    set pin [$inst findITerm CLK]
-    if {$pin eq "NULL"} {
-        set pin [$inst findITerm A]
+proc delay_leaf {block leaf count master tag} {
+    lassign $leaf inst mean pure sinks
+    if {$pure} {
+        set pin [$inst findITerm CLK]
+        if {$pin eq "NULL"} {
+            set pin [$inst findITerm A]
+        }
+        set loads [list $pin]
+        set net [$pin getNet]
+    } else {
+        set loads $sinks
+        set net [[$inst getFirstOutput] getNet]
     }
-    set net [$pin getNet]
     lassign [$inst getLocation] x y
     for {set index 0} {$index < $count} {incr index} {
         set buffer [odb::dbInst_create $block $master clkbuf_even_${tag}_$index]
@@ -277,13 +289,38 @@ proc delay_input {block inst count master tag} {
         $buffer setPlacementStatus PLACED
         set net $delayed
     }
-    $pin disconnect
-    $pin connect $net
+    foreach pin $loads {
+        $pin disconnect
+        $pin connect $net
+    }
 }
 
 if {[info exists clock_equalize] && $clock_equalize} {
+    # A macro's tap that hangs on a leaf would be delayed with the leaf's
+    # registers, so it moves up to the leaf's own input first.
+    foreach inst [$block getInsts] {
+        if {![regexp {^clkbuf_(macro_\d+|tap_\d+_1)$} [$inst getName]]} continue
+        set input [$inst findITerm A]
+        set driver [[$input getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set leaf [$driver getInst]
+        if {![string match clkbuf* [$leaf getName]] || [$leaf getName] eq [$inst getName]} continue
+        set feeds_registers 0
+        foreach load [[$driver getNet] getITerms] {
+            if {![$load isOutputSignal] && ![regexp {^(BUF|INV|ICG)} [[[$load getInst] getMaster] getName]]} {
+                set feeds_registers 1
+            }
+        }
+        if {$feeds_registers} {
+            $input disconnect
+            $input connect [[$leaf findITerm A] getNet]
+        }
+    }
+
     set delay_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
-    set step 18.0
+    # A buffer of the chain came to 25 to 27 ps at SS on the first trees.
+    # Each round adds whole buffers short of the gap, so no leaf overshoots.
+    set step 26.0
     set serial 0
     foreach clock {core_clk ring_clk} {
         estimate_parasitics -placement
@@ -300,8 +337,8 @@ if {[info exists clock_equalize] && $clock_equalize} {
                 lassign $leaf inst mean
                 set gap [expr {$target - $mean}]
                 if {$gap <= $clock_tolerance} continue
-                set count [expr {max(1, int(round($gap / $step)))}]
-                delay_input $block $inst $count $delay_master $serial
+                set count [expr {max(1, int(floor($gap / $step + 0.25)))}]
+                delay_leaf $block $leaf $count $delay_master $serial
                 incr serial
                 incr inserted $count
                 set wanted [expr {$wanted + $gap}]
@@ -387,6 +424,13 @@ for {set step 0} {$step < 24} {incr step} {
 global_connect
 detailed_placement
 estimate_parasitics -placement
+foreach clock {core_clk ring_clk} {
+    set arrivals [lsort -real [lmap pin [clock_sinks $clock] {get_property $pin arrival_max_rise}]]
+    if {[llength $arrivals]} {
+        puts [format "clock tree: %s %d sinks from %.1f to %.1f ps, mean %.1f ps" $clock [llength $arrivals] \
+            [lindex $arrivals 0] [lindex $arrivals end] [mean_arrival $clock]]
+    }
+}
 
 # ============================================================================
 # Propagated clocks

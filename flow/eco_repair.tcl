@@ -46,7 +46,15 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-global_route -start_incremental
+# The incremental router stopped the top's global route stage (GRT-0228),
+# so a failure here keeps the routed database rather than stopping the flow.
+proc abandon {message} {
+    puts "eco: repair abandoned ($message), routed database kept"
+    exit
+}
+if {[catch {global_route -start_incremental} message]} {
+    abandon $message
+}
 
 repair_electrical 0
 repair_timing -setup -setup_margin $setup_margin -max_utilization 85
@@ -99,7 +107,9 @@ foreach net [dict values $touched] {
 }
 puts "eco: [dict size $touched] nets rerouted"
 
-global_route -end_incremental -allow_congestion
+if {[catch {global_route -end_incremental -allow_congestion} message]} {
+    abandon $message
+}
 
 # The router can still stop on nets that were not touched (pins not
 # visited, a connectivity break). Those nets lose their wires too and the
@@ -130,8 +140,7 @@ for {set attempt 1} {1} {incr attempt} {
     }
     puts "eco: detailed route attempt $attempt stopped ($message), [dict size $broken] nets named"
     if {$attempt == 3 || ![dict size $broken]} {
-        puts "eco: repair abandoned, routed database kept"
-        exit
+        abandon "detailed route stopped $attempt times"
     }
     foreach name [dict keys $broken] {
         set net [$block findNet $name]
