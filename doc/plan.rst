@@ -565,17 +565,37 @@ about 150 ps at SS to the critical path.
 10 Size
 =======
 
-The following table gives the planned size, on which the outline of
-section 8 rests.
+The outlines were sized from the planned cell counts and fixed at RTL
+freeze. The slice is 113.94 x 95.31 um (10,860 um2) and the top 503.77 x
+287.82 um (144,995 um2), and the floorplan scripts hold both as fixed
+sizes. The following table gives the planned size beside the size of the
+frozen RTL at synthesis, standard cells only.
 
-==================  =======  ================  ======================================
-Level               Cells    RAMs              Contents
-==================  =======  ================  ======================================
-``elm_slice``       21,000   1 node, 2 record  2,142 key flops at fanout 8
-``birzai_elm`` own  16,000   none              lanes, allocator, spine, merge, drain,
-                                               update dispatch, ring head
-placed total        184,000  24                8 x 21,000 + 16,000
-==================  =======  ================  ======================================
+==================  =======  ===========  ================  ======================================
+Level               Planned  Synthesized  RAMs              Contents
+==================  =======  ===========  ================  ======================================
+``elm_slice``       21,000   16,899       1 node, 2 record  2,142 key flops at fanout 8
+``birzai_elm`` own  16,000   19,036       none              lanes, allocator, spine, merge, drain,
+                                                            update dispatch, ring head
+all levels          184,000  154,228      24                8 x slice + top
+==================  =======  ===========  ================  ======================================
+
+The top's own count is over the plan because of its registers. The
+following table splits its 4,322 registers by unit, from their names in the
+synthesized netlist. The other 14,714 cells are logic and buffers.
+
+=================================  =========
+Unit                               Registers
+=================================  =========
+drain, credits and generation      1,487
+request lanes                      936
+spine pipelines (lookup, result)   576
+allocator                          488
+update dispatch                    380
+response merge and grant limit     226
+ring head                          223
+reset synchronizers                6
+=================================  =========
 
 11 Verification
 ===============
