@@ -112,8 +112,8 @@ if {[catch {global_route -end_incremental -allow_congestion} message]} {
 }
 
 # The router can still stop on nets that were not touched (pins not
-# visited, a connectivity break). Those nets lose their wires too and the
-# route is run again, twice at most. The routed database stands if it
+# visited, a connectivity break, a pin without an access point). Those
+# nets lose their wires too and the route is run again, twice at most. The routed database stands if it
 # never finishes.
 set log_file build/$design/logs/5_3_eco_repair.log
 for {set attempt 1} {1} {incr attempt} {
@@ -137,6 +137,12 @@ for {set attempt 1} {1} {incr attempt} {
     }
     foreach {line name} [regexp -all -inline -line {^.*checkConnectivity break, net (\S+).*$} $log] {
         dict set broken $name 1
+    }
+    foreach {line pin} [regexp -all -inline -line {^.*DRT-1231\] Pin (\S+) does not have access point.*$} $log] {
+        set iterm [$block findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            dict set broken [[$iterm getNet] getName] 1
+        }
     }
     puts "eco: detailed route attempt $attempt stopped ($message), [dict size $broken] nets named"
     if {$attempt == 3 || ![dict size $broken]} {

@@ -73,7 +73,7 @@ build/%/3_1_gpl.odb: build/%/3_1_gpl.sum
 	@grep -h "^scan:\|checks passed" build/$*/logs/3_1_gpl.log
 
 build/%/3_place.sum: build/%/3_1_gpl.odb FORCE
-	$(call hash_inputs,flow/detail_place.tcl flow/open.tcl $(FLOW_COMMON) \
+	$(call hash_inputs,flow/detail_place.tcl flow/timing.tcl flow/open.tcl $(FLOW_COMMON) \
 	    constraints/$*_func.sdc constraints/grade.tcl $<)
 
 build/%/3_place.odb: build/%/3_place.sum
