@@ -172,8 +172,9 @@ generation are outstanding. In functional mode ``scan_en`` and
 5.1 IR drop
 -----------
 
-Static IR drop is at most 2% per rail from the block's M9 pins to any
-cell, shared out between the levels, because their drops add. The
+Static IR drop is at most 2% per rail from the block's feed points
+(section 5.2) to any cell, shared out between the levels, because their
+drops add. The
 following table gives the shares, which are the sign-off limits of each
 level. The drop of the chip grid up to the block's pins is outside this
 budget.
@@ -181,7 +182,7 @@ budget.
 ===========================  ===========
 Part                         Drop limit
 ===========================  ===========
-top grid, M9 pins to slices  1.5%
+top grid, feeds to slices   1.5%
 inside a slice               0.5%
 ===========================  ===========
 
@@ -191,22 +192,40 @@ The analysis counts 6 mW for each ``fakeram7_64x256`` and 4 mW for each
 5.2 Feed points
 ---------------
 
-The following table is to give the points at which the chip feeds the
-block's M9 straps.
+The M9 straps are 1.6 um wide, in VSS and VDD pairs that repeat every
+20.992 um, with one pair straddling the midline of each slice. The chip
+must feed them from above at the block's feed points, which
+``scripts/supply_sources.tcl`` writes from the final database to
+``build/birzai_elm/supply_sources.toml``. There is a feed point on every M9
+strap over every second M8 strap of the same net, so the points lie 21.6 um
+apart along each strap, and each one feeds the V8 array beneath it. The
+block's IR analysis holds the supply at these points only, because no chip
+grid feeds a strap along its whole length, and feeding over the whole
+straps reads lower than any real connection.
 
-=====  =====  ===============================================
-Net    Layer  Pitch
-=====  =====  ===============================================
-VDD    M9     to be stated with the power grid closure
-VSS    M9     to be stated with the power grid closure
-=====  =====  ===============================================
+The following table gives the static drop of the top grid by feeding, on
+a copy of the earlier final database with the grid rebuilt by the current
+power grid script (run ``birzai_elm_ir_1``). Each drop is the worst over
+the top's cells and the slices' supply pins.
+
+=====================  ====================  ==============  ==============
+Feeding                Points (VDD, VSS)     VDD             VSS
+=====================  ====================  ==============  ==============
+whole M9 straps        23, 24 straps         7.56 mV, 1.08%  7.33 mV, 1.05%
+every 21.6 um          299, 336              7.95 mV, 1.14%  8.38 mV, 1.20%
+every 43.2 um          161, 168              10.4 mV, 1.48%  11.4 mV, 1.63%
+=====================  ====================  ==============  ==============
+
+Feed points 43.2 um apart leave VSS over the top's share of the budget, so
+a chip grid that reaches each strap less often needs an analysis of its
+own with the block.
 
 6 Scan
 ======
 
 The block has full scan with eight chains, on ``scan_in[7:0]`` and
-``scan_out[7:0]``. Chain i passes through the top's own flops of that
-chain and through the two chains of slice i. Shift runs at 100 MHz with
+``scan_out[7:0]``. Chain i passes through the two chains of slice i and
+then through the top's own flops of that chain. Shift runs at 100 MHz with
 ``scan_en`` and ``test_mode`` both 1. Clock gates take
 ``test_mode | scan_en`` as their test enable, and the chains cross between
 the clock domains through lockup latches. RAM contents are neither scanned

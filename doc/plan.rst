@@ -459,11 +459,22 @@ rows, across the M5 straps, and are joined to them by vias. The spine and
 channels carry the same rails and straps. The top adds a mesh on M8 and
 M9 and joins it to the M6 straps of the slices and the spine through M7.
 
+The top's M7 and M9 straps repeat with the slices, which stand 125.952 um
+apart. M7 pairs (0.544 um wide and apart) repeat every 10.496 um, a
+twelfth of that, and M9 pairs (1.6 um) every 20.992 um, a sixth. So every
+slice sees the same straps, and a VSS and VDD pair of each layer
+straddles its midline. M8 pairs (1.6 um) repeat every 10.8 um. Each M6
+pin strap of a slice is then crossed by 11 M7 straps of its net, each
+joined to it by a via array of 28 cuts. The top's M5 and M6 straps stop
+1.08 um from each slice, two rail pitches inside the halo that cuts the
+rows, so that the last rail beside a slice keeps its M5 via.
+
 Static IR drop is limited to 2% per rail in all. Because the drop inside a
 slice adds to the drop of the top grid that feeds it, the 2% is split as
 0.5% inside a slice and 1.5% at the top, or 3.5 mV and 10.5 mV of the
-typical 0.70 V supply at which the drop is analysed. The following table
-gives the RAM powers counted in the analysis.
+typical 0.70 V supply at which the drop is analysed. The top is fed at the
+feed points that the integration notes give. The following table gives the
+RAM powers counted in the analysis.
 
 ===================  =====  =========  =====
 Macro                Power  Per slice  Block

@@ -279,8 +279,18 @@ proc delay_leaf {block leaf count master tag} {
         set net [[$inst getFirstOutput] getNet]
     }
     lassign [$inst getLocation] x y
+    set leaf_master [[$inst getMaster] getName]
+    if {![string match BUF* $leaf_master]} {
+        set leaf_master [lindex $::clock_buffers end]
+    }
     for {set index 0} {$index < $count} {incr index} {
-        set buffer [odb::dbInst_create $block $master clkbuf_even_${tag}_$index]
+        # The last buffer of a chain that drives the sinks themselves is of
+        # the leaf's own size.
+        set chain_master $master
+        if {!$pure && $index == $count - 1} {
+            set chain_master [[ord::get_db] findMaster $leaf_master]
+        }
+        set buffer [odb::dbInst_create $block $chain_master clkbuf_even_${tag}_$index]
         set delayed [odb::dbNet_create $block clknet_even_${tag}_$index]
         $delayed setSigType CLOCK
         [$buffer findITerm A] connect $net

@@ -81,6 +81,9 @@ Record                      Decision
                             without derates, GDS step reads each cell once
 ``signoff_1.rst``           first full sign-off runs of both levels, the
                             misses that stand in signoff/pending
+``birzai_elm_ir_1.rst``     top M7 and M9 repeat with the slices, M8 at
+                            10.8 um, feed points 21.6 um apart, own check
+                            with the slice current spread
 ==========================  ================================================
 
 3 Pictures

@@ -10,7 +10,8 @@ CHECK_MODES    := func shift
 CHECK_CORNERS  := SS FF TT
 
 OWN_CHECKS := check-grade check-slvt-share check-clock-layers check-clock-slew \
-              check-clock-tree check-flat-timing check-scan-shift check-four-state
+              check-clock-tree check-flat-timing check-scan-shift check-four-state \
+              check-spread-ir
 
 .PHONY: signoff own-checks $(OWN_CHECKS)
 
@@ -83,6 +84,11 @@ check-scan-shift:
 check-four-state:
 	@status=0; \
 	$(call check_session,four_state,bash scripts/four_state.sh); \
+	exit $$status
+
+check-spread-ir:
+	@status=0; \
+	$(call check_session,spread_ir,$(CHECK_OPENROAD) scripts/spread_ir.tcl); \
 	exit $$status
 
 # Every check runs, and the target fails at the end if one failed
