@@ -82,11 +82,12 @@ set_output_delay {*}$ring_reference -max 2000 $ring_out
 set_output_delay {*}$ring_reference -min 0    $ring_out
 
 # Scan chains. Each scan input feeds a slice's chain across the die, and
-# is held steady in functional mode, so it takes a nominal 100 ps there.
-# The outputs leave from core flops on the lanes' budget.
+# each output leaves from the chain's last top flop, wherever the chain
+# ends. Neither carries data in functional mode, so both take a nominal
+# 100 ps there.
 set_input_delay  {*}$core_reference -max 100 [get_ports {scan_in[*]}]
 set_input_delay  {*}$core_reference -min 0   [get_ports {scan_in[*]}]
-set_output_delay {*}$core_reference -max 420 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_reference -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_reference -min 0   [get_ports {scan_out[*]}]
 
 # ============================================================================

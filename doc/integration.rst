@@ -156,6 +156,7 @@ request and response lanes       west   core    420 ps
 completions                      east   core    380 ps
 update port and update response  south  core    330 ps
 register ring                    south  ring    2.0 ns
+scan, in functional mode         south  core    100 ps
 scan, in shift                   south  tester  3.0 ns
 ===============================  =====  ======  ======
 

@@ -41,18 +41,14 @@ lib  = { slow = "build/elm_slice/views/elm_slice_slow.lib", fast = "build/elm_sl
 # Scan ports in functional mode
 # ============================================================================
 # The scan ports are timed in func mode so that no port is left without a
-# budget. The outputs take the request lanes' budget. Each input feeds a
-# slice's chain across the die and is held steady in func mode, so it
-# takes a nominal 0.1 ns.
+# budget. Each input feeds a slice's chain across the die, and each output
+# leaves from its chain's last top flop, wherever the chain ends. Neither
+# carries data in func mode, so both take a nominal 0.1 ns.
 [[timing.port]]
-name      = ["scan_in*"]
+name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.1]
-
-[[timing.port]]
-name      = ["scan_out*"]
-modes     = ["func"]
-output_ns = [0.0, 0.42]
+output_ns = [0.0, 0.1]
 
 # ============================================================================
 # Scan added by the flow
