@@ -4,7 +4,7 @@
 
 source scripts/check_session.tcl
 
-set database [lindex [level_files birzai_elm TT] 0]
+set database [check_env DATABASE [lindex [level_files birzai_elm TT] 0]]
 set pitch    [check_env FEED_PITCH 21.6]
 set out      [check_env OUT build/birzai_elm/supply_sources.toml]
 
