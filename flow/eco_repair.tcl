@@ -113,8 +113,8 @@ if {[catch {global_route -end_incremental -allow_congestion} message]} {
 
 # The router can still stop on nets that were not touched (pins not
 # visited, a connectivity break, a pin without an access point). Those
-# nets lose their wires too and the route is run again, twice at most. The routed database stands if it
-# never finishes.
+# nets lose their wires too and the route is run again, twice at most.
+# The routed database stands if the route never ends clean.
 set log_file build/$design/logs/5_3_eco_repair.log
 for {set attempt 1} {1} {incr attempt} {
     set log_start [expr {[file exists $log_file] ? [file size $log_file] : 0}]
@@ -123,14 +123,24 @@ for {set attempt 1} {1} {incr attempt} {
         detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
     } message]
     set log [utl::teeStringEnd]
-    if {!$failed} break
-
     if {[file exists $log_file]} {
         set channel [open $log_file]
         seek $channel $log_start
         append log [read $channel]
         close $channel
     }
+    if {!$failed} {
+        # The router can also end its iterations with markers left, which a
+        # retry on a copy of the slice did (1,929 around the record RAM's
+        # data pins). Such a route is not kept.
+        set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+        set markers [expr {[llength $counts] ? [lindex $counts end] : -1}]
+        if {$markers != 0} {
+            abandon "detailed route ended with $markers markers"
+        }
+        break
+    }
+
     set broken {}
     foreach {line name} [regexp -all -inline -line {^.*?(\S+) \d+ pin not visited.*$} $log] {
         dict set broken $name 1
