@@ -16,24 +16,25 @@ on estimated wires and ideal clocks. From the clock tree on, the clocks
 are propagated and hold is read at FF, on estimated wires at the tree
 and on global routes after it. The following table lists the runs.
 
-==================  ============  ======  ======  =======  ========  =======  ==========  =========
-Run                 Stage         WNS     TNS     Hold     Overflow  DRC      Area        Commit
-==================  ============  ======  ======  =======  ========  =======  ==========  =========
-elm_slice_place_1   placement     -111.5  -219.3  not run  not kept  not run  5,950 um2   9739aa5 +
-elm_slice_place_2   placement     +3.7    0.0     not run  2.05%     not run  6,095 um2   51e89f2 +
-elm_slice_place_3   placement     -2.3    -37.9   not run  1.64%     not run  6,096 um2   51e89f2 +
-elm_slice_place_4   placement     +22.4   0.0     not run  1.35%     not run  6,100 um2   fa57b72 +
-birzai_elm_place_1  placement     -11.8   -23.2   not run  19.86%    not run  91,787 um2  1eb764d +
-birzai_elm_place_2  placement     -42.7   -52.7   not run  19.86%    not run  91,813 um2  fa57b72 +
-birzai_elm_place_3  placement     -1.4    -1.4    not run  19.86%    not run  91,801 um2  fa57b72 +
-birzai_elm_place_4  placement     +11.0   0.0     not run  18.98%    not run  91,807 um2  fa57b72 +
-elm_slice_route_1   global route  -0.2    -0.2    +6.7     0         3,049    6,529 um2   a9c8d6f +
-birzai_elm_cts_1    tree          -463.0  -5,743  -236.7   not run   not run  not kept    fa57b72 +
-elm_slice_route_2   GDS           +7.1    0.0     +6.8     0         0        6,529 um2   6a7f186
-birzai_elm_probe_1  global route  not run not run not run  484, 0    not run  91,807 um2  74e2585
-birzai_elm_grt_1    global route  -26.7   -65.0   +3.6     0         not run  92,320 um2  7194f04 +
-birzai_elm_route_1  GDS           -13.7   -161.7  -5.2     0         0        92,374 um2  6a7f186 +
-==================  ============  ======  ======  =======  ========  =======  ==========  =========
+==================  ============  =======  =======  =======  ========  =======  ==========  =========
+Run                 Stage         WNS      TNS      Hold     Overflow  DRC      Area        Commit
+==================  ============  =======  =======  =======  ========  =======  ==========  =========
+elm_slice_place_1   placement     -111.5   -219.3   not run  not kept  not run  5,950 um2   9739aa5 +
+elm_slice_place_2   placement     +3.7     0.0      not run  2.05%     not run  6,095 um2   51e89f2 +
+elm_slice_place_3   placement     -2.3     -37.9    not run  1.64%     not run  6,096 um2   51e89f2 +
+elm_slice_place_4   placement     +22.4    0.0      not run  1.35%     not run  6,100 um2   fa57b72 +
+birzai_elm_place_1  placement     -11.8    -23.2    not run  19.86%    not run  91,787 um2  1eb764d +
+birzai_elm_place_2  placement     -42.7    -52.7    not run  19.86%    not run  91,813 um2  fa57b72 +
+birzai_elm_place_3  placement     -1.4     -1.4     not run  19.86%    not run  91,801 um2  fa57b72 +
+birzai_elm_place_4  placement     +11.0    0.0      not run  18.98%    not run  91,807 um2  fa57b72 +
+elm_slice_route_1   global route  -0.2     -0.2     +6.7     0         3,049    6,529 um2   a9c8d6f +
+birzai_elm_cts_1    tree          -463.0   -5,743   -236.7   not run   not run  not kept    fa57b72 +
+elm_slice_route_2   GDS           +7.1     0.0      +6.8     0         0        6,529 um2   6a7f186
+birzai_elm_probe_1  global route  not run  not run  not run  484, 0    not run  91,807 um2  74e2585
+birzai_elm_grt_1    global route  -26.7    -65.0    +3.6     0         not run  92,320 um2  7194f04 +
+birzai_elm_route_1  GDS           -13.7    -161.7   -5.2     0         0        92,374 um2  6a7f186 +
+elm_slice_route_3   GDS           -15.4    -187.5   +3.9     0         0        6,565 um2   af1a7f2 +
+==================  ============  =======  =======  =======  ========  =======  ==========  =========
 
 WNS is the worst setup slack in ps, positive where the period is met, and
 TNS and hold are in ps. Overflow is the global placer's estimate of
@@ -52,6 +53,9 @@ extracted timing of the final database, the router's markers after its
 last pass, and the area at global route, which the route kept.
 ``birzai_elm_probe_1`` is a global route alone of the placed top, with 484
 overflowed tiles at 5 congestion iterations a round and none at 40.
+``elm_slice_route_3`` gives the extracted timing of its final database, on
+which the ECO kept the routed database, and its stage sums were refreshed
+by hand after it (see its record).
 
 2 Records
 =========
@@ -81,6 +85,10 @@ Record                      Decision
                             without derates, GDS step reads each cell once
 ``signoff_1.rst``           first full sign-off runs of both levels, the
                             misses that stand in signoff/pending
+``elm_slice_route_3.rst``   slice closure round: assertions after reset,
+                            RAM straps, ring tree balanced to the core
+                            tree, hold repair in shift mode, ECO stopped
+                            on a RAM pin without access
 ``birzai_elm_ir_1.rst``     top M7 and M9 repeat with the slices, M8 at
                             10.8 um, feed points 21.6 um apart, own check
                             with the slice current spread

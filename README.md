@@ -21,47 +21,50 @@ and three SRAM macros.
 The picture shows the routed top level (run `birzai_elm_route_1`): eight
 slices in two rows of four, the south row R0 and the north row R180, with
 the spine logic between them. `runs/elm_slice_route.png` shows one routed
-slice (run `elm_slice_route_2`) with its RAM row along the edge away from
+slice (run `elm_slice_route_3`) with its RAM row along the edge away from
 the spine, and `runs/*_place.png` the placed levels.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS at full
-size, and `signoff run` has been run in full on each, the slice first
-(verdict SIGNOFF FAIL, 23 checks pass, 4 fail) and then the top (verdict
-SIGNOFF FAIL, 20 checks pass, 9 fail). Every miss stands in `signoff/pending` with its figure. The
-slice's figures come from commit 4f98dc3 and its sign-off run on the
-database built at 6a7f186 with the ECO change of ba2ea28; the top's from
-its run on the database built through ddcea09. The runs are listed in
-`runs/README.rst`.
+The design is **not signed off**. Both levels were routed to GDS at full
+size in the first pass and signed off in full (runs `signoff_1`). This
+closure round rebuilt the slice with its fixes and signed it off again
+(run `signoff_2` of the slice, commit d33dc2d on the database built from
+af1a7f2): SIGNOFF FAIL with 24 checks passed, and setup (-15.4 ps at func
+SS) and slew (80 pins) open, because the ECO repair that would close them
+stops in its detailed route. The top is being rebuilt on that slice with
+its new clock tree and power grid (run `birzai_elm_route_2`); its figures
+below are still those of the first pass unless a row names the new run.
+Every miss stands in `signoff/pending` with its figure. The runs are
+listed in `runs/README.rst`.
 
-**RTL freeze.** The RTL is frozen as of commit 67fe7ad, the last that
-changed `rtl/`, which both routed levels and both sign-off runs were
-built from. A later RTL change needs a reason from a report, a review or
-a failing test. The first such changes are known: the RTL assertions that
-fail gate-level simulation from a random start need a reset guard that
-survives one.
+**RTL freeze.** The RTL was frozen at commit 67fe7ad. The one change
+since (commit 0421834) holds every assertion until a reset has been seen,
+because gate-level simulation from random starts failed at time 0 on
+assertions that hold only after a reset. The guard is outside synthesis,
+so the netlists are unchanged, and the outlines are now fixed sizes in the
+floorplan scripts (slice 113.94 x 95.31 um, top 503.77 x 287.82 um).
 
 The following table gives the targets against the measured results.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lookups per cycle, eight lanes on eight slices | at least 8 | 8.000 | bench `workload`, both sign-off runs |
+| Lookups per cycle, eight lanes on eight slices | at least 8 | 8.000 | bench `workload`, slice `signoff_2` |
 | Largest uncontended lookup latency | at most 13 cycles | 10 | every bench run |
 | Grants on released extents | 0 | 0 | every bench run |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | slice 28 / 17, top 28 / 18 | both sign-off runs |
-| Line and branch coverage | 90% | slice 98.1% / 96.7% | slice sign-off run |
-| Slice cells, synthesis / final | about 21,000 (locked 42,000) | 16,902 / 25,103 | slice sign-off run |
-| Top's own cells, synthesis | about 16,000 (locked 32,000) | 19,044 | `birzai_elm_route_1` |
-| Slice setup / hold, every mode and corner | 0 | +7.1 ps func SS / -61.8 ps shift SS (func FF +8.8 ps) | slice sign-off run |
-| Top setup / hold, every mode and corner | 0 | -16.8 ps func SS / -286.4 ps shift SS | top sign-off run |
-| Slice insertion, skew, clock slew at SS | 350 ps, 80 ps, 60 ps | 252.3 ps, 51.6 ps, 53.3 ps | `make own-checks` |
-| Top insertion, skew from the top root | 600 ps, 100 ps | 594.4 ps, 187.7 ps (core_clk) | `make own-checks` |
-| Clock slew at every tree pin | 60 ps | slice 53.3 ps, top 107.0 ps at SS | `make own-checks` |
-| SLVT share | at most 35% | 0.9% slice, 0.7% top | `make own-checks` |
-| Static IR drop | 0.5% slice, 1.5% top | 0.552% slice, 6.55% top | both sign-off runs |
-| Slice power at the workload | none set | 28.0 mW | slice sign-off run |
-| DRC, LVS, routing, antennas | clean | clean at both levels (DRC beyond the stock cells' markers) | both sign-off runs |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | slice 28 / 17, top 28 / 18 | slice `signoff_2`, top `signoff_1` |
+| Line and branch coverage | 90% | slice 98.2% / 96.8% | slice `signoff_2` |
+| Slice cells, synthesis | about 21,000 (locked 42,000) | 16,896 | slice `signoff_2` |
+| Top's own cells, synthesis | about 16,000 (locked 32,000) | 19,125 | `birzai_elm_route_2` |
+| Slice setup / hold, every mode and corner | 0 | -15.4 ps func SS / +6.0 ps func FF, shift mode met | slice `signoff_2` |
+| Top setup / hold, every mode and corner | 0 | -16.8 ps func SS / -286.4 ps shift SS | top `signoff_1` |
+| Slice insertion, skew at SS | 350 ps, 80 ps | 246.8 ps, 30.0 ps (core_clk) | own checks on `elm_slice_route_3` |
+| Top insertion, skew from the top root | 600 ps, 100 ps | 594.4 ps, 187.7 ps (core_clk) | own checks on `birzai_elm_route_1` |
+| Clock slew at every tree pin | 60 ps | slice 68.8 ps, top 107.0 ps at SS | own checks on `elm_slice_route_3`, `birzai_elm_route_1` |
+| SLVT share | at most 35% | 0.7% slice, 0.7% top | own checks |
+| Static IR drop | 0.5% slice, 1.5% top | 0.392% slice, 6.55% top | slice `signoff_2`, top `signoff_1` |
+| Slice power at the workload | none set | 28.2 mW | slice `signoff_2` |
+| DRC, LVS, routing, antennas | clean | clean at both levels (DRC beyond the stock cells' markers) | slice `signoff_2`, top `signoff_1` |
 
 Every timing figure that crosses a RAM rests on its typical-only view with
 a 10% derate, so it is an estimate.
@@ -73,33 +76,32 @@ are in `signoff/pending`.
 
 | Item | State |
 |---|---|
-| ECO repair | held back at both levels: after its repair, detailed route on the routed slice stopped with pins not visited and a connectivity break on `ring_in_data[19]` (`elm_slice_route_2`), so the slew misses (slice 127 pins up to 122.6 ps, top 315 up to 268 ps) and the last setup and hold misses are not repaired |
-| Shift-mode hold | the flow repairs hold in func mode only; the register access synchronisers and the ring outputs miss in shift mode at both levels |
-| IR drop | the slice misses by 0.05% at the low record RAM; the top reads 6.55% with its 12 M9 pin shapes as the only supply points, and needs feed points on the M9 straps |
-| Gate-level simulation | every run fails at time 0 from random starts, on RTL assertions that hold only after a reset (top drain credits, slice update engine) |
-| Top clock tree | core_clk skew 187.7 ps and ring_clk skew 242.1 ps against 100 ps; the ring_clk pins of all slices hang on the ring tree's root up to 317 um away; 72 tree pins over 60 ps slew at SS |
-| Clock layers | 46 slice and 22 top clock nets above the leaves leave their layer pair for short pieces |
-| Top's own cells | 19,044 at synthesis against the plan's 16,000 (locked limit 32,000); the drain unit's counter file is most of it |
-| Eight release markers in one cycle | `make bench` run `drain_eight` brings one marker from every slice into one cycle and proves it through a read-only tap on the drain unit's marker inputs; the tap reaches inside the design, so the run is not in the bench list of `design.json` and neither CI nor `signoff` runs it |
-| Mutant survivors | slice 2, 6, 97, 101, 104 and top 7, 25, 92, 96 survive; the notes on surviving mutants argue for each why no port shows it (top 25 only lengthens a release within the specification's limits), but none is proved equivalent |
-| Hand-refreshed stage sums | three flow scripts gained top-only settings while the slice was being built; the slice's stage sums were refreshed by hand where its commands stayed the same, so a clean `make` has not yet rebuilt the slice with them |
-| `make signoff` from a clean checkout | not yet run as one command; its parts (both flows, both sign-off runs, `make own-checks`) were run in this state |
-| Message model run time | 250 s against the 300 s bound, on 4 threads |
-| CI time | about 20 minutes on a fresh clone of 43bfe36 (passed); later commits change only the README |
-| Top RTL repeats | the eight slice instances are written out by hand, so `duplicates` lists them |
+| ECO repair | in the flow at both levels, in a session of its own on the routed database; on the slice its detailed route stopped on a record RAM data pin without an access point (DRT-1231) and, on a copy, did so again after two retries and then ended with 1,929 markers, so the routed database stands (`elm_slice_route_3`); rerouting every net on the kept guides is the next attempt |
+| Slice setup and slew | -15.4 ps at func SS on 22 endpoints and 80 pins over 90 ps, which the ECO would repair; routed slews read well above the global route estimates that repair met with a 20% margin |
+| Top rebuild | the top is rebuilt on the new slice with its evened-out clock tree, its new power grid and feed points, hold repair in shift mode and the scan chains after the slice chains (`birzai_elm_route_2`); until its sign-off run, the top's figures are those of the first pass |
+| Top clock tree | the tree stage now delays early leaves to the latest twentieth; on the placed top this gave core sinks from 480 to 567 ps with the slices' insertion, but the ring leaves overshoot by up to 110 ps, which takes the ring insertion over 600 ps |
+| Clock layers | 76 slice clock nets above the leaves leave M5-M6 for short pieces at pins and vias; not yet worked on |
+| Slice clock slew | 13 pins of one leaf over 60 ps at SS (68.8 ps), after 53.3 ps in the first pass |
+| Timing views | the slice's Liberty model leaves out the grade derates and early output arcs and counts the output load twice (`views_1`), so the top reads the slice boundary up to 34 ps optimistic at SS; flat timing stands in |
+| Top's own cells | 19,125 at synthesis against the plan's 16,000 (locked limit 32,000); the drain unit's counter file is most of it |
+| Mutant survivors | slice 2, 6, 97, 101, 104 and top 7, 25, 92, 96 survive; no test within the interface shows any of them at the ports, and the notes on surviving mutants give the reason for each and mark each as not proved |
+| Hand-refreshed stage sums | the top's tree settings, the ECO script and the synthesis inputs changed after the slice was built; the slice's stage sums were refreshed by hand where the change is inactive at the slice, so that the top could be built on it, and a clean `make` has not yet rebuilt the slice with them |
+| `make signoff` from a clean checkout | not yet run as one command |
+| Message model run time | 243 s to 256 s against the 300 s bound, on 4 threads |
+| CI time | about 23 minutes on a fresh clone of d33dc2d (passed) |
+| Repeats | the eight slice instances of the top RTL are written out by hand, the reset guard of the assertions is repeated in each of six modules, and the shift-mode hold step repeats the global route stage's guarded hold repair, so `duplicates` lists them |
 
-The project's own sign-off scripts (`make own-checks`, each seen to fail
-on a bad input in `tests/cases/`) were run on both routed levels after the
-sign-off runs. The grade set-up check passes in all 12 timing runs, the
-SLVT share and utilization check passes (0.9% SLVT and 62.7% utilization
-in the slice, 0.7% and 64.5% in the top), the four-state simulation passes
-(441 core and 103 ring samples known after reset), and the scan shift
-simulation passes through both slice chains (1,716 flops each) and all
-eight top chains (3,967 flops each, through the slices' chains). The slice
-passes the clock slew check (53.3 ps) and the insertion and skew check.
-The top fails clock slew and skew, flat timing across both netlists fails,
-and the clock layer check fails at both levels; each is a row in
-`signoff/pending`.
+The project's own checks (`make own-checks`, each seen to fail on a bad
+input in `tests/cases/`) were run on the rebuilt slice: the grade set-up
+passes in all six slice timing runs, the SLVT share passes (0.7%), the
+four-state simulation passes (441 core and 103 ring samples known after
+reset), the scan shift simulation passes through both chains (1,716
+flops each), and the insertion and skew check passes (246.8 ps, 30.0 ps).
+Clock slew (68.8 ps at SS) and clock layers (76 nets) fail. The new check
+`check-spread-ir` spreads each slice's current along its supply straps,
+because the sign-off analysis draws it at the straps' midpoints; it
+failed on the first pass's grid (33.5 mV) and passed on a copy with the
+new grid (7.97 mV, run `birzai_elm_ir_1`).
 
 ## Use
 
@@ -111,10 +113,12 @@ flow through global placement with its constraint checks, `signoff run
 | Command | Result |
 |---|---|
 | `make ci` | the CI checks above |
-| `make bench` | the eleven testbench runs on the RTL (Verilator) |
+| `make bench` | the eleven runs of the bench list and `drain_eight` on the RTL (Verilator) |
 | `make model` | the two protocol models (needs the Debian package `rumur`; outside CI) |
 | `make place` | both levels through detailed placement |
 | `make gds` | both levels to GDS, the slice's views between them |
+| `make views` | hand-off views of both levels from their final databases |
+| `make check-views` | views read back, and the slice's timing model against its own timing |
 | `make own-checks` | the project's own sign-off scripts, after both sign-off runs |
 | `make signoff` | both levels to GDS, `signoff run` on each, and the own checks |
 
