@@ -33,7 +33,7 @@ elm_slice_route_2   GDS           +7.1     0.0      +6.8     0         0        
 birzai_elm_probe_1  global route  not run  not run  not run  484, 0    not run  91,807 um2  74e2585
 birzai_elm_grt_1    global route  -26.7    -65.0    +3.6     0         not run  92,320 um2  7194f04 +
 birzai_elm_route_1  GDS           -13.7    -161.7   -5.2     0         0        92,374 um2  6a7f186 +
-elm_slice_route_3   GDS           -15.4    -187.5   +3.9     0         0        6,565 um2   af1a7f2 +
+elm_slice_route_3   GDS           -15.4    -187.5   +3.9     0         0        6,595 um2   af1a7f2 +
 ==================  ============  =======  =======  =======  ========  =======  ==========  =========
 
 WNS is the worst setup slack in ps, positive where the period is met, and
