@@ -35,6 +35,16 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
     exit
 }
 
+# A level can hold the repair back (eco_repair_enable, in its own ECO
+# settings) where it was seen to do more harm than good.
+if {[file exists flow/${design}_eco.tcl]} {
+    source flow/${design}_eco.tcl
+}
+if {[info exists eco_repair_enable] && !$eco_repair_enable} {
+    puts "eco: repair held back for $design, routed database kept"
+    exit
+}
+
 # ============================================================================
 # Repair
 # ============================================================================
@@ -166,8 +176,9 @@ for {set attempt 1} {1} {incr attempt} {
     }
 }
 
-# Extraction drops the router's patches, so the database is written first.
-write_db $out/5_3_eco.odb
+# Extraction drops the router's patches, so the database is written first,
+# under a name of its own until it is known to be better.
+write_db $out/5_3_eco_repaired.odb
 
 # ============================================================================
 # Repaired timing
@@ -184,5 +195,17 @@ report_stage "repaired" $out/reports/5_3_repaired_timing.txt
 utl::teeStringBegin
 report_check_types -max_slew -max_capacitance -violators
 set electrical [regexp -all {VIOLATED} [utl::teeStringEnd]]
+set repaired_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set repaired_hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: repaired setup %.1f ps, hold %.1f ps, %d slew or capacitance misses" \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] $electrical]
+    $repaired_setup $repaired_hold $electrical]
+
+# The repaired database replaces the routed one only if neither setup nor
+# hold got worse. On the top, hold buffers at the south update pins were
+# legalized far from them and took setup from -22.6 to -387.5 ps.
+if {$repaired_setup < min($setup_slack, 0.0) - 1.0 || $repaired_hold < min($hold_slack, 0.0) - 1.0} {
+    puts "eco: repair rejected, routed database kept"
+} else {
+    file rename -force $out/5_3_eco_repaired.odb $out/5_3_eco.odb
+    puts "eco: repaired database kept"
+}
