@@ -34,6 +34,7 @@ birzai_elm_probe_1  global route  not run  not run  not run  484, 0    not run  
 birzai_elm_grt_1    global route  -26.7    -65.0    +3.6     0         not run  92,320 um2  7194f04 +
 birzai_elm_route_1  GDS           -13.7    -161.7   -5.2     0         0        92,374 um2  6a7f186 +
 elm_slice_route_3   GDS           -15.4    -187.5   +3.9     0         0        6,595 um2   af1a7f2 +
+birzai_elm_route_2  GDS           -22.6    -39.7    -14.3    0         0        92,789 um2  9634e89
 ==================  ============  =======  =======  =======  ========  =======  ==========  =========
 
 WNS is the worst setup slack in ps, positive where the period is met, and
@@ -53,9 +54,10 @@ extracted timing of the final database, the router's markers after its
 last pass, and the area at global route, which the route kept.
 ``birzai_elm_probe_1`` is a global route alone of the placed top, with 484
 overflowed tiles at 5 congestion iterations a round and none at 40.
-``elm_slice_route_3`` gives the extracted timing of its final database, on
-which the ECO kept the routed database, and its stage sums were refreshed
-by hand after it (see its record).
+``elm_slice_route_3`` and ``birzai_elm_route_2`` give the extracted timing
+of their final databases, on which the ECO kept the routed database, and
+the area at global route. The slice's stage sums were refreshed by hand
+after it (see its record).
 
 2 Records
 =========
@@ -89,6 +91,11 @@ Record                      Decision
                             RAM straps, ring tree balanced to the core
                             tree, hold repair in shift mode, ECO stopped
                             on a RAM pin without access
+``birzai_elm_route_2.rst``  top closure round: leaves evened out, grid
+                            with the slices, scan through the slices first,
+                            ECO rejected for harming setup
+``signoff_2.rst``           sign-off runs of the closure round, checks that
+                            now pass and the misses left
 ``birzai_elm_ir_1.rst``     top M7 and M9 repeat with the slices, M8 at
                             10.8 um, feed points 21.6 um apart, own check
                             with the slice current spread

@@ -18,7 +18,7 @@ and three SRAM macros.
 
 ![Routed top level](runs/birzai_elm_route.png)
 
-The picture shows the routed top level (run `birzai_elm_route_1`): eight
+The picture shows the routed top level (run `birzai_elm_route_2`): eight
 slices in two rows of four, the south row R0 and the north row R180, with
 the spine logic between them. `runs/elm_slice_route.png` shows one routed
 slice (run `elm_slice_route_3`) with its RAM row along the edge away from
@@ -26,17 +26,17 @@ the spine, and `runs/*_place.png` the placed levels.
 
 ## Status
 
-The design is **not signed off**. Both levels were routed to GDS at full
-size in the first pass and signed off in full (runs `signoff_1`). This
-closure round rebuilt the slice with its fixes and signed it off again
-(run `signoff_2` of the slice, commit d33dc2d on the database built from
-af1a7f2): SIGNOFF FAIL with 24 checks passed, and setup (-15.4 ps at func
-SS) and slew (80 pins) open, because the ECO repair that would close them
-stops in its detailed route. The top is being rebuilt on that slice with
-its new clock tree and power grid (run `birzai_elm_route_2`); its figures
-below are still those of the first pass unless a row names the new run.
-Every miss stands in `signoff/pending` with its figure. The runs are
-listed in `runs/README.rst`.
+The design is **not signed off**. This closure round rebuilt both levels
+with their fixes and signed each off again (records `signoff_2`,
+`elm_slice_route_3` and `birzai_elm_route_2`): the slice at commit d33dc2d
+on the database built from af1a7f2, and the top at commit 9634e89 on the
+database built through it. The slice passes 24 checks and the top 22. What
+still fails is setup at func SS (slice -15.4 ps on 22 endpoints, top
+-22.6 ps on 2), hold at FF on two scan inputs of the top (-6.5 ps), slew
+(slice 80 pins, top 59), and at the top the slice's own verdict, because
+the ECO repair that would close them stops at the slice and does harm at
+the top. Every miss stands in `signoff/pending` with its figure. The runs
+are listed in `runs/README.rst`.
 
 **RTL freeze.** The RTL was frozen at commit 67fe7ad. The one change
 since (commit 0421834) holds every assertion until a reset has been seen,
@@ -49,22 +49,22 @@ The following table gives the targets against the measured results.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lookups per cycle, eight lanes on eight slices | at least 8 | 8.000 | bench `workload`, slice `signoff_2` |
+| Lookups per cycle, eight lanes on eight slices | at least 8 | 8.000 | bench `workload`, `signoff_2` |
 | Largest uncontended lookup latency | at most 13 cycles | 10 | every bench run |
 | Grants on released extents | 0 | 0 | every bench run |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | slice 28 / 17, top 28 / 18 | slice `signoff_2`, top `signoff_1` |
-| Line and branch coverage | 90% | slice 98.2% / 96.8% | slice `signoff_2` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | slice 28 / 17, top 28 / 18 | `signoff_2` |
+| Line and branch coverage | 90% | slice 98.2% / 96.8%, top 98.9% / 97.9% | `signoff_2` |
 | Slice cells, synthesis | about 21,000 (locked 42,000) | 16,896 | slice `signoff_2` |
 | Top's own cells, synthesis | about 16,000 (locked 32,000) | 19,125 | `birzai_elm_route_2` |
-| Slice setup / hold, every mode and corner | 0 | -15.4 ps func SS / +6.0 ps func FF, shift mode met | slice `signoff_2` |
-| Top setup / hold, every mode and corner | 0 | -16.8 ps func SS / -286.4 ps shift SS | top `signoff_1` |
+| Slice setup / hold, every mode and corner | 0 | -15.4 ps func SS / +6.0 ps func and shift FF | slice `signoff_2` |
+| Top setup / hold, every mode and corner | 0 | -22.6 ps func SS / -6.5 ps func and shift FF | top `signoff_2` |
 | Slice insertion, skew at SS | 350 ps, 80 ps | 246.8 ps, 30.0 ps (core_clk) | own checks on `elm_slice_route_3` |
-| Top insertion, skew from the top root | 600 ps, 100 ps | 594.4 ps, 187.7 ps (core_clk) | own checks on `birzai_elm_route_1` |
-| Clock slew at every tree pin | 60 ps | slice 68.8 ps, top 107.0 ps at SS | own checks on `elm_slice_route_3`, `birzai_elm_route_1` |
+| Top insertion, skew from the top root | 600 ps, 100 ps | 633.8 ps, 119.6 ps (core_clk), 601.6 ps, 118.9 ps (ring_clk) | own checks on `birzai_elm_route_2` |
+| Clock slew at every tree pin | 60 ps | slice 68.8 ps (13 pins over), top 35 pins over at SS | own checks on `elm_slice_route_3`, `birzai_elm_route_2` |
 | SLVT share | at most 35% | 0.7% slice, 0.7% top | own checks |
-| Static IR drop | 0.5% slice, 1.5% top | 0.392% slice, 6.55% top | slice `signoff_2`, top `signoff_1` |
-| Slice power at the workload | none set | 28.2 mW | slice `signoff_2` |
-| DRC, LVS, routing, antennas | clean | clean at both levels (DRC beyond the stock cells' markers) | slice `signoff_2`, top `signoff_1` |
+| Static IR drop | 0.5% slice, 1.5% top | 0.392% slice, 1.203% top at its feed points | `signoff_2` |
+| Power at the workload, TT | none set | slice 28.2 mW, top 242.8 mW | `signoff_2` |
+| DRC, LVS, routing, antennas | clean | clean at both levels (DRC beyond the stock cells' markers) | `signoff_2` |
 
 Every timing figure that crosses a RAM rests on its typical-only view with
 a 10% derate, so it is an estimate.
@@ -76,19 +76,18 @@ are in `signoff/pending`.
 
 | Item | State |
 |---|---|
-| ECO repair | in the flow at both levels, in a session of its own on the routed database; on the slice its detailed route stopped on a record RAM data pin without an access point (DRT-1231) and, on a copy, did so again after two retries and then ended with 1,929 markers, so the routed database stands (`elm_slice_route_3`); rerouting every net on the kept guides is the next attempt |
-| Slice setup and slew | -15.4 ps at func SS on 22 endpoints and 80 pins over 90 ps, which the ECO would repair; routed slews read well above the global route estimates that repair met with a 20% margin |
-| Top rebuild | the top is rebuilt on the new slice with its evened-out clock tree, its new power grid and feed points, hold repair in shift mode and the scan chains after the slice chains (`birzai_elm_route_2`); until its sign-off run, the top's figures are those of the first pass |
-| Top clock tree | the tree stage now delays early leaves to the latest twentieth; on the placed top this gave core sinks from 480 to 567 ps with the slices' insertion, but the ring leaves overshoot by up to 110 ps, which takes the ring insertion over 600 ps |
-| Clock layers | 76 slice clock nets above the leaves leave M5-M6 for short pieces at pins and vias; not yet worked on |
-| Slice clock slew | 13 pins of one leaf over 60 ps at SS (68.8 ps), after 53.3 ps in the first pass |
+| ECO repair | in the flow at both levels, in a session of its own on the routed database, kept only if it routes with no marker and makes neither setup nor hold worse; on the slice its detailed route stopped on a record RAM data pin without an access point (DRT-1231) twice and then ended with 1,929 markers (`elm_slice_route_3`); on the top it routed clean but took setup from -22.6 to -387.5 ps, because hold buffers at the south update pins were legalized far from them (`birzai_elm_route_2`), so the top holds it back; rerouting every net on the kept guides (slice) and legalizing near the pins (top) are the next attempts |
+| Setup, hold and slew | slice -15.4 ps on 22 endpoints and 80 slew pins, top -22.6 ps and -6.5 ps on 2 endpoints each and 59 slew pins, all of which the ECO would repair; routed slews read well above the global route estimates that repair met with a 20% margin |
+| Top clock tree | the tree stage delays early leaves to the latest twentieth; the ring leaves overshot by up to 110 ps and the core root was then delayed to match, so insertion is 633.8 ps (core_clk) and 601.6 ps (ring_clk) against 600 ps, and skew 119.6 ps and 118.9 ps against 100 ps |
+| Clock layers | 76 slice and 57 top clock nets above the leaves leave their layer pair for short pieces at pins and vias; not yet worked on |
+| Clock slew | slice 13 pins of one leaf over 60 ps at SS (68.8 ps, after 53.3 ps in the first pass), top 35 pins |
 | Timing views | the slice's Liberty model leaves out the grade derates and early output arcs and counts the output load twice (`views_1`), so the top reads the slice boundary up to 34 ps optimistic at SS; flat timing stands in |
 | Top's own cells | 19,125 at synthesis against the plan's 16,000 (locked limit 32,000); the drain unit's counter file is most of it |
 | Mutant survivors | slice 2, 6, 97, 101, 104 and top 7, 25, 92, 96 survive; no test within the interface shows any of them at the ports, and the notes on surviving mutants give the reason for each and mark each as not proved |
 | Hand-refreshed stage sums | the top's tree settings, the ECO script and the synthesis inputs changed after the slice was built; the slice's stage sums were refreshed by hand where the change is inactive at the slice, so that the top could be built on it, and a clean `make` has not yet rebuilt the slice with them |
 | `make signoff` from a clean checkout | not yet run as one command |
 | Message model run time | 243 s to 256 s against the 300 s bound, on 4 threads |
-| CI time | about 23 minutes on a fresh clone of d33dc2d (passed) |
+| CI time | about 23 minutes on fresh clones of d33dc2d and 9634e89 (both passed) |
 | Repeats | the eight slice instances of the top RTL are written out by hand, the reset guard of the assertions is repeated in each of six modules, and the shift-mode hold step repeats the global route stage's guarded hold repair, so `duplicates` lists them |
 
 The project's own checks (`make own-checks`, each seen to fail on a bad
