@@ -78,6 +78,7 @@ are in `signoff/pending`.
 |---|---|
 | ECO repair | in the flow at both levels, in a session of its own on the routed database, kept only if it routes with no marker and makes neither setup nor hold worse; on the slice its detailed route stopped on a record RAM data pin without an access point (DRT-1231) twice and then ended with 1,929 markers (`elm_slice_route_3`); on the top it routed clean but took setup from -22.6 to -387.5 ps, because hold buffers at the south update pins were legalized far from them (`birzai_elm_route_2`), so the top holds it back; rerouting every net on the kept guides (slice) and legalizing near the pins (top) are the next attempts |
 | Setup, hold and slew | slice -15.4 ps on 22 endpoints and 80 slew pins, top -22.6 ps and -6.5 ps on 2 endpoints each and 59 slew pins, all of which the ECO would repair; routed slews read well above the global route estimates that repair met with a 20% margin |
+| Shift-mode hold across levels | flat timing finds -91.4 ps at SS inside `u_slice7`, from its ring access request register to the request synchroniser, because the top's trees deliver the slice's ring clock about 200 ps before its core clock; the slices' models cannot show it, and the top's ring and core leaf targets must be balanced together with the slices' own insertions |
 | Top clock tree | the tree stage delays early leaves to the latest twentieth; the ring leaves overshot by up to 110 ps and the core root was then delayed to match, so insertion is 633.8 ps (core_clk) and 601.6 ps (ring_clk) against 600 ps, and skew 119.6 ps and 118.9 ps against 100 ps |
 | Clock layers | 76 slice and 57 top clock nets above the leaves leave their layer pair for short pieces at pins and vias; not yet worked on |
 | Clock slew | slice 13 pins of one leaf over 60 ps at SS (68.8 ps, after 53.3 ps in the first pass), top 35 pins |
@@ -91,16 +92,23 @@ are in `signoff/pending`.
 | Repeats | the eight slice instances of the top RTL are written out by hand, the reset guard of the assertions is repeated in each of six modules, and the shift-mode hold step repeats the global route stage's guarded hold repair, so `duplicates` lists them |
 
 The project's own checks (`make own-checks`, each seen to fail on a bad
-input in `tests/cases/`) were run on the rebuilt slice: the grade set-up
-passes in all six slice timing runs, the SLVT share passes (0.7%), the
-four-state simulation passes (441 core and 103 ring samples known after
-reset), the scan shift simulation passes through both chains (1,716
-flops each), and the insertion and skew check passes (246.8 ps, 30.0 ps).
-Clock slew (68.8 ps at SS) and clock layers (76 nets) fail. The new check
-`check-spread-ir` spreads each slice's current along its supply straps,
-because the sign-off analysis draws it at the straps' midpoints; it
-failed on the first pass's grid (33.5 mV) and passed on a copy with the
-new grid (7.97 mV, run `birzai_elm_ir_1`).
+input in `tests/cases/`) were run on both rebuilt levels after their
+sign-off runs. The grade set-up passes in all 12 timing runs, the SLVT
+share passes (0.7% slice, 1.2% top), the four-state simulation passes
+(441 core and 103 ring samples known after reset), and the scan shift
+simulation passes through both slice chains (1,716 flops each) and all
+eight top chains (3,967 flops each, through the slices' chains first).
+The new check `check-spread-ir`, which spreads each slice's current along
+its supply straps because the sign-off analysis draws it at the straps'
+midpoints, passes at the top (8.14 mV, 1.16%). The slice passes insertion
+and skew (246.8 ps, 30.0 ps). Clock slew and clock layers fail at both
+levels, the top's insertion and skew fail (633.8 ps, 119.6 ps), and flat
+timing across both netlists fails with the top's two setup and two hold
+endpoints and with shift-mode hold of -91.4 ps inside one slice, where
+the top delivers the slice's ring clock about 200 ps before its core
+clock. `make check-views` reads every view back (the top's GDS now holds
+each shape once) and fails its comparison of the slice's timing model
+with the slice's own timing. Each miss is a row in `signoff/pending`.
 
 ## Use
 
