@@ -61,7 +61,7 @@ The following table gives the targets against the measured results.
 | Slice insertion, skew at SS | 350 ps, 80 ps | 246.8 ps, 30.0 ps (core_clk) | own checks on `elm_slice_route_3` |
 | Top insertion, skew from the top root | 600 ps, 100 ps | 633.8 ps, 119.6 ps (core_clk), 601.6 ps, 118.9 ps (ring_clk) | own checks on `birzai_elm_route_2` |
 | Clock slew at every tree pin | 60 ps | slice 68.8 ps (13 pins over), top 35 pins over at SS | own checks on `elm_slice_route_3`, `birzai_elm_route_2` |
-| SLVT share | at most 35% | 0.7% slice, 0.7% top | own checks |
+| SLVT share | at most 35% | 1.2% slice, 1.6% top | own checks on `elm_slice_route_3`, `birzai_elm_route_2` |
 | Static IR drop | 0.5% slice, 1.5% top | 0.392% slice, 1.203% top at its feed points | `signoff_2` |
 | Power at the workload, TT | none set | slice 28.2 mW, top 242.8 mW | `signoff_2` |
 | DRC, LVS, routing, antennas | clean | clean at both levels (DRC beyond the stock cells' markers) | `signoff_2` |
@@ -94,7 +94,7 @@ are in `signoff/pending`.
 The project's own checks (`make own-checks`, each seen to fail on a bad
 input in `tests/cases/`) were run on both rebuilt levels after their
 sign-off runs. The grade set-up passes in all 12 timing runs, the SLVT
-share passes (0.7% slice, 1.2% top), the four-state simulation passes
+share passes (1.2% slice, 1.6% top), the four-state simulation passes
 (441 core and 103 ring samples known after reset), and the scan shift
 simulation passes through both slice chains (1,716 flops each) and all
 eight top chains (3,967 flops each, through the slices' chains first).
