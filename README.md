@@ -88,7 +88,7 @@ are in `signoff/pending`.
 | Hand-refreshed stage sums | the top's tree settings, the ECO script and the synthesis inputs changed after the slice was built; the slice's stage sums were refreshed by hand where the change is inactive at the slice, so that the top could be built on it, and a clean `make` has not yet rebuilt the slice with them |
 | `make signoff` from a clean checkout | not yet run as one command |
 | Message model run time | 243 s to 256 s against the 300 s bound, on 4 threads |
-| CI time | about 23 minutes on fresh clones of d33dc2d and 9634e89 (both passed) |
+| CI time | about 23 minutes on fresh clones of d33dc2d, 9634e89 and 7b37b85 (all passed); later commits change only the README |
 | Repeats | the eight slice instances of the top RTL are written out by hand, the reset guard of the assertions is repeated in each of six modules, and the shift-mode hold step repeats the global route stage's guarded hold repair, so `duplicates` lists them |
 
 The project's own checks (`make own-checks`, each seen to fail on a bad
