@@ -91,7 +91,9 @@ set clock_tolerance        15.0
 set clock_tap_spacing      60
 # With BUFx8 leaves, 72 register clock pins were over 60 ps at SS.
 set clock_leaf_buffer      BUFx12f_ASAP7_75t_L
-set setup_margin           5
+# Routed setup came out 10 ps below the global route's (-12.9 to -22.6 ps
+# at SS), so repair aims 15 ps above it.
+set setup_margin           15
 set hold_margin            12
 
 # ============================================================================

@@ -380,6 +380,9 @@ if {[info exists clock_equalize] && $clock_equalize} {
     estimate_parasitics -placement
 }
 
+# The delay of one chain buffer, as the last round measured it
+set leaf_step [expr {[info exists step] ? $step : 26.0}]
+
 # ============================================================================
 # Ring tree against the core tree
 # ============================================================================
@@ -432,8 +435,68 @@ for {set step 0} {$step < 24} {incr step} {
     $buffer setPlacementStatus PLACED
 }
 global_connect
+estimate_parasitics -placement
+
+# ============================================================================
+# Block clock pins paired
+# ============================================================================
+
+# A slice times the paths between its two trees from one port arrival in
+# shift mode, so the top delivers its ring and core clock pins together,
+# the slice's own insertion at each pin included. The trees above are
+# balanced clock by clock, and left a slice's ring clock up to 120 ps ahead
+# of its core clock in the routed top, where flat timing missed shift-mode
+# hold inside the slice by 91 ps. The earlier pin of each pair gets a chain
+# of delay buffers ahead of its own buffer, at about a buffer a step.
+if {![info exists serial]} {
+    set serial 0
+}
+if {![info exists clock_tolerance]} {
+    set clock_tolerance 15.0
+}
+set pairs {}
+foreach item $macro_clock_pins {
+    lassign $item iterm root
+    set pin_name [[$iterm getMTerm] getName]
+    if {[dict exists $block_insertion $pin_name]} {
+        dict set pairs [[$iterm getInst] getName] $pin_name $iterm
+    }
+}
+proc pin_arrival {iterm insertion} {
+    set pin_name [[$iterm getMTerm] getName]
+    set pin [get_pins [[$iterm getInst] getName]/$pin_name]
+    return [expr {[get_property $pin arrival_max_rise] + [dict get $insertion $pin_name]}]
+}
+for {set round 0} {$round < 3} {incr round} {
+    set inserted 0
+    dict for {inst pins} $pairs {
+        if {![dict exists $pins core_clk] || ![dict exists $pins ring_clk]} continue
+        set core [pin_arrival [dict get $pins core_clk] $block_insertion]
+        set ring [pin_arrival [dict get $pins ring_clk] $block_insertion]
+        set gap [expr {$core - $ring}]
+        if {abs($gap) <= $clock_tolerance} continue
+        set early [dict get $pins [expr {$gap > 0 ? "ring_clk" : "core_clk"}]]
+        set driver [[[$early getNet] getFirstOutput] getInst]
+        set count [expr {max(1, int(floor(abs($gap) / $leaf_step + 0.25)))}]
+        puts [format "clock tree: %s core %.1f ps, ring %.1f ps, %d buffers ahead of %s" \
+            $inst $core $ring $count [$driver getName]]
+        delay_leaf $block [list $driver 0.0 1 {}] $count $delay_master pair_$serial
+        incr serial
+        incr inserted $count
+    }
+    if {!$inserted} break
+    global_connect
+    estimate_parasitics -placement
+}
 detailed_placement
 estimate_parasitics -placement
+foreach item $macro_clock_pins {
+    lassign $item iterm root
+    set pin_name [[$iterm getMTerm] getName]
+    if {![dict exists $block_insertion $pin_name]} continue
+    puts [format "clock tree: %s/%s arrival with its insertion %.1f ps" \
+        [[$iterm getInst] getName] $pin_name [pin_arrival $iterm $block_insertion]]
+}
 foreach clock {core_clk ring_clk} {
     set arrivals [lsort -real [lmap pin [clock_sinks $clock] {get_property $pin arrival_max_rise}]]
     if {[llength $arrivals]} {

@@ -78,7 +78,9 @@ set clock_root_buffer      BUFx16f_ASAP7_75t_L
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size     20
 set clock_cluster_diameter 40
-set setup_margin           5
+# Routed setup came out 15 ps below the global route's (-0.7 to -15.4 ps at
+# SS), so repair aims 25 ps above it.
+set setup_margin           25
 set hold_margin            12
 
 # ============================================================================

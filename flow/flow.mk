@@ -96,13 +96,16 @@ build/%/5_1_grt.odb: build/%/5_1_grt.sum
 	$(call run_stage,$(OPENROAD) flow/global_route.tcl,5_1_grt)
 	@grep -h "^global route timing\|Total.*overflow\|^Total " build/$*/logs/5_1_grt.log | tail -n 6
 
+# Shift-mode hold first, then func repair on the routes that detailed
+# routing will follow.
 build/%/5_1_shift.sum: build/%/5_1_grt.odb FORCE
-	$(call hash_inputs,flow/shift_hold.tcl flow/timing.tcl flow/open.tcl $(FLOW_COMMON) \
-	    constraints/$*_shift.sdc constraints/grade.tcl $<)
+	$(call hash_inputs,flow/shift_hold.tcl flow/func_repair.tcl flow/timing.tcl flow/open.tcl $(FLOW_COMMON) \
+	    constraints/$*_shift.sdc constraints/$*_func.sdc constraints/grade.tcl $<)
 
 build/%/5_1_shift.odb: build/%/5_1_shift.sum
 	$(call run_stage,$(OPENROAD) flow/shift_hold.tcl,5_1_shift)
-	@grep -h "^shift.*timing" build/$*/logs/5_1_shift.log | tail -n 4
+	$(call run_stage,$(OPENROAD) flow/func_repair.tcl,5_1_func)
+	@grep -h "^shift.*timing\|^func" build/$*/logs/5_1_shift.log build/$*/logs/5_1_func.log | tail -n 8
 
 build/%/5_2_route.sum: build/%/5_1_shift.odb FORCE
 	$(call hash_inputs,flow/detail_route.tcl flow/open.tcl $(FLOW_COMMON) $<)

@@ -66,4 +66,4 @@ if {$incremental_repair} {
 estimate_parasitics -global_routing
 report_stage "shift" $out/reports/5_1_shift_timing.txt
 
-write_db $out/5_1_shift.odb
+write_db $out/5_1_shift_hold.odb
