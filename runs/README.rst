@@ -99,6 +99,8 @@ Record                      Decision
 ``birzai_elm_ir_1.rst``     top M7 and M9 repeat with the slices, M8 at
                             10.8 um, feed points 21.6 um apart, own check
                             with the slice current spread
+``elm_slice_clock_1.rst``   clock trunks leave M5-M6 in the global route,
+                            no flow change found, the check still fails
 ==========================  ================================================
 
 3 Pictures
