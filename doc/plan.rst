@@ -434,6 +434,10 @@ The top routes signals up to M7. M8 and M9 carry power only.
 centre channel and is driven from the middle of the spine. Each slice has
 its own tree from its clock pin, and the top tree delays its own registers
 by the slices' internal insertion so that top and slice registers meet.
+The top delivers each slice's ``ring_clk`` and ``core_clk`` pins together,
+with the slice's own insertion at each pin counted, because shift mode
+drives both ports from one tester clock and times the slice's paths
+between its two trees from a single port arrival.
 RAM clock pins are leaves of the register tree. Clock nets above the
 leaves use M5 and M6 in a slice and M6 and M7 at the top. The following
 table gives the clock targets, which hold for both clocks.

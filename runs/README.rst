@@ -35,6 +35,8 @@ birzai_elm_grt_1    global route  -26.7    -65.0    +3.6     0         not run  
 birzai_elm_route_1  GDS           -13.7    -161.7   -5.2     0         0        92,374 um2  6a7f186 +
 elm_slice_route_3   GDS           -15.4    -187.5   +3.9     0         0        6,595 um2   af1a7f2 +
 birzai_elm_route_2  GDS           -22.6    -39.7    -14.3    0         0        92,789 um2  9634e89
+birzai_elm_probe_2  global route  +12.4    0.0      +11.8    0         not run  92,836 um2  0e59407 +
+elm_slice_route_4   GDS           +12.5    0.0      +4.4     0         0        6,623 um2   0e59407
 ==================  ============  =======  =======  =======  ========  =======  ==========  =========
 
 WNS is the worst setup slack in ps, positive where the period is met, and
@@ -57,7 +59,11 @@ overflowed tiles at 5 congestion iterations a round and none at 40.
 ``elm_slice_route_3`` and ``birzai_elm_route_2`` give the extracted timing
 of their final databases, on which the ECO kept the routed database, and
 the area at global route. The slice's stage sums were refreshed by hand
-after it (see its record).
+after it (see its record). ``birzai_elm_probe_2`` runs the top's tree
+stage and the shift stage with the func repair on the placed top of
+``birzai_elm_route_2`` and its slice views, so its figures are estimates.
+``elm_slice_route_4`` is the first build from a clean checkout with
+``make``, and its figures are the extracted timing of its final database.
 
 2 Records
 =========
@@ -101,6 +107,10 @@ Record                      Decision
                             with the slice current spread
 ``elm_slice_clock_1.rst``   clock trunks leave M5-M6 in the global route,
                             no flow change found, the check still fails
+``birzai_elm_probe_2.rst``  slice ring and core clock pins paired at the
+                            top, func repair on the final global routes
+``elm_slice_route_4.rst``   clean rebuild, func repair and a 25 ps setup
+                            margin close the slice (SIGNOFF PASS)
 ==========================  ================================================
 
 3 Pictures
