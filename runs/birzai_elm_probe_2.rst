@@ -78,3 +78,15 @@ router stopped it before), so setup moves between rounds. The 20 misses
 left are clock pins, mostly the first repeater of each tap chain to a
 slice clock pin (``clkbuf_tap_1_1/A`` at 143.6 ps), which the signal
 repair does not touch.
+
+4 Tap repeaters
+===============
+
+A second probe gave each long tap chain a repeater of its own beside its
+tap, so that a tree buffer feeding several chains drives no long wire.
+The tap repeaters then met the slew limit at global route, and 11 misses
+remained after the func repair (20 before), all at the inputs of leaf
+buffers under one trunk net (``clkbuf_leaf_47_core_clk_regs/A`` at
+114.0 ps). Insertion rose by 20 to 70 ps at the slice pins (``u_slice7``
+core 704.6 ps against 630.9 ps), so the change was not taken into the
+flow.
