@@ -37,6 +37,7 @@ elm_slice_route_3   GDS           -15.4    -187.5   +3.9     0         0        
 birzai_elm_route_2  GDS           -22.6    -39.7    -14.3    0         0        92,789 um2  9634e89
 birzai_elm_probe_2  global route  +12.4    0.0      +11.8    0         not run  92,836 um2  0e59407 +
 elm_slice_route_4   GDS           +12.5    0.0      +4.4     0         0        6,623 um2   0e59407
+birzai_elm_route_3  GDS           -13.1    -26.9    -2.9     0         0        92,854 um2  0e59407
 ==================  ============  =======  =======  =======  ========  =======  ==========  =========
 
 WNS is the worst setup slack in ps, positive where the period is met, and
@@ -62,8 +63,9 @@ the area at global route. The slice's stage sums were refreshed by hand
 after it (see its record). ``birzai_elm_probe_2`` runs the top's tree
 stage and the shift stage with the func repair on the placed top of
 ``birzai_elm_route_2`` and its slice views, so its figures are estimates.
-``elm_slice_route_4`` is the first build from a clean checkout with
-``make``, and its figures are the extracted timing of its final database.
+``elm_slice_route_4`` and ``birzai_elm_route_3`` are the first builds from
+a clean checkout with ``make``, and their figures are the extracted timing
+of their final databases.
 
 2 Records
 =========
@@ -111,6 +113,9 @@ Record                      Decision
                             top, func repair on the final global routes
 ``elm_slice_route_4.rst``   clean rebuild, func repair and a 25 ps setup
                             margin close the slice (SIGNOFF PASS)
+``birzai_elm_route_3.rst``  top on the closed slice, drain path left,
+                            paired clock pins, hold across the slice trees
+``signoff_3.rst``           slice signed off, top open on setup and slew
 ==========================  ================================================
 
 3 Pictures
