@@ -28,11 +28,11 @@ the spine, and `runs/*_place.png` the placed levels.
 
 The slice `elm_slice` is **signed off** (SIGNOFF PASS, 27 checks, record
 `signoff_3`). The top `birzai_elm` is **not signed off** (SIGNOFF OPEN,
-26 checks passed, slack and electrical open). Both levels were
-built with `make` from a clean checkout of commit 0e59407, and signed off
-there with the pending list of commit 8e71750 (the top again with that of
-abcf285). Those commits change only the pending list and the records.
-The top fails setup at func SS by 13.1 ps on 3 endpoints of the drain
+26 checks passed, slack and electrical open). Both levels were built
+with `make` from a clean checkout of commit 0e59407, and signed off there
+with the pending list of commit 8e71750 (the top again with that of
+abcf285). The commits since 0e59407 change only the pending list, the
+records and the documents. The top fails setup at func SS by 13.1 ps on 3 endpoints of the drain
 unit and has 32 pins over the slew limit. Every miss stands in
 `signoff/pending` with its figure and cause. The runs are listed in
 `runs/README.rst`.
