@@ -87,7 +87,7 @@ are in `signoff/pending`.
 | `make signoff` from a clean checkout | its steps were run one at a time in a clean checkout of 0e59407, with the slice's sign-off beside the top's build, not as one command |
 | Release 1.0 | not made, because the top is not closed |
 | Message model run time | 243 s to 256 s against the 300 s bound, on 4 threads |
-| CI time | about 25 minutes on a fresh clone of bb90b8c (passed); later commits change the pending list, the records and the documents |
+| CI time | about 21 minutes on a fresh clone of 06ac9f6 (passed), and 25 minutes on bb90b8c; later commits change only the README |
 | Repeats | the eight slice instances of the top RTL are written out by hand, the reset guard of the assertions is repeated in each of six modules, and the shift-mode hold step and the func repair rounds repeat the global route stage's guarded repair and its session set-up, so `duplicates` lists them |
 
 The project's own checks (`make own-checks`, each seen to fail on a bad
