@@ -313,6 +313,31 @@ module elm_drain (
     store_grant_value <= grant_value;
   end
 
+  // The stores of the last edge, for reads taken a cycle before they landed
+  logic [3:0]       retire_lead;
+  logic [3:0][4:0]  retire_index;
+  logic [3:0][15:0] retire_value;
+  logic             retire_grant;
+  logic [4:0]       retire_grant_index;
+  logic [15:0]      retire_grant_value;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retire_lead  <= 4'b0;
+      retire_grant <= 1'b0;
+    end else begin
+      retire_lead  <= store_lead;
+      retire_grant <= store_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    retire_index       <= store_index;
+    retire_value       <= store_value;
+    retire_grant_index <= store_grant_index;
+    retire_grant_value <= store_grant_value;
+  end
+
   logic [31:0]       counter_write;
   logic [31:0][15:0] counter_data;
 
@@ -361,9 +386,9 @@ module elm_drain (
   // Counter read with forwarding
   // ==========================================================================
 
-  // Reads are taken one cycle ahead and patched with the stored results
-  // and with those of the same edge, so the update loop never passes the
-  // 32-way read.
+  // Reads are taken two cycles ahead and patched with the results stored
+  // since, and with those of the same edge, so neither the update loop nor
+  // the apply register's input passes the 32-way read.
   function automatic logic [15:0] forward_counter(
     input logic [15:0]      stored,
     input logic [4:0]       index,
@@ -412,11 +437,21 @@ module elm_drain (
                            grant_hit, grant_index, grant_result);
   endfunction
 
+  logic [3:0][15:0] sum_read;
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 4; port++) begin
+      sum_read[port] <= read_counter(counter, counter_clean, group_index[port]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int port = 0; port < 4; port++) begin
       logic [15:0] stored;
-      stored = counter_now(counter, counter_clean, sum_index[port], store_lead, store_index,
-                           store_value, store_grant, store_grant_index, store_grant_value);
+      stored = forward_counter(sum_read[port], sum_index[port], retire_lead, retire_index,
+                               retire_value, retire_grant, retire_grant_index, retire_grant_value);
+      stored = forward_counter(stored, sum_index[port], store_lead, store_index, store_value,
+                               store_grant, store_grant_index, store_grant_value);
       apply_index[port]  <= sum_index[port];
       apply_total[port]  <= sum_total[port];
       apply_grant[port]  <= sum_index[port] == early_generation[4:0];
@@ -430,10 +465,19 @@ module elm_drain (
   end
 
   // Read for the grants of the next cycle
+  logic [15:0] current_read;
+  logic [15:0] current_retired;
   logic [15:0] current_stored;
 
-  assign current_stored = counter_now(counter, counter_clean, early_generation[4:0], store_lead, store_index,
-                                      store_value, store_grant, store_grant_index, store_grant_value);
+  always_ff @(posedge clk) begin
+    current_read <= read_counter(counter, counter_clean, seen_generation[4:0]);
+  end
+
+  assign current_retired = forward_counter(current_read, early_generation[4:0], retire_lead, retire_index,
+                                           retire_value, retire_grant, retire_grant_index,
+                                           retire_grant_value);
+  assign current_stored  = forward_counter(current_retired, early_generation[4:0], store_lead, store_index,
+                                           store_value, store_grant, store_grant_index, store_grant_value);
 
   always_ff @(posedge clk) begin
     if (rst) begin
