@@ -35,16 +35,6 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
     exit
 }
 
-# A level can hold the repair back (eco_repair_enable, in its own ECO
-# settings) where it was seen to do more harm than good.
-if {[file exists flow/${design}_eco.tcl]} {
-    source flow/${design}_eco.tcl
-}
-if {[info exists eco_repair_enable] && !$eco_repair_enable} {
-    puts "eco: repair held back for $design, routed database kept"
-    exit
-}
-
 # ============================================================================
 # Repair
 # ============================================================================
@@ -66,15 +56,23 @@ if {[catch {global_route -start_incremental} message]} {
     abandon $message
 }
 
+# The timing here is extracted, as at sign-off, so the repair aims only a
+# few picoseconds above zero, and a side that is met is left alone. With
+# the stage margins, the top's hold repair buffered 350 endpoints that met.
+set eco_margin 3
 repair_electrical 0
-repair_timing -setup -setup_margin $setup_margin -max_utilization 85
-set guarded [ram_input_nets $block $ram_masters]
-if {[llength $guarded]} {
-    set_dont_touch [get_nets $guarded]
+if {$setup_slack < $eco_margin} {
+    repair_timing -setup -setup_margin $eco_margin -max_utilization 85
 }
-repair_timing -hold -hold_margin $hold_margin -max_utilization 85
-if {[llength $guarded]} {
-    unset_dont_touch [get_nets $guarded]
+if {$hold_slack < 0} {
+    set guarded [ram_input_nets $block $ram_masters]
+    if {[llength $guarded]} {
+        set_dont_touch [get_nets $guarded]
+    }
+    repair_timing -hold -hold_margin $eco_margin -max_utilization 85
+    if {[llength $guarded]} {
+        unset_dont_touch [get_nets $guarded]
+    }
 }
 
 # Only new and resized cells move in legalization.

@@ -115,7 +115,7 @@ build/%/5_2_route.odb: build/%/5_2_route.sum
 	@grep -h "Number of violations\|DRT-0199" build/$*/logs/5_2_route.log | tail -n 1
 
 build/%/5_3_eco.sum: build/%/5_2_route.odb FORCE
-	$(call hash_inputs,flow/eco.tcl flow/eco_repair.tcl $(wildcard flow/$*_eco.tcl) flow/timing.tcl flow/open.tcl $(FLOW_COMMON) \
+	$(call hash_inputs,flow/eco.tcl flow/eco_repair.tcl flow/timing.tcl flow/open.tcl $(FLOW_COMMON) \
 	    constraints/$*_func.sdc constraints/grade.tcl $<)
 
 build/%/5_3_eco.odb: build/%/5_3_eco.sum
