@@ -253,6 +253,14 @@ to the drain unit. The rules for stamping, draining, credits and the
 handling of several markers in one cycle are given in the interface
 specification (sections 2.4, 3.2 and 3.4).
 
+A counter is read two cycles before its update is applied, from the
+completion group's generation and from the grant generation, and the read
+is patched with the results stored since and with those of the same edge.
+The 32-way read therefore ends in a register, and the update loop and the
+apply register's input see only the forwarding selects. With the read in
+the apply cycle, the top missed setup by 13.1 ps there (run
+``birzai_elm_route_3``).
+
 Allocation stops while the counter of the current generation is 16'hFF80
 or more. Lookups already past the allocator when the stop takes effect
 are at most eight a cycle over the eight cycles to the merge, 64 in all,
@@ -438,6 +446,14 @@ The top delivers each slice's ``ring_clk`` and ``core_clk`` pins together,
 with the slice's own insertion at each pin counted, because shift mode
 drives both ports from one tester clock and times the slice's paths
 between its two trees from a single port arrival.
+The two trees at the top share nothing ahead of the pins, so the grade
+derates (clock cells 0.95 early and 1.11 late at SS) part the early and
+late arrivals of a pair by more than the slice sees alone. The slice's
+shift-mode hold repair therefore adds 110 ps of margin on paths into its
+ring registers from its core registers and 50 ps in the other direction.
+These are the losses that flat timing of run ``birzai_elm_route_3``
+showed (95 ps and 38 ps) with the repair's 12 ps on top, and they differ
+because the pairing leaves each ring pin up to 33 ps after its core pin.
 RAM clock pins are leaves of the register tree. Clock nets above the
 leaves use M5 and M6 in a slice and M6 and M7 at the top. The following
 table gives the clock targets, which hold for both clocks.
