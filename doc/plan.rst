@@ -442,18 +442,17 @@ The top routes signals up to M7. M8 and M9 carry power only.
 centre channel and is driven from the middle of the spine. Each slice has
 its own tree from its clock pin, and the top tree delays its own registers
 by the slices' internal insertion so that top and slice registers meet.
-The top delivers each slice's ``ring_clk`` and ``core_clk`` pins together,
-with the slice's own insertion at each pin counted, because shift mode
-drives both ports from one tester clock and times the slice's paths
-between its two trees from a single port arrival.
-The two trees at the top share nothing ahead of the pins, so the grade
-derates (clock cells 0.95 early and 1.11 late at SS) part the early and
-late arrivals of a pair by more than the slice sees alone. The slice's
-shift-mode hold repair therefore adds 110 ps of margin on paths into its
-ring registers from its core registers and 50 ps in the other direction.
-These are the losses that flat timing of run ``birzai_elm_route_3``
-showed (95 ps and 38 ps) with the repair's 12 ps on top, and they differ
-because the pairing leaves each ring pin up to 33 ps after its core pin.
+The top delivers each slice's ``ring_clk`` pin from 0 to 33 ps after its
+``core_clk`` pin at SS, never before it, because shift mode drives both
+ports from one tester clock and times the slice's paths between its two
+trees from a single port arrival. The two trees at the top share nothing
+ahead of the pins, so the grade derates (clock cells 0.95 early and 1.11
+late at SS) part the early and late arrivals of a pair by more than the
+slice sees alone. The slice's shift-mode hold repair therefore adds 110 ps
+of margin on paths into its ring registers from its core registers and
+50 ps in the other direction. These are the losses that flat timing of run
+``birzai_elm_route_3`` showed (95 ps and 38 ps) with the repair's 12 ps on
+top, and they differ because the ring pin comes after the core pin.
 RAM clock pins are leaves of the register tree. Clock nets above the
 leaves use M5 and M6 in a slice and M6 and M7 at the top. The following
 table gives the clock targets, which hold for both clocks.

@@ -79,9 +79,16 @@ set clock_cluster_diameter 50
 # On the first tree the gated drain counters arrived at 512 to 595 ps and
 # the ungated lane registers at 487 to 537 ps.
 set clock_balance_levels   1
-# Tap wires to the slice clock pins run up to 230 um, and their repeaters
-# made them about 0.4 ps/um, against the 0.1 that a RAM pin's short wire takes.
-set clock_wire_delay       0.4
+# Tap wires to the slice clock pins run up to 320 um. With a BUFx12f every
+# 60 um they came to 0.55 ps/um at SS (clkbuf_tap_14_1 to clkbuf_tap_14_2,
+# 39.6 ps over 71 um), against the 0.1 that a RAM pin's short wire takes.
+set clock_wire_delay       0.55
+# The far slices reach their clock pins late from any tap behind the tree
+# builder's delay buffers, so the buffers of the trunk ahead of them are
+# taps as well.
+set clock_tap_names        {^(clkbuf|delaybuf|wire)}
+# Placement estimates of clock slew came up to 15% under the global route's.
+set clock_net_slew         50
 # The first tree spread the spine's registers from 218 to 513 ps, so early
 # leaves are delayed to the latest twentieth (clock_tree.tcl). The small
 # repeaters of the tree builder's repair took the far slices' taps to
@@ -89,6 +96,10 @@ set clock_wire_delay       0.4
 set clock_equalize         1
 set clock_tolerance        15.0
 set clock_tap_spacing      60
+# The slice's shift repair takes its ring clock pin up to 33 ps after its
+# core clock pin, never before it. The window keeps 2 ps from either end
+# for the move from placement estimates to routes.
+set clock_pair_window      {2 31}
 # With BUFx8 leaves, 72 register clock pins were over 60 ps at SS.
 set clock_leaf_buffer      BUFx12f_ASAP7_75t_L
 # Routed setup came out 10 ps below the global route's (-12.9 to -22.6 ps

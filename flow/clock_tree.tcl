@@ -66,7 +66,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -repair_clock_nets -apply_ndr root_only {*}$tree_options
 
 # ============================================================================
-# Macro clock pins on the register tree
+# Propagated tree
 # ============================================================================
 
 set ::clock_tree_built 1
@@ -74,9 +74,181 @@ read_constraints $sdc_func
 estimate_wires
 estimate_parasitics -placement
 
+# ============================================================================
+# Slow tree nets split
+# ============================================================================
+
+# A level can set a slew limit for its tree nets on placement estimates
+# (clock_net_slew, ps). A net driven by a tree buffer and over the limit is
+# split in two along the longer side of its loads, and the half away from
+# the driver gets a copy of the driver, so the tree keeps its depth. A copy
+# that drives registers stands at their centre. A copy that drives tree
+# buffers stands beside its original, because copies at the centre of
+# their half lengthened the nets above, which then needed copies of their
+# own, and the leaves came out about 60 ps later in a trial. A clock port
+# over the limit gets a buffer beside it, which is no tap, because it
+# stands at the die edge below the slice row.
+proc tree_nets {block} {
+    set levels {}
+    set queue {}
+    foreach port {core_clk ring_clk} {
+        lappend queue [list [[$block findBTerm $port] getNet] 0]
+    }
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item net level
+        if {[dict exists $levels [$net getName]]} continue
+        dict set levels [$net getName] $level
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || ![regexp {^(BUF|INV|ICG)} [$master getName]]} continue
+            set output [[$iterm getInst] getFirstOutput]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend queue [list [$output getNet] [expr {$level + 1}]]
+            }
+        }
+    }
+    set nets {}
+    foreach {name level} $levels {
+        lappend nets [list [$block findNet $name] $level]
+    }
+    return [lmap item [lsort -integer -decreasing -index 1 $nets] {lindex $item 0}]
+}
+
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+# The loads part into two groups by one-dimensional two-means along the
+# longer side, which keeps a few far registers of a leaf apart from the rest.
+proc split_net {block net driver name} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+        }
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
+    set values [lmap load $loads {lindex $load $axis}]
+    set low  [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    for {set round 0} {$round < 8} {incr round} {
+        set lower {}
+        set upper {}
+        foreach value $values {
+            if {abs($value - $low) <= abs($value - $high)} {
+                lappend lower $value
+            } else {
+                lappend upper $value
+            }
+        }
+        if {![llength $lower] || ![llength $upper]} {
+            return 0
+        }
+        set low  [expr {[tcl::mathop::+ {*}$lower] / double([llength $lower])}]
+        set high [expr {[tcl::mathop::+ {*}$upper] / double([llength $upper])}]
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set here [expr {$axis == 1 ? $driver_x : $driver_y}]
+    set far_center [expr {abs($here - $low) <= abs($here - $high) ? $high : $low}]
+    set near_center [expr {$far_center == $high ? $low : $high}]
+
+    set far {}
+    foreach load $loads {
+        set value [lindex $load $axis]
+        if {abs($value - $far_center) < abs($value - $near_center)} {
+            lappend far $load
+        }
+    }
+    set output [$driver getFirstOutput]
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set copy_net [odb::dbNet_create $block clknet_[string range $name 7 end]]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+    foreach load $far {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $copy_net
+    }
+    set sinks 0
+    foreach load $far {
+        set master [[[lindex $load 0] getInst] getMaster]
+        if {![regexp {^(BUF|INV|ICG)} [$master getName]]} {
+            incr sinks
+        }
+    }
+    if {$sinks} {
+        set copy_x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
+        set copy_y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]}]
+    } else {
+        set copy_x $driver_x
+        set copy_y $driver_y
+    }
+    $copy setLocation [expr {int($copy_x)}] [expr {int($copy_y)}]
+    $copy setPlacementStatus PLACED
+    return 1
+}
+
+if {[info exists clock_net_slew]} {
+    set port_master [[ord::get_db] findMaster [lindex $clock_buffers end]]
+    set split 0
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set changed 0
+        foreach net [tree_nets $block] {
+            set worst [worst_load_slew $net]
+            if {$worst <= $clock_net_slew} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                set port [lindex [$net getBTerms] 0]
+                set name [$port getName]
+                set buffer [odb::dbInst_create $block $port_master clkbuf_port_$name]
+                set buffered [odb::dbNet_create $block clknet_port_$name]
+                $buffered setSigType CLOCK
+                foreach iterm [$net getITerms] {
+                    $iterm disconnect
+                    $iterm connect $buffered
+                }
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm Y] connect $buffered
+                set pin_box [$port getBBox]
+                $buffer setLocation [$pin_box xCenter] [$pin_box yCenter]
+                $buffer setPlacementStatus PLACED
+                puts [format "clock tree: port %s at %.1f ps, buffered" $name $worst]
+                incr changed
+                continue
+            }
+            set inst [$driver getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            if {[split_net $block $net $inst clkbuf_split_$split]} {
+                puts [format "clock tree: %s at %.1f ps, split by clkbuf_split_%d" [$net getName] $worst $split]
+                incr split
+                incr changed
+            }
+        }
+        if {!$changed} break
+        estimate_parasitics -placement
+    }
+}
+
+# ============================================================================
+# Macro clock pins on the register tree
+# ============================================================================
+
 # Taps are the tree buffers that hang, through buffers only, on the net
 # that the macro had. A tap behind a clock gate would stop the macro's
-# clock with the gate.
+# clock with the gate. A level can widen the names taken as taps beyond
+# the tree builder's own buffers (clock_tap_names, a regular expression).
 proc root_net {inst} {
     while {[string match BUFx* [[$inst getMaster] getName]]} {
         set net [[$inst findITerm A] getNet]
@@ -89,13 +261,22 @@ proc root_net {inst} {
     return ""
 }
 
-set taps {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} continue
-    set output [$inst getFirstOutput]
-    set arrival [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] arrival_max_rise]
-    lappend taps [list $inst [root_net $inst] $arrival]
+if {![info exists clock_tap_names]} {
+    set clock_tap_names {^clkbuf}
 }
+proc tree_taps {block} {
+    global clock_tap_names
+    set taps {}
+    foreach inst [$block getInsts] {
+        if {![regexp $clock_tap_names [$inst getName]]} continue
+        if {[string match clkbuf_port_* [$inst getName]]} continue
+        set output [$inst getFirstOutput]
+        set arrival [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] arrival_max_rise]
+        lappend taps [list $inst [root_net $inst] $arrival]
+    }
+    return $taps
+}
+set taps [tree_taps $block]
 
 # The clock pins of a clock's registers. A slice is a register of both
 # clocks, so only the pins that the clock reaches count.
@@ -122,7 +303,8 @@ foreach clock {core_clk ring_clk} {
 
 # Each pin gets a buffer of its own at the pin, so the macro's clock pin
 # and its wire load no leaf of the register tree. The buffer takes the tap
-# whose arrival, plus the wire and 20 ps for the buffer, comes nearest the
+# whose arrival, plus the wire and 20 ps for the buffer (and 20 ps for the
+# repeater beside the tap, where taps are chained), comes nearest the
 # registers' mean less the macro's own insertion. A RAM has none, so its
 # buffer lands on a nearby leaf. Long tap wires are buffered by
 # repair_clock_nets below, and a level can set their delay a micron
@@ -130,27 +312,71 @@ foreach clock {core_clk ring_clk} {
 if {![info exists clock_wire_delay]} {
     set clock_wire_delay 0.1
 }
+set tap_repeater [expr {[info exists clock_tap_spacing] ? 20.0 : 0.0}]
 set dbu    [$block getDbUnitsPerMicron]
 set master [[ord::get_db] findMaster [lindex $clock_buffers end]]
 
 # A level can ask for long taps to be driven by the largest tree buffer at
 # a fixed spacing (clock_tap_spacing, um), placed along the tap's path. The
 # tree builder's repair would use small repeaters, which took up to 1 ps/um
-# on the far slices' taps.
+# on the far slices' taps. The first repeater stands beside the tap, because
+# a tree buffer that fed eight chains with their first repeaters 50 to
+# 110 um away reached 135 ps at their inputs.
+proc block_crossing {boxes fixed from to vertical} {
+    set crossed 0
+    foreach box $boxes {
+        lassign $box low_x low_y high_x high_y
+        if {$vertical} {
+            lassign [list $low_y $high_y $low_x $high_x] low high side_low side_high
+        } else {
+            lassign [list $low_x $high_x $low_y $high_y] low high side_low side_high
+        }
+        if {$fixed <= $side_low || $fixed >= $side_high} continue
+        set overlap [expr {min(max($from, $to), $high) - max(min($from, $to), $low)}]
+        set crossed [expr {$crossed + max(0, $overlap)}]
+    }
+    return $crossed
+}
+
+# The repeaters follow whichever of the two L-shaped paths crosses less of
+# the blocks, since a repeater placed on a slice is legalized far off its
+# path. Taps from the port's buffer at the die edge ran through the south
+# slices and reached 194 ps at the global route.
 proc tap_wire {block net from to master index} {
-    global clock_tap_spacing dbu
+    global clock_tap_spacing dbu block_boxes
     if {![info exists clock_tap_spacing]} {
         return $net
+    }
+    if {![info exists block_boxes]} {
+        set block_boxes {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set box [$inst getBBox]
+                lappend block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
     }
     lassign $from from_x from_y
     lassign $to to_x to_y
     set dx [expr {$to_x - $from_x}]
     set dy [expr {$to_y - $from_y}]
+    set across_first [expr {[block_crossing $block_boxes $from_y $from_x $to_x 0] \
+        + [block_crossing $block_boxes $to_x $from_y $to_y 1]}]
+    set up_first [expr {[block_crossing $block_boxes $from_x $from_y $to_y 1] \
+        + [block_crossing $block_boxes $to_y $from_x $to_x 0]}]
     set length [expr {abs($dx) + abs($dy)}]
-    set count [expr {int(ceil($length / ($clock_tap_spacing * $dbu))) - 1}]
+    set count [expr {int(ceil($length / double($clock_tap_spacing * $dbu)))}]
     for {set step 1} {$step <= $count} {incr step} {
-        set along [expr {double($step) * $length / ($count + 1)}]
-        if {$along <= abs($dx)} {
+        set along [expr {double($step - 1) * $length / $count}]
+        if {$up_first < $across_first} {
+            if {$along <= abs($dy)} {
+                set x $from_x
+                set y [expr {$from_y + ($dy < 0 ? -$along : $along)}]
+            } else {
+                set x [expr {$from_x + ($dx < 0 ? -1 : 1) * ($along - abs($dy))}]
+                set y $to_y
+            }
+        } elseif {$along <= abs($dx)} {
             set x [expr {$from_x + ($dx < 0 ? -$along : $along)}]
             set y $from_y
         } else {
@@ -182,7 +408,7 @@ foreach item $macro_clock_pins {
         if {$tap_root ne $root} continue
         lassign [$inst getLocation] x y
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        set cost [expr {abs($arrival + $clock_wire_delay * $distance - $target) + 0.2 * $distance}]
+        set cost [expr {abs($arrival + $tap_repeater + $clock_wire_delay * $distance - $target) + 0.2 * $distance}]
         if {$chosen eq "" || $cost < $best} {
             set chosen $inst
             set best $cost
@@ -327,49 +553,126 @@ if {[info exists clock_equalize] && $clock_equalize} {
         }
     }
 
-    set delay_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+    # Both clocks are evened out to the later of their two targets, because
+    # shift mode runs both trees from one tester clock. The root delay below
+    # then has little or nothing left to do.
+    proc common_target {block insertion} {
+        set targets {}
+        foreach clock {core_clk ring_clk} {
+            set leaves [leaf_groups $block $clock $insertion]
+            if {![llength $leaves]} continue
+            set means [lsort -real [lmap leaf $leaves {lindex $leaf 1}]]
+            lappend targets [lindex $means [expr {int(0.95 * ([llength $means] - 1))}]]
+        }
+        return [tcl::mathfunc::max {*}$targets]
+    }
+    set target [common_target $block $block_insertion]
+
+    # A leaf later than the target can only be moved. One whose sinks all
+    # hang on it is taken off its branch and hung on the tap that brings it
+    # nearest the target from below, and the chains below then even it out.
+    # The reset synchronizer's two registers by the south edge sat 70 ps
+    # late behind three repeaters of a long branch.
+    set moved 0
+    foreach clock {core_clk ring_clk} {
+        set taps [tree_taps $block]
+        foreach leaf [leaf_groups $block $clock $block_insertion] {
+            lassign $leaf inst mean pure
+            if {!$pure || $mean <= $target + $clock_tolerance} continue
+            set input [$inst findITerm CLK]
+            if {$input eq "NULL"} {
+                set input [$inst findITerm A]
+            }
+            set own [expr {$mean - [get_property [get_pins [$inst getName]/[[$input getMTerm] getName]] arrival_max_rise]}]
+            lassign [$input getAvgXY] found pin_x pin_y
+            set chosen ""
+            foreach tap $taps {
+                lassign $tap tap_inst tap_root arrival
+                if {$tap_root ne $clock || $tap_inst eq $inst} continue
+                lassign [$tap_inst getLocation] x y
+                set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+                set estimate [expr {$arrival + $tap_repeater + $clock_wire_delay * $distance + $own}]
+                if {$estimate > $target - $clock_tolerance} continue
+                set cost [expr {$target - $estimate + 0.2 * $distance}]
+                if {$chosen eq "" || $cost < $best} {
+                    set chosen $tap_inst
+                    set best $cost
+                    set chosen_estimate $estimate
+                }
+            }
+            if {$chosen eq ""} continue
+            set old_net [$input getNet]
+            $input disconnect
+            $input connect [tap_wire $block [[$chosen getFirstOutput] getNet] \
+                [$chosen getLocation] [list $pin_x $pin_y] $master late_$moved]
+            puts [format "clock tree: %s at %.1f ps moved to %s, %.1f ps expected" \
+                [$inst getName] $mean [$chosen getName] $chosen_estimate]
+            incr moved
+
+            # Buffers of the old branch left without loads are removed.
+            while {[llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
+                set driver [lindex [$old_net getITerms] 0]
+                set buffer [$driver getInst]
+                if {![string match BUF* [[$buffer getMaster] getName]]} break
+                set upstream [[$buffer findITerm A] getNet]
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $old_net
+                set old_net $upstream
+            }
+        }
+    }
+    if {$moved} {
+        global_connect
+        estimate_parasitics -placement
+        set target [common_target $block $block_insertion]
+    }
+
     # A buffer of the chain came to 25 to 27 ps at SS on the first trees.
     # Each round adds whole buffers short of the gap, so no leaf overshoots.
-    set step 26.0
+    # The step is measured on the delayed leaves alone and starts afresh for
+    # each clock. A last core round of one buffer once measured 16.3 ps, and
+    # the ring leaves then took 18 buffers for a 300 ps gap and overshot by
+    # up to 240 ps.
+    set delay_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
     set serial 0
     foreach clock {core_clk ring_clk} {
+        set step 26.0
         estimate_parasitics -placement
         set leaves [leaf_groups $block $clock $block_insertion]
         if {![llength $leaves]} continue
         set means [lsort -real [lmap leaf $leaves {lindex $leaf 1}]]
-        set target [lindex $means [expr {int(0.95 * ([llength $means] - 1))}]]
         puts [format "clock tree: %s leaves %d, mean arrival %.1f to %.1f ps, target %.1f ps" \
             $clock [llength $leaves] [lindex $means 0] [lindex $means end] $target]
         for {set round 0} {$round < 3} {incr round} {
             set inserted 0
-            set wanted 0.0
+            set delayed {}
             foreach leaf $leaves {
-                lassign $leaf inst mean
+                lassign $leaf inst mean pure
                 set gap [expr {$target - $mean}]
                 if {$gap <= $clock_tolerance} continue
                 set count [expr {max(1, int(floor($gap / $step + 0.25)))}]
                 delay_leaf $block $leaf $count $delay_master $serial
+                set driver [expr {$pure ? [$inst getName] : "clkbuf_even_${serial}_[expr {$count - 1}]"}]
+                dict set delayed $driver [list $mean $count]
                 incr serial
                 incr inserted $count
-                set wanted [expr {$wanted + $gap}]
             }
             if {!$inserted} break
             global_connect
             estimate_parasitics -placement
-            set before {}
-            foreach leaf $leaves {
-                dict set before [lindex $leaf 0] [lindex $leaf 1]
-            }
             set leaves [leaf_groups $block $clock $block_insertion]
             set gained 0.0
+            set counted 0
             foreach leaf $leaves {
                 lassign $leaf inst mean
-                if {[dict exists $before $inst]} {
-                    set gained [expr {$gained + $mean - [dict get $before $inst]}]
+                if {[dict exists $delayed [$inst getName]]} {
+                    lassign [dict get $delayed [$inst getName]] before count
+                    set gained [expr {$gained + $mean - $before}]
+                    incr counted $count
                 }
             }
-            if {$gained > 0} {
-                set step [expr {max(8.0, $gained / $inserted)}]
+            if {$counted && $gained > 0} {
+                set step [expr {max(8.0, $gained / $counted)}]
             }
             set means [lsort -real [lmap leaf $leaves {lindex $leaf 1}]]
             puts [format "clock tree: %s round %d, %d buffers, %.1f ps a buffer, leaves %.1f to %.1f ps" \
@@ -442,18 +745,25 @@ estimate_parasitics -placement
 # ============================================================================
 
 # A slice times the paths between its two trees from one port arrival in
-# shift mode, so the top delivers its ring and core clock pins together,
-# the slice's own insertion at each pin included. The trees above are
-# balanced clock by clock, and left a slice's ring clock up to 120 ps ahead
-# of its core clock in the routed top, where flat timing missed shift-mode
-# hold inside the slice by 91 ps. The earlier pin of each pair gets a chain
-# of delay buffers ahead of its own buffer, at about a buffer a step.
+# shift mode, so the top delivers its ring and core clock pins together.
+# The trees above are balanced clock by clock, and left a slice's ring
+# clock up to 120 ps ahead of its core clock in the routed top, where flat
+# timing missed shift-mode hold inside the slice by 91 ps. A level gives
+# the window in which the ring pin may follow the core pin at its own
+# (clock_pair_window, ps, earliest and latest). A pair outside it gets a
+# chain of delay buffers ahead of the earlier pin's buffer, aimed at the
+# middle of the window, at about a buffer a step.
 if {![info exists serial]} {
     set serial 0
 }
 if {![info exists clock_tolerance]} {
     set clock_tolerance 15.0
 }
+if {![info exists clock_pair_window]} {
+    set clock_pair_window [list [expr {-$clock_tolerance}] $clock_tolerance]
+}
+lassign $clock_pair_window pair_low pair_high
+set pair_aim [expr {($pair_low + $pair_high) / 2.0}]
 set pairs {}
 foreach item $macro_clock_pins {
     lassign $item iterm root
@@ -462,23 +772,22 @@ foreach item $macro_clock_pins {
         dict set pairs [[$iterm getInst] getName] $pin_name $iterm
     }
 }
-proc pin_arrival {iterm insertion} {
-    set pin_name [[$iterm getMTerm] getName]
-    set pin [get_pins [[$iterm getInst] getName]/$pin_name]
-    return [expr {[get_property $pin arrival_max_rise] + [dict get $insertion $pin_name]}]
+proc pin_arrival {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [get_property $pin arrival_max_rise]
 }
 for {set round 0} {$round < 3} {incr round} {
     set inserted 0
     dict for {inst pins} $pairs {
         if {![dict exists $pins core_clk] || ![dict exists $pins ring_clk]} continue
-        set core [pin_arrival [dict get $pins core_clk] $block_insertion]
-        set ring [pin_arrival [dict get $pins ring_clk] $block_insertion]
-        set gap [expr {$core - $ring}]
-        if {abs($gap) <= $clock_tolerance} continue
-        set early [dict get $pins [expr {$gap > 0 ? "ring_clk" : "core_clk"}]]
+        set core [pin_arrival [dict get $pins core_clk]]
+        set ring [pin_arrival [dict get $pins ring_clk]]
+        set gap [expr {$ring - $core}]
+        if {$gap >= $pair_low && $gap <= $pair_high} continue
+        set early [dict get $pins [expr {$gap < $pair_low ? "ring_clk" : "core_clk"}]]
         set driver [[[$early getNet] getFirstOutput] getInst]
-        set count [expr {max(1, int(floor(abs($gap) / $leaf_step + 0.25)))}]
-        puts [format "clock tree: %s core %.1f ps, ring %.1f ps, %d buffers ahead of %s" \
+        set count [expr {max(1, int(round(abs($pair_aim - $gap) / $leaf_step)))}]
+        puts [format "clock tree: %s core pin %.1f ps, ring pin %.1f ps, %d buffers ahead of %s" \
             $inst $core $ring $count [$driver getName]]
         delay_leaf $block [list $driver 0.0 1 {}] $count $delay_master pair_$serial
         incr serial
@@ -494,8 +803,9 @@ foreach item $macro_clock_pins {
     lassign $item iterm root
     set pin_name [[$iterm getMTerm] getName]
     if {![dict exists $block_insertion $pin_name]} continue
-    puts [format "clock tree: %s/%s arrival with its insertion %.1f ps" \
-        [[$iterm getInst] getName] $pin_name [pin_arrival $iterm $block_insertion]]
+    set arrival [pin_arrival $iterm]
+    puts [format "clock tree: %s/%s arrival %.1f ps, with its insertion %.1f ps" \
+        [[$iterm getInst] getName] $pin_name $arrival [expr {$arrival + [dict get $block_insertion $pin_name]}]]
 }
 foreach clock {core_clk ring_clk} {
     set arrivals [lsort -real [lmap pin [clock_sinks $clock] {get_property $pin arrival_max_rise}]]

@@ -38,6 +38,7 @@ birzai_elm_route_2  GDS           -22.6    -39.7    -14.3    0         0        
 birzai_elm_probe_2  global route  +12.4    0.0      +11.8    0         not run  92,836 um2  0e59407 +
 elm_slice_route_4   GDS           +12.5    0.0      +4.4     0         0        6,623 um2   0e59407
 birzai_elm_route_3  GDS           -13.1    -26.9    -2.9     0         0        92,854 um2  0e59407
+birzai_elm_cts_2    global route  +12.1    0.0      +7.1     0         not run  92,705 um2  2c787c8 +
 ==================  ============  =======  =======  =======  ========  =======  ==========  =========
 
 WNS is the worst setup slack in ps, positive where the period is met, and
@@ -65,7 +66,9 @@ stage and the shift stage with the func repair on the placed top of
 ``birzai_elm_route_2`` and its slice views, so its figures are estimates.
 ``elm_slice_route_4`` and ``birzai_elm_route_3`` are the first builds from
 a clean checkout with ``make``, and their figures are the extracted timing
-of their final databases.
+of their final databases. ``birzai_elm_cts_2`` runs the top's tree stage
+and global route again on the placed top of ``birzai_elm_route_3``, and
+its figures are those of the global route.
 
 2 Records
 =========
@@ -116,6 +119,9 @@ Record                      Decision
 ``birzai_elm_route_3.rst``  top on the closed slice, drain path left,
                             paired clock pins, hold across the slice trees
 ``signoff_3.rst``           slice signed off, top open on setup and slew
+``birzai_elm_cts_2.rst``    chain step per clock, slices on trunk taps,
+                            late leaves moved, slow tree nets split, ring
+                            pins 2 to 31 ps after core pins
 ==========================  ================================================
 
 3 Pictures
