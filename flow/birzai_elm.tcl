@@ -90,7 +90,7 @@ set clock_tap_names        {^(clkbuf|delaybuf|wire)}
 # Leaf nets route partly on M2 to M4, where the estimate takes clock-layer
 # wire. Split at 50 ps on estimates, ten register clock pins still reached
 # 60.1 to 70.8 ps at global route (record birzai_elm_cts_2), so the limit
-# is 50 x 60 / 70.8, rounded down.
+# is set a little below 50 x 60 / 70.8 = 42 ps.
 set clock_net_slew         40
 # The first tree spread the spine's registers from 218 to 513 ps, so early
 # leaves are delayed to the latest twentieth (clock_tree.tcl). The small
