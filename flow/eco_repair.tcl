@@ -36,6 +36,52 @@ if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
 }
 
 # ============================================================================
+# Flavour swap
+# ============================================================================
+
+# The driver of a pin over its slew or capacitance limit takes the SLVT
+# flavour of its cell, which has the same footprint and pins, so the wires
+# stand as routed. The swapped database replaces the routed one if it is
+# no worse, and the repair below starts from it.
+proc limit_pins {} {
+    utl::teeStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    return [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} [utl::teeStringEnd]]
+}
+set swapped 0
+foreach {line name} [limit_pins] {
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "output"} {
+        set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    foreach driver $pin {
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {![regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} faster]} continue
+        if {[[ord::get_db] findMaster $faster] eq "NULL"} continue
+        replace_cell [get_full_name $cell] $faster
+        incr swapped
+    }
+}
+if {$swapped} {
+    set swap_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set swap_hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set swap_electrical [llength [limit_pins]]
+    set swap_electrical [expr {$swap_electrical / 2}]
+    puts [format "eco: %d drivers swapped to SLVT, setup %.1f ps, hold %.1f ps, %d slew or capacitance misses" \
+        $swapped $swap_setup $swap_hold $swap_electrical]
+    if {$swap_electrical < $electrical && $swap_setup >= min($setup_slack, 0.0) - 1.0
+        && $swap_hold >= min($hold_slack, 0.0) - 1.0} {
+        write_db $out/5_3_eco.odb
+        puts "eco: swapped database kept"
+        lassign [list $swap_setup $swap_hold $swap_electrical] setup_slack hold_slack electrical
+        if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
+            exit
+        }
+    }
+}
+
+# ============================================================================
 # Repair
 # ============================================================================
 
@@ -49,7 +95,7 @@ foreach inst [$block getInsts] {
 # The incremental router stopped the top's global route stage (GRT-0228),
 # so a failure here keeps the routed database rather than stopping the flow.
 proc abandon {message} {
-    puts "eco: repair abandoned ($message), routed database kept"
+    puts "eco: repair abandoned ($message), database before it kept"
     exit
 }
 if {[catch {global_route -start_incremental} message]} {
@@ -202,7 +248,7 @@ puts [format "eco: repaired setup %.1f ps, hold %.1f ps, %d slew or capacitance 
 # hold got worse. On the top, hold buffers at the south update pins were
 # legalized far from them and took setup from -22.6 to -387.5 ps.
 if {$repaired_setup < min($setup_slack, 0.0) - 1.0 || $repaired_hold < min($hold_slack, 0.0) - 1.0} {
-    puts "eco: repair rejected, routed database kept"
+    puts "eco: repair rejected, database before it kept"
 } else {
     file rename -force $out/5_3_eco_repaired.odb $out/5_3_eco.odb
     puts "eco: repaired database kept"
