@@ -105,20 +105,26 @@ if {[catch {global_route -start_incremental} message]} {
 # The timing here is extracted, as at sign-off, so the repair aims only a
 # few picoseconds above zero, and a side that is met is left alone. With
 # the stage margins, the top's hold repair buffered 350 endpoints that met.
+# The resizer can stop on a net whose global route it cannot rebuild
+# (RSZ-0074 on the slice), which abandons the repair.
 set eco_margin 3
-repair_electrical 0
-if {$setup_slack < $eco_margin} {
-    repair_timing -setup -setup_margin $eco_margin -max_utilization 85
-}
-if {$hold_slack < 0} {
-    set guarded [ram_input_nets $block $ram_masters]
-    if {[llength $guarded]} {
-        set_dont_touch [get_nets $guarded]
+if {[catch {
+    repair_electrical 0
+    if {$setup_slack < $eco_margin} {
+        repair_timing -setup -setup_margin $eco_margin -max_utilization 85
     }
-    repair_timing -hold -hold_margin $eco_margin -max_utilization 85
-    if {[llength $guarded]} {
-        unset_dont_touch [get_nets $guarded]
+    if {$hold_slack < 0} {
+        set guarded [ram_input_nets $block $ram_masters]
+        if {[llength $guarded]} {
+            set_dont_touch [get_nets $guarded]
+        }
+        repair_timing -hold -hold_margin $eco_margin -max_utilization 85
+        if {[llength $guarded]} {
+            unset_dont_touch [get_nets $guarded]
+        }
     }
+} message]} {
+    abandon $message
 }
 
 # Only new and resized cells move in legalization.
