@@ -39,6 +39,7 @@ birzai_elm_probe_2  global route  +12.4    0.0      +11.8    0         not run  
 elm_slice_route_4   GDS           +12.5    0.0      +4.4     0         0        6,623 um2   0e59407
 birzai_elm_route_3  GDS           -13.1    -26.9    -2.9     0         0        92,854 um2  0e59407
 birzai_elm_cts_2    global route  +12.1    0.0      +7.1     0         not run  92,705 um2  2c787c8 +
+elm_slice_route_5   GDS           -3.1     -18.4    +6.3     0         0        6,711 um2   b05b52c
 ==================  ============  =======  =======  =======  ========  =======  ==========  =========
 
 WNS is the worst setup slack in ps, positive where the period is met, and
@@ -68,7 +69,11 @@ stage and the shift stage with the func repair on the placed top of
 a clean checkout with ``make``, and their figures are the extracted timing
 of their final databases. ``birzai_elm_cts_2`` runs the top's tree stage
 and global route again on the placed top of ``birzai_elm_route_3``, and
-its figures are those of the global route.
+its figures are those of the global route. ``elm_slice_route_5`` is built
+from the shift stage of ``elm_slice_route_4`` with the flow of the commits
+up to b05b52c, and its tree stage sum still holds the earlier tree script
+(see its record); its figures are the flow's extracted timing of its final
+database, which sign-off reads at +0.5 ps setup.
 
 2 Records
 =========
@@ -122,6 +127,9 @@ Record                      Decision
 ``birzai_elm_cts_2.rst``    chain step per clock, slices on trunk taps,
                             late leaves moved, slow tree nets split, ring
                             pins 2 to 31 ps after core pins
+``elm_slice_route_5.rst``   hold margin between the slice's trees for the
+                            top's spread, ECO swaps slew drivers to SLVT
+                            (SIGNOFF PASS at +0.5 ps)
 ==========================  ================================================
 
 3 Pictures

@@ -18,16 +18,16 @@ birzai_elm,wire_length_um,613080
 elm_slice,bench_lookup_latency,10
 elm_slice,bench_lookups_per_cycle,8
 elm_slice,bench_released_grants,0
-elm_slice,cell_area_um2,3621.76
+elm_slice,cell_area_um2,3709.84
 elm_slice,core_area_um2,10412.3
 elm_slice,die_area_um2,10859.6
 elm_slice,excepted_endpoints,334
 elm_slice,exceptions,14
-elm_slice,hold_slack_ns,0.006673
+elm_slice,hold_slack_ns,0.008365
 elm_slice,max_delays_ns,0.943
 elm_slice,period_ns,0.943
-elm_slice,power_mw,28.1785
-elm_slice,setup_slack_ns,0.012868
+elm_slice,power_mw,28.1939
+elm_slice,setup_slack_ns,0.000466
 elm_slice,synth_cells,16896
 elm_slice,timed_endpoints,14852
-elm_slice,wire_length_um,194500
+elm_slice,wire_length_um,199628
