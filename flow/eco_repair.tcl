@@ -173,14 +173,17 @@ if {[catch {global_route -end_incremental -allow_congestion} message]} {
 
 # The router can still stop on nets that were not touched (pins not
 # visited, a connectivity break, a pin without an access point). Those
-# nets lose their wires too and the route is run again, twice at most.
-# The routed database stands if the route never ends clean.
+# nets lose their wires too and the route is run again, once. On the slice
+# a third attempt found another such pin and a fourth started from 1,105
+# markers and stood near 980 after three passes, so the route is also cut
+# at ten passes. The database before the repair stands if the route never
+# ends clean.
 set log_file build/$design/logs/5_3_eco_repair.log
 for {set attempt 1} {1} {incr attempt} {
     set log_start [expr {[file exists $log_file] ? [file size $log_file] : 0}]
     utl::teeStringBegin
     set failed [catch {
-        detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+        detailed_route -output_drc $out/reports/5_3_eco_drc.rpt -droute_end_iter 10 -verbose 1
     } message]
     set log [utl::teeStringEnd]
     if {[file exists $log_file]} {
@@ -215,7 +218,7 @@ for {set attempt 1} {1} {incr attempt} {
         }
     }
     puts "eco: detailed route attempt $attempt stopped ($message), [dict size $broken] nets named"
-    if {$attempt == 3 || ![dict size $broken]} {
+    if {$attempt == 2 || ![dict size $broken]} {
         abandon "detailed route stopped $attempt times"
     }
     foreach name [dict keys $broken] {
