@@ -174,9 +174,9 @@ if {[catch {global_route -end_incremental -allow_congestion} message]} {
 # The router can still stop on nets that were not touched (pins not
 # visited, a connectivity break, a pin without an access point). Those
 # nets lose their wires too and the route is run again, once. On the slice
-# a third attempt found another such pin and a fourth started from 1,105
-# markers and stood near 980 after three passes, so the route is also cut
-# at ten passes. The database before the repair stands if the route never
+# the second attempt stopped on another such pin, and a third started from
+# 1,105 markers and stood near 980 after three passes, so the route is also
+# cut at ten passes. The database before the repair stands if the route never
 # ends clean.
 set log_file build/$design/logs/5_3_eco_repair.log
 for {set attempt 1} {1} {incr attempt} {
