@@ -1,0 +1,75 @@
+.. ============================================================================
+.. birzai_elm_route_4.rst : top with the drain read retimed and new trees
+.. ============================================================================
+
+======================================================
+birzai_elm route 4: drain read retimed, trees rebuilt
+======================================================
+
+1 Result
+========
+
+The top was built with ``make`` from synthesis to GDS on the slice of
+``elm_slice_route_5``, with the drain unit's counter read taken a cycle
+earlier (commit 5cf15fc), the tree changes of ``birzai_elm_cts_2`` with a
+split limit of 40 ps (commits 1d47e66 to 3c6e3dd), and the ECO of commits
+12c5bfd to its comment fix. RESULT
+
+2 Changes and their effect
+==========================
+
+**Drain counter read.** The last top missed setup by 13.1 ps from
+``u_drain.counter_clean[8]_reg`` to ``u_drain.apply_value[28]_reg``: the
+32-way read of the counter file, its patch with the stored results and
+the patch with the results of the same edge, about 900 ps of logic and
+wire in one cycle. The read is now registered a cycle earlier, from the
+completion group's index and from the grant generation, and is patched
+with the results stored at the last edge (new ``retire_*`` registers) as
+well as with those stored since and those of the same edge. The cycle
+behaviour is unchanged: all 12 bench runs pass on the RTL, and a mutant
+that drops the patch from the last edge fails ``contention`` and
+``fill``. Synthesis gives 19,774 cells, 649 more than before. The drain
+paths left the worst lists: at global route the worst path is an input
+port (+2.9 ps), where the last build had the drain path there.
+
+**Trees.** With the changes of ``birzai_elm_cts_2`` the tree stage hung
+the 4,278 core and 208 ring sinks between 276.0 and 498.4 ps (mean 482.7
+ps) and between 294.6 and 494.5 ps (mean 480.4 ps), against 752.6 ps of
+insertion before. The split step split 55 nets over 40 ps on estimates.
+Each slice's ring pin arrives 5.7 to 20.6 ps after its core pin.
+
+**Slice views.** The top's synthesis read the slice's views as they were
+written before the slice's ECO swapped two drivers to SLVT. The top was
+then built with ``make -o`` on those views, and its sign-off reads the
+views of the final slice, whose Liberty models differ from them. The LEF
+is the same.
+
+3 Figures
+=========
+
+The following table gives the top at each stage. Setup is at SS and hold
+at FF, on estimated wires up to the tree, on global routes after it, and
+extracted from the route on.
+
+==============  =========  ==========  ==========  ==========
+Stage           Setup WNS  Setup TNS   Hold WNS    Area (um2)
+==============  =========  ==========  ==========  ==========
+placement       +39.4      0.0         not timed   92,790
+tree            -43.6      -590.5      +10.9       not read
+global route    +2.9       0.0         +2.3        92,882
+func repair     +15.7      0.0         +10.0       92,915
+ROUTED
+==============  =========  ==========  ==========  ==========
+
+The func repair on the final routes left seven clock pins over the 90 ps
+slew limit, the worst the first repeater of a tap chain
+(``clkbuf_tap_14_6/A``, 133.3 ps) and the outputs of the response clock
+gate of the update dispatcher, whose ICGx1 drives its tree buffer and the
+two copies that the split step gave it (113.9 ps).
+
+SIGNOFF
+
+4 Open
+======
+
+OPEN
