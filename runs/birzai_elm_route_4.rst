@@ -13,7 +13,8 @@ The top was built with ``make`` from synthesis to GDS on the slice of
 ``elm_slice_route_5``, with the drain unit's counter read taken a cycle
 earlier (commit 5cf15fc), the tree changes of ``birzai_elm_cts_2`` with a
 split limit of 40 ps (commits 1d47e66 to 3c6e3dd), and the ECO of commits
-12c5bfd to its comment fix. RESULT
+12c5bfd to its comment fix. The route, the ECO, the final stage and the
+sign-off of this build had not ended when this record was written.
 
 2 Changes and their effect
 ==========================
@@ -58,7 +59,6 @@ placement       +39.4      0.0         not timed   92,790
 tree            -43.6      -590.5      +10.9       not read
 global route    +2.9       0.0         +2.3        92,882
 func repair     +15.7      0.0         +10.0       92,915
-ROUTED
 ==============  =========  ==========  ==========  ==========
 
 The func repair on the final routes left seven clock pins over the 90 ps
@@ -67,9 +67,8 @@ slew limit, the worst the first repeater of a tap chain
 gate of the update dispatcher, whose ICGx1 drives its tree buffer and the
 two copies that the split step gave it (113.9 ps).
 
-SIGNOFF
-
 4 Open
 ======
 
-OPEN
+- The routed, extracted and signed-off figures of this build.
+- Flat timing and the own clock checks on it.
