@@ -92,7 +92,7 @@ are in `signoff/pending`.
 | `make signoff` from a clean checkout | its steps were run one at a time in a clean checkout of 0e59407, with the slice's sign-off beside the top's build, not as one command; the slice of `elm_slice_route_5` was built from that build's shift stage, and its tree stage sum holds the earlier tree script, so a plain `make` builds it again from the tree |
 | Release 1.0 | not made, because the top is not closed |
 | Message model run time | 243 s to 256 s against the 300 s bound, on 4 threads |
-| CI time | about 21 minutes on a fresh clone of 06ac9f6 (passed), and 25 minutes on bb90b8c; not yet run on the commits with the retimed drain read |
+| CI time | about 16 minutes on a fresh clone of f9477d7 (passed), which has the retimed drain read, beside the top's detailed route; later commits change only records and the README |
 | Repeats | the eight slice instances of the top RTL are written out by hand, the reset guard of the assertions is repeated in each of six modules, the shift-mode hold step and the func repair rounds repeat the global route stage's guarded repair and its session set-up, and the shift stage's walk from a clock pin to its port repeats the scan step's (whose depth is bounded for the placed design), so `duplicates` lists them |
 
 The project's own checks (`make own-checks`, each seen to fail on a bad
