@@ -13,8 +13,11 @@ The top was built with ``make`` from synthesis to GDS on the slice of
 ``elm_slice_route_5``, with the drain unit's counter read taken a cycle
 earlier (commit 5cf15fc), the tree changes of ``birzai_elm_cts_2`` with a
 split limit of 40 ps (commits 1d47e66 to 3c6e3dd), and the ECO of commits
-12c5bfd to its comment fix. The route, the ECO, the final stage and the
-sign-off of this build had not ended when this record was written.
+12c5bfd to its comment fix. The routed top meets setup (+2.4 ps at SS)
+and hold (+3.6 ps at FF) on its extracted wires, with 57 lines of slew
+misses in the report over both corners. The ECO swapped 18 drivers to
+SLVT, which left 18 and kept hold at +2.3 ps, and its routed repair was
+stopped by hand (section 3). TOPSIGNOFF
 
 2 Changes and their effect
 ==========================
@@ -39,11 +42,34 @@ ps) and between 294.6 and 494.5 ps (mean 480.4 ps), against 752.6 ps of
 insertion before. The split step split 55 nets over 40 ps on estimates.
 Each slice's ring pin arrives 5.7 to 20.6 ps after its core pin.
 
+**ECO.** The swap step kept its database:
+
+.. code-block:: text
+
+   eco: routed setup 2.4 ps, hold 3.6 ps, 57 slew or capacitance misses
+   eco: 18 drivers swapped to SLVT, setup 2.4 ps, hold 2.3 ps, 18 slew or capacitance misses
+   eco: swapped database kept
+
+The routed repair then inserted 8 slew buffers and swapped one cell, and
+rerouted 10 nets. Its detailed route started from 598 markers after its
+first pass, at about 8 minutes a pass on the top, and it was stopped by
+hand in its second pass to leave time for sign-off, so ``5_3_eco.odb`` is
+the swapped database. The pins left over the limit are the outputs of the
+update dispatcher's response clock gate (108.7 ps), whose ICGx1 drives
+its tree buffer and two split copies, and logic pins up to 109.4 ps
+(``place40664/A``) and 104.7 ps (``ring_out_data[0]_reg/D``).
+
 **Slice views.** The top's synthesis read the slice's views as they were
 written before the slice's ECO swapped two drivers to SLVT. The top was
 then built with ``make -o`` on those views, and its sign-off reads the
 views of the final slice, whose Liberty models differ from them. The LEF
-is the same.
+is the same. The stage sums of the top hash the slice's views, so a
+``make`` of the final stage after the ECO ran the top's synthesis again
+(19,774 cells, as before) and its floorplan, and was stopped in the grid
+stage. Those two outputs were replaced; every later database is the
+build's. The final stage and the GDS were then run with their stage
+scripts by hand, and a plain ``make`` builds the top again from its
+synthesis.
 
 3 Figures
 =========
@@ -59,6 +85,8 @@ placement       +39.4      0.0         not timed   92,790
 tree            -43.6      -590.5      +10.9       not read
 global route    +2.9       0.0         +2.3        92,882
 func repair     +15.7      0.0         +10.0       92,915
+routed          +2.4       0.0         +3.6        92,915
+ECO swap        +2.4       0.0         +2.3        92,915
 ==============  =========  ==========  ==========  ==========
 
 The func repair on the final routes left seven clock pins over the 90 ps
