@@ -40,6 +40,7 @@ elm_slice_route_4   GDS           +12.5    0.0      +4.4     0         0        
 birzai_elm_route_3  GDS           -13.1    -26.9    -2.9     0         0        92,854 um2  0e59407
 birzai_elm_cts_2    global route  +12.1    0.0      +7.1     0         not run  92,705 um2  2c787c8 +
 elm_slice_route_5   GDS           -3.1     -18.4    +6.3     0         0        6,711 um2   b05b52c
+birzai_elm_route_4  GDS           +2.4     0.0      +2.3     0         0        92,915 um2  12c5bfd
 ==================  ============  =======  =======  =======  ========  =======  ==========  =========
 
 WNS is the worst setup slack in ps, positive where the period is met, and
@@ -73,7 +74,10 @@ its figures are those of the global route. ``elm_slice_route_5`` is built
 from the shift stage of ``elm_slice_route_4`` with the flow of the commits
 up to b05b52c, and its tree stage sum still holds the earlier tree script
 (see its record); its figures are the flow's extracted timing of its final
-database, which sign-off reads at +0.5 ps setup.
+database, which sign-off reads at +0.5 ps setup. ``birzai_elm_route_4`` is
+built on that slice with the flow up to commit 12c5bfd and its ECO fixes,
+and its final stage and GDS were run by hand (see its record); its
+figures are those of its final database.
 
 2 Records
 =========
@@ -130,6 +134,8 @@ Record                      Decision
 ``elm_slice_route_5.rst``   hold margin between the slice's trees for the
                             top's spread, ECO swaps slew drivers to SLVT
                             (SIGNOFF PASS at +0.5 ps)
+``birzai_elm_route_4.rst``  drain read retimed, new trees, top meets setup
+                            and hold, slew pins and one port register open
 ==========================  ================================================
 
 3 Pictures

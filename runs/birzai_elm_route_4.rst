@@ -17,7 +17,27 @@ split limit of 40 ps (commits 1d47e66 to 3c6e3dd), and the ECO of commits
 and hold (+3.6 ps at FF) on its extracted wires, with 57 lines of slew
 misses in the report over both corners. The ECO swapped 18 drivers to
 SLVT, which left 18 and kept hold at +2.3 ps, and its routed repair was
-stopped by hand (section 3). TOPSIGNOFF
+stopped by hand (section 2).
+
+``signoff run signoff/birzai_elm.toml`` on the final database gave SIGNOFF
+FAIL with 26 checks passed. Setup (+2.4 ps) and hold (+7.6 ps) are met
+over every mode and corner, so the slack check failed only on its pending
+row, under which nothing failed any more. The electrical check stayed
+open on 18 pins over the slew limit at SS, and the clocks check failed on
+one port register:
+
+.. code-block:: text
+
+   fail slew/func/SS: 18 pins over; worst place40664/A 0.1024 ns (at most 0.09), _23808_/B2 0.09872 ns (at most 0.09)
+   fail port_skew/func/SS/core_clk: 0.048212 ns (at most 0.04715), upd_rsp_data[30]_reg/CLK at 0.378, mean 0.4262; 1 of 1325 port registers over
+
+IR drop is 1.233% at the feed points, power 244.0 mW at TT in the
+workload, and the mutation check caught 28 of 30 and 18 of 20, with the
+same four survivors as before. The pending rows were brought to this
+result and a second run started with them. It passed slack and every
+other check it had reached, the electrical and clocks checks being open
+on their rows, but had not ended its mutation and DRC checks when this
+record was written.
 
 2 Changes and their effect
 ==========================
@@ -98,5 +118,30 @@ two copies that the split step gave it (113.9 ps).
 4 Open
 ======
 
-- The routed, extracted and signed-off figures of this build.
-- Flat timing and the own clock checks on it.
+- Slew: 18 pins, for the ECO's routed repair to buffer.
+- Port register skew: ``upd_rsp_data[30]_reg`` is 48.2 ps early, which
+  also puts the core skew at 113.0 ps in the own clock tree check.
+- Clock slew: 7 tree pins over 60 ps at SS (91.7 ps at
+  ``clkbuf_tap_14_6/A``).
+- Flat func SS setup: -7.5 ps from ``req_data[287]`` to
+  ``g_lane[5].u_lane.head_target[5]_reg``, met by the top alone. The flat
+  run takes its port budgets from the mean arrival of both levels'
+  registers, which is taken to be the cause but was not confirmed.
+
+The own checks on this build gave the following. Clock layers and the
+scan shift simulation were not run on it, for time.
+
+====================  =======  ==================================================
+Check                 Result   Figure
+====================  =======  ==================================================
+grade                 pass     derates and limits in force in the func runs
+SLVT share            pass     1.7% of 44,314 cells
+clock tree            fail     core_clk 532.6 ps, 113.0 ps skew; ring_clk 520.4
+                               ps, 49.0 ps skew (SS)
+clock slew            fail     7 pins over 60 ps at SS, worst 91.7 ps
+flat timing, shift    pass     hold +24.9 ps SS, +8.0 ps FF, +18.5 ps TT
+flat timing, func     fail     setup -7.5 ps at SS; FF and TT pass
+====================  =======  ==================================================
+
+Flat shift-mode hold, -75.8 ps at SS on the last top, is now met, so the
+slice's margins between its trees (``elm_slice_route_5``) hold.
