@@ -34,10 +34,8 @@ one port register:
 IR drop is 1.233% at the feed points, power 244.0 mW at TT in the
 workload, and the mutation check caught 28 of 30 and 18 of 20, with the
 same four survivors as before. The pending rows were brought to this
-result and a second run started with them. It passed slack and every
-other check it had reached, the electrical and clocks checks being open
-on their rows, but had not ended its mutation and DRC checks when this
-record was written.
+result, and a second run with them gave SIGNOFF OPEN with 27 checks
+passed, the clocks and electrical checks open on their rows.
 
 2 Changes and their effect
 ==========================

@@ -37,9 +37,8 @@ over every mode and corner. `signoff run` gave SIGNOFF FAIL with 26
 checks passed: 18 pins over the slew limit (open), one port register
 clocked 48.2 ps before the mean against 47.15 ps, and the slack row of
 the pending list, under which nothing failed any more. Both rows were
-brought to this result. A second run with them had not reached its
-mutation and DRC checks when this was written, and had failed no check
-outside those rows. Every miss stands in `signoff/pending`. The runs are listed in
+brought to this result, and a second run with them gave SIGNOFF OPEN
+with 27 checks passed and only clocks and electrical open. Every miss stands in `signoff/pending`. The runs are listed in
 `runs/README.rst`.
 
 **RTL freeze.** The RTL was frozen at commit 67fe7ad. Two changes came
