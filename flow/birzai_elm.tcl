@@ -92,6 +92,9 @@ set clock_tap_names        {^(clkbuf|delaybuf|wire)}
 # 60.1 to 70.8 ps at global route (record birzai_elm_cts_2), so the limit
 # is set a little below 50 x 60 / 70.8 = 42 ps.
 set clock_net_slew         40
+# The clock gates that synthesis maps to ICGx1 are sized up where their
+# output nets are over that limit (clock_tree.tcl).
+set clock_gate_masters     {ICGx2 ICGx3 ICGx4 ICGx5}
 # The first tree spread the spine's registers from 218 to 513 ps, so early
 # leaves are delayed to the latest twentieth (clock_tree.tcl). The small
 # repeaters of the tree builder's repair took the far slices' taps to
@@ -115,6 +118,12 @@ set hold_margin            12
 # ============================================================================
 
 set route_adjustments  {M2 0.10 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
+# Detailed routing made 18 data nets slower than their global routes, by up
+# to 1.51 times (place40664/A: 67.8 ps on the global route, 102.4 ps routed
+# with the driver swapped to SLVT, record birzai_elm_route_4). The func
+# repair on the final global routes therefore counts misses against 72 ps,
+# and its 20% margin repairs to 57.6 ps, which 1.51 times keeps under 90.
+set route_slew_limit   72
 # With 5 iterations a round the placed top kept 484 overflowed tiles: five
 # nets from the south pins to the spine crossed a slice on M7. With 40 the
 # router took them round through the centre channel and ended in 70 s

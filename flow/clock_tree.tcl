@@ -242,6 +242,41 @@ if {[info exists clock_net_slew]} {
 }
 
 # ============================================================================
+# Clock gates sized
+# ============================================================================
+
+# A level can list stronger clock gates (clock_gate_masters, weakest first,
+# without the flavour). A gate whose output net is over clock_net_slew on
+# placement estimates takes the weakest of them that brings it under, or
+# the strongest, in its own flavour. On the top the update dispatcher's
+# response gate, an ICGx1, drove its tree buffer and two split copies at
+# 108 ps on estimates and 76 ps routed, and that error put its registers
+# about 35 ps earlier against the rest of the tree after routing than on
+# the estimates that the leaves were evened out on (record
+# birzai_elm_route_4).
+if {[info exists clock_gate_masters] && [info exists clock_net_slew]} {
+    foreach inst [$block getInsts] {
+        set from [[$inst getMaster] getName]
+        if {![regexp {^ICG.*(_ASAP7_75t_[A-Z]+)$} $from -> flavour]} continue
+        set output [$inst findITerm GCLK]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set net [$output getNet]
+        set before [worst_load_slew $net]
+        if {$before <= $clock_net_slew} continue
+        set after $before
+        foreach base $clock_gate_masters {
+            if {[[ord::get_db] findMaster $base$flavour] eq "NULL"} continue
+            replace_cell [$inst getName] $base$flavour
+            estimate_parasitics -placement
+            set after [worst_load_slew $net]
+            if {$after <= $clock_net_slew} break
+        }
+        puts [format "clock tree: %s from %s at %.1f ps to %s at %.1f ps" \
+            [$inst getName] $from $before [[$inst getMaster] getName] $after]
+    }
+}
+
+# ============================================================================
 # Macro clock pins on the register tree
 # ============================================================================
 
@@ -436,6 +471,35 @@ foreach item $macro_clock_pins {
 }
 global_connect
 detailed_placement
+
+# A tap's repeater that lands on a slice is legalized off its path: on the
+# top that left 100.3 um between clkbuf_tap_14_5 and clkbuf_tap_14_6, and
+# 91.7 ps at the second at sign-off (record birzai_elm_route_4). A repeater
+# that drives more than 1.3 spacings after legalization takes the root
+# buffer's master. A repeater put in the gap instead added its delay to the
+# far slice's chain, the latest of the tree, and took the slice's core pin
+# from 309.8 to 327.8 ps.
+if {[info exists clock_tap_spacing]} {
+    set strong [[ord::get_db] findMaster $clock_root_buffer]
+    set widened 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^clkbuf_tap_\d+_\d+$} [$inst getName]]} continue
+        lassign [$inst getLocation] from_x from_y
+        foreach load [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$load isOutputSignal]} continue
+            lassign [$load getAvgXY] found to_x to_y
+            set length [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double($dbu)}]
+            if {$length <= 1.3 * $clock_tap_spacing} continue
+            $inst swapMaster $strong
+            puts [format "clock tree: %s drives %s %.1f um away, now %s" \
+                [$inst getName] [[$load getInst] getName] $length [$strong getName]]
+            incr widened
+        }
+    }
+    if {$widened} {
+        detailed_placement
+    }
+}
 estimate_parasitics -placement
 repair_clock_nets
 

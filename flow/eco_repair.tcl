@@ -105,12 +105,13 @@ if {[catch {global_route -start_incremental} message]} {
 # The timing here is extracted, as at sign-off, so the repair aims only a
 # few picoseconds above zero, and a side that is met is left alone. With
 # the stage margins, the top's hold repair buffered 350 endpoints that met.
+# A setup or hold repair starts only where that side is missed.
 # The resizer can stop on a net whose global route it cannot rebuild
 # (RSZ-0074 on the slice), which abandons the repair.
 set eco_margin 3
 if {[catch {
     repair_electrical 0
-    if {$setup_slack < $eco_margin} {
+    if {$setup_slack < 0} {
         repair_timing -setup -setup_margin $eco_margin -max_utilization 85
     }
     if {$hold_slack < 0} {

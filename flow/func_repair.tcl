@@ -25,6 +25,13 @@ if {![info exists incremental_repair]} {
 }
 set guarded [ram_input_nets $block $ram_masters]
 
+# A level can repair data slew on these routes against a limit below the
+# grade's (route_slew_limit, ps), for nets that detailed routing makes
+# slower than their global routes.
+if {[info exists route_slew_limit]} {
+    set_max_transition $route_slew_limit [current_design]
+}
+
 # The design is routed again from the shift stage's placement, and these
 # routes, repaired below, become the detailed router's guides.
 global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose
