@@ -599,27 +599,29 @@ The outlines were sized from the planned cell counts and fixed at RTL
 freeze. The slice is 113.94 x 95.31 um (10,860 um2) and the top 503.77 x
 287.82 um (144,995 um2), and the floorplan scripts hold both as fixed
 sizes. The following table gives the planned size beside the size of the
-frozen RTL at synthesis, standard cells only, in runs ``elm_slice_route_3``
-and ``birzai_elm_route_2``. The top's count moves by about 0.5% with the
-slice's timing views, which its synthesis reads.
+RTL at synthesis, standard cells only, in runs ``elm_slice_route_5`` and
+``birzai_elm_route_5``. The top's count includes the drain unit's retimed
+counter read, the one RTL change after freeze that adds cells, and moves
+by about 0.5% with the slice's timing views, which its synthesis reads.
 
 ==================  =======  ===========  ================  ======================================
 Level               Planned  Synthesized  RAMs              Contents
 ==================  =======  ===========  ================  ======================================
 ``elm_slice``       21,000   16,899       1 node, 2 record  2,142 key flops at fanout 8
-``birzai_elm`` own  16,000   19,125       none              lanes, allocator, spine, merge, drain,
+``birzai_elm`` own  16,000   19,774       none              lanes, allocator, spine, merge, drain,
                                                             update dispatch, ring head
-all levels          184,000  154,317      24                8 x slice + top
+all levels          184,000  154,966      24                8 x slice + top
 ==================  =======  ===========  ================  ======================================
 
 The top's own count is over the plan because of its registers. The
-following table splits its 4,322 registers by unit, from their names in the
-synthesized netlist. The other 14,803 cells are logic and buffers.
+following table splits its 4,470 registers by unit, from their names in the
+synthesized netlist. The other 15,304 cells are logic and buffers. The
+retimed counter read added 148 registers to the drain unit.
 
 =================================  =========
 Unit                               Registers
 =================================  =========
-drain, credits and generation      1,487
+drain, credits and generation      1,635
 request lanes                      936
 spine pipelines (lookup, result)   576
 allocator                          488

@@ -41,6 +41,9 @@ birzai_elm_route_3  GDS           -13.1    -26.9    -2.9     0         0        
 birzai_elm_cts_2    global route  +12.1    0.0      +7.1     0         not run  92,705 um2  2c787c8 +
 elm_slice_route_5   GDS           -3.1     -18.4    +6.3     0         0        6,711 um2   b05b52c
 birzai_elm_route_4  GDS           +2.4     0.0      +2.3     0         0        92,915 um2  12c5bfd
+elm_slice_clean_1   GDS           -3.1     -18.4    +6.3     0         0        6,711 um2   5d29ba4
+elm_slice_drt_1     route trial   +22.1    0.0      +12.0    0         0        not kept    5d29ba4 +
+birzai_elm_route_5  GDS           +1.9     0.0      +3.0     0         0        93,233 um2  5d29ba4
 ==================  ============  =======  =======  =======  ========  =======  ==========  =========
 
 WNS is the worst setup slack in ps, positive where the period is met, and
@@ -136,6 +139,12 @@ Record                      Decision
                             (SIGNOFF PASS at +0.5 ps)
 ``birzai_elm_route_4.rst``  drain read retimed, new trees, top meets setup
                             and hold, slew pins and one port register open
+``elm_slice_clean_1.rst``   slice built by make from a clean checkout,
+                            equal to route 5, SIGNOFF PASS
+``elm_slice_drt_1.rst``     detailed route time, M2 load not seen by the
+                            global router, lower M2 and M3 load tried
+``birzai_elm_route_5.rst``  clock gates sized, slew repaired to 57.6 ps
+                            before routing, ECO repair routed clean
 ==========================  ================================================
 
 3 Pictures

@@ -27,19 +27,25 @@ the spine, and `runs/*_place.png` the placed levels.
 ## Status
 
 The slice `elm_slice` is **signed off** (SIGNOFF PASS, 28 checks, record
-`elm_slice_route_5`). It was built again from its shift stage with a hold
-margin between its two clock trees that the top needs in shift mode, and
-its ECO swapped two slew drivers to SLVT. Its setup margin at sign-off is
-+0.5 ps. The top `birzai_elm` is **not signed off**. It was rebuilt on this slice
-with the drain unit's counter read retimed and new clock trees (record
-`birzai_elm_route_4`), and now meets setup (+2.4 ps) and hold (+7.6 ps)
-over every mode and corner. `signoff run` gave SIGNOFF FAIL with 26
-checks passed: 18 pins over the slew limit (open), one port register
-clocked 48.2 ps before the mean against 47.15 ps, and the slack row of
-the pending list, under which nothing failed any more. Both rows were
-brought to this result, and a second run with them gave SIGNOFF OPEN
-with 27 checks passed and only clocks and electrical open. Every miss stands in `signoff/pending`. The runs are listed in
-`runs/README.rst`.
+`elm_slice_route_5`). It was built again by `make` alone from a clean
+checkout of commit 5d29ba4 (record `elm_slice_clean_1`), which gave the
+same database and views byte for byte and SIGNOFF PASS again. Its setup
+margin at sign-off is +0.5 ps.
+
+The top `birzai_elm` is **signed off** as well (SIGNOFF PASS, 29 checks,
+record `birzai_elm_route_5`). It was rebuilt by `make` from synthesis on that slice
+(record `birzai_elm_route_5`), with its clock gates sized up, long tap
+repeaters widened and data slew repaired to 57.6 ps before detailed
+routing. Its ECO repaired a 10.5 ps setup miss on the routed database and
+routed the repair clean. `signoff run` gave SIGNOFF FAIL with 28 checks
+passed and one failed: setup (+3.0 ps), hold (+6.3 ps), slew and the
+port registers' skew (20.3 ps against 47.15 ps) now pass, so the two
+pending rows of the top had nothing under them. A second run with those
+rows removed gave SIGNOFF PASS with 29 checks passed. The project's own
+checks still fail on the clock layers at both levels and, at the top, on
+three clock tree pins over 60 ps and on flat func setup at SS (-21.8 ps),
+so the closure is not complete and release 1.0 is not made. Every miss
+stands in `signoff/pending`. The runs are listed in `runs/README.rst`.
 
 **RTL freeze.** The RTL was frozen at commit 67fe7ad. Two changes came
 after it. Commit 0421834 holds every assertion until a reset has been
@@ -54,22 +60,22 @@ The following table gives the targets against the measured results.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lookups per cycle, eight lanes on eight slices | at least 8 | 8.000 | bench `workload`, `elm_slice_route_5`, `birzai_elm_route_4` |
+| Lookups per cycle, eight lanes on eight slices | at least 8 | 8.000 | bench `workload`, `elm_slice_clean_1`, `birzai_elm_route_5` |
 | Largest uncontended lookup latency | at most 13 cycles | 10 | every bench run |
 | Grants on released extents | 0 | 0 | every bench run |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | slice 28 / 17, top 28 / 18 | `elm_slice_route_5`, `birzai_elm_route_4` |
-| Line and branch coverage | 90% | slice 98.2% / 96.8%, top 98.9% / 97.9% | `elm_slice_route_5`, `birzai_elm_route_4` |
-| Slice cells, synthesis | about 21,000 (locked 42,000) | 16,896 | slice `elm_slice_route_5` |
-| Top's own cells, synthesis | about 16,000 (locked 32,000) | 19,766 | top `birzai_elm_route_4` |
-| Slice setup / hold, every mode and corner | 0 | +0.5 ps / +8.4 ps | slice `elm_slice_route_5` (commit b05b52c) |
-| Top setup / hold, every mode and corner | 0 | +2.4 ps / +7.6 ps | top `birzai_elm_route_4` (commit 12c5bfd and later) |
-| Slice insertion, skew at SS | 350 ps, 80 ps | 246.6 ps, 27.3 ps (core_clk) | own checks on `elm_slice_route_5` |
-| Top insertion, skew from the top root | 600 ps, 100 ps | 532.6 ps, 113.0 ps (core_clk, earliest `upd_rsp_data[30]_reg`), 520.4 ps, 49.0 ps (ring_clk) | own checks on `birzai_elm_route_4` |
-| Clock slew at every tree pin | 60 ps | slice 52.2 ps, top 7 pins over at SS (91.7 ps at `clkbuf_tap_14_6/A`) | own checks on `elm_slice_route_5`, `birzai_elm_route_4` |
-| SLVT share | at most 35% | 2.0% slice, 1.7% top | own checks on `elm_slice_route_5`, `birzai_elm_route_4` |
-| Static IR drop | 0.5% slice, 1.5% top | 0.392% slice, 1.233% top at its feed points | `elm_slice_route_5`, `birzai_elm_route_4` |
-| Power at the workload, TT | none set | slice 28.2 mW, top 244.0 mW | `elm_slice_route_5`, `birzai_elm_route_4` |
-| DRC, LVS, routing, antennas | clean | clean at both levels (DRC beyond the stock cells' markers) | `elm_slice_route_5`, `birzai_elm_route_4` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | slice 28 / 17, top 28 / 18 | `elm_slice_clean_1`, `birzai_elm_route_5` |
+| Line and branch coverage | 90% | slice 98.2% / 96.8%, top 98.9% / 97.9% | `elm_slice_clean_1`, `birzai_elm_route_5` |
+| Slice cells, synthesis | about 21,000 (locked 42,000) | 16,896 | slice `elm_slice_clean_1` |
+| Top's own cells, synthesis | about 16,000 (locked 32,000) | 19,766 | top `birzai_elm_route_5` |
+| Slice setup / hold, every mode and corner | 0 | +0.5 ps / +8.4 ps | slice `elm_slice_clean_1` (commit 5d29ba4) |
+| Top setup / hold, every mode and corner | 0 | +3.0 ps / +6.3 ps | top `birzai_elm_route_5` (commit 5d29ba4) |
+| Slice insertion, skew at SS | 350 ps, 80 ps | 246.6 ps, 27.3 ps (core_clk) | own checks on `elm_slice_clean_1` |
+| Top insertion, skew from the top root | 600 ps, 100 ps | 530.7 ps, 95.4 ps (core_clk), 515.3 ps, 44.9 ps (ring_clk) | own checks on `birzai_elm_route_5` |
+| Clock slew at every tree pin | 60 ps | slice 52.2 ps, top 3 pins over at SS (88.8 ps at `clkbuf_tap_14_6/A`) | own checks on `elm_slice_clean_1`, `birzai_elm_route_5` |
+| SLVT share | at most 35% | 2.0% slice, 2.8% top | own checks on `elm_slice_clean_1`, `birzai_elm_route_5` |
+| Static IR drop | 0.5% slice, 1.5% top | 0.392% slice, 1.248% top at its feed points | `elm_slice_clean_1`, `birzai_elm_route_5` |
+| Power at the workload, TT | none set | slice 28.2 mW, top 244.5 mW | `elm_slice_clean_1`, `birzai_elm_route_5` |
+| DRC, LVS, routing, antennas | clean | clean at both levels (DRC beyond the stock cells' markers) | `elm_slice_clean_1`, `birzai_elm_route_5` |
 
 Every timing figure that crosses a RAM rests on its typical-only view with
 a 10% derate, so it is an estimate.
@@ -81,34 +87,35 @@ are in `signoff/pending`.
 
 | Item | State |
 |---|---|
-| Top setup | closed: the drain unit's counter read was retimed by a cycle (commit 5cf15fc), where the last top missed by 13.1 ps, and the rebuilt top meets setup by 2.4 ps at sign-off |
-| Top slew | 18 pins over 90 ps at SS, worst 102.4 ps at `place40664/A`; the ECO swapped 18 drivers to SLVT first, and its routed repair, which buffers the rest, was stopped in its detailed route for time (about 8 minutes a pass on the top) |
-| Port register skew | `upd_rsp_data[30]_reg` is clocked 48.2 ps before the mean of the top's 1,325 port registers, against 47.15 ps; it is also the earliest core register, which puts the top's core skew at 113.0 ps against 100 ps; its leaf has not been traced yet |
-| Shift-mode hold across a slice's two trees | the slice's shift-stage repair now adds 110 ps of margin into its ring registers and 50 ps into its core registers (`elm_slice_route_5`, 1,228 hold buffers); flat timing of the rebuilt top now meets shift-mode hold at every corner (+24.9 ps at SS, +8.0 ps at FF, +18.5 ps at TT, against -75.8 ps at SS before); flat func SS setup misses by 7.5 ps at an input port (`req_data[287]` to a lane register), which the top alone meets, because the flat run takes its port budgets from the mean arrival of both levels' registers (taken as the cause, not confirmed) |
-| Top clock tree | insertion 532.6 ps and 520.4 ps and ring skew 49.0 ps meet their targets (752.6 ps before, from a stale buffer delay in the equalizer, `birzai_elm_cts_2`); core skew is 113.0 ps because of the one early port register above; 7 tree pins are over 60 ps at SS (worst 91.7 ps at `clkbuf_tap_14_6/A`, and the outputs of the update dispatcher's response clock gate, whose ICGx1 drives two split copies) |
-| ECO repair | the ECO swaps the driver of a pin over its limit to SLVT without new wire, which closed the slice's last two slew pins and 39 lines of the top's; its routed repair stopped on the slice on pins without access points (DRT-1231), did not converge there, then stopped in the resizer (RSZ-0074), and on the top it was stopped by hand in its second pass, so both final databases are the swapped ones |
-| Clock layers | 74 slice clock nets and, in the last routed top, 62 top clock nets above the leaves leave their layer pair (not read on the rebuilt top), already in the global route's guides; no router setting found keeps them on the pair without overflow (`elm_slice_clock_1`) |
+| Top setup | closed: the routed top missed by 10.5 ps on a drain path (`u_drain.counter_clean[30]_reg` to `head_ready_reg`), and the ECO repaired it on the routed database by 19 resizes and routed the repair clean; sign-off reads +3.0 ps (`birzai_elm_route_5`) |
+| Top slew | closed: the func repair on the final global routes repairs data slew to 57.6 ps (it counts misses against 72 ps), because detailed routing made 18 data nets up to 1.51 times slower than their global routes; sign-off finds no pin over the limit |
+| Port register skew | closed: the response clock gate is now an ICGx5 and its registers no longer come out early after routing; the widest port register is 20.3 ps from the mean against 47.15 ps |
+| Shift-mode hold across a slice's two trees | flat timing of the rebuilt top meets shift-mode hold at every corner; flat func SS setup misses by 21.8 ps at an input port (`req_data[233]` to `g_lane[4].u_lane.head_target[1]_reg`), which the top alone meets by +3.0 ps, because the flat run takes its port budget from the mean arrival of both levels' registers, 486.3 ps, against the top's own 461.6 ps (the same path loses the 24.7 ps between them); the slices' registers sit later in the tree than the top's, and the tree does not yet even them out |
+| Top clock tree | closed for insertion and skew: core_clk 530.7 ps and 95.4 ps, ring_clk 515.3 ps and 44.9 ps (targets 600 ps and 100 ps); 3 tree pins are over 60 ps at SS (88.8 ps at `clkbuf_tap_14_6/A`, whose driver drives 100 um across a slice, 75.6 ps and 65.2 ps at two leaf inputs) |
+| ECO repair | the ECO closed the top's setup on its routed database (389 markers after its first detailed route pass although no net was counted as rerouted, then 246, 244 and 0, in 26 minutes); on the slice its repair stops in the resizer (RSZ-0074) and the swapped database stands |
+| Clock layers | 74 slice and 70 top clock nets above the leaves leave their layer pair, already in the global route's guides; no router setting found keeps them on the pair without overflow (`elm_slice_clock_1`) |
 | Timing views | the slice's Liberty model leaves out the grade derates and early output arcs and counts the output load twice (`views_1`), so the top reads the slice boundary up to 34 ps optimistic at SS; flat timing stands in; `make check-views` was not run again on this build |
 | Top's own cells | 19,774 at synthesis with the retimed drain read, against the plan's 16,000 (locked limit 32,000); the drain unit's counter file is most of it |
 | Mutant survivors | slice 2, 6, 97, 101, 104 and top 7, 25, 92, 96 survive; no test within the interface shows any of them at the ports, and the notes on surviving mutants give the reason for each and mark each as not proved |
-| `make signoff` from a clean checkout | its steps were run one at a time in a clean checkout of 0e59407, with the slice's sign-off beside the top's build, not as one command; the slice of `elm_slice_route_5` was built from that build's shift stage, and its tree stage sum holds the earlier tree script, so a plain `make` builds it again from the tree |
-| Release 1.0 | not made, because the top is not closed |
+| `make signoff` from a clean checkout | the slice was built by `make` alone from a clean checkout of 5d29ba4 (2 h 35 min, `elm_slice_clean_1`) and the top by `make` from synthesis in the working build on it (3 h 44 min with its ECO), not as one command; with both sign-off runs and the own checks this is about 7 hours, longer than a working session, and detailed routing is most of it (`elm_slice_drt_1`) |
+| Release 1.0 | not made, because the own checks above still fail and `make signoff` from a clean checkout has not been run as one command |
 | Message model run time | 243 s to 256 s against the 300 s bound, on 4 threads |
 | CI time | about 16 minutes on a fresh clone of f9477d7 (passed), which has the retimed drain read, beside the top's detailed route; later commits change only records and the README |
 | Repeats | the eight slice instances of the top RTL are written out by hand, the reset guard of the assertions is repeated in each of six modules, the shift-mode hold step and the func repair rounds repeat the global route stage's guarded repair and its session set-up, and the shift stage's walk from a clock pin to its port repeats the scan step's (whose depth is bounded for the placed design), so `duplicates` lists them |
 
 The project's own checks (`make own-checks`, each seen to fail on a bad
-input in `tests/cases/`) were run on both levels of this session's
-builds after their sign-off runs. At the slice the grade set-up, SLVT
-share (2.0%), clock tree (246.6 ps, 27.3 ps), clock slew (52.2 ps) and
-scan shift (two chains of 1,716 flops) pass, and the clock layers fail
-(74 nets). At the top the grade set-up, SLVT share (1.7%) and flat
-shift-mode timing pass; the clock tree (core skew 113.0 ps), clock slew
-(7 pins) and flat func SS setup (-7.5 ps) fail; the clock layers, the
-scan shift simulation, the four-state simulation and the spread-current
-IR check were not run on the rebuilt top, for time (they passed on the
-last routed top, record `signoff_3`, except the clock layers). Each miss
-is a row in `signoff/pending`.
+input in `tests/cases/`) were run on both levels after the first sign-off
+run of each (`elm_slice_clean_1`, `birzai_elm_route_5`). At the slice the
+grade set-up, SLVT share (2.0%), clock tree (246.6 ps, 27.3 ps), clock
+slew (52.2 ps) and scan shift (two chains of 1,716 flops) pass, and the
+clock layers fail (74 nets). At the top the grade set-up, SLVT share
+(2.8%), clock tree (530.7 ps and 95.4 ps on core_clk, 515.3 ps and
+44.9 ps on ring_clk) and flat shift-mode timing (hold +12.3 ps at SS,
++9.9 ps at FF, +19.3 ps at TT) pass. The clock layers (70 nets), clock
+slew (3 pins, 88.8 ps) and flat func SS setup (-21.8 ps) fail. The top's
+scan shift simulation, four-state simulation and spread-current IR check
+had not finished at this commit.
+Each miss is a row in `signoff/pending`.
 
 ## Use
 
