@@ -100,7 +100,7 @@ are in `signoff/pending`.
 | `make signoff` from a clean checkout | the slice was built by `make` alone from a clean checkout of 5d29ba4 (2 h 35 min, `elm_slice_clean_1`) and the top by `make` from synthesis in the working build on it (3 h 44 min with its ECO), not as one command; with both sign-off runs and the own checks this is about 7 hours, longer than a working session, and detailed routing is most of it (`elm_slice_drt_1`) |
 | Release 1.0 | not made, because the own checks above still fail and `make signoff` from a clean checkout has not been run as one command |
 | Message model run time | 243 s to 256 s against the 300 s bound, on 4 threads |
-| CI time | about 16 minutes on a fresh clone of f9477d7 (passed), which has the retimed drain read, beside the top's detailed route; later commits change only records and the README |
+| CI time | about 15 minutes on a fresh clone of f91a05b (passed, 6 of 6), which has this session's flow changes, beside the top's own checks; later commits change only records and the README |
 | Repeats | the eight slice instances of the top RTL are written out by hand, the reset guard of the assertions is repeated in each of six modules, the shift-mode hold step and the func repair rounds repeat the global route stage's guarded repair and its session set-up, and the shift stage's walk from a clock pin to its port repeats the scan step's (whose depth is bounded for the placed design), so `duplicates` lists them |
 
 The project's own checks (`make own-checks`, each seen to fail on a bad
@@ -113,8 +113,8 @@ clock layers fail (74 nets). At the top the grade set-up, SLVT share
 44.9 ps on ring_clk) and flat shift-mode timing (hold +12.3 ps at SS,
 +9.9 ps at FF, +19.3 ps at TT) pass. The clock layers (70 nets), clock
 slew (3 pins, 88.8 ps) and flat func SS setup (-21.8 ps) fail. The top's
-scan shift simulation, four-state simulation and spread-current IR check
-had not finished at this commit.
+scan shift simulation (eight chains of 3,990 and 3,991 flops), four-state
+simulation and spread-current IR check (1.26%) pass.
 Each miss is a row in `signoff/pending`.
 
 ## Use
