@@ -18,7 +18,7 @@ and three SRAM macros.
 
 ![Routed top level](runs/birzai_elm_route.png)
 
-The picture shows the routed top level (run `birzai_elm_route_4`): eight
+The picture shows the routed top level (run `birzai_elm_route_5`): eight
 slices in two rows of four, the south row R0 and the north row R180, with
 the spine logic between them. `runs/elm_slice_route.png` shows one routed
 slice (run `elm_slice_route_5`) with its RAM row along the edge away from
