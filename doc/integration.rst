@@ -271,6 +271,16 @@ functional SDC without a driving cell on the clock ports, because the
 model would add that cell's delay to every arc. The top's models are
 written with the slice's model of the same corner.
 
+The model writer leaves out the grade derates and OCV, so the session
+times the level's boundary with and without them and moves each arc of
+the model by the difference. The models therefore carry the derates of
+their corner and are timed without further derates. Each output has two
+arcs from its clock pin, one for the latest arrival and one, marked
+``sdf_cond : "early"``, for the earliest. OpenSTA takes the later arc for
+setup and the earlier for hold. The output tables are indexed by the load
+alone, and the SDC's 4 fF is not counted in them. The derates are exact at
+4 fF, and at SS a late arc reads about 0.24 ps early for each fF above it.
+
 The SDCs are those of the project's ``constraints/`` folder. They read
 ``constraints/grade.tcl`` and the installed sign-off command's
 ``/opt/signoff/sdc.tcl`` by path, so they are read from the project's root.
@@ -305,6 +315,20 @@ every cell in the session:
 
 Clock uncertainty is set by the SDCs, 28 ps for setup and 8 ps for hold.
 
+The cell derates also apply to the clock-to-output arcs of a block's
+timing model, which already carry them (section 7.1). Its setup and hold
+values and clock tree figures are not derated. To avoid derating the
+outputs twice, a chip session sets the model's cells back to 1.0 after
+``grade.tcl``:
+
+.. code-block:: tcl
+
+   set_timing_derate -early -cell_delay 1.0 [get_lib_cells */birzai_elm]
+   set_timing_derate -late  -cell_delay 1.0 [get_lib_cells */birzai_elm]
+
+The block's own flow does not do this for the slice's models, so the top
+reads the slice's outputs derated twice (run ``views_2``).
+
 7.3 View checks
 ---------------
 
@@ -318,38 +342,31 @@ final database with its SPEF, both with every port at 0 against its clock,
 and fails where a figure differs by more than 5 ps.
 
 The following table gives the largest difference, model less layout, in
-each group of boundary figures (run ``views_1``). Input figures are the
+each group of boundary figures (run ``views_2``). Input figures are the
 setup and hold margins against the clock pin, output figures the arrival
 after the clock edge at the 4 fF load, and insertion the earliest and
-latest clock arrival at the slice's registers. Every figure that is marked
-with an asterisk is over the 5 ps margin.
+latest clock arrival at the slice's registers.
 
 =========================  ===========  ===========  ===========
 Group                      SS           TT           FF
 =========================  ===========  ===========  ===========
-input setup                -33.6 ps \*  -15.1 ps \*  -14.2 ps \*
-input hold                 -27.3 ps \*  -13.2 ps \*  -10.5 ps \*
-output, late               -22.5 ps \*  -5.4 ps \*   -4.5 ps
-output, early              +50.4 ps \*  +35.4 ps \*  +29.4 ps \*
-core_clk insertion, early  +8.0 ps \*   +5.9 ps \*   +7.2 ps \*
-core_clk insertion, late   -22.3 ps \*  -7.9 ps \*   -6.5 ps \*
-ring_clk insertion, early  +3.2 ps      +2.5 ps      +3.1 ps
-ring_clk insertion, late   -7.4 ps \*   -3.2 ps      -2.8 ps
+input setup                0.0 ps       0.0 ps       0.0 ps
+input hold                 0.0 ps       0.0 ps       0.0 ps
+output, late               -0.9 ps      -0.8 ps      -0.8 ps
+output, early              -0.9 ps      -0.8 ps      -0.8 ps
+core_clk insertion, early  0.0 ps       0.0 ps       0.0 ps
+core_clk insertion, late   0.0 ps       0.0 ps       0.0 ps
+ring_clk insertion, early  0.0 ps       0.0 ps       0.0 ps
+ring_clk insertion, late   0.0 ps       0.0 ps       0.0 ps
 =========================  ===========  ===========  ===========
 
-No corner is within the margin. The model leaves out the derates, because
-the timing model writer of the installed OpenROAD ignores them. Without
-derates the slice's input and clock figures equal the model's. The
-model's output tables count the SDC's 4 fF load a second time, which
-makes them 5 to 12 ps late, and give each output one arc from its latest
-path. Without derates the early arrival then reads 18 to 35 ps late. A chip run that reads ``grade.tcl``
-derates the model's clock-to-output arcs but not its setup and hold arcs,
-so the slice's boundary setup and hold at the top read up to 34 ps
-optimistic at SS. The top's own models are written the same way. Their
-clock tree figures also leave out the slices' internal insertion, so
-their latest ``core_clk`` insertion at SS reads 327.9 ps, below the
-earliest. Until the models carry the derates, boundary timing is closed on
-a flat run with the netlist and SPEF of both levels.
+Every corner is within the margin. The top's own models are written the
+same way but are not compared with the top's timing. Their clock tree
+figures also leave out the slices' internal insertion, so their latest
+``core_clk`` insertion at SS reads 308.5 ps, below the earliest of
+337.9 ps (run ``views_2``).
+Chip timing across the block's boundary must therefore take its clock
+arrivals from section 2.
 
 8 Estimates and open items
 ==========================
@@ -362,8 +379,11 @@ The following figures and views rest on estimates or are open.
 * The RAM cells have no layout in the kit, so they are empty cells in both
   GDS files.
 * Wire RC is the same at every corner (section 7.1).
-* The timing models of both levels are over the 5% margin at every corner
-  (section 7.3).
+* The top's timing models are not compared with the top's own timing,
+  and their clock tree figures are wrong (section 7.3).
+* The top's flow derates the slice model's clock-to-output arcs a second
+  time, by 9% late and 5% early at SS and by 5% each way at TT and FF
+  (section 7.2).
 * In the top's GDS, the standard cells and vias that both levels use hold
   every shape twice, with the same geometry, because the slice's GDS
   brought them a second time. The GDS step now reads each cell once, and

@@ -373,10 +373,69 @@ proc block_crossing {boxes fixed from to vertical} {
     return $crossed
 }
 
-# The repeaters follow whichever of the two L-shaped paths crosses less of
-# the blocks, since a repeater placed on a slice is legalized far off its
-# path. Taps from the port's buffer at the die edge ran through the south
-# slices and reached 194 ps at the global route.
+# A path is a list of corner points joined by straight runs across or up.
+# Its cost is the length of block it crosses, then its length.
+proc path_crossing {boxes points} {
+    set crossed 0
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        lassign $from from_x from_y
+        lassign $to to_x to_y
+        if {$from_x == $to_x} {
+            set crossed [expr {$crossed + [block_crossing $boxes $from_x $from_y $to_y 1]}]
+        } else {
+            set crossed [expr {$crossed + [block_crossing $boxes $from_y $from_x $to_x 0]}]
+        }
+    }
+    return $crossed
+}
+
+proc path_length {points} {
+    set length 0
+    foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+        lassign $from from_x from_y
+        lassign $to to_x to_y
+        set length [expr {$length + abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    }
+    return $length
+}
+
+# The middles of the gaps between the blocks along one axis (0 across,
+# 1 up), where no block covers the gap's middle.
+proc block_gaps {boxes vertical} {
+    set edges {}
+    foreach box $boxes {
+        lassign $box low_x low_y high_x high_y
+        lappend edges {*}[expr {$vertical ? [list $low_y $high_y] : [list $low_x $high_x]}]
+    }
+    set edges [lsort -integer -unique $edges]
+    set gaps {}
+    foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+        set middle [expr {($low + $high) / 2}]
+        set covered 0
+        foreach box $boxes {
+            lassign $box low_x low_y high_x high_y
+            lassign [expr {$vertical ? [list $low_y $high_y] : [list $low_x $high_x]}] box_low box_high
+            if {$middle > $box_low && $middle < $box_high} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered} {
+            lappend gaps $middle
+        }
+    }
+    return $gaps
+}
+
+# The repeaters follow the path that crosses least of the blocks, since a
+# repeater placed on a slice is legalized far off its path. Taps from the
+# port's buffer at the die edge ran through the south slices and reached
+# 194 ps at the global route. Beside the two L-shaped paths, a path may run
+# up a channel between block columns or along one between block rows: the
+# top's far slice taps from the south pins had taken the L along the die
+# edge and up through a slice, because the other L started 2 um inside the
+# next slice's column, and detailed routing left 100 um between two
+# repeaters, 88.8 ps at the second (record birzai_elm_route_5).
 proc tap_wire {block net from to master index} {
     global clock_tap_spacing dbu block_boxes
     if {![info exists clock_tap_spacing]} {
@@ -393,30 +452,43 @@ proc tap_wire {block net from to master index} {
     }
     lassign $from from_x from_y
     lassign $to to_x to_y
-    set dx [expr {$to_x - $from_x}]
-    set dy [expr {$to_y - $from_y}]
-    set across_first [expr {[block_crossing $block_boxes $from_y $from_x $to_x 0] \
-        + [block_crossing $block_boxes $to_x $from_y $to_y 1]}]
-    set up_first [expr {[block_crossing $block_boxes $from_x $from_y $to_y 1] \
-        + [block_crossing $block_boxes $to_y $from_x $to_x 0]}]
-    set length [expr {abs($dx) + abs($dy)}]
+    set paths [list \
+        [list $from [list $to_x $from_y] $to] \
+        [list $from [list $from_x $to_y] $to]]
+    foreach x [block_gaps $block_boxes 0] {
+        lappend paths [list $from [list $x $from_y] [list $x $to_y] $to]
+    }
+    foreach y [block_gaps $block_boxes 1] {
+        lappend paths [list $from [list $from_x $y] [list $to_x $y] $to]
+    }
+    set chosen ""
+    foreach path $paths {
+        set cost [list [path_crossing $block_boxes $path] [path_length $path]]
+        if {$chosen eq "" || [lindex $cost 0] < [lindex $best 0] ||
+            ([lindex $cost 0] == [lindex $best 0] && [lindex $cost 1] < [lindex $best 1])} {
+            set chosen $path
+            set best $cost
+        }
+    }
+    set length [lindex $best 1]
     set count [expr {int(ceil($length / double($clock_tap_spacing * $dbu)))}]
     for {set step 1} {$step <= $count} {incr step} {
+        # The point at this distance along the path
         set along [expr {double($step - 1) * $length / $count}]
-        if {$up_first < $across_first} {
-            if {$along <= abs($dy)} {
-                set x $from_x
-                set y [expr {$from_y + ($dy < 0 ? -$along : $along)}]
-            } else {
-                set x [expr {$from_x + ($dx < 0 ? -1 : 1) * ($along - abs($dy))}]
-                set y $to_y
+        foreach start [lrange $chosen 0 end-1] end [lrange $chosen 1 end] {
+            lassign $start x y
+            lassign $end end_x end_y
+            set run [expr {abs($end_x - $x) + abs($end_y - $y)}]
+            if {$along <= $run} {
+                if {$end_x != $x} {
+                    set x [expr {$x + ($end_x < $x ? -$along : $along)}]
+                } else {
+                    set y [expr {$y + ($end_y < $y ? -$along : $along)}]
+                }
+                break
             }
-        } elseif {$along <= abs($dx)} {
-            set x [expr {$from_x + ($dx < 0 ? -$along : $along)}]
-            set y $from_y
-        } else {
-            set x $to_x
-            set y [expr {$from_y + ($dy < 0 ? -1 : 1) * ($along - abs($dx))}]
+            set along [expr {$along - $run}]
+            lassign $end x y
         }
         set repeater [odb::dbInst_create $block $master clkbuf_tap_${index}_$step]
         set next [odb::dbNet_create $block clknet_tap_${index}_$step]
@@ -497,6 +569,34 @@ if {[info exists clock_tap_spacing]} {
         }
     }
     if {$widened} {
+        detailed_placement
+    }
+
+    # A tree buffer over 1.6 spacings from a tree load after legalization
+    # gets repeaters on the way. A split copy that stands beside its
+    # original on the spine drove one leaf buffer by the south pins 112 um
+    # away, at 65.2 ps at sign-off (clkbuf_leaf_142_core_clk_regs, record
+    # birzai_elm_route_5), which the estimates had put under the limit.
+    set repeated 0
+    foreach net [tree_nets $block] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        lassign [[$driver getInst] getLocation] from_x from_y
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            set load_master [[$load getInst] getMaster]
+            if {![$load_master isBlock] && ![regexp {^(BUF|INV|ICG)} [$load_master getName]]} continue
+            lassign [$load getAvgXY] found to_x to_y
+            set length [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double($dbu)}]
+            if {$length <= 1.6 * $clock_tap_spacing} continue
+            $load disconnect
+            $load connect [tap_wire $block $net [list $from_x $from_y] [list $to_x $to_y] $master long_$repeated]
+            puts [format "clock tree: %s drives %s %.1f um away, repeated" \
+                [[$driver getInst] getName] [[$load getInst] getName] $length]
+            incr repeated
+        }
+    }
+    if {$repeated} {
         detailed_placement
     }
 }

@@ -23,6 +23,76 @@ set dbu   [$block getDbUnitsPerMicron]
 file mkdir $out/views
 
 # ============================================================================
+# Boundary figures
+# ============================================================================
+
+# Figures in ps, keyed as the model's arcs: setup and hold of each input
+# against its clock pin, arrival of each output after the clock edge, and
+# the earliest and latest clock arrival at the registers of a clock pin.
+proc boundary_figures {} {
+    set figures {}
+    foreach port [all_inputs -no_clocks] {
+        set name [get_full_name $port]
+        foreach transition {rise fall} {
+            foreach {check delay} {setup max hold min} {
+                foreach end [find_timing_paths -${transition}_from $port -path_delay $delay] {
+                    set data   [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
+                    set clock  [$end target_clk_delay]
+                    set figure [expr {($check eq "setup" ? $data - $clock : $clock - $data) + [$end margin]}]
+                    dict set figures [list $check $name $transition] [expr {$figure * 1e12}]
+                }
+            }
+        }
+    }
+    foreach port [all_outputs] {
+        set name [get_full_name $port]
+        foreach transition {rise fall} {
+            foreach {check delay} {late max early min} {
+                foreach end [find_timing_paths -${transition}_to $port -path_delay $delay] {
+                    dict set figures [list $check $name $transition] [expr {[$end data_arrival_time] * 1e12}]
+                }
+            }
+        }
+    }
+
+    sta::redirect_string_begin
+    report_clock_latency -digits 3
+    set report [sta::redirect_string_end]
+    foreach line [split $report \n] {
+        if {[regexp {^Clock (\S+)} $line -> clock]} {
+            set pins [lmap pin [get_property [get_clocks $clock] sources] {get_full_name $pin}]
+        } elseif {[regexp {^(rise|fall) -> } $line -> edge]} {
+            continue
+        } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency$} $line -> early late]} {
+            foreach pin $pins {
+                dict set figures [list min_clock_tree_path $pin $edge] $early
+                dict set figures [list max_clock_tree_path $pin $edge] $late
+            }
+        }
+    }
+    return $figures
+}
+
+# Adds a shift to every delay or constraint value of one timing group, by
+# transition. Transition tables are kept.
+proc shift_tables {lines shifts} {
+    set tables {cell_rise rise rise_constraint rise cell_fall fall fall_constraint fall}
+    set result {}
+    set transition ""
+    foreach line $lines {
+        if {[regexp {^\s*(\w+)\(.*\{$} $line -> table]} {
+            set transition [expr {[dict exists $tables $table] ? [dict get $tables $table] : ""}]
+        }
+        if {$transition ne "" && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail]} {
+            set shifted [lmap value [split $values ,] {format %.5f [expr {$value + [dict get $shifts $transition]}]}]
+            set line "$head[join $shifted ,]$tail"
+        }
+        lappend result $line
+    }
+    return $result
+}
+
+# ============================================================================
 # Timing view
 # ============================================================================
 
@@ -33,8 +103,87 @@ if {$view_source eq "6_final"} {
     read_constraints $sdc_func
     estimate_parasitics -placement
 }
-write_timing_model -library_name ${top_module}_$::flow_corner -cell_name $top_module \
-    $out/views/${top_module}_$::flow_corner.lib
+
+# The model writer leaves out set_timing_derate, so the figures are taken
+# with and without the grade derates, and each arc is shifted below by the
+# difference at the SDC's conditions.
+set derated [boundary_figures]
+unset_timing_derate
+set without_derates [boundary_figures]
+
+# The writer counts the SDC's output load on top of its own table index,
+# so the load is taken off. A load set after the parasitics is timed with
+# the old one until they are read again.
+set_load 0 [all_outputs]
+if {$view_source eq "6_final"} {
+    read_spef $out/6_final.spef
+} else {
+    estimate_parasitics -placement
+}
+set written $out/views/${top_module}_$::flow_corner.written.lib
+write_timing_model -library_name ${top_module}_$::flow_corner -cell_name $top_module $written
+
+set channel [open $written]
+set lines [split [read -nonewline $channel] \n]
+close $channel
+
+# Derated arcs
+set model {}
+set group {}
+foreach line $lines {
+    regexp {^\s*pin\("([^"]+)"\)} $line -> port
+    if {![llength $group]} {
+        if {[regexp {^(\s*)timing\(\) \{$} $line -> indent]} {
+            set group [list $line]
+        } else {
+            lappend model $line
+        }
+        continue
+    }
+    lappend group $line
+    if {$line ne "$indent\}"} continue
+
+    regexp {timing_type : (\w+);} [join $group \n] -> type
+    switch -glob -- $type {
+        setup_*           { set check setup }
+        hold_*            { set check hold }
+        *_edge            { set check late }
+        *_clock_tree_path { set check $type }
+        default           { error "views: timing type $type of $port not handled" }
+    }
+    set shifts {}
+    foreach transition {rise fall} {
+        set key [list $check $port $transition]
+        if {![dict exists $derated $key] || ![dict exists $without_derates $key]} {
+            error "views: no layout figure for the $check arc of $port, $transition"
+        }
+        dict set shifts $transition [expr {[dict get $derated $key] - [dict get $without_derates $key]}]
+    }
+    lappend model {*}[shift_tables $group $shifts]
+
+    # The writer gives an output only its latest arc. The early arc is a
+    # copy moved to the derated earliest arrival. OpenSTA merges a second
+    # arc of the same pins and type into the first unless a condition
+    # parts them, and sdf_cond does so without disabling either, so late
+    # paths take the later arc and early paths the earlier one.
+    if {$check eq "late"} {
+        set shifts {}
+        foreach transition {rise fall} {
+            set key [list early $port $transition]
+            if {![dict exists $derated $key]} {
+                error "views: no earliest arrival at $port, $transition"
+            }
+            dict set shifts $transition [expr {[dict get $derated $key] - [dict get $without_derates [list late $port $transition]]}]
+        }
+        lappend model {*}[shift_tables [linsert $group 1 "$indent  sdf_cond : \"early\";"] $shifts]
+    }
+    set group {}
+}
+
+set channel [open $out/views/${top_module}_$::flow_corner.lib w]
+puts $channel [join $model \n]
+close $channel
+file delete $written
 
 # ============================================================================
 # Abstract

@@ -44,6 +44,7 @@ birzai_elm_route_4  GDS           +2.4     0.0      +2.3     0         0        
 elm_slice_clean_1   GDS           -3.1     -18.4    +6.3     0         0        6,711 um2   5d29ba4
 elm_slice_drt_1     route trial   +22.1    0.0      +12.0    0         0        not kept    5d29ba4 +
 birzai_elm_route_5  GDS           +1.9     0.0      +3.0     0         0        93,233 um2  5d29ba4
+birzai_elm_cts_3    tree trial    -25.1    -488.6   -11.1    not run   not run  not kept    4fbf92f +
 ==================  ============  =======  =======  =======  ========  =======  ==========  =========
 
 WNS is the worst setup slack in ps, positive where the period is met, and
@@ -145,6 +146,10 @@ Record                      Decision
                             global router, lower M2 and M3 load tried
 ``birzai_elm_route_5.rst``  clock gates sized, slew repaired to 57.6 ps
                             before routing, ECO repair routed clean
+``views_2.rst``             slice models moved to the derated layout, no
+                            output load in the tables, early output arcs
+``birzai_elm_cts_3.rst``    top leaves evened to the slices tried and not
+                            taken, the flat port miss traced to the mean
 ==========================  ================================================
 
 3 Pictures

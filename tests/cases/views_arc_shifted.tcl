@@ -3,7 +3,8 @@
 # ============================================================================
 
 # Reads the Liberty file CASE_SOURCE and writes CASE_OUT with 20 ps added to
-# every entry of the rising cell delay of res_valid. Run with tclsh.
+# every entry of the rising cell delay of res_valid's first arc, which is
+# the late one. Run with tclsh.
 # check_views.tcl must fail on it at every corner, at res_valid rise.
 set channel [open $::env(CASE_SOURCE)]
 set text [read $channel]
