@@ -150,6 +150,9 @@ Record                      Decision
                             output load in the tables, early output arcs
 ``birzai_elm_cts_3.rst``    top leaves evened to the slices tried and not
                             taken, the flat port miss traced to the mean
+``elm_slice_clock_2.rst``   clock trunks stray where M6 bands and straps
+                            close gcell rows, guides moved onto the pair
+                            from Tcl, windowed ECO route too slow for all
 ==========================  ================================================
 
 3 Pictures
