@@ -453,8 +453,16 @@ of margin on paths into its ring registers from its core registers and
 50 ps in the other direction. These are the losses that flat timing of run
 ``birzai_elm_route_3`` showed (95 ps and 38 ps) with the repair's 12 ps on
 top, and they differ because the ring pin comes after the core pin.
-RAM clock pins are leaves of the register tree. Clock nets above the
-leaves use M5 and M6 in a slice and M6 and M7 at the top. The following
+The top feeds each slice pin through a chain of large buffers about
+60 um apart. A chain runs along the spine and up the channels between the
+slice columns, since a buffer placed over a slice is legalized far from
+its path and leaves a 100 um gap. Any tree buffer that is still more than
+about 100 um from a tree load after legalization gets repeaters on the way
+to it. The slice's insertion that the top allows for is the latest
+register arrival that the slice's timing model gives at SS (216.9 ps on
+``core_clk``). RAM clock pins are leaves of the
+register tree. Clock nets above the leaves use M5 and M6 in a slice and M6
+and M7 at the top. The following
 table gives the clock targets, which hold for both clocks.
 
 ===============  ======  ========================

@@ -82,6 +82,72 @@ if {$swapped} {
 }
 
 # ============================================================================
+# Setup by flavour
+# ============================================================================
+
+# A setup miss is repaired first by flavour swaps alone, which keep every
+# cell's footprint and pins, so the routed wires stand. On the top a 2.0 ps
+# miss at an input port's register was closed by one swap and a pin swap,
+# whose detailed route stopped on a pin without an access point and then
+# stood at 283 markers (record birzai_elm_route_6). The step is taken at
+# the level with hardened blocks only, because the slice's routed
+# database, which it would change, is signed off as it stands.
+if {$block_views ne "" && $setup_slack < 0} {
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    # The resizer's own flavour move stopped the session here (signal 11 in
+    # the global router's callback), so the cells of the worst path are
+    # swapped from its report, a path at a time.
+    for {set round 0} {$round < 10} {incr round} {
+        if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= 2.0} break
+        sta::redirect_string_begin
+        report_checks -path_delay max -format full -digits 1
+        set report [sta::redirect_string_end]
+        set swapped_path 0
+        foreach {line name master} [regexp -all -inline -line {^.*\s(\S+)/\S+ \((\w+_ASAP7_75t_[LR])\)$} $report] {
+            regsub {_ASAP7_75t_[LR]$} $master {_ASAP7_75t_SL} faster
+            if {[[ord::get_db] findMaster $faster] eq "NULL"} continue
+            if {[catch {replace_cell [string map {[ \\[ ] \\]} $name] $faster}]} continue
+            incr swapped_path
+        }
+        if {!$swapped_path} break
+    }
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [$inst getMaster]
+        if {![dict exists $masters $name]} {
+            error "eco: flavour repair added $name"
+        }
+        set from [[ord::get_db] findMaster [dict get $masters $name]]
+        if {$from eq $master} continue
+        if {[$from getWidth] != [$master getWidth] || [$from getHeight] != [$master getHeight]} {
+            error "eco: flavour repair changed the footprint of $name"
+        }
+        incr changed
+    }
+    if {[dict size $masters] != [llength [$block getInsts]]} {
+        error "eco: flavour repair removed cells"
+    }
+    set swap_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set swap_hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set swap_electrical [expr {[llength [limit_pins]] / 2}]
+    puts [format "eco: %d cells swapped for setup, setup %.1f ps, hold %.1f ps, %d slew or capacitance misses" \
+        $changed $swap_setup $swap_hold $swap_electrical]
+    if {$changed && $swap_setup > $setup_slack && $swap_hold >= min($hold_slack, 0.0)
+        && $swap_electrical <= $electrical} {
+        write_db $out/5_3_eco.odb
+        puts "eco: swapped database kept"
+        lassign [list $swap_setup $swap_hold $swap_electrical] setup_slack hold_slack electrical
+        if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
+            exit
+        }
+    }
+}
+
+# ============================================================================
 # Repair
 # ============================================================================
 
