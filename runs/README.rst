@@ -45,6 +45,7 @@ elm_slice_clean_1   GDS           -3.1     -18.4    +6.3     0         0        
 elm_slice_drt_1     route trial   +22.1    0.0      +12.0    0         0        not kept    5d29ba4 +
 birzai_elm_route_5  GDS           +1.9     0.0      +3.0     0         0        93,233 um2  5d29ba4
 birzai_elm_cts_3    tree trial    -25.1    -488.6   -11.1    not run   not run  not kept    4fbf92f +
+birzai_elm_route_6  GDS           +3.9     0.0      +1.0     0         0        93,282 um2  32308eb
 ==================  ============  =======  =======  =======  ========  =======  ==========  =========
 
 WNS is the worst setup slack in ps, positive where the period is met, and
@@ -81,6 +82,10 @@ up to b05b52c, and its tree stage sum still holds the earlier tree script
 database, which sign-off reads at +0.5 ps setup. ``birzai_elm_route_4`` is
 built on that slice with the flow up to commit 12c5bfd and its ECO fixes,
 and its final stage and GDS were run by hand (see its record); its
+figures are those of its final database. ``birzai_elm_cts_3`` runs the top's tree stage on
+the placed top of ``birzai_elm_route_5`` with the trial's offset of
+13 ps. ``birzai_elm_route_6`` is built by ``make`` from synthesis on the
+slice of ``elm_slice_clean_1`` with its views written again, and its
 figures are those of its final database.
 
 2 Records
@@ -153,6 +158,9 @@ Record                      Decision
 ``elm_slice_clock_2.rst``   clock trunks stray where M6 bands and straps
                             close gcell rows, guides moved onto the pair
                             from Tcl, windowed ECO route too slow for all
+``birzai_elm_route_6.rst``  top on the derated slice models, taps through
+                            the channels, ECO setup by flavour swaps, flat
+                            timing met
 ==========================  ================================================
 
 3 Pictures

@@ -18,7 +18,7 @@ and three SRAM macros.
 
 ![Routed top level](runs/birzai_elm_route.png)
 
-The picture shows the routed top level (run `birzai_elm_route_5`): eight
+The picture shows the routed top level (run `birzai_elm_route_6`): eight
 slices in two rows of four, the south row R0 and the north row R180, with
 the spine logic between them. `runs/elm_slice_route.png` shows one routed
 slice (run `elm_slice_route_5`) with its RAM row along the edge away from
@@ -30,22 +30,24 @@ The slice `elm_slice` is **signed off** (SIGNOFF PASS, 28 checks, record
 `elm_slice_route_5`). It was built again by `make` alone from a clean
 checkout of commit 5d29ba4 (record `elm_slice_clean_1`), which gave the
 same database and views byte for byte and SIGNOFF PASS again. Its setup
-margin at sign-off is +0.5 ps.
+margin at sign-off is +0.5 ps. Its timing models were then written again
+from the same database with the grade derates (record `views_2`).
 
 The top `birzai_elm` is **signed off** as well (SIGNOFF PASS, 29 checks,
-record `birzai_elm_route_5`). It was rebuilt by `make` from synthesis on that slice
-(record `birzai_elm_route_5`), with its clock gates sized up, long tap
-repeaters widened and data slew repaired to 57.6 ps before detailed
-routing. Its ECO repaired a 10.5 ps setup miss on the routed database and
-routed the repair clean. `signoff run` gave SIGNOFF FAIL with 28 checks
-passed and one failed: setup (+3.0 ps), hold (+6.3 ps), slew and the
-port registers' skew (20.3 ps against 47.15 ps) now pass, so the two
-pending rows of the top had nothing under them. A second run with those
-rows removed gave SIGNOFF PASS with 29 checks passed. The project's own
-checks still fail on the clock layers at both levels and, at the top, on
-three clock tree pins over 60 ps and on flat func setup at SS (-21.8 ps),
-so the closure is not complete and release 1.0 is not made. Every miss
-stands in `signoff/pending`. The runs are listed in `runs/README.rst`.
+record `birzai_elm_route_6`, setup +3.3 ps, hold +6.9 ps). It was built again by `make` from
+synthesis on that slice, with the slice's timing models written again so
+that they carry the grade derates and an early arc on each output (record
+`views_2`), tap chains that run through the channels between the slices,
+and repeaters on long tree nets (record `birzai_elm_route_6`). Its ECO
+closed a 2.0 ps routed setup miss by flavour swaps alone, which need no new
+routing. The flow's final database meets setup by +3.9 ps and hold by
++1.0 ps. Flat timing across both netlists now passes in both modes at
+every corner (func setup at SS +1.1 ps, against -21.8 ps before), and so
+do the clock tree and the slice's model comparison. The own checks still
+fail on the clock layers at both levels and on twelve clock tree pins of
+one net at the top (up to 63.7 ps), so the closure is not complete and
+release 1.0 is not made. Every miss stands in `signoff/pending`. The runs
+are listed in `runs/README.rst`.
 
 **RTL freeze.** The RTL was frozen at commit 67fe7ad. Two changes came
 after it. Commit 0421834 holds every assertion until a reset has been
@@ -60,22 +62,22 @@ The following table gives the targets against the measured results.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lookups per cycle, eight lanes on eight slices | at least 8 | 8.000 | bench `workload`, `elm_slice_clean_1`, `birzai_elm_route_5` |
+| Lookups per cycle, eight lanes on eight slices | at least 8 | 8.000 | bench `workload`, `elm_slice_clean_1`, `birzai_elm_route_6` |
 | Largest uncontended lookup latency | at most 13 cycles | 10 | every bench run |
 | Grants on released extents | 0 | 0 | every bench run |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | slice 28 / 17, top 28 / 18 | `elm_slice_clean_1`, `birzai_elm_route_5` |
-| Line and branch coverage | 90% | slice 98.2% / 96.8%, top 98.9% / 97.9% | `elm_slice_clean_1`, `birzai_elm_route_5` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | slice 28 / 17, top 28 / 18 | `elm_slice_clean_1`, `birzai_elm_route_6` |
+| Line and branch coverage | 90% | slice 98.2% / 96.8%, top 98.9% / 97.9% | `elm_slice_clean_1`, `birzai_elm_route_6` |
 | Slice cells, synthesis | about 21,000 (locked 42,000) | 16,896 | slice `elm_slice_clean_1` |
-| Top's own cells, synthesis | about 16,000 (locked 32,000) | 19,766 | top `birzai_elm_route_5` |
+| Top's own cells, synthesis | about 16,000 (locked 32,000) | 19,774 | top `birzai_elm_route_6` |
 | Slice setup / hold, every mode and corner | 0 | +0.5 ps / +8.4 ps | slice `elm_slice_clean_1` (commit 5d29ba4) |
-| Top setup / hold, every mode and corner | 0 | +3.0 ps / +6.3 ps | top `birzai_elm_route_5` (commit 5d29ba4) |
+| Top setup / hold, every mode and corner | 0 | +3.3 ps / +6.9 ps | top `birzai_elm_route_6` (commit 32308eb) |
 | Slice insertion, skew at SS | 350 ps, 80 ps | 246.6 ps, 27.3 ps (core_clk) | own checks on `elm_slice_clean_1` |
-| Top insertion, skew from the top root | 600 ps, 100 ps | 530.7 ps, 95.4 ps (core_clk), 515.3 ps, 44.9 ps (ring_clk) | own checks on `birzai_elm_route_5` |
-| Clock slew at every tree pin | 60 ps | slice 52.2 ps, top 3 pins over at SS (88.8 ps at `clkbuf_tap_14_6/A`) | own checks on `elm_slice_clean_1`, `birzai_elm_route_5` |
-| SLVT share | at most 35% | 2.0% slice, 2.8% top | own checks on `elm_slice_clean_1`, `birzai_elm_route_5` |
-| Static IR drop | 0.5% slice, 1.5% top | 0.392% slice, 1.248% top at its feed points | `elm_slice_clean_1`, `birzai_elm_route_5` |
-| Power at the workload, TT | none set | slice 28.2 mW, top 244.5 mW | `elm_slice_clean_1`, `birzai_elm_route_5` |
-| DRC, LVS, routing, antennas | clean | clean at both levels (DRC beyond the stock cells' markers) | `elm_slice_clean_1`, `birzai_elm_route_5` |
+| Top insertion, skew from the top root | 600 ps, 100 ps | 519.1 ps, 60.3 ps (core_clk), 541.7 ps, 45.4 ps (ring_clk) | own checks on `birzai_elm_route_6` |
+| Clock slew at every tree pin | 60 ps | slice 52.2 ps, top 12 pins over at SS (63.7 ps at `clkbuf_split_57/A`, all on one net) | own checks on `elm_slice_clean_1`, `birzai_elm_route_6` |
+| SLVT share | at most 35% | 2.0% slice, 2.6% top | own checks on `elm_slice_clean_1`, `birzai_elm_route_6` |
+| Static IR drop | 0.5% slice, 1.5% top | 0.392% slice, 1.204% top at its feed points | `elm_slice_clean_1`, `birzai_elm_route_6` |
+| Power at the workload, TT | none set | slice 28.2 mW, top 244.9 mW | `elm_slice_clean_1`, `birzai_elm_route_6` |
+| DRC, LVS, routing, antennas | clean | clean at both levels (DRC beyond the stock cells' markers) | `elm_slice_clean_1`, `birzai_elm_route_6` |
 
 Every timing figure that crosses a RAM rests on its typical-only view with
 a 10% derate, so it is an estimate.
@@ -87,34 +89,36 @@ are in `signoff/pending`.
 
 | Item | State |
 |---|---|
-| Top setup | closed: the routed top missed by 10.5 ps on a drain path (`u_drain.counter_clean[30]_reg` to `head_ready_reg`), and the ECO repaired it on the routed database by 19 resizes and routed the repair clean; sign-off reads +3.0 ps (`birzai_elm_route_5`) |
-| Top slew | closed: the func repair on the final global routes repairs data slew to 57.6 ps (it counts misses against 72 ps), because detailed routing made 18 data nets up to 1.51 times slower than their global routes; sign-off finds no pin over the limit |
-| Port register skew | closed: the response clock gate is now an ICGx5 and its registers no longer come out early after routing; the widest port register is 20.3 ps from the mean against 47.15 ps |
-| Shift-mode hold across a slice's two trees | flat timing of the rebuilt top meets shift-mode hold at every corner; flat func SS setup misses by 21.8 ps at an input port (`req_data[233]` to `g_lane[4].u_lane.head_target[1]_reg`), which the top alone meets by +3.0 ps, because the flat run takes its port budget from the mean arrival of both levels' registers, 486.3 ps, against the top's own 461.6 ps (the same path loses the 24.7 ps between them); the slices' registers sit later in the tree than the top's, and the tree does not yet even them out |
-| Top clock tree | closed for insertion and skew: core_clk 530.7 ps and 95.4 ps, ring_clk 515.3 ps and 44.9 ps (targets 600 ps and 100 ps); 3 tree pins are over 60 ps at SS (88.8 ps at `clkbuf_tap_14_6/A`, whose driver drives 100 um across a slice, 75.6 ps and 65.2 ps at two leaf inputs) |
-| ECO repair | the ECO closed the top's setup on its routed database (389 markers after its first detailed route pass although no net was counted as rerouted, then 246, 244 and 0, in 26 minutes); on the slice its repair stops in the resizer (RSZ-0074) and the swapped database stands |
-| Clock layers | 74 slice and 70 top clock nets above the leaves leave their layer pair, already in the global route's guides; no router setting found keeps them on the pair without overflow (`elm_slice_clock_1`) |
-| Timing views | the slice's Liberty model leaves out the grade derates and early output arcs and counts the output load twice (`views_1`), so the top reads the slice boundary up to 34 ps optimistic at SS; flat timing stands in; `make check-views` was not run again on this build |
+| Top setup | closed: the rebuilt top missed by 2.0 ps at `head_ready_reg` after routing; the resizer's repair needed a pin swap whose detailed route stood at 283 markers, and the ECO now swaps 39 cells of the worst paths to SLVT, which keeps every footprint and the routed wires (+3.9 ps in the flow, `birzai_elm_route_6`) |
+| Top slew | closed: the func repair on the final global routes repairs data slew to 57.6 ps (it counts misses against 72 ps), because detailed routing made 18 data nets up to 1.51 times slower than their global routes (`birzai_elm_route_5`) |
+| Port register skew | closed since `birzai_elm_route_5`, where the response clock gate became an ICGx5 |
+| Flat timing across both levels | closed: flat timing passes in both modes at every corner (func setup +1.1 ps at SS, hold +6.9 ps at FF, shift hold +17.9, +6.9 and +14.9 ps at SS, FF and TT); the tree now places the slices by their latest register at SS (216.9 ps) from the derated models, and the flat port budget counts from about the top's own mean, where before it counted 24.7 ps later and func setup missed by 21.8 ps (`birzai_elm_cts_3`, `birzai_elm_route_6`) |
+| Top clock tree | closed for insertion and skew: core_clk 519.1 ps and 60.3 ps, ring_clk 541.7 ps and 45.4 ps (targets 600 ps and 100 ps); 12 tree pins are over 60 ps at SS (62.0 to 63.7 ps), all loads of `clkbuf_3_3_0_core_clk_regs`, which drives ten split copies and two tree buffers that stand together 37 um away; the tap spans over a slice of `birzai_elm_route_5` are gone (`birzai_elm_route_6`) |
+| ECO repair | at the top the ECO repairs setup first by flavour swaps, which need no detailed route; the resizer's repair stood at 283 markers after a pin without an access point (`birzai_elm_route_6`); on the slice its repair stops in the resizer (RSZ-0074) and the swapped database stands |
+| Clock layers | 74 slice and 51 top clock nets above the leaves leave their layer pair, already in the global route's guides; in the slice most stray segments lie in gcell rows that the M6 bands and strap pairs close, and guides moved onto the pair from Tcl were followed but a windowed ECO route is too slow for all 74 nets (`elm_slice_clock_1`, `elm_slice_clock_2`) |
+| Timing views | the slice's Liberty models carry the grade derates and an early arc on each output, and agree with the slice's own timing within 0.9 ps at every corner (`views_2`, checked again on this build); the top's flow derates the models' output arcs a second time, which is pessimistic; `make check-views` was not run as a whole, so the top's views and their read-back are unchecked |
+| Integration notes | the clock arrival table of section 2 comes from a flat session of `views_1` and was not measured again on `birzai_elm_route_6`, whose own checks give the insertion and skew above |
 | Top's own cells | 19,774 at synthesis with the retimed drain read, against the plan's 16,000 (locked limit 32,000); the drain unit's counter file is most of it |
 | Mutant survivors | slice 2, 6, 97, 101, 104 and top 7, 25, 92, 96 survive; no test within the interface shows any of them at the ports, and the notes on surviving mutants give the reason for each and mark each as not proved |
-| `make signoff` from a clean checkout | the slice was built by `make` alone from a clean checkout of 5d29ba4 (2 h 35 min, `elm_slice_clean_1`) and the top by `make` from synthesis in the working build on it (3 h 44 min with its ECO), not as one command; with both sign-off runs and the own checks this is about 7 hours, longer than a working session, and detailed routing is most of it (`elm_slice_drt_1`) |
+| `make signoff` from a clean checkout | not run as one command: the slice was built by `make` alone from a clean checkout of 5d29ba4 (2 h 35 min, `elm_slice_clean_1`), and the top by `make` from synthesis in the working build on it (4 h 8 min with both ECO runs, `birzai_elm_route_6`); with both sign-off runs and the own checks this is about 7 hours, longer than a working session, and detailed routing is most of it (`elm_slice_drt_1`) |
 | Release 1.0 | not made, because the own checks above still fail and `make signoff` from a clean checkout has not been run as one command |
 | Message model run time | 243 s to 256 s against the 300 s bound, on 4 threads |
-| CI time | about 15 minutes on a fresh clone of f91a05b (passed, 6 of 6), which has this session's flow changes, beside the top's own checks; later commits change only records and the README |
+| CI time | about 25 minutes on a fresh clone of ab13234 (passed, 6 of 6), which has the new view script, while the top was built beside it; later commits change the ECO step, records and documents |
 | Repeats | the eight slice instances of the top RTL are written out by hand, the reset guard of the assertions is repeated in each of six modules, the shift-mode hold step and the func repair rounds repeat the global route stage's guarded repair and its session set-up, and the shift stage's walk from a clock pin to its port repeats the scan step's (whose depth is bounded for the placed design), so `duplicates` lists them |
 
 The project's own checks (`make own-checks`, each seen to fail on a bad
-input in `tests/cases/`) were run on both levels after the first sign-off
-run of each (`elm_slice_clean_1`, `birzai_elm_route_5`). At the slice the
-grade set-up, SLVT share (2.0%), clock tree (246.6 ps, 27.3 ps), clock
-slew (52.2 ps) and scan shift (two chains of 1,716 flops) pass, and the
-clock layers fail (74 nets). At the top the grade set-up, SLVT share
-(2.8%), clock tree (530.7 ps and 95.4 ps on core_clk, 515.3 ps and
-44.9 ps on ring_clk) and flat shift-mode timing (hold +12.3 ps at SS,
-+9.9 ps at FF, +19.3 ps at TT) pass. The clock layers (70 nets), clock
-slew (3 pins, 88.8 ps) and flat func SS setup (-21.8 ps) fail. The top's
-scan shift simulation (eight chains of 3,990 and 3,991 flops), four-state
-simulation and spread-current IR check (1.26%) pass.
+input in `tests/cases/`) were run on the slice after its sign-off run
+(`elm_slice_clean_1`). The grade set-up, SLVT share (2.0%), clock tree
+(246.6 ps, 27.3 ps), clock slew (52.2 ps) and scan shift (two chains of
+1,716 flops) pass there, and the clock layers fail (74 nets). The top's
+checks were run by their scripts on the flow's final netlist and SPEF of
+`birzai_elm_route_6`, beside its sign-off run. Flat timing in both modes
+at every corner, the clock tree, the SLVT share (2.6%) and the scan shift simulation (eight chains of
+3,990 and 3,991 flops) pass. The grade set-up and the spread-current IR
+check ran on sign-off's files after it, and pass (1.17% at the worst
+feed point). The four-state simulation
+reads the RTL and was not run again.
+The clock layers (51 nets) and clock slew (12 pins, 63.7 ps) fail.
 Each miss is a row in `signoff/pending`.
 
 ## Use
