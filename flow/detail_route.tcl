@@ -7,8 +7,10 @@ set ::clock_tree_built 1
 source flow/open.tcl
 
 # Detailed route is half of a level's run time and scales with threads, so
-# it takes 8, pinned like the rest so that runs repeat.
-set_thread_count 8
+# it takes 8, pinned like the rest so that runs repeat. ROUTE_THREADS gives
+# more to a level routed alone. The slice's first two passes wrote the same
+# DEF, byte for byte, at 8 and at 12 threads (record elm_slice_drt_2).
+set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
 read_db $out/5_1_shift.odb
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

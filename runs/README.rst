@@ -161,6 +161,8 @@ Record                      Decision
 ``birzai_elm_route_6.rst``  top on the derated slice models, taps through
                             the channels, ECO setup by flavour swaps, flat
                             timing met
+``elm_slice_drt_2.rst``     detailed route gives the same DEF at 8 and 12
+                            threads, thread count from ROUTE_THREADS
 ==========================  ================================================
 
 3 Pictures

@@ -99,13 +99,21 @@ own-checks:
 # Full sign-off
 # ============================================================================
 
-# Both levels to GDS, sign-off of the slice and then the top, and the own
-# checks. Every step runs even when an earlier one failed.
+# Both levels to GDS, sign-off of each level, and the own checks. The
+# slice's sign-off runs beside the top's build, which needs only the
+# slice's views, so that a build from a clean checkout fits a working
+# session. SIGNOFF_FLAGS passes more options to both runs (--release for a
+# release). Every step runs even when an earlier one failed.
+SIGNOFF_FLAGS ?=
+
 signoff:
-	@status=0; \
-	$(MAKE) build/elm_slice/6_final.gds build/birzai_elm/6_final.gds || status=1; \
-	signoff run signoff/elm_slice.toml -j 8 || status=1; \
-	signoff run signoff/birzai_elm.toml -j 8 || status=1; \
+	@status=0; mkdir -p $(CHECK_LOGS); \
+	$(MAKE) build/elm_slice/6_final.gds || status=1; \
+	signoff run signoff/elm_slice.toml -j 8 $(SIGNOFF_FLAGS) > $(CHECK_LOGS)/signoff_elm_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) build/birzai_elm/6_final.gds || status=1; \
+	wait $$slice || status=1; \
+	grep -h "SIGNOFF" $(CHECK_LOGS)/signoff_elm_slice.log || { echo "make signoff: no verdict in $(CHECK_LOGS)/signoff_elm_slice.log"; status=1; }; \
+	signoff run signoff/birzai_elm.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; else echo "make signoff: pass"; fi; \
 	exit $$status

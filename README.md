@@ -138,7 +138,7 @@ flow through global placement with its constraint checks, `signoff run
 | `make views` | hand-off views of both levels from their final databases |
 | `make check-views` | views read back, and the slice's timing model against its own timing |
 | `make own-checks` | the project's own sign-off scripts, after both sign-off runs |
-| `make signoff` | both levels to GDS, `signoff run` on each, and the own checks |
+| `make signoff` | both levels to GDS, `signoff run` on each (the slice's beside the top's build), and the own checks; `SIGNOFF_FLAGS=--release` applies the release bars, and `ROUTE_THREADS=N` gives detailed routing N threads (8 by default; at 12 the slice's first two passes came out byte for byte the same, record `elm_slice_drt_2`) |
 
 The project needs the installed `signoff` command, which is its sign-off,
 and Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog and the
