@@ -458,7 +458,10 @@ The top feeds each slice pin through a chain of large buffers about
 slice columns, since a buffer placed over a slice is legalized far from
 its path and leaves a 100 um gap. Any tree buffer that is still more than
 about 100 um from a tree load after legalization gets repeaters on the way
-to it. The slice's insertion that the top allows for is the latest
+to it. The split copies of a tree buffer stand beside it, so a buffer one
+level up can drive a dozen tree buffer inputs in one spot. Such a buffer
+is moved to within 5 um of its loads along its path, because twelve
+BUFx12f inputs at the end of 37 um of wire reached 63.7 ps. The slice's insertion that the top allows for is the latest
 register arrival that the slice's timing model gives at SS (216.9 ps on
 ``core_clk``). RAM clock pins are leaves of the
 register tree. Clock nets above the leaves use M5 and M6 in a slice and M6

@@ -92,6 +92,11 @@ set clock_tap_names        {^(clkbuf|delaybuf|wire)}
 # 60.1 to 70.8 ps at global route (record birzai_elm_cts_2), so the limit
 # is set a little below 50 x 60 / 70.8 = 42 ps.
 set clock_net_slew         40
+# Tree buffers over twice this from a cluster of their tree loads move to
+# within it (clock_tree.tcl); the routed top had twelve BUFx12f inputs in a
+# 2 um box 37 um from their driver, at up to 63.7 ps (record
+# birzai_elm_route_6).
+set clock_cluster_reach    5
 # The clock gates that synthesis maps to ICGx1 are sized up where their
 # output nets are over that limit (clock_tree.tcl).
 set clock_gate_masters     {ICGx2 ICGx3 ICGx4 ICGx5}

@@ -242,6 +242,67 @@ if {[info exists clock_net_slew]} {
 }
 
 # ============================================================================
+# Tree buffers moved to their clustered loads
+# ============================================================================
+
+# Split copies of a tree buffer stand beside their original, so a buffer
+# above them can end up driving a dozen tree buffers stacked at one spot
+# tens of um away. On the routed top of record birzai_elm_route_6,
+# clkbuf_3_3_0_core_clk_regs (BUFx12f) drove twelve BUFx12f inputs
+# (27 fF) in a 2 um box 37 um away, and sign-off read them at 62.0 to
+# 63.7 ps at SS, while the placement estimate had the net under the split
+# limit. A level can give a reach (clock_cluster_reach, um): a tree buffer
+# whose loads are three or more tree cells within a box of that size, more
+# than twice the reach from it, moves along the straight line to their
+# centre until it stands at the reach. It stays on its monotone path from
+# its own driver, where it was placed by the tree builder, so the wire from
+# that driver to the loads keeps its length; the long part now carries one
+# input pin instead of the cluster.
+if {[info exists clock_cluster_reach]} {
+    set reach [expr {$clock_cluster_reach * [$block getDbUnitsPerMicron]}]
+    set moved 0
+    foreach net [tree_nets $block] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set xs {}
+        set ys {}
+        set tree 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {![regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+                set tree 0
+                break
+            }
+            lassign [$iterm getAvgXY] ok x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {!$tree || [llength $xs] < 3} continue
+        if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $reach
+                || [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $reach} continue
+        set centre_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+        set centre_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+        lassign [$inst getLocation] x y
+        set distance [expr {hypot($x - $centre_x, $y - $centre_y)}]
+        if {$distance <= 2 * $reach} continue
+        set share [expr {$reach / $distance}]
+        set new_x [expr {int($centre_x + ($x - $centre_x) * $share)}]
+        set new_y [expr {int($centre_y + ($y - $centre_y) * $share)}]
+        $inst setLocation $new_x $new_y
+        $inst setPlacementStatus PLACED
+        puts [format "clock tree: %s moved %.1f um to its %d loads on %s" [$inst getName] \
+            [expr {(abs($new_x - $x) + abs($new_y - $y)) / double([$block getDbUnitsPerMicron])}] \
+            [llength $xs] [$net getName]]
+        incr moved
+    }
+    if {$moved} {
+        estimate_parasitics -placement
+    }
+}
+
+# ============================================================================
 # Clock gates sized
 # ============================================================================
 
