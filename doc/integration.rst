@@ -22,8 +22,8 @@ given in the README.
 ---------------
 
 Every signal pin of the top is a 0.024 um wide shape on the die edge. The
-following table gives the pins as the final database places them (run
-``views_1``).
+following table gives the pins as the top's abstract places them (run
+``birzai_elm_route_7``, read back by ``make check-views``).
 Positions count along the edge from its south end on the west and east
 edges, and from its west end on the south edge. No pin lies on the north
 edge.
@@ -81,28 +81,27 @@ The clock reaches the registers through the block's own trees, and the
 slice registers through the top's tree and the slice's. The following
 table gives the arrival at the block's registers, RAM clock pins included,
 after an edge at the clock pin, with the grade derates and 5% OCV of each
-corner. It comes from a flat timing session on the hand-off netlists and
-parasitics of both levels (run ``views_1``). The latest ``core_clk``
-arrival is at a slice RAM clock pin and rests on the RAM's typical-only
-view, so it is an estimate.
+corner: the earliest early arrival, the latest late arrival and the mean
+late arrival at the top's own registers. It comes from a flat timing
+session on sign-off's netlists and parasitics of both levels
+(``scripts/clock_arrivals.tcl``, run ``birzai_elm_route_7``).
 
 ============  ======  ============  ============  ==============================
 Clock         Corner  Earliest      Latest        Mean at the top's registers
 ============  ======  ============  ============  ==============================
-``core_clk``  SS      332.5 ps      594.4 ps      420.6 ps
-``core_clk``  TT      248.4 ps      428.1 ps      308.4 ps
-``core_clk``  FF      196.7 ps      351.6 ps      248.6 ps
-``ring_clk``  SS      84.5 ps       342.8 ps      135.1 ps
-``ring_clk``  TT      61.4 ps       254.0 ps      97.4 ps
-``ring_clk``  FF      47.8 ps       213.8 ps      77.3 ps
+``core_clk``  SS      371.4 ps      526.8 ps      483.6 ps
+``core_clk``  TT      277.8 ps      385.9 ps      344.9 ps
+``core_clk``  FF      217.9 ps      320.1 ps      279.8 ps
+``ring_clk``  SS      409.1 ps      540.3 ps      503.8 ps
+``ring_clk``  TT      306.7 ps      391.4 ps      354.7 ps
+``ring_clk``  FF      238.1 ps      321.7 ps      282.6 ps
 ============  ======  ============  ============  ==============================
 
 The port budgets of section 4 count from the mean arrival at the top's own
-port registers, which the last column gives. A chip register that
+registers, which the last column gives. A chip register that
 exchanges data with the block should therefore be clocked about that much
-after the edge at the block's clock pin. The skew inside the block is over
-its target (the README lists it), so chip timing across the boundary must
-be closed on these figures or on a flat run, not on the clock tree
+after the edge at the block's clock pin. Chip timing across the boundary
+must be closed on these figures or on a flat run, not on the clock tree
 figures of the top's timing model (section 7.3).
 
 The chip must bring each clock to its pin with a transition of at most

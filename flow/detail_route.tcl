@@ -15,6 +15,10 @@ read_db $out/5_1_shift.odb
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
+if {[info exists move_clock_guides] && $move_clock_guides} {
+    source flow/clock_guides.tcl
+}
+
 # ============================================================================
 # Route
 # ============================================================================

@@ -108,7 +108,7 @@ build/%/5_1_shift.odb: build/%/5_1_shift.sum
 	@grep -h "^shift.*timing\|^func" build/$*/logs/5_1_shift.log build/$*/logs/5_1_func.log | tail -n 8
 
 build/%/5_2_route.sum: build/%/5_1_shift.odb FORCE
-	$(call hash_inputs,flow/detail_route.tcl flow/open.tcl $(FLOW_COMMON) $<)
+	$(call hash_inputs,flow/detail_route.tcl flow/clock_guides.tcl scripts/clock_nets.tcl flow/open.tcl $(FLOW_COMMON) $<)
 
 build/%/5_2_route.odb: build/%/5_2_route.sum
 	$(call run_stage,$(OPENROAD) flow/detail_route.tcl,5_2_route)

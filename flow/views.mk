@@ -21,15 +21,20 @@ HANDOFF_VIEWS = $(SLICE_VIEWS) $(TOP_VIEWS) \
 # Views from the final databases
 # ============================================================================
 
-# Make takes the final files as they are (-o), so that a changed flow
-# input never starts a flow stage from here. The rules below follow the
-# final files through sums of their content, as the stages do.
+# Make takes the final files and every stage's sum and database as they
+# are (-o), so that a changed flow input never starts a flow stage from
+# here. Make still walks the prerequisites of a file given by -o, so the
+# final files alone let it start the slice's stages again. The rules below
+# follow the final files through sums of their content, as the stages do.
+STAGE_FILES = $(foreach level,$(VIEW_LEVELS),build/$(level)/1_synth.v \
+                  $(foreach stage,$(STAGES),build/$(level)/$(stage).sum build/$(level)/$(stage).odb))
+
 views:
 	@for file in $(FINAL_FILES); do \
 	    [ -f $$file ] || { echo "views: no $$file, which make gds builds"; exit 1; }; \
 	done
 	@mkdir -p $(foreach level,$(VIEW_LEVELS),build/$(level)/logs)
-	@$(MAKE) --no-print-directory VIEW_SOURCE=6_final $(addprefix -o ,$(FINAL_FILES)) handoff-views
+	@$(MAKE) --no-print-directory VIEW_SOURCE=6_final $(addprefix -o ,$(FINAL_FILES) $(STAGE_FILES)) handoff-views
 
 handoff-views: $(HANDOFF_VIEWS)
 

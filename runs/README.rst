@@ -46,6 +46,8 @@ elm_slice_drt_1     route trial   +22.1    0.0      +12.0    0         0        
 birzai_elm_route_5  GDS           +1.9     0.0      +3.0     0         0        93,233 um2  5d29ba4
 birzai_elm_cts_3    tree trial    -25.1    -488.6   -11.1    not run   not run  not kept    4fbf92f +
 birzai_elm_route_6  GDS           +3.9     0.0      +1.0     0         0        93,282 um2  32308eb
+elm_slice_clock_3   route trial   -4.3     -27.7    +9.3     0         0        not kept    35fef31 +
+birzai_elm_route_7  GDS           +4.5     0.0      +3.7     0         0        93,291 um2  8b1f971
 ==================  ============  =======  =======  =======  ========  =======  ==========  =========
 
 WNS is the worst setup slack in ps, positive where the period is met, and
@@ -86,7 +88,12 @@ figures are those of its final database. ``birzai_elm_cts_3`` runs the top's tre
 the placed top of ``birzai_elm_route_5`` with the trial's offset of
 13 ps. ``birzai_elm_route_6`` is built by ``make`` from synthesis on the
 slice of ``elm_slice_clean_1`` with its views written again, and its
-figures are those of its final database.
+figures are those of its final database. ``elm_slice_clock_3`` routes the
+slice's shift stage database of ``elm_slice_clean_1`` again with the
+clock guide step, and its figures are the extracted timing of that route
+before any ECO. ``birzai_elm_route_7`` is built by ``make`` from
+synthesis on the same slice, and its figures are those of its final
+database.
 
 2 Records
 =========
@@ -163,6 +170,11 @@ Record                      Decision
                             timing met
 ``elm_slice_drt_2.rst``     detailed route gives the same DEF at 8 and 12
                             threads, thread count from ROUTE_THREADS
+``elm_slice_clock_3.rst``   clock trunk guides moved onto M5-M6 before the
+                            slice's detailed route, 62 nets still stray,
+                            step not enabled
+``birzai_elm_route_7.rst``  tree buffers moved to their clustered loads,
+                            top clock slew met, check-views whole
 ==========================  ================================================
 
 3 Pictures

@@ -143,6 +143,16 @@ proc read_levels {design corner} {
     }
 }
 
+# Register clock pins of a clock, with the RAM clock pins on core_clk
+proc clock_sink_pins {clock} {
+    set sinks [all_registers -clock $clock -clock_pins]
+    if {$clock eq "core_clk"} {
+        set rams [get_cells -hierarchical -quiet -filter "ref_name =~ fakeram*"]
+        set sinks [concat $sinks [get_pins -quiet -of_objects $rams -filter "name == clk"]]
+    }
+    return $sinks
+}
+
 # The slice's own exceptions, read from its SDC under each copy's instance.
 # Clocks, derates, port delays and case analysis come from the top's SDC, so
 # every other command of the slice's SDC, and its port queries, are passed

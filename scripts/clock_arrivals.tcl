@@ -40,14 +40,9 @@ proc measured {value} {
     return [expr {[string is double -strict $value] && abs($value) < 1e20}]
 }
 
-set rams [get_cells -hierarchical -quiet -filter "ref_name =~ fakeram*"]
-set ram_pins [get_pins -quiet -of_objects $rams -filter "name == clk"]
 set report [open $out/clock_arrivals_$corner.rpt w]
 foreach clock {core_clk ring_clk} {
-    set sinks [all_registers -clock $clock -clock_pins]
-    if {$clock eq "core_clk"} {
-        set sinks [concat $sinks $ram_pins]
-    }
+    set sinks [clock_sink_pins $clock]
     set earliest ""
     set latest   ""
     set own      {}

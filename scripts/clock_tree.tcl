@@ -31,16 +31,10 @@ if {[catch {
 # ============================================================================
 
 # Late arrivals of the rising edge, with the grade derates of the corner.
-set rams [get_cells -hierarchical -quiet -filter "ref_name =~ fakeram*"]
-set ram_pins [get_pins -quiet -of_objects $rams -filter "name == clk"]
-
 set report [open $out/clock_tree_$corner.rpt w]
 set misses {}
 foreach clock {core_clk ring_clk} {
-    set sinks [all_registers -clock $clock -clock_pins]
-    if {$clock eq "core_clk"} {
-        set sinks [concat $sinks $ram_pins]
-    }
+    set sinks [clock_sink_pins $clock]
     set earliest ""
     set latest   ""
     set missing  0

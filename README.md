@@ -18,7 +18,7 @@ and three SRAM macros.
 
 ![Routed top level](runs/birzai_elm_route.png)
 
-The picture shows the routed top level (run `birzai_elm_route_6`): eight
+The picture shows the routed top level (run `birzai_elm_route_7`): eight
 slices in two rows of four, the south row R0 and the north row R180, with
 the spine logic between them. `runs/elm_slice_route.png` shows one routed
 slice (run `elm_slice_route_5`) with its RAM row along the edge away from
@@ -34,20 +34,19 @@ margin at sign-off is +0.5 ps. Its timing models were then written again
 from the same database with the grade derates (record `views_2`).
 
 The top `birzai_elm` is **signed off** as well (SIGNOFF PASS, 29 checks,
-record `birzai_elm_route_6`, setup +3.3 ps, hold +6.9 ps). It was built again by `make` from
-synthesis on that slice, with the slice's timing models written again so
-that they carry the grade derates and an early arc on each output (record
-`views_2`), tap chains that run through the channels between the slices,
-and repeaters on long tree nets (record `birzai_elm_route_6`). Its ECO
-closed a 2.0 ps routed setup miss by flavour swaps alone, which need no new
-routing. The flow's final database meets setup by +3.9 ps and hold by
-+1.0 ps. Flat timing across both netlists now passes in both modes at
-every corner (func setup at SS +1.1 ps, against -21.8 ps before), and so
-do the clock tree and the slice's model comparison. The own checks still
-fail on the clock layers at both levels and on twelve clock tree pins of
-one net at the top (up to 63.7 ps), so the closure is not complete and
-release 1.0 is not made. Every miss stands in `signoff/pending`. The runs
-are listed in `runs/README.rst`.
+record `birzai_elm_route_7`, setup +3.8 ps, hold +7.3 ps). It was built
+again by `make` from synthesis at commit 8b1f971 on that slice and its
+derated timing models (record `views_2`), with tree buffers now moved to
+their clustered loads. Its ECO closed a 0.5 ps routed setup miss by flavour
+swaps alone, which need no new routing. The flow's final database meets
+setup by +4.5 ps and hold by +3.7 ps. The own checks ran on sign-off's
+files of both levels. Flat timing, the clock tree, clock slew (worst
+50.4 ps at the top, against 63.7 ps before), scan shift, grade, SLVT share
+and spread IR pass, and `make check-views` passes as a whole at both
+levels. The clock layer check still fails at both levels (74 slice and 49
+top nets), so the closure is not complete and release 1.0 is not made.
+That miss stands in `signoff/pending`. The runs are listed in
+`runs/README.rst`.
 
 **RTL freeze.** The RTL was frozen at commit 67fe7ad. Two changes came
 after it. Commit 0421834 holds every assertion until a reset has been
@@ -62,22 +61,22 @@ The following table gives the targets against the measured results.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lookups per cycle, eight lanes on eight slices | at least 8 | 8.000 | bench `workload`, `elm_slice_clean_1`, `birzai_elm_route_6` |
+| Lookups per cycle, eight lanes on eight slices | at least 8 | 8.000 | bench `workload`, `elm_slice_clean_1`, `birzai_elm_route_7` |
 | Largest uncontended lookup latency | at most 13 cycles | 10 | every bench run |
 | Grants on released extents | 0 | 0 | every bench run |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | slice 28 / 17, top 28 / 18 | `elm_slice_clean_1`, `birzai_elm_route_6` |
-| Line and branch coverage | 90% | slice 98.2% / 96.8%, top 98.9% / 97.9% | `elm_slice_clean_1`, `birzai_elm_route_6` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | slice 28 / 17, top 28 / 18 | `elm_slice_clean_1`, `birzai_elm_route_7` |
+| Line and branch coverage | 90% | slice 98.2% / 96.8%, top 98.9% / 97.9% | `elm_slice_clean_1`, `birzai_elm_route_7` |
 | Slice cells, synthesis | about 21,000 (locked 42,000) | 16,896 | slice `elm_slice_clean_1` |
-| Top's own cells, synthesis | about 16,000 (locked 32,000) | 19,774 | top `birzai_elm_route_6` |
+| Top's own cells, synthesis | about 16,000 (locked 32,000) | 19,774 | top `birzai_elm_route_7` |
 | Slice setup / hold, every mode and corner | 0 | +0.5 ps / +8.4 ps | slice `elm_slice_clean_1` (commit 5d29ba4) |
-| Top setup / hold, every mode and corner | 0 | +3.3 ps / +6.9 ps | top `birzai_elm_route_6` (commit 32308eb) |
+| Top setup / hold, every mode and corner | 0 | +3.8 ps / +7.3 ps | top `birzai_elm_route_7` (commit 8b1f971) |
 | Slice insertion, skew at SS | 350 ps, 80 ps | 246.6 ps, 27.3 ps (core_clk) | own checks on `elm_slice_clean_1` |
-| Top insertion, skew from the top root | 600 ps, 100 ps | 519.1 ps, 60.3 ps (core_clk), 541.7 ps, 45.4 ps (ring_clk) | own checks on `birzai_elm_route_6` |
-| Clock slew at every tree pin | 60 ps | slice 52.2 ps, top 12 pins over at SS (63.7 ps at `clkbuf_split_57/A`, all on one net) | own checks on `elm_slice_clean_1`, `birzai_elm_route_6` |
-| SLVT share | at most 35% | 2.0% slice, 2.6% top | own checks on `elm_slice_clean_1`, `birzai_elm_route_6` |
-| Static IR drop | 0.5% slice, 1.5% top | 0.392% slice, 1.204% top at its feed points | `elm_slice_clean_1`, `birzai_elm_route_6` |
-| Power at the workload, TT | none set | slice 28.2 mW, top 244.9 mW | `elm_slice_clean_1`, `birzai_elm_route_6` |
-| DRC, LVS, routing, antennas | clean | clean at both levels (DRC beyond the stock cells' markers) | `elm_slice_clean_1`, `birzai_elm_route_6` |
+| Top insertion, skew from the top root | 600 ps, 100 ps | 526.8 ps, 70.1 ps (core_clk), 540.3 ps, 45.0 ps (ring_clk) | own checks on `birzai_elm_route_7` |
+| Clock slew at every tree pin | 60 ps | slice 52.2 ps, top 50.4 ps (at SS) | own checks on `elm_slice_clean_1`, `birzai_elm_route_7` |
+| SLVT share | at most 35% | 2.0% slice, 2.5% top | own checks on `elm_slice_clean_1`, `birzai_elm_route_7` |
+| Static IR drop | 0.5% slice, 1.5% top | 0.392% slice, 1.204% top at its feed points | `elm_slice_clean_1`, `birzai_elm_route_7` |
+| Power at the workload, TT | none set | slice 28.2 mW, top 245.0 mW | `elm_slice_clean_1`, `birzai_elm_route_7` |
+| DRC, LVS, routing, antennas | clean | clean at both levels (DRC beyond the stock cells' markers) | `elm_slice_clean_1`, `birzai_elm_route_7` |
 
 Every timing figure that crosses a RAM rests on its typical-only view with
 a 10% derate, so it is an estimate.
@@ -89,37 +88,31 @@ are in `signoff/pending`.
 
 | Item | State |
 |---|---|
-| Top setup | closed: the rebuilt top missed by 2.0 ps at `head_ready_reg` after routing; the resizer's repair needed a pin swap whose detailed route stood at 283 markers, and the ECO now swaps 39 cells of the worst paths to SLVT, which keeps every footprint and the routed wires (+3.9 ps in the flow, `birzai_elm_route_6`) |
+| Top setup | closed: the rebuilt top missed by 0.5 ps after routing, and the ECO swapped 38 cells of the worst paths and one slew driver to SLVT, which keeps every footprint and the routed wires (+4.5 ps in the flow, `birzai_elm_route_7`); the resizer's repair had needed a pin swap whose detailed route stood at 283 markers (`birzai_elm_route_6`) |
 | Top slew | closed: the func repair on the final global routes repairs data slew to 57.6 ps (it counts misses against 72 ps), because detailed routing made 18 data nets up to 1.51 times slower than their global routes (`birzai_elm_route_5`) |
 | Port register skew | closed since `birzai_elm_route_5`, where the response clock gate became an ICGx5 |
-| Flat timing across both levels | closed: flat timing passes in both modes at every corner (func setup +1.1 ps at SS, hold +6.9 ps at FF, shift hold +17.9, +6.9 and +14.9 ps at SS, FF and TT); the tree now places the slices by their latest register at SS (216.9 ps) from the derated models, and the flat port budget counts from about the top's own mean, where before it counted 24.7 ps later and func setup missed by 21.8 ps (`birzai_elm_cts_3`, `birzai_elm_route_6`) |
-| Top clock tree | closed for insertion and skew: core_clk 519.1 ps and 60.3 ps, ring_clk 541.7 ps and 45.4 ps (targets 600 ps and 100 ps); 12 tree pins are over 60 ps at SS (62.0 to 63.7 ps), all loads of `clkbuf_3_3_0_core_clk_regs`, which drives ten split copies and two tree buffers that stand together 37 um away; the tap spans over a slice of `birzai_elm_route_5` are gone (`birzai_elm_route_6`) |
-| ECO repair | at the top the ECO repairs setup first by flavour swaps, which need no detailed route; the resizer's repair stood at 283 markers after a pin without an access point (`birzai_elm_route_6`); on the slice its repair stops in the resizer (RSZ-0074) and the swapped database stands |
-| Clock layers | 74 slice and 51 top clock nets above the leaves leave their layer pair, already in the global route's guides; in the slice most stray segments lie in gcell rows that the M6 bands and strap pairs close, and guides moved onto the pair from Tcl were followed but a windowed ECO route is too slow for all 74 nets (`elm_slice_clock_1`, `elm_slice_clock_2`) |
-| Timing views | the slice's Liberty models carry the grade derates and an early arc on each output, and agree with the slice's own timing within 0.9 ps at every corner (`views_2`, checked again on this build); the top's flow derates the models' output arcs a second time, which is pessimistic; `make check-views` was not run as a whole, so the top's views and their read-back are unchecked |
-| Integration notes | the clock arrival table of section 2 comes from a flat session of `views_1` and was not measured again on `birzai_elm_route_6`, whose own checks give the insertion and skew above |
+| Flat timing across both levels | closed: flat timing passes in both modes at every corner (func setup +2.2 ps at SS, hold +7.3 ps at FF, shift hold +16.4, +7.3 and +17.0 ps at SS, FF and TT, `birzai_elm_route_7`); the tree places the slices by their latest register at SS (216.9 ps) from the derated models, and the flat port budget counts from about the top's own mean, where before it counted 24.7 ps later and func setup missed by 21.8 ps (`birzai_elm_cts_3`, `birzai_elm_route_6`) |
+| Top clock tree | closed: core_clk 526.8 ps and 70.1 ps, ring_clk 540.3 ps and 45.0 ps (targets 600 ps and 100 ps), worst tree pin 50.4 ps at SS; a tree buffer that drove twelve stacked split copies 37 um away at up to 63.7 ps (`birzai_elm_route_6`) is now moved to its loads (`birzai_elm_route_7`) |
+| ECO repair | at the top the ECO repairs setup first by flavour swaps, which need no detailed route; the resizer's repair stood at 283 markers after a pin without an access point (`birzai_elm_route_6`), and flavour swaps alone closed `birzai_elm_route_7`; on the slice its repair stops in the resizer (RSZ-0074) and the swapped database stands |
+| Clock layers | open: 74 slice and 49 top clock nets above the leaves leave their layer pair, already in the global route's guides; in the slice most stray segments lie in gcell rows that the M6 bands and strap pairs close (`elm_slice_clock_1`, `elm_slice_clock_2`); guides moved onto the pair from Tcl were followed, but a windowed ECO route is too slow for all 74 nets (`elm_slice_clock_2`), and moved before the whole detailed route they left 62 nets and 144.0 um off the pair against 556.2 um, all laid by the detailed router outside the guides, for 4.3 ps of slice setup, so the step is in the flow but not enabled (`elm_slice_clock_3`) |
+| Timing views | closed: `make check-views` passed as a whole, with both levels' GDS, abstracts and timing views read back and the slice's models within 5 ps of its own timing at SS, TT and FF (`birzai_elm_route_7`); the top's flow derates the slice models' output arcs a second time, which is pessimistic, and the top's models are not compared with the top's own timing |
+| Integration notes | the clock arrival table was measured again on sign-off's files of `birzai_elm_route_7` by `scripts/clock_arrivals.tcl` |
 | Top's own cells | 19,774 at synthesis with the retimed drain read, against the plan's 16,000 (locked limit 32,000); the drain unit's counter file is most of it |
 | Mutant survivors | slice 2, 6, 97, 101, 104 and top 7, 25, 92, 96 survive; no test within the interface shows any of them at the ports, and the notes on surviving mutants give the reason for each and mark each as not proved |
-| `make signoff` from a clean checkout | not run as one command: the slice was built by `make` alone from a clean checkout of 5d29ba4 (2 h 35 min, `elm_slice_clean_1`), and the top by `make` from synthesis in the working build on it (4 h 8 min with both ECO runs, `birzai_elm_route_6`); with both sign-off runs and the own checks this is about 7 hours, longer than a working session, and detailed routing is most of it (`elm_slice_drt_1`) |
-| Release 1.0 | not made, because the own checks above still fail and `make signoff` from a clean checkout has not been run as one command |
+| `make signoff` from a clean checkout | not run: the slice was built by `make` alone from a clean checkout of 5d29ba4 (2 h 35 min, `elm_slice_clean_1`), and the top by `make` from synthesis in the working build on it (3 h 18 min, `birzai_elm_route_7`); `make signoff` now runs the slice's sign-off beside the top's build, and `ROUTE_THREADS` can give detailed routing the whole machine (`elm_slice_drt_2`), but the run time of a clean build at more threads is not measured |
+| Release 1.0 | not made, because the clock layer check still fails and `make signoff` from a clean checkout has not been run |
 | Message model run time | 243 s to 256 s against the 300 s bound, on 4 threads |
 | CI time | about 25 minutes on a fresh clone of ab13234 (passed, 6 of 6), which has the new view script, while the top was built beside it; later commits change the ECO step, records and documents |
-| Repeats | the eight slice instances of the top RTL are written out by hand, the reset guard of the assertions is repeated in each of six modules, the shift-mode hold step and the func repair rounds repeat the global route stage's guarded repair and its session set-up, and the shift stage's walk from a clock pin to its port repeats the scan step's (whose depth is bounded for the placed design), so `duplicates` lists them |
+| Repeats | the eight slice instances of the top RTL are written out by hand, the reset guard of the assertions is repeated in each of six modules, the shift-mode hold step and the func repair rounds repeat the global route stage's guarded repair and its session set-up, the shift stage's walk from a clock pin to its port repeats the scan step's (whose depth is bounded for the placed design), and the clock arrival script opens its session and fails as the checks do, so `duplicates` lists them |
 
 The project's own checks (`make own-checks`, each seen to fail on a bad
-input in `tests/cases/`) were run on the slice after its sign-off run
-(`elm_slice_clean_1`). The grade set-up, SLVT share (2.0%), clock tree
-(246.6 ps, 27.3 ps), clock slew (52.2 ps) and scan shift (two chains of
-1,716 flops) pass there, and the clock layers fail (74 nets). The top's
-checks were run by their scripts on the flow's final netlist and SPEF of
-`birzai_elm_route_6`, beside its sign-off run. Flat timing in both modes
-at every corner, the clock tree, the SLVT share (2.6%) and the scan shift simulation (eight chains of
-3,990 and 3,991 flops) pass. The grade set-up and the spread-current IR
-check ran on sign-off's files after it, and pass (1.17% at the worst
-feed point). The four-state simulation
-reads the RTL and was not run again.
-The clock layers (51 nets) and clock slew (12 pins, 63.7 ps) fail.
-Each miss is a row in `signoff/pending`.
+input in `tests/cases/`) were run on sign-off's files of both levels
+after the top's sign-off run (`elm_slice_clean_1`, `birzai_elm_route_7`).
+The grade set-up, SLVT share, clock tree, clock slew, flat timing in both
+modes at every corner, scan shift (two chains of 1,716 flops in the slice,
+eight of 3,990 and 3,991 at the top), four-state and spread-current IR
+checks pass. The clock layer check fails at both levels (74 and 49 nets),
+and that miss is the row in `signoff/pending`.
 
 ## Use
 
