@@ -460,7 +460,7 @@ its path and leaves a 100 um gap. Any tree buffer that is still more than
 about 100 um from a tree load after legalization gets repeaters on the way
 to it. The split copies of a tree buffer stand beside it, so a buffer one
 level up can drive a dozen tree buffer inputs in one spot. Such a buffer
-is moved to within 5 um of its loads along its path, because twelve
+is moved to within 5 um of its loads, because twelve
 BUFx12f inputs at the end of 37 um of wire reached 63.7 ps. The slice's insertion that the top allows for is the latest
 register arrival that the slice's timing model gives at SS (216.9 ps on
 ``core_clk``). RAM clock pins are leaves of the

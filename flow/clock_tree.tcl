@@ -254,10 +254,9 @@ if {[info exists clock_net_slew]} {
 # limit. A level can give a reach (clock_cluster_reach, um): a tree buffer
 # whose loads are three or more tree cells within a box of that size, more
 # than twice the reach from it, moves along the straight line to their
-# centre until it stands at the reach. It stays on its monotone path from
-# its own driver, where it was placed by the tree builder, so the wire from
-# that driver to the loads keeps its length; the long part now carries one
-# input pin instead of the cluster.
+# centre until it stands at the reach. The wire from its own driver to the
+# loads gets no longer, and its long part now carries one input pin instead
+# of the cluster.
 if {[info exists clock_cluster_reach]} {
     set reach [expr {$clock_cluster_reach * [$block getDbUnitsPerMicron]}]
     set moved 0

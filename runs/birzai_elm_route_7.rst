@@ -38,9 +38,14 @@ estimated slew would have caught it.
 A tree buffer whose loads are three or more tree cells inside a 5 um box,
 and which stands more than 10 um from them, is now moved along the
 straight line to their centre until it stands 5 um from it
-(``clock_cluster_reach`` in the top's settings). Each of these buffers
-lay on a monotone path from its own driver to its loads, so the wire
-keeps its length and the long part carries one input pin. The tree stage
+(``clock_cluster_reach`` in the top's settings). The wire from the
+buffer's own driver to the loads gets no longer, since the buffer moves
+on the segment towards them, and its long part carries one input pin.
+In the final database of ``birzai_elm_route_6``,
+``clkbuf_3_3_0_core_clk_regs`` lay on a shortest path from its driver
+(27.3 um from it, and 36.9 um from loads 64.2 um from the driver), while
+``clkbuf_3_1_0_core_clk_regs`` stood 18.4 um from its driver and 37.1 um
+from loads only 28.5 um from it, so its two nets together got shorter. The tree stage
 moved nine buffers:
 
 .. code-block:: text
@@ -107,6 +112,9 @@ SLVT share                     2.6%                         2.5%
    clock_tree birzai_elm SS: core_clk 30999 pins  insertion  526.8 ps (target 600)  skew   70.1 ps (target 100)  ...
    flat_timing func SS: setup WNS 2.2 ps TNS 0.0 ps, hold WNS 20.2 ps TNS 0.0 ps, 0 unannotated drivers, ...
    clock_layers birzai_elm: FAIL, 49 nets above the leaves leave M6-M7, 0 not routed
+   scan_shift birzai_elm: pass, 8 chains
+   spread_ir birzai_elm VDD: fed at 299 points, worst 8.18 mV (1.17%), ...
+   four_state: pass, 441 core and 103 ring samples known after reset, 2022 responses
 
 The worst clock pin is now ``clkbuf_split_62/A``. The core tree's skew
 grew by 9.8 ps, with its earliest pin at
