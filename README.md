@@ -41,10 +41,11 @@ their clustered loads. Its ECO closed a 0.5 ps routed setup miss by flavour
 swaps alone, which need no new routing. The flow's final database meets
 setup by +4.5 ps and hold by +3.7 ps. The own checks ran on sign-off's
 files of both levels. Flat timing, the clock tree, clock slew (worst
-50.4 ps at the top, against 63.7 ps before), scan shift, grade, SLVT share
-and spread IR pass, and `make check-views` passes as a whole at both
+50.4 ps at the top, against 63.7 ps before), scan shift, four-state,
+grade, SLVT share and spread IR pass, and `make check-views` passes as a whole at both
 levels. The clock layer check still fails at both levels (74 slice and 49
-top nets), so the closure is not complete and release 1.0 is not made.
+top nets), so the closure is not complete. `make signoff` from a clean
+checkout has not been run, and release 1.0 is not made.
 That miss stands in `signoff/pending`. The runs are listed in
 `runs/README.rst`.
 
@@ -102,7 +103,7 @@ are in `signoff/pending`.
 | `make signoff` from a clean checkout | not run: the slice was built by `make` alone from a clean checkout of 5d29ba4 (2 h 35 min, `elm_slice_clean_1`), and the top by `make` from synthesis in the working build on it (3 h 18 min, `birzai_elm_route_7`); `make signoff` now runs the slice's sign-off beside the top's build, and `ROUTE_THREADS` can give detailed routing the whole machine (`elm_slice_drt_2`), but the run time of a clean build at more threads is not measured |
 | Release 1.0 | not made, because the clock layer check still fails and `make signoff` from a clean checkout has not been run |
 | Message model run time | 243 s to 256 s against the 300 s bound, on 4 threads |
-| CI time | about 25 minutes on a fresh clone of ab13234 (passed, 6 of 6), which has the new view script, while the top was built beside it; later commits change the ECO step, records and documents |
+| CI time | about 21 minutes on a fresh clone of b161c0f (passed, 6 of 6); the later commits change comments, records and documents |
 | Repeats | the eight slice instances of the top RTL are written out by hand, the reset guard of the assertions is repeated in each of six modules, the shift-mode hold step and the func repair rounds repeat the global route stage's guarded repair and its session set-up, the shift stage's walk from a clock pin to its port repeats the scan step's (whose depth is bounded for the placed design), and the clock arrival script opens its session and fails as the checks do, so `duplicates` lists them |
 
 The project's own checks (`make own-checks`, each seen to fail on a bad
