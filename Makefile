@@ -16,6 +16,7 @@ help:
 	@echo "make ci          CI checks (lock, design, bench, slice flow to global placement, early checks, floorplan check)"
 	@echo "make bench       testbench runs on the RTL"
 	@echo "make model       protocol models (outside CI)"
+	@echo "make prove-mutants  equivalence proofs of surviving mutants (outside CI)"
 	@echo "make place       both levels through placement"
 	@echo "make own-checks  the project's own sign-off scripts"
 	@echo "make views       hand-off views of both levels from their final databases"
@@ -31,6 +32,7 @@ help:
 -include flow/flow.mk
 -include scripts/checks.mk
 -include flow/views.mk
+-include tests/formal/formal.mk
 
 # ============================================================================
 # Continuous integration

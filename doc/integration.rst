@@ -383,10 +383,6 @@ The following figures and views rest on estimates or are open.
 * The top's flow derates the slice model's clock-to-output arcs a second
   time, by 9% late and 5% early at SS and by 5% each way at TT and FF
   (section 7.2).
-* In the top's GDS, the standard cells and vias that both levels use hold
-  every shape twice, with the same geometry, because the slice's GDS
-  brought them a second time. The GDS step now reads each cell once, and
-  the next GDS of the top is free of them.
 * An update closes its slice to lookups for up to 2,048 ``core_clk``
   cycles, so lookups of the hosts of that slice wait meanwhile.
 * Eight lookups a cycle are reached only when the eight lane heads target

@@ -693,3 +693,12 @@ spread over two or more cycles cannot give, and the eight release
 responses carry the same generation in slice order. The run fails when the
 releases do not meet, so it must be retimed if the engine's step counts
 change.
+
+11.3 Surviving mutants
+----------------------
+
+Mutants that the bench does not catch are answered by a better test where a
+port can show them. Where none can, the notes on surviving mutants give the
+reason, and ``make prove-mutants`` proves the mutant equivalent at the
+scope of that reason with a SymbiYosys miter, outside CI. Each proof is
+also run on a mutant that the bench catches and must fail there.

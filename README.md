@@ -99,12 +99,12 @@ are in `signoff/pending`.
 | Timing views | closed: `make check-views` passed as a whole, with both levels' GDS, abstracts and timing views read back and the slice's models within 5 ps of its own timing at SS, TT and FF (`birzai_elm_route_7`); the top's flow derates the slice models' output arcs a second time, which is pessimistic, and the top's models are not compared with the top's own timing |
 | Integration notes | the clock arrival table was measured again on sign-off's files of `birzai_elm_route_7` by `scripts/clock_arrivals.tcl` |
 | Top's own cells | 19,774 at synthesis with the retimed drain read, against the plan's 16,000 (locked limit 32,000); the drain unit's counter file is most of it |
-| Mutant survivors | slice 2, 6, 97, 101, 104 and top 7, 25, 92, 96 survive; no test within the interface shows any of them at the ports, and the notes on surviving mutants give the reason for each and mark each as not proved |
+| Mutant survivors | slice 2, 6, 97, 101, 104 and top 7, 25, 92, 96 survive, and no test within the interface shows any of them at the ports; `make prove-mutants` proves slice 2, slice 97 and top 7 equivalent at the scope of their argument, holds slice 104 for 12 cycles after reset but times out on its induction (a listed miss, so the target fails), and the other five are not proved (notes on surviving mutants) |
 | `make signoff` from a clean checkout | not run: the slice was built by `make` alone from a clean checkout of 5d29ba4 (2 h 35 min, `elm_slice_clean_1`), and the top by `make` from synthesis in the working build on it (3 h 18 min, `birzai_elm_route_7`); `make signoff` now runs the slice's sign-off beside the top's build, and `ROUTE_THREADS` can give detailed routing the whole machine (`elm_slice_drt_2`), but the run time of a clean build at more threads is not measured |
 | Release 1.0 | not made, because the clock layer check still fails and `make signoff` from a clean checkout has not been run |
 | Message model run time | 243 s to 256 s against the 300 s bound, on 4 threads |
 | CI time | about 21 minutes on a fresh clone of b161c0f (passed, 6 of 6); the later commits change comments, records and documents |
-| Repeats | the eight slice instances of the top RTL are written out by hand, the reset guard of the assertions is repeated in each of six modules, the shift-mode hold step and the func repair rounds repeat the global route stage's guarded repair and its session set-up, the shift stage's walk from a clock pin to its port repeats the scan step's (whose depth is bounded for the placed design), and the clock arrival script opens its session and fails as the checks do, so `duplicates` lists them |
+| Repeats | the eight slice instances of the top RTL are written out by hand, the reset guard of the assertions is repeated in each of six modules, the shift-mode hold step and the func repair rounds repeat the global route stage's guarded repair and its session set-up, the shift stage's walk from a clock pin to its port repeats the scan step's (whose depth is bounded for the placed design), the clock arrival script opens its session and fails as the checks do, and each proof miter of `tests/formal` instantiates its units twice, with the record path wrapper wiring them as the slice does, so `duplicates` lists them |
 
 The project's own checks (`make own-checks`, each seen to fail on a bad
 input in `tests/cases/`) were run on sign-off's files of both levels
@@ -127,6 +127,7 @@ flow through global placement with its constraint checks, `signoff run
 | `make ci` | the CI checks above |
 | `make bench` | the eleven runs of the bench list and `drain_eight` on the RTL (Verilator) |
 | `make model` | the two protocol models (needs the Debian package `rumur`; outside CI) |
+| `make prove-mutants` | equivalence proofs of surviving mutants with SymbiYosys (outside CI; fails while the induction of slice 104 times out) |
 | `make place` | both levels through detailed placement |
 | `make gds` | both levels to GDS, the slice's views between them |
 | `make views` | hand-off views of both levels from their final databases |
@@ -136,7 +137,8 @@ flow through global placement with its constraint checks, `signoff run
 
 The project needs the installed `signoff` command, which is its sign-off,
 and Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog and the
-ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Build results go to
+ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make prove-mutants`
+also needs SymbiYosys with the Yices and Z3 solvers. Build results go to
 `build/`.
 
 ## Documents
@@ -148,5 +150,6 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Build results go to
 | `doc/integration.rst` | integration notes |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 | `doc/models.rst` | the protocol models and what they found |
-| `doc/mutants.rst` | surviving mutants and why no port shows them |
+| `doc/mutants.rst` | surviving mutants, why no port shows them, and their equivalence proofs |
+| `doc/release.rst` | release 1.0: contents, verdicts and open items |
 | `runs/README.rst` | the table of flow runs and their records |
