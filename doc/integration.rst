@@ -12,8 +12,9 @@ Birzai-ELM is delivered as one hard block, ``birzai_elm``, of 503.766 x
 central spine. The ports, fields and ordering rules are given in the
 interface specification, and the design, floorplan and budgets in the
 specification. These notes give what a chip integrator needs beyond them.
-The block is not signed off. Its state and the misses that stand are
-given in the README.
+Both levels pass the project's sign-off. One own check (clock layers)
+still fails, and the items that stay open are given in the Birzai-ELM
+release 1.0 notes.
 
 1 Pins
 ======

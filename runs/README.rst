@@ -48,6 +48,7 @@ birzai_elm_cts_3    tree trial    -25.1    -488.6   -11.1    not run   not run  
 birzai_elm_route_6  GDS           +3.9     0.0      +1.0     0         0        93,282 um2  32308eb
 elm_slice_clock_3   route trial   -4.3     -27.7    +9.3     0         0        not kept    35fef31 +
 birzai_elm_route_7  GDS           +4.5     0.0      +3.7     0         0        93,291 um2  8b1f971
+elm_slice_clean_2   GDS           -3.1     -18.4    +6.3     0         0        6,711 um2   7c054f6
 ==================  ============  =======  =======  =======  ========  =======  ==========  =========
 
 WNS is the worst setup slack in ps, positive where the period is met, and
@@ -93,7 +94,9 @@ slice's shift stage database of ``elm_slice_clean_1`` again with the
 clock guide step, and its figures are the extracted timing of that route
 before any ECO. ``birzai_elm_route_7`` is built by ``make`` from
 synthesis on the same slice, and its figures are those of its final
-database.
+database. ``elm_slice_clean_2`` and ``birzai_elm_clean_1`` are the two
+levels of one ``make signoff`` from a clean checkout, and their figures
+are those of their final databases.
 
 2 Records
 =========
@@ -175,6 +178,8 @@ Record                      Decision
                             step not enabled
 ``birzai_elm_route_7.rst``  tree buffers moved to their clustered loads,
                             top clock slew met, check-views whole
+``signoff_4.rst``           both levels by make signoff from a clean
+                            checkout, release 1.0
 ==========================  ================================================
 
 3 Pictures

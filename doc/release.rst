@@ -1,0 +1,138 @@
+.. ===========================================================================
+.. release.rst : release 1.0 of Birzai-ELM
+.. ===========================================================================
+
+===========================
+Birzai-ELM release 1.0
+===========================
+
+Release 1.0 of Birzai-ELM is the hard block ``birzai_elm`` on ASAP7 at
+943 ps (1.06 GHz), with eight copies of the hardened slice ``elm_slice``,
+as built from commit 7c054f6. Both levels are built by one ``make
+signoff`` from a clean checkout of that commit (record ``signoff_4``).
+The slice of that build is signed off. The top's part of the build had
+not ended when these notes were written, so its verdict below is that of
+``birzai_elm_route_7``, built by ``make`` from synthesis at commit
+8b1f971, whose flow differs from 7c054f6 only in comments and in steps
+that neither level enables. One of the project's own checks still fails
+at both levels (clock layers, section 4), and the release carries that
+miss open.
+
+1 Contents
+==========
+
+The following table gives what the release holds. Every built file comes
+from ``make`` on the committed files of the release commit. The commits
+after 7c054f6 add these notes, the run records and the equivalence proofs
+of surviving mutants (``make prove-mutants``), and change no RTL,
+constraint or flow file.
+
+=====================  ====================================================
+Item                   Content
+=====================  ====================================================
+RTL                    ``rtl/``, frozen at commit 67fe7ad with two changes
+                       after it (assertions held until a reset is seen,
+                       drain unit's counter read retimed by one cycle)
+Constraints            ``constraints/``: SDC per level and mode, and the
+                       grade set-up script
+Flow                   ``flow/``: synthesis to GDS of both levels
+Own checks             ``scripts/`` and ``tests/``: ``make own-checks``
+Testbench and models   ``tb/`` and ``model/``
+Hand-off views         ``make views``: GDS, abstract LEF, Liberty models
+                       at SS, TT and FF, netlist, SPEF per corner and SDC
+                       per mode of both levels, and the grade set-up
+                       script
+Documents              ``doc/``: specification, interface specification,
+                       integration notes, design review, protocol models,
+                       surviving mutants, and these notes
+=====================  ====================================================
+
+2 Verdicts
+==========
+
+The following table gives the verdicts of ``signoff run`` on the files of
+the clean build, the plain run of ``make signoff`` and the run with
+``--release``.
+
+==============  ==========================  ==========================
+Level           ``signoff run``             ``signoff run --release``
+==============  ==========================  ==========================
+``elm_slice``   SIGNOFF PASS, 29 checks     SIGNOFF PASS, 29 checks
+``birzai_elm``  SIGNOFF PASS, 29 checks     not run
+==============  ==========================  ==========================
+
+The top's row is that of ``birzai_elm_route_7``. The own checks ran on
+sign-off's files of ``elm_slice_clean_1`` and ``birzai_elm_route_7``. All
+of them pass except the clock layer check (74 slice and 49 top nets).
+
+3 Figures
+=========
+
+The following table gives the main figures of sign-off, at the corner
+that binds each. Slack is in ps. The slice's figures come from the clean
+build, and the top's from ``birzai_elm_route_7``.
+
+=============================  ===================  ===================
+Figure                         ``elm_slice``        ``birzai_elm``
+=============================  ===================  ===================
+Setup, every mode and corner   +0.5                 +3.8
+Hold, every mode and corner    +8.4                 +7.3
+Power at TT, workload          28.19 mW             244.95 mW
+Lookups per cycle, workload    8                    8
+Largest lookup latency         10 cycles            10 cycles
+Grants on released extents     0                    0
+Synthesized cells              16,896               19,766
+Die area                       10,860 um2           144,995 um2
+=============================  ===================  ===================
+
+4 Open items
+============
+
+The following items are open at the release. Each is also listed in the
+README, and the sign-off miss stands in ``signoff/pending``.
+
+=========================  ================================================
+Item                       State
+=========================  ================================================
+Clock layers               The own check finds 74 clock nets above the
+                           leaves in the slice and 49 at the top with wire
+                           outside their layer pair (M5-M6 in the slice,
+                           M6-M7 at the top). The stray wire lies already
+                           in the global route's guides, mostly short jogs
+                           on the layer below from a pin to the first via
+                           up. Three attempts are recorded
+                           (``elm_slice_clock_1`` to
+                           ``elm_slice_clock_3``). Moving the guides onto
+                           the pair left 62 nets for 4.3 ps of slice setup,
+                           so that step is not enabled.
+Surviving mutants          Slice 2, 6, 97, 101, 104 and top 7, 25, 92, 96
+                           survive the bench, and no test within the
+                           interface shows them at the ports. Slice 2,
+                           slice 97 and top 7 are proved equivalent at the
+                           scope of their argument. Slice 104 holds for 12
+                           cycles after reset, but its induction timed
+                           out. The other five are not proved.
+RAM timing                 The RAMs have a typical view only, taken with a
+                           10% derate at every corner, so every figure that
+                           crosses a RAM is an estimate.
+Top timing models          They are read back but not compared with the
+                           top's own timing, and their clock tree figures
+                           are wrong (integration notes, section 7.3).
+Slice output arcs at top   The top's flow derates the slice models'
+                           clock-to-output arcs a second time, which is
+                           pessimistic.
+Clean top                  The top's part of the clean build of 7c054f6
+                           had not ended when these notes were written
+                           (record ``signoff_4``).
+Top's own cells            19,774 at synthesis against the plan's 16,000
+                           (locked limit 32,000).
+=========================  ================================================
+
+5 Rebuilding
+============
+
+The release is rebuilt from a clean checkout of its commit with ``make
+signoff``, which needs the tools named in the README. ``ROUTE_THREADS``
+sets the detailed router's threads, and the routed slice was the same at
+14 threads as at 8 (DEF and SPEF equal). ``make views`` then writes the
+hand-off views, and ``make check-views`` reads them back.

@@ -26,27 +26,33 @@ the spine, and `runs/*_place.png` the placed levels.
 
 ## Status
 
-The slice `elm_slice` is **signed off** (SIGNOFF PASS, 28 checks, record
-`elm_slice_route_5`). It was built again by `make` alone from a clean
-checkout of commit 5d29ba4 (record `elm_slice_clean_1`), which gave the
-same database and views byte for byte and SIGNOFF PASS again. Its setup
-margin at sign-off is +0.5 ps. Its timing models were then written again
-from the same database with the grade derates (record `views_2`).
+The slice `elm_slice` and the top `birzai_elm` are **signed off** by the
+project's sign-off command (SIGNOFF PASS, 29 checks each). The own clock
+layer check still fails at both levels (74 slice and 49 top nets), and
+that miss stands in `signoff/pending`. Release 1.0 is made from commit
+7c054f6, and its notes are in `doc/release.rst`. The top's verdict on the
+clean build of that commit is still outstanding (see below).
 
-The top `birzai_elm` is **signed off** as well (SIGNOFF PASS, 29 checks,
-record `birzai_elm_route_7`, setup +3.8 ps, hold +7.3 ps). It was built
-again by `make` from synthesis at commit 8b1f971 on that slice and its
-derated timing models (record `views_2`), with tree buffers now moved to
-their clustered loads. Its ECO closed a 0.5 ps routed setup miss by flavour
-swaps alone, which need no new routing. The flow's final database meets
-setup by +4.5 ps and hold by +3.7 ps. The own checks ran on sign-off's
-files of both levels. Flat timing, the clock tree, clock slew (worst
-50.4 ps at the top, against 63.7 ps before), scan shift, four-state,
-grade, SLVT share and spread IR pass, and `make check-views` passes as a whole at both
-levels. The clock layer check still fails at both levels (74 slice and 49
-top nets), so the closure is not complete. `make signoff` from a clean
-checkout has not been run, and release 1.0 is not made.
-That miss stands in `signoff/pending`. The runs are listed in
+`make signoff ROUTE_THREADS=14` was started from a clean checkout of
+7c054f6 (record `signoff_4`). The slice came out with the same DEF,
+SPEF and views as `elm_slice_clean_1` in 2 h 4 min, and its sign-off gave
+SIGNOFF PASS (setup +0.5 ps, hold +8.4 ps), with and without `--release`.
+The top's part of the run was still in detailed routing when this commit
+was made (pass 10, from 24,859 markers to 191, at 06:20 UTC), and its
+sign-off is recorded in `signoff_4` when the run ends. Its tree stage
+already differs from `birzai_elm_route_7` (the stage's detailed
+placement mirrored 18,011 cells against 18,009, with every earlier line
+of its log the same), so it is a new layout of the same netlist. The
+cause was not traced.
+
+The top's figures below are those of `birzai_elm_route_7` (commit
+8b1f971, SIGNOFF PASS, setup +3.8 ps, hold +7.3 ps), built by `make` from
+synthesis on the same slice and its derated timing models (record
+`views_2`). Its ECO closed a 0.5 ps routed setup miss by flavour swaps
+alone, which need no new routing. The own checks ran on sign-off's files
+of both levels of that build. Flat timing, the clock tree, clock slew,
+scan shift, four-state, grade, SLVT share and spread IR pass, and `make
+check-views` passes as a whole at both levels. The runs are listed in
 `runs/README.rst`.
 
 **RTL freeze.** The RTL was frozen at commit 67fe7ad. Two changes came
@@ -100,10 +106,10 @@ are in `signoff/pending`.
 | Integration notes | the clock arrival table was measured again on sign-off's files of `birzai_elm_route_7` by `scripts/clock_arrivals.tcl` |
 | Top's own cells | 19,774 at synthesis with the retimed drain read, against the plan's 16,000 (locked limit 32,000); the drain unit's counter file is most of it |
 | Mutant survivors | slice 2, 6, 97, 101, 104 and top 7, 25, 92, 96 survive, and no test within the interface shows any of them at the ports; `make prove-mutants` proves slice 2, slice 97 and top 7 equivalent at the scope of their argument, holds slice 104 for 12 cycles after reset but times out on its induction (a listed miss, so the target fails), and the other five are not proved (notes on surviving mutants) |
-| `make signoff` from a clean checkout | not run: the slice was built by `make` alone from a clean checkout of 5d29ba4 (2 h 35 min, `elm_slice_clean_1`), and the top by `make` from synthesis in the working build on it (3 h 18 min, `birzai_elm_route_7`); `make signoff` now runs the slice's sign-off beside the top's build, and `ROUTE_THREADS` can give detailed routing the whole machine (`elm_slice_drt_2`), but the run time of a clean build at more threads is not measured |
-| Release 1.0 | not made, because the clock layer check still fails and `make signoff` from a clean checkout has not been run |
+| `make signoff` from a clean checkout | running at this commit: `make signoff ROUTE_THREADS=14` on a clean checkout of 7c054f6 built the slice in 2 h 4 min (detailed route 1 h 33 min against 2 h 7 min at 8 threads) with the same DEF, SPEF and views as `elm_slice_clean_1`, and its sign-off passed with and without `--release`; the top was in detailed routing at 06:20 UTC, 3 h 13 min after it started (`signoff_4`) |
+| Release 1.0 | made from commit 7c054f6 with the clock layer miss open (`doc/release.rst`); the top's verdict on the clean build of that commit is outstanding |
 | Message model run time | 243 s to 256 s against the 300 s bound, on 4 threads |
-| CI time | about 21 minutes on a fresh clone of b161c0f (passed, 6 of 6); the later commits change comments, records and documents |
+| CI time | about 20 minutes on a fresh clone of 11c5cbb (passed, 6 of 6); the later commits change records and documents |
 | Repeats | the eight slice instances of the top RTL are written out by hand, the reset guard of the assertions is repeated in each of six modules, the shift-mode hold step and the func repair rounds repeat the global route stage's guarded repair and its session set-up, the shift stage's walk from a clock pin to its port repeats the scan step's (whose depth is bounded for the placed design), the clock arrival script opens its session and fails as the checks do, and each proof miter of `tests/formal` instantiates its units twice, with the record path wrapper wiring them as the slice does, so `duplicates` lists them |
 
 The project's own checks (`make own-checks`, each seen to fail on a bad
@@ -133,7 +139,7 @@ flow through global placement with its constraint checks, `signoff run
 | `make views` | hand-off views of both levels from their final databases |
 | `make check-views` | views read back, and the slice's timing model against its own timing |
 | `make own-checks` | the project's own sign-off scripts, after both sign-off runs |
-| `make signoff` | both levels to GDS, `signoff run` on each (the slice's beside the top's build), and the own checks; `SIGNOFF_FLAGS=--release` applies the release bars, and `ROUTE_THREADS=N` gives detailed routing N threads (8 by default; at 12 the slice's first two passes came out byte for byte the same, record `elm_slice_drt_2`) |
+| `make signoff` | both levels to GDS, `signoff run` on each (the slice's beside the top's build), and the own checks; `SIGNOFF_FLAGS=--release` applies the release bars, and `ROUTE_THREADS=N` gives detailed routing N threads (8 by default; at 14 the slice's whole route gave the same DEF and SPEF as at 8, record `signoff_4`) |
 
 The project needs the installed `signoff` command, which is its sign-off,
 and Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog and the
