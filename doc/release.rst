@@ -10,11 +10,8 @@ Release 1.0 of Birzai-ELM is the hard block ``birzai_elm`` on ASAP7 at
 943 ps (1.06 GHz), with eight copies of the hardened slice ``elm_slice``,
 as built from commit 7c054f6. Both levels are built by one ``make
 signoff`` from a clean checkout of that commit (record ``signoff_4``).
-The slice of that build is signed off. The top's part of the build had
-not ended when these notes were written, so its verdict below is that of
-``birzai_elm_route_7``, built by ``make`` from synthesis at commit
-8b1f971, whose flow differs from 7c054f6 only in comments and in steps
-that neither level enables. One of the project's own checks still fails
+Both levels of that build are signed off (SIGNOFF PASS), and both pass
+the release bars of ``signoff run --release``. One of the project's own checks still fails
 at both levels (clock layers, section 4), and the release carries that
 miss open.
 
@@ -58,26 +55,28 @@ the clean build, the plain run of ``make signoff`` and the run with
 Level           ``signoff run``             ``signoff run --release``
 ==============  ==========================  ==========================
 ``elm_slice``   SIGNOFF PASS, 29 checks     SIGNOFF PASS, 29 checks
-``birzai_elm``  SIGNOFF PASS, 29 checks     not run
+``birzai_elm``  SIGNOFF PASS, 30 checks     SIGNOFF PASS, 30 checks
 ==============  ==========================  ==========================
 
-The top's row is that of ``birzai_elm_route_7``. The own checks ran on
-sign-off's files of ``elm_slice_clean_1`` and ``birzai_elm_route_7``. All
-of them pass except the clock layer check (74 slice and 49 top nets).
+The own checks of ``make signoff`` had not ended when these notes were
+written. They last ran on sign-off's files of ``elm_slice_clean_1`` and
+``birzai_elm_route_7``, whose slice is the same and whose top is built
+from the same netlist. All of them passed there except the clock layer
+check (74 slice and 49 top nets).
 
 3 Figures
 =========
 
 The following table gives the main figures of sign-off, at the corner
-that binds each. Slack is in ps. The slice's figures come from the clean
-build, and the top's from ``birzai_elm_route_7``.
+that binds each. Slack is in ps. Both columns come from the clean
+build.
 
 =============================  ===================  ===================
 Figure                         ``elm_slice``        ``birzai_elm``
 =============================  ===================  ===================
-Setup, every mode and corner   +0.5                 +3.8
-Hold, every mode and corner    +8.4                 +7.3
-Power at TT, workload          28.19 mW             244.95 mW
+Setup, every mode and corner   +0.5                 +3.6
+Hold, every mode and corner    +8.4                 +6.2
+Power at TT, workload          28.19 mW             244.94 mW
 Lookups per cycle, workload    8                    8
 Largest lookup latency         10 cycles            10 cycles
 Grants on released extents     0                    0
@@ -121,9 +120,9 @@ Top timing models          They are read back but not compared with the
 Slice output arcs at top   The top's flow derates the slice models'
                            clock-to-output arcs a second time, which is
                            pessimistic.
-Clean top                  The top's part of the clean build of 7c054f6
-                           had not ended when these notes were written
-                           (record ``signoff_4``).
+Own checks of the release  The own checks of ``make signoff`` on the
+                           clean build had not ended when these notes were
+                           written (record ``signoff_4``).
 Top's own cells            19,774 at synthesis against the plan's 16,000
                            (locked limit 32,000).
 =========================  ================================================

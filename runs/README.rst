@@ -49,6 +49,7 @@ birzai_elm_route_6  GDS           +3.9     0.0      +1.0     0         0        
 elm_slice_clock_3   route trial   -4.3     -27.7    +9.3     0         0        not kept    35fef31 +
 birzai_elm_route_7  GDS           +4.5     0.0      +3.7     0         0        93,291 um2  8b1f971
 elm_slice_clean_2   GDS           -3.1     -18.4    +6.3     0         0        6,711 um2   7c054f6
+birzai_elm_clean_1  GDS           +3.7     0.0      +3.0     0         0        93,292 um2  7c054f6
 ==================  ============  =======  =======  =======  ========  =======  ==========  =========
 
 WNS is the worst setup slack in ps, positive where the period is met, and

@@ -17,9 +17,10 @@ The runs are ``elm_slice_clean_2`` and ``birzai_elm_clean_1``.
 ``signoff run --release`` was run on each level beside it, with its own
 output folder.
 
-The slice is signed off, and the release run passed too. The top's part
-of the run was still in detailed routing when this record was first
-committed (pass 10, from 24,859 markers to 191, at 06:20 UTC).
+Both levels are signed off, and both release runs passed too. The slice
+ended at 03:07 and the top's GDS at 06:51. The top's sign-off run ended
+at 07:29. The own checks of ``make signoff`` had not ended when this
+record was committed, so they are not recorded for this build.
 
 3 Top
 =====
@@ -37,7 +38,49 @@ Stage                      route_7             clean_1
 tree, after repair         -28.3 / +10.5 ps    -28.3 / +10.5 ps
 global route               -4.1 / +6.3 ps      -3.7 / +3.2 ps
 func repair, final routes  +13.5 / +11.5 ps    +14.0 / +11.9 ps
+routed                     -0.5 / +3.7 ps      +3.7 / +3.0 ps
+final (flow)               +4.5 / +3.7 ps      +3.7 / +3.0 ps
 =========================  ==================  ==================
+
+Detailed routing took 1 h 25 min in 24 passes at 14 threads, from 24,859
+markers to 0, against 34 passes and 85 minutes at 8 threads in
+``birzai_elm_route_7``. The func stage took 77 minutes against 61. The
+routed top met setup and hold, so the ECO found nothing to repair and
+kept the routed database.
+
+.. code-block:: text
+
+   eco: routed setup 3.7 ps, hold 3.0 ps, 0 slew or capacitance misses
+   eco: nothing to repair, routed database kept
+
+4 Top sign-off
+==============
+
+The plain run of ``make signoff`` (-j 8) and the run with ``--release``
+(-j 6) ran side by side on the top's final files.
+
+.. code-block:: text
+
+   SIGNOFF PASS birzai_elm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS birzai_elm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+=============================  ==================  ==================
+Figure                         route_7             clean_1
+=============================  ==================  ==================
+Setup, every mode and corner   +3.8 ps             +3.6 ps
+Hold, every mode and corner    +7.3 ps             +6.2 ps
+Power at TT, workload          244.95 mW           244.94 mW
+IR drop                        1.204%              1.204%
+Port register skew             28.6 ps             28.3 ps
+=============================  ==================  ==================
+
+5 Not run
+=========
+
+The own checks of ``make signoff`` on this build, ``make views`` and
+``make check-views`` had not ended or were not run when this record was
+committed. The top's picture in the README is that of
+``birzai_elm_route_7``.
 
 2 Slice
 =======

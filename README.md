@@ -27,30 +27,28 @@ the spine, and `runs/*_place.png` the placed levels.
 ## Status
 
 The slice `elm_slice` and the top `birzai_elm` are **signed off** by the
-project's sign-off command (SIGNOFF PASS, 29 checks each). The own clock
+project's sign-off command (SIGNOFF PASS, 29 and 30 checks). The own clock
 layer check still fails at both levels (74 slice and 49 top nets), and
-that miss stands in `signoff/pending`. Release 1.0 is made from commit
-7c054f6, and its notes are in `doc/release.rst`. The top's verdict on the
-clean build of that commit is still outstanding (see below).
+that miss stands in `signoff/pending`. Release 1.0 is commit 7c054f6,
+built by one `make signoff` from a clean checkout, and its notes are in
+`doc/release.rst`.
 
-`make signoff ROUTE_THREADS=14` was started from a clean checkout of
+`make signoff ROUTE_THREADS=14` was run from a clean checkout of
 7c054f6 (record `signoff_4`). The slice came out with the same DEF,
 SPEF and views as `elm_slice_clean_1` in 2 h 4 min, and its sign-off gave
 SIGNOFF PASS (setup +0.5 ps, hold +8.4 ps), with and without `--release`.
-The top's part of the run was still in detailed routing when this commit
-was made (pass 10, from 24,859 markers to 191, at 06:20 UTC), and its
-sign-off is recorded in `signoff_4` when the run ends. Its tree stage
-already differs from `birzai_elm_route_7` (the stage's detailed
-placement mirrored 18,011 cells against 18,009, with every earlier line
-of its log the same), so it is a new layout of the same netlist. The
-cause was not traced.
+The top took 3 h 44 min and its sign-off gave SIGNOFF PASS (30 checks,
+setup +3.6 ps, hold +6.2 ps), with and without `--release`. Its ECO
+found nothing to repair. The top is a new layout of the same netlist as
+`birzai_elm_route_7`, because its tree stage's detailed placement
+mirrored 18,011 cells against 18,009, and the cause was not traced. The
+own checks of `make signoff` had not ended when this commit was made.
 
-The top's figures below are those of `birzai_elm_route_7` (commit
-8b1f971, SIGNOFF PASS, setup +3.8 ps, hold +7.3 ps), built by `make` from
-synthesis on the same slice and its derated timing models (record
-`views_2`). Its ECO closed a 0.5 ps routed setup miss by flavour swaps
-alone, which need no new routing. The own checks ran on sign-off's files
-of both levels of that build. Flat timing, the clock tree, clock slew,
+Most of the top's figures below are those of `birzai_elm_route_7`
+(commit 8b1f971, SIGNOFF PASS, setup +3.8 ps, hold +7.3 ps), built by
+`make` from synthesis on the same slice and its derated timing models
+(record `views_2`), and the setup and hold rows give both builds. The own
+checks ran on sign-off's files of both levels of that build. Flat timing, the clock tree, clock slew,
 scan shift, four-state, grade, SLVT share and spread IR pass, and `make
 check-views` passes as a whole at both levels. The runs are listed in
 `runs/README.rst`.
@@ -75,8 +73,8 @@ The following table gives the targets against the measured results.
 | Line and branch coverage | 90% | slice 98.2% / 96.8%, top 98.9% / 97.9% | `elm_slice_clean_1`, `birzai_elm_route_7` |
 | Slice cells, synthesis | about 21,000 (locked 42,000) | 16,896 | slice `elm_slice_clean_1` |
 | Top's own cells, synthesis | about 16,000 (locked 32,000) | 19,774 | top `birzai_elm_route_7` |
-| Slice setup / hold, every mode and corner | 0 | +0.5 ps / +8.4 ps | slice `elm_slice_clean_1` (commit 5d29ba4) |
-| Top setup / hold, every mode and corner | 0 | +3.8 ps / +7.3 ps | top `birzai_elm_route_7` (commit 8b1f971) |
+| Slice setup / hold, every mode and corner | 0 | +0.5 ps / +8.4 ps | slice `elm_slice_clean_2` (commit 7c054f6) and `elm_slice_clean_1` (commit 5d29ba4) |
+| Top setup / hold, every mode and corner | 0 | +3.6 ps / +6.2 ps (+3.8 ps / +7.3 ps) | top `birzai_elm_clean_1` (commit 7c054f6; `birzai_elm_route_7`, commit 8b1f971) |
 | Slice insertion, skew at SS | 350 ps, 80 ps | 246.6 ps, 27.3 ps (core_clk) | own checks on `elm_slice_clean_1` |
 | Top insertion, skew from the top root | 600 ps, 100 ps | 526.8 ps, 70.1 ps (core_clk), 540.3 ps, 45.0 ps (ring_clk) | own checks on `birzai_elm_route_7` |
 | Clock slew at every tree pin | 60 ps | slice 52.2 ps, top 50.4 ps (at SS) | own checks on `elm_slice_clean_1`, `birzai_elm_route_7` |
@@ -106,8 +104,8 @@ are in `signoff/pending`.
 | Integration notes | the clock arrival table was measured again on sign-off's files of `birzai_elm_route_7` by `scripts/clock_arrivals.tcl` |
 | Top's own cells | 19,774 at synthesis with the retimed drain read, against the plan's 16,000 (locked limit 32,000); the drain unit's counter file is most of it |
 | Mutant survivors | slice 2, 6, 97, 101, 104 and top 7, 25, 92, 96 survive, and no test within the interface shows any of them at the ports; `make prove-mutants` proves slice 2, slice 97 and top 7 equivalent at the scope of their argument, holds slice 104 for 12 cycles after reset but times out on its induction (a listed miss, so the target fails), and the other five are not proved (notes on surviving mutants) |
-| `make signoff` from a clean checkout | running at this commit: `make signoff ROUTE_THREADS=14` on a clean checkout of 7c054f6 built the slice in 2 h 4 min (detailed route 1 h 33 min against 2 h 7 min at 8 threads) with the same DEF, SPEF and views as `elm_slice_clean_1`, and its sign-off passed with and without `--release`; the top was in detailed routing at 06:20 UTC, 3 h 13 min after it started (`signoff_4`) |
-| Release 1.0 | made from commit 7c054f6 with the clock layer miss open (`doc/release.rst`); the top's verdict on the clean build of that commit is outstanding |
+| `make signoff` from a clean checkout | run on 7c054f6 with `ROUTE_THREADS=14` (`signoff_4`): the slice in 2 h 4 min with the same DEF, SPEF and views as `elm_slice_clean_1`, the top in 3 h 44 min, SIGNOFF PASS at both levels with and without `--release`; its own checks had not ended when this commit was made, so they are not recorded for this build |
+| Release 1.0 | commit 7c054f6, signed off at both levels on its clean build, with the clock layer miss open (`doc/release.rst`) |
 | Message model run time | 243 s to 256 s against the 300 s bound, on 4 threads |
 | CI time | about 20 minutes on a fresh clone of 11c5cbb (passed, 6 of 6); the later commits change records and documents |
 | Repeats | the eight slice instances of the top RTL are written out by hand, the reset guard of the assertions is repeated in each of six modules, the shift-mode hold step and the func repair rounds repeat the global route stage's guarded repair and its session set-up, the shift stage's walk from a clock pin to its port repeats the scan step's (whose depth is bounded for the placed design), the clock arrival script opens its session and fails as the checks do, and each proof miter of `tests/formal` instantiates its units twice, with the record path wrapper wiring them as the slice does, so `duplicates` lists them |
