@@ -24,7 +24,7 @@ release 1.0 notes.
 
 Every signal pin of the top is a 0.024 um wide shape on the die edge. The
 following table gives the pins as the top's abstract places them (run
-``birzai_elm_route_7``, read back by ``make check-views``).
+``birzai_elm_clean_1`` of release 1.0, read back by ``make check-views``).
 Positions count along the edge from its south end on the west and east
 edges, and from its west end on the south edge. No pin lies on the north
 edge.
@@ -85,17 +85,17 @@ after an edge at the clock pin, with the grade derates and 5% OCV of each
 corner: the earliest early arrival, the latest late arrival and the mean
 late arrival at the top's own registers. It comes from a flat timing
 session on sign-off's netlists and parasitics of both levels
-(``scripts/clock_arrivals.tcl``, run ``birzai_elm_route_7``).
+(``scripts/clock_arrivals.tcl``, run ``birzai_elm_clean_1`` of release 1.0).
 
 ============  ======  ============  ============  ==============================
 Clock         Corner  Earliest      Latest        Mean at the top's registers
 ============  ======  ============  ============  ==============================
-``core_clk``  SS      371.4 ps      526.8 ps      483.6 ps
-``core_clk``  TT      277.8 ps      385.9 ps      344.9 ps
-``core_clk``  FF      217.9 ps      320.1 ps      279.8 ps
-``ring_clk``  SS      409.1 ps      540.3 ps      503.8 ps
-``ring_clk``  TT      306.7 ps      391.4 ps      354.7 ps
-``ring_clk``  FF      238.1 ps      321.7 ps      282.6 ps
+``core_clk``  SS      371.9 ps      525.3 ps      483.9 ps
+``core_clk``  TT      278.1 ps      384.3 ps      345.0 ps
+``core_clk``  FF      218.4 ps      318.6 ps      279.9 ps
+``ring_clk``  SS      411.3 ps      537.3 ps      503.6 ps
+``ring_clk``  TT      306.6 ps      389.4 ps      354.6 ps
+``ring_clk``  FF      237.4 ps      320.1 ps      282.7 ps
 ============  ======  ============  ============  ==============================
 
 The port budgets of section 4 count from the mean arrival at the top's own

@@ -58,11 +58,12 @@ Level           ``signoff run``             ``signoff run --release``
 ``birzai_elm``  SIGNOFF PASS, 30 checks     SIGNOFF PASS, 30 checks
 ==============  ==========================  ==========================
 
-The own checks of ``make signoff`` had not ended when these notes were
-written. They last ran on sign-off's files of ``elm_slice_clean_1`` and
-``birzai_elm_route_7``, whose slice is the same and whose top is built
-from the same netlist. All of them passed there except the clock layer
-check (74 slice and 49 top nets).
+The own checks of ``make signoff`` had reached flat timing when the
+session that ran it ended, so ``make own-checks`` was run again in full
+on sign-off's files of the clean build (record ``signoff_4``). Every own
+check passed except the clock layer check (74 slice and 48 top nets).
+``make check-views`` then wrote the hand-off views of that build and read
+them back, and it passed.
 
 3 Figures
 =========
@@ -80,9 +81,12 @@ Power at TT, workload          28.19 mW             244.94 mW
 Lookups per cycle, workload    8                    8
 Largest lookup latency         10 cycles            10 cycles
 Grants on released extents     0                    0
-Synthesized cells              16,896               19,766
+Synthesized cells              16,896               19,766 (1)
 Die area                       10,860 um2           144,995 um2
 =============================  ===================  ===================
+
+(1) Sign-off's count, which leaves out the eight slice instances. The
+synthesis log counts 19,774 with them.
 
 4 Open items
 ============
@@ -94,7 +98,7 @@ README, and the sign-off miss stands in ``signoff/pending``.
 Item                       State
 =========================  ================================================
 Clock layers               The own check finds 74 clock nets above the
-                           leaves in the slice and 49 at the top with wire
+                           leaves in the slice and 48 at the top with wire
                            outside their layer pair (M5-M6 in the slice,
                            M6-M7 at the top). The stray wire lies already
                            in the global route's guides, mostly short jogs
@@ -120,10 +124,7 @@ Top timing models          They are read back but not compared with the
 Slice output arcs at top   The top's flow derates the slice models'
                            clock-to-output arcs a second time, which is
                            pessimistic.
-Own checks of the release  The own checks of ``make signoff`` on the
-                           clean build had not ended when these notes were
-                           written (record ``signoff_4``).
-Top's own cells            19,774 at synthesis against the plan's 16,000
+Top's own cells            19,766 at synthesis against the plan's 16,000
                            (locked limit 32,000).
 =========================  ================================================
 

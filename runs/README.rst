@@ -180,7 +180,8 @@ Record                      Decision
 ``birzai_elm_route_7.rst``  tree buffers moved to their clustered loads,
                             top clock slew met, check-views whole
 ``signoff_4.rst``           both levels by make signoff from a clean
-                            checkout, release 1.0
+                            checkout, release 1.0, every own check but
+                            clock layers passes
 ==========================  ================================================
 
 3 Pictures

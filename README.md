@@ -18,18 +18,20 @@ and three SRAM macros.
 
 ![Routed top level](runs/birzai_elm_route.png)
 
-The picture shows the routed top level (run `birzai_elm_route_7`): eight
-slices in two rows of four, the south row R0 and the north row R180, with
-the spine logic between them. `runs/elm_slice_route.png` shows one routed
-slice (run `elm_slice_route_5`) with its RAM row along the edge away from
-the spine, and `runs/*_place.png` the placed levels.
+The picture shows the routed top level of the clean build (run
+`birzai_elm_clean_1`): eight slices in two rows of four, the south row R0
+and the north row R180, with the spine logic between them.
+`runs/elm_slice_route.png` shows one routed slice (runs `elm_slice_clean_1`
+and `elm_slice_clean_2`, whose DEF is the same) with its RAM row along the
+edge away from the spine, and `runs/*_place.png` the placed levels.
 
 ## Status
 
 The slice `elm_slice` and the top `birzai_elm` are **signed off** by the
-project's sign-off command (SIGNOFF PASS, 29 and 30 checks). The own clock
-layer check still fails at both levels (74 slice and 49 top nets), and
-that miss stands in `signoff/pending`. Release 1.0 is commit 7c054f6,
+project's sign-off command (SIGNOFF PASS, 29 and 30 checks). Every own check
+passes on that build except the clock layer check, which fails at both
+levels (74 slice and 48 top nets), and that miss stands in
+`signoff/pending`. Release 1.0 is commit 7c054f6,
 built by one `make signoff` from a clean checkout, and its notes are in
 `doc/release.rst`.
 
@@ -42,15 +44,16 @@ setup +3.6 ps, hold +6.2 ps), with and without `--release`. Its ECO
 found nothing to repair. The top is a new layout of the same netlist as
 `birzai_elm_route_7`, because its tree stage's detailed placement
 mirrored 18,011 cells against 18,009, and the cause was not traced. The
-own checks of `make signoff` had not ended when this commit was made.
+own checks of `make signoff` had reached flat timing when the session
+ended, so `make own-checks` was run again in full on the same build. All
+of them pass except clock layers.
 
-Most of the top's figures below are those of `birzai_elm_route_7`
+The figures below come from the clean build of 7c054f6 (`elm_slice_clean_2`,
+`birzai_elm_clean_1`) unless a row names another run. The bench, coverage
+and mutation rows come from `elm_slice_clean_1` and `birzai_elm_route_7`
 (commit 8b1f971, SIGNOFF PASS, setup +3.8 ps, hold +7.3 ps), built by
-`make` from synthesis on the same slice and its derated timing models
-(record `views_2`), and the setup and hold rows give both builds. The own
-checks ran on sign-off's files of both levels of that build. Flat timing, the clock tree, clock slew,
-scan shift, four-state, grade, SLVT share and spread IR pass, and `make
-check-views` passes as a whole at both levels. The runs are listed in
+`make` from synthesis on the same slice and the same top netlist, and the
+setup and hold rows give both top builds. The runs are listed in
 `runs/README.rst`.
 
 **RTL freeze.** The RTL was frozen at commit 67fe7ad. Two changes came
@@ -75,13 +78,13 @@ The following table gives the targets against the measured results.
 | Top's own cells, synthesis | about 16,000 (locked 32,000) | 19,774 | top `birzai_elm_route_7` |
 | Slice setup / hold, every mode and corner | 0 | +0.5 ps / +8.4 ps | slice `elm_slice_clean_2` (commit 7c054f6) and `elm_slice_clean_1` (commit 5d29ba4) |
 | Top setup / hold, every mode and corner | 0 | +3.6 ps / +6.2 ps (+3.8 ps / +7.3 ps) | top `birzai_elm_clean_1` (commit 7c054f6; `birzai_elm_route_7`, commit 8b1f971) |
-| Slice insertion, skew at SS | 350 ps, 80 ps | 246.6 ps, 27.3 ps (core_clk) | own checks on `elm_slice_clean_1` |
-| Top insertion, skew from the top root | 600 ps, 100 ps | 526.8 ps, 70.1 ps (core_clk), 540.3 ps, 45.0 ps (ring_clk) | own checks on `birzai_elm_route_7` |
-| Clock slew at every tree pin | 60 ps | slice 52.2 ps, top 50.4 ps (at SS) | own checks on `elm_slice_clean_1`, `birzai_elm_route_7` |
-| SLVT share | at most 35% | 2.0% slice, 2.5% top | own checks on `elm_slice_clean_1`, `birzai_elm_route_7` |
-| Static IR drop | 0.5% slice, 1.5% top | 0.392% slice, 1.204% top at its feed points | `elm_slice_clean_1`, `birzai_elm_route_7` |
-| Power at the workload, TT | none set | slice 28.2 mW, top 245.0 mW | `elm_slice_clean_1`, `birzai_elm_route_7` |
-| DRC, LVS, routing, antennas | clean | clean at both levels (DRC beyond the stock cells' markers) | `elm_slice_clean_1`, `birzai_elm_route_7` |
+| Slice insertion, skew at SS | 350 ps, 80 ps | 246.6 ps, 27.3 ps (core_clk) | own checks on `elm_slice_clean_2` |
+| Top insertion, skew from the top root | 600 ps, 100 ps | 525.3 ps, 68.1 ps (core_clk), 537.3 ps, 41.9 ps (ring_clk) | own checks on `birzai_elm_clean_1` |
+| Clock slew at every tree pin | 60 ps | slice 52.2 ps, top 50.3 ps (at SS) | own checks on `elm_slice_clean_2`, `birzai_elm_clean_1` |
+| SLVT share | at most 35% | 2.0% slice, 2.4% top | own checks on `elm_slice_clean_2`, `birzai_elm_clean_1` |
+| Static IR drop | 0.5% slice, 1.5% top | 0.392% slice, 1.204% top at its feed points | `elm_slice_clean_2`, `birzai_elm_clean_1` |
+| Power at the workload, TT | none set | slice 28.2 mW, top 244.9 mW | `elm_slice_clean_2`, `birzai_elm_clean_1` |
+| DRC, LVS, routing, antennas | clean | clean at both levels (DRC beyond the stock cells' markers) | `elm_slice_clean_2`, `birzai_elm_clean_1` |
 
 Every timing figure that crosses a RAM rests on its typical-only view with
 a 10% derate, so it is an estimate.
@@ -96,27 +99,28 @@ are in `signoff/pending`.
 | Top setup | closed: the rebuilt top missed by 0.5 ps after routing, and the ECO swapped 38 cells of the worst paths and one slew driver to SLVT, which keeps every footprint and the routed wires (+4.5 ps in the flow, `birzai_elm_route_7`); the resizer's repair had needed a pin swap whose detailed route stood at 283 markers (`birzai_elm_route_6`) |
 | Top slew | closed: the func repair on the final global routes repairs data slew to 57.6 ps (it counts misses against 72 ps), because detailed routing made 18 data nets up to 1.51 times slower than their global routes (`birzai_elm_route_5`) |
 | Port register skew | closed since `birzai_elm_route_5`, where the response clock gate became an ICGx5 |
-| Flat timing across both levels | closed: flat timing passes in both modes at every corner (func setup +2.2 ps at SS, hold +7.3 ps at FF, shift hold +16.4, +7.3 and +17.0 ps at SS, FF and TT, `birzai_elm_route_7`); the tree places the slices by their latest register at SS (216.9 ps) from the derated models, and the flat port budget counts from about the top's own mean, where before it counted 24.7 ps later and func setup missed by 21.8 ps (`birzai_elm_cts_3`, `birzai_elm_route_6`) |
-| Top clock tree | closed: core_clk 526.8 ps and 70.1 ps, ring_clk 540.3 ps and 45.0 ps (targets 600 ps and 100 ps), worst tree pin 50.4 ps at SS; a tree buffer that drove twelve stacked split copies 37 um away at up to 63.7 ps (`birzai_elm_route_6`) is now moved to its loads (`birzai_elm_route_7`) |
+| Flat timing across both levels | closed: flat timing passes in both modes at every corner (func setup +1.2 ps at SS, hold +6.2 ps at FF, shift hold +23.8, +6.2 and +15.7 ps at SS, FF and TT, `birzai_elm_clean_1`); the tree places the slices by their latest register at SS (216.9 ps) from the derated models, and the flat port budget counts from about the top's own mean, where before it counted 24.7 ps later and func setup missed by 21.8 ps (`birzai_elm_cts_3`, `birzai_elm_route_6`) |
+| Top clock tree | closed: core_clk 525.3 ps and 68.1 ps, ring_clk 537.3 ps and 41.9 ps (targets 600 ps and 100 ps), worst tree pin 50.3 ps at SS (`birzai_elm_clean_1`); a tree buffer that drove twelve stacked split copies 37 um away at up to 63.7 ps (`birzai_elm_route_6`) is now moved to its loads (`birzai_elm_route_7`) |
 | ECO repair | at the top the ECO repairs setup first by flavour swaps, which need no detailed route; the resizer's repair stood at 283 markers after a pin without an access point (`birzai_elm_route_6`), and flavour swaps alone closed `birzai_elm_route_7`; on the slice its repair stops in the resizer (RSZ-0074) and the swapped database stands |
-| Clock layers | open: 74 slice and 49 top clock nets above the leaves leave their layer pair, already in the global route's guides; in the slice most stray segments lie in gcell rows that the M6 bands and strap pairs close (`elm_slice_clock_1`, `elm_slice_clock_2`); guides moved onto the pair from Tcl were followed, but a windowed ECO route is too slow for all 74 nets (`elm_slice_clock_2`), and moved before the whole detailed route they left 62 nets and 144.0 um off the pair against 556.2 um, all laid by the detailed router outside the guides, for 4.3 ps of slice setup, so the step is in the flow but not enabled (`elm_slice_clock_3`) |
-| Timing views | closed: `make check-views` passed as a whole, with both levels' GDS, abstracts and timing views read back and the slice's models within 5 ps of its own timing at SS, TT and FF (`birzai_elm_route_7`); the top's flow derates the slice models' output arcs a second time, which is pessimistic, and the top's models are not compared with the top's own timing |
-| Integration notes | the clock arrival table was measured again on sign-off's files of `birzai_elm_route_7` by `scripts/clock_arrivals.tcl` |
+| Clock layers | open: 74 slice and 48 top clock nets (49 in `birzai_elm_route_7`) above the leaves leave their layer pair, already in the global route's guides; in the slice most stray segments lie in gcell rows that the M6 bands and strap pairs close (`elm_slice_clock_1`, `elm_slice_clock_2`); guides moved onto the pair from Tcl were followed, but a windowed ECO route is too slow for all 74 nets (`elm_slice_clock_2`), and moved before the whole detailed route they left 62 nets and 144.0 um off the pair against 556.2 um, all laid by the detailed router outside the guides, for 4.3 ps of slice setup, so the step is in the flow but not enabled (`elm_slice_clock_3`) |
+| Timing views | closed: `make check-views` passed as a whole on the clean build, with both levels' GDS, abstracts and timing views read back and the slice's models within 5 ps of its own timing at SS, TT and FF (`signoff_4`, as on `birzai_elm_route_7`); the top's flow derates the slice models' output arcs a second time, which is pessimistic, and the top's models are not compared with the top's own timing |
+| Integration notes | the clock arrival table was measured on sign-off's files of the release build `birzai_elm_clean_1` by `scripts/clock_arrivals.tcl` |
 | Top's own cells | 19,774 at synthesis with the retimed drain read, against the plan's 16,000 (locked limit 32,000); the drain unit's counter file is most of it |
 | Mutant survivors | slice 2, 6, 97, 101, 104 and top 7, 25, 92, 96 survive, and no test within the interface shows any of them at the ports; `make prove-mutants` proves slice 2, slice 97 and top 7 equivalent at the scope of their argument, holds slice 104 for 12 cycles after reset but times out on its induction (a listed miss, so the target fails), and the other five are not proved (notes on surviving mutants) |
-| `make signoff` from a clean checkout | run on 7c054f6 with `ROUTE_THREADS=14` (`signoff_4`): the slice in 2 h 4 min with the same DEF, SPEF and views as `elm_slice_clean_1`, the top in 3 h 44 min, SIGNOFF PASS at both levels with and without `--release`; its own checks had not ended when this commit was made, so they are not recorded for this build |
+| `make signoff` from a clean checkout | run on 7c054f6 with `ROUTE_THREADS=14` (`signoff_4`): the slice in 2 h 4 min with the same DEF, SPEF and views as `elm_slice_clean_1`, the top in 3 h 44 min, SIGNOFF PASS at both levels with and without `--release`; the own checks, run again in full on that build after the session that ran `make signoff` ended, all pass except clock layers |
 | Release 1.0 | commit 7c054f6, signed off at both levels on its clean build, with the clock layer miss open (`doc/release.rst`) |
 | Message model run time | 243 s to 256 s against the 300 s bound, on 4 threads |
 | CI time | about 20 minutes on a fresh clone of 11c5cbb (passed, 6 of 6); the later commits change records and documents |
 | Repeats | the eight slice instances of the top RTL are written out by hand, the reset guard of the assertions is repeated in each of six modules, the shift-mode hold step and the func repair rounds repeat the global route stage's guarded repair and its session set-up, the shift stage's walk from a clock pin to its port repeats the scan step's (whose depth is bounded for the placed design), the clock arrival script opens its session and fails as the checks do, and each proof miter of `tests/formal` instantiates its units twice, with the record path wrapper wiring them as the slice does, so `duplicates` lists them |
 
 The project's own checks (`make own-checks`, each seen to fail on a bad
-input in `tests/cases/`) were run on sign-off's files of both levels
-after the top's sign-off run (`elm_slice_clean_1`, `birzai_elm_route_7`).
+input in `tests/cases/`) were run on sign-off's files of both levels of
+the clean build (`elm_slice_clean_2`, `birzai_elm_clean_1`, record
+`signoff_4`).
 The grade set-up, SLVT share, clock tree, clock slew, flat timing in both
 modes at every corner, scan shift (two chains of 1,716 flops in the slice,
 eight of 3,990 and 3,991 at the top), four-state and spread-current IR
-checks pass. The clock layer check fails at both levels (74 and 49 nets),
+checks pass. The clock layer check fails at both levels (74 and 48 nets),
 and that miss is the row in `signoff/pending`.
 
 ## Use
