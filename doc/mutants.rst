@@ -14,9 +14,9 @@ bars of 26 and 14. A run of the mutation check alone on both levels
 ``eight_markers`` and the released neighbours of ``fill``, gave the same
 counts and the same nine survivors. The check proved none of them
 equivalent. Each row below gives an argument from the RTL and the
-interface specification. Three of the arguments are proved by the
-equivalence proofs of section 3 (slice 2 and 97, top 7), and the other
-six rows are marked as not proved.
+interface specification. Seven of the arguments are proved by the
+equivalence proofs of section 3 (slice 2, 6, 97, 101 and 104, top 7 and
+96), and the rows of top 25 and 92 are marked as not proved.
 
 1 Search for a test
 ===================
@@ -82,7 +82,7 @@ top    92      base probe hit taken outside      ``base_hit`` then holds the end
                                                  found because the floor is not the base key. A
                                                  release takes its position from the base
                                                  probe's position, not from its hit.
-top    96      ring access request cleared in    ``pending`` is set only when an access starts   not proved
+top    96      ring access request cleared in    ``pending`` is set only when an access starts   proved
 slice  6       the pending branch (head, slice)  while the previous acknowledge is still seen.
                                                  That acknowledge is seen low from the third
                                                  ring edge after the previous access is done
@@ -94,7 +94,14 @@ slice  6       the pending branch (head, slice)  while the previous acknowledge 
                                                  it, and at a slice more than 11 ring cycles
                                                  later. Either reset clears the acknowledge or
                                                  its synchronizer first. Coverage shows the
-                                                 branch unreached at both levels.
+                                                 branch unreached at both levels. The argument
+                                                 needs the core side to see each acknowledge
+                                                 change in time. The proof
+                                                 ``ring_request_pending`` shows it with a
+                                                 ``core_clk`` period of up to 1.33 ns at the
+                                                 head and 4.0 ns at a slice, which holds the
+                                                 interface's 943 ps. A core clock slower than
+                                                 the ring clock shows the mutant.
 slice  2       stale node address after a        Every path of the next update into the row      proved
                failed release                    loop loads the address first. Until then the
                                                  engine holds the node RAM's chip enable low
@@ -112,7 +119,7 @@ slice  97      ring flit register loads without  The slice's ring output data th
                                                  ``ring_flit_load`` shows this for a slice node
                                                  that feeds the ring head, with both clocks
                                                  and resets free.
-slice  101     ring access acknowledge follows   The two differ only while ``armed`` is low,     not proved
+slice  101     ring access acknowledge follows   The two differ only while ``armed`` is low,     proved
                the request without ``armed``     from a core reset until the core side has seen
                                                  the request low. The ring side drops the
                                                  request at most 3 ring edges after the slice's
@@ -121,15 +128,25 @@ slice  101     ring access acknowledge follows   The two differ only while ``arm
                                                  shortest core reset of the interface holds the
                                                  slice for 16 core cycles (15.1 ns), so
                                                  ``armed`` is set in the first cycle after it.
-slice  104     low record RAM read while idle    The extra reads write nothing, because the      not proved
+                                                 A ring reset that ends late in a longer core
+                                                 reset can still raise the request as the core
+                                                 reset ends, and the core side then
+                                                 acknowledges it unarmed. The proof
+                                                 ``ring_acknowledge_reset`` shows that this
+                                                 acknowledge drops before the next access
+                                                 reaches the node, with a ``core_clk`` period
+                                                 of up to 4.0 ns.
+slice  104     low record RAM read while idle    The extra reads write nothing, because the      proved
                                                  write enable belongs to the engine. They come
                                                  after the cycle that uses the read data, so
                                                  they change ``res_data`` only while
                                                  ``res_valid`` and ``res_marker`` are low, and
                                                  the top reads it only with one of them. The
-                                                 proof ``record_idle_read`` holds to 12 cycles
-                                                 after reset, and its induction gave no result
-                                                 within 1,200 seconds.
+                                                 proof ``record_idle_read`` shows this for the
+                                                 lookup pipeline and update engine by
+                                                 induction, from one arbitrary state of both
+                                                 copies in the first cycle, with reset
+                                                 asserted.
 =====  ======  ================================  ==============================================  ==========
 
 3 Equivalence proofs
@@ -148,34 +165,149 @@ equal. Each proof also runs on a mutant that the bench catches, or under
 an assumption that the interface forbids, and must fail there. A run that
 ends in a time-out or an error fails the target.
 
+The proofs of the ring access crossing (top 96, slice 6 and slice 101)
+take ``core_clk`` and ``ring_clk`` as free inputs of the solver
+(``multiclock on``), with the clock and reset assumptions held in global
+solver time by ``tests/formal/clock_reset_bounds.sv``. Each solver step
+may raise either clock, both or neither. Only the order of the edges
+reaches the logic, so a period is written as a bound on the edges of one
+clock within a window of periods of the other. The following table gives
+these assumptions with their sections in the Birzai-ELM interface
+specification.
+
+==================================  ============================================  ===========
+Assumption                          Bound in the model                            Source
+==================================  ============================================  ===========
+``ring_clk`` period 4.0 ns,         at most 5, 9, 13 and 17 core edges in 1 to 4  section 1.1
+``core_clk`` not faster than 943    ring periods
+ps
+``core_clk`` not slower than the    at most one ring edge in 3 core periods at    section 1.1
+bound of the proof                  the head (period up to 1.33 ns), or in one
+                                    core period at a slice (up to 4.0 ns), both
+                                    above the interface's 943 ps
+both resets asserted from           each reset a register of its own clock        section 1.2
+power-up
+core reset of 16 ``core_clk``       ``core_rst`` high at 16 core edges or more,   section 1.2
+cycles and 3 ``ring_clk`` cycles    which span at least 3 ring edges under the
+                                    first bound
+ring reset of 6 ``ring_clk``        ``ring_rst`` high at 6 ring edges or more     section 1.2
+cycles
+==================================  ============================================  ===========
+
 The following table gives the proofs. The assumptions come from the
 Birzai-ELM interface specification, whose sections are named.
 
-=======================  =========  ================================  ============================  ==========  ========================
-Proof                    Survivor   Scope and engine                  Assumptions                   Result      Seen to fail on
-=======================  =========  ================================  ============================  ==========  ========================
-``engine_node_address``  slice 2    update engine, k-induction        none, both copies start from  proved      slice mutant 96 (caught)
-                                    (yices, depth 6)                  one arbitrary state
-``ring_flit_load``       slice 97   slice ring node feeding the ring  slice input data equal while  proved      slice mutant 7 (caught)
-                                    head, PDR, both clocks and        ``ring_in_valid``, which the
-                                    resets free                       proof asserts for the node's
-                                                                      own output
-``dispatch_hold_reset``  top 7      update dispatcher with its clock  core reset for 16 cycles or   proved      a reset of one cycle
-                                    gates, PDR                        more (section 1.2), scan
-                                                                      inputs at 0 (sections 1.1
-                                                                      and 2.1)
-``record_idle_read``     slice 104  lookup pipeline, record check     reset in the first cycle      bounded to  slice mutant 5 (caught),
-                                    and update engine with the        (section 1.2), no lookup      12 cycles,  bounded run
-                                    record RAMs as pins and a read    sampled from 3 edges after    induction
-                                    register, k-induction (z3)        ``stall`` rises until it      timed out
-                                                                      falls (section 4)
-=======================  =========  ================================  ============================  ==========  ========================
+============================  =========  ================================  ==============================  ==========  ==========================
+Proof                         Survivor   Scope and engine                  Assumptions                     Result      Seen to fail on
+============================  =========  ================================  ==============================  ==========  ==========================
+``engine_node_address``       slice 2    update engine, k-induction        none, both copies start from    proved      slice mutant 96 (caught)
+                                         (yices, depth 6)                  one arbitrary state
+``ring_flit_load``            slice 97   slice ring node feeding the ring  slice input data equal while    proved      slice mutant 7 (caught)
+                                         head, PDR, both clocks and        ``ring_in_valid``, which the
+                                         resets free                       proof asserts for the node's
+                                                                           own output
+``dispatch_hold_reset``       top 7      update dispatcher with its clock  core reset for 16 cycles or     proved      a reset of one cycle
+                                         gates, PDR                        more (section 1.2), scan
+                                                                           inputs at 0 (sections 1.1
+                                                                           and 2.1)
+``record_idle_read``          slice 104  lookup pipeline, record check     reset in the first cycle        proved      slice mutant 5 (caught),
+                                         and update engine with the        (section 1.2), no lookup                    bounded and proof runs
+                                         record RAMs as pins and a read    sampled from 3 edges after
+                                         register, k-induction (z3,        ``stall`` rises until it
+                                         depth 7)                          falls (section 4)
+``ring_request_pending``,     top 96     ring head with its access         clocks and resets of the table  proved      firmware sending before the
+tasks ``head_pending`` and               crossing, PDR: a lemma that the   above, firmware sends no                    response shows (task
+``head``                                 original never enters the         request before the cycle that               ``head_early``), no longest
+                                         pending branch after its first    shows the last response, and                core period (task
+                                         ring reset, then the miter under  the slices return each flit                 ``head_slow_core``)
+                                         that lemma                        once (section 5.1)
+``ring_request_pending``,     slice 6    slice ring node with its access   clocks and resets of the table  proved      a flit at once after the
+task ``slice``                           crossing, PDR, with helper        above, and a flit reaches the               node's last flit (task
+                                         assertions that tie the copies    node only while it holds none,              ``slice_early``), no
+                                         and keep the original out of the  11 ring cycles or more after                longest core period (task
+                                         pending branch                    its last flit left, or at once              ``slice_slow_core``)
+                                                                           after a ring reset (sections
+                                                                           1.2 and 5.1)
+``ring_acknowledge_reset``,   slice 101  slice ring node with its access   as for slice 6                  proved      a core reset of 4 cycles,
+tasks ``acknowledge_lemma``              crossing, PDR: a lemma that the                                               in the lemma (task
+and ``proof``                            ring side reads the mutant's                                                  ``short_reset``)
+                                         acknowledge, rebuilt from the
+                                         original, only where it equals
+                                         the original's, then the miter
+                                         under that lemma
+============================  =========  ================================  ==============================  ==========  ==========================
 
-In the first run of the target the proofs took 45 s (slice 2), 44 s
-(slice 97) and 24 s (top 7), the bounded run of slice 104 took 419 s, and
-each counterpart failed within 31 s. The induction of ``record_idle_read``
-stopped at its time-out of 1,200 s, so the target fails, and that proof
-stands as a listed miss. Slice 6, slice 101 and top 96 need a model with
-both clocks at their ratio and phases and were not attempted. Top 25 is
-not equivalent, because the slice stays closed longer, and top 92 rests on
-properties of the whole tree, so neither was attempted.
+The miter of ``record_idle_read`` starts both copies from one arbitrary
+state in the first cycle, in which reset is asserted, as a slice starts
+from power-up, and compares their outputs from the second cycle on. Its
+helpers assert the two copies' registers equal in every cycle, apart from
+the low record read register while only the mutant has read it, and the
+probe results that the engine loads before Decide. A first version took
+the common state after the first reset edge, so every sameness assertion
+held under a cycle condition. Under that condition the solvers did not
+merge the two copies' registers, and the induction, which then had to
+show two copies of the node compares equal bit by bit, did not finish
+within the 1,200 s time-out. The proof task runs to depth 7, because a
+lookup sent right after reset returns its result in cycle 6, and the base
+case must reach that cycle to fail on slice mutant 5. Both runs on that
+mutant fail there, on ``res_data`` while ``res_valid`` is asserted.
+
+The two-clock proofs hold for a ``core_clk`` that is never slower than
+1.33 ns at the head or 4.0 ns at a slice, and the interface runs it at
+943 ps. Without that bound the solver finds a trace for each of the three
+survivors in which the core clock runs slower than the ring clock, so the
+slow-core runs must fail.
+
+* Top 96 and slice 6. The core side clears an acknowledge so late that
+  the next access, sent by firmware as soon as it sees the last response,
+  starts while that acknowledge is still seen. The access waits in
+  ``pending``, and the mutant drops it, so the original answers and the
+  mutant never does.
+* Slice 101. A ring reset ends late in a long core reset, and the node
+  raises the request of a new access before it sees the core reset again.
+  A second ring reset drops that access, and the core reset ends while the
+  core side still sees its request, so the mutant acknowledges it unarmed.
+  The first access after the second ring reset then completes on the
+  stale acknowledge, with stale read data. A run of this case on
+  2026-12-27 found the trace at step 60 in 115 s, and a second run, whose
+  files differed only in comments, gave no result within 1,200 s, so it
+  is not in the target.
+
+The head and slice 101 proofs are split into a lemma and a miter under it,
+because a single miter with every output asserted gave neither a proof
+nor a trace within 1,200 s. The FAIL runs ``top96_early`` and
+``slice6_early`` keep the core bounds of the proofs, and their traces
+hold whole accesses (request, register access and done), so the bounds
+leave accesses to prove. Top 25 is not equivalent, because the slice
+stays closed longer, and top 92 rests on properties of the whole tree, so
+neither was attempted.
+
+The following table gives the runs of ``make prove-mutants`` on
+2026-12-27 from 10:30, on this machine while a slice route used 10 of its
+15 cores. Every run ended with its required verdict, and the target took
+40 min. The times are those that the target printed.
+
+========================  =====================  ========  ======
+Run                       Task                   Verdict   Time
+========================  =====================  ========  ======
+``slice2``                                       PASS      45 s
+``slice96``                                      FAIL      7 s
+``slice104``              ``proof``              PASS      27 s
+``slice104_bounded``      ``bounded``            PASS      251 s
+``slice5``                ``bounded``            FAIL      28 s
+``slice5_proof``          ``proof``              FAIL      28 s
+``slice97``                                      PASS      40 s
+``slice7``                                       FAIL      2 s
+``top7``                  ``proof``              PASS      23 s
+``top7_short_reset``      ``short_reset``        FAIL      2 s
+``top96``                 ``head``               PASS      11 s
+``top96_pending``         ``head_pending``       PASS      314 s
+``top96_early``           ``head_early``         FAIL      396 s
+``top96_slow_core``       ``head_slow_core``     FAIL      290 s
+``slice6``                ``slice``              PASS      114 s
+``slice6_early``          ``slice_early``        FAIL      160 s
+``slice6_slow_core``      ``slice_slow_core``    FAIL      47 s
+``slice101``              ``proof``              PASS      24 s
+``slice101_acknowledge``  ``acknowledge_lemma``  PASS      555 s
+``slice101_short_reset``  ``short_reset``        FAIL      33 s
+========================  =====================  ========  ======

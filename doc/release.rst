@@ -110,11 +110,10 @@ Clock layers               The own check finds 74 clock nets above the
                            so that step is not enabled.
 Surviving mutants          Slice 2, 6, 97, 101, 104 and top 7, 25, 92, 96
                            survive the bench, and no test within the
-                           interface shows them at the ports. Slice 2,
-                           slice 97 and top 7 are proved equivalent at the
-                           scope of their argument. Slice 104 holds for 12
-                           cycles after reset, but its induction timed
-                           out. The other five are not proved.
+                           interface shows them at the ports. Seven are
+                           proved equivalent at the scope of their
+                           argument by the proofs added after the release
+                           commit. Top 25 and top 92 are not proved.
 RAM timing                 The RAMs have a typical view only, taken with a
                            10% derate at every corner, so every figure that
                            crosses a RAM is an estimate.

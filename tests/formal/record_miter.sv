@@ -82,14 +82,16 @@ module record_miter
   // One common start state
   // ==========================================================================
 
-  // Both copies hold one state after the first reset edge, arbitrary in
-  // every register that the reset leaves alone. Cycle 0 itself, before any
-  // edge, is not compared.
+  // Both copies start from one arbitrary state in cycle 0, before the first
+  // reset edge, and their outputs are compared from cycle 1 on. The
+  // sameness assertions carry no cycle condition, because only then can the
+  // solver merge the two copies' registers and close the induction.
   `define PIPE u_lookup_pipe
   `define ENGINE u_update_engine
 
   logic same_pipe;
   logic same_engine;
+  logic same_base_probe;
   logic same_engine_probe;
 
   assign same_pipe = `SAME(`PIPE.entry_valid) && `SAME(`PIPE.entry_probe)
@@ -125,12 +127,13 @@ module record_miter
                     && `SAME(`ENGINE.last_status);
 
   // Loaded from the record RAM in every cycle of WaitBase and WaitLast, and
-  // so also at a reset edge in either, but read only after Decide
-  assign same_engine_probe = `SAME(`ENGINE.base_hit) && `SAME(`ENGINE.base_floor)
-                          && `SAME(`ENGINE.base_record_last)
-                          && `SAME(`ENGINE.base_record_generation)
-                          && `SAME(`ENGINE.base_record_tag_handle)
-                          && `SAME(`ENGINE.last_hit);
+  // so also at a reset edge in either, but read only from Decide on
+  assign same_base_probe = `SAME(`ENGINE.base_hit) && `SAME(`ENGINE.base_floor)
+                        && `SAME(`ENGINE.base_record_last)
+                        && `SAME(`ENGINE.base_record_generation)
+                        && `SAME(`ENGINE.base_record_tag_handle);
+
+  assign same_engine_probe = same_base_probe && `SAME(`ENGINE.last_hit);
 
   logic same_read_low;
   logic same_read_high;
@@ -139,7 +142,7 @@ module record_miter
   assign same_read_high = `SAME(`PIPE.record_high);
 
   always_comb begin
-    if (cycle == 2'd1) begin
+    if (!started) begin
       assume (same_pipe && same_engine && same_engine_probe);
       assume (`SAME(`PIPE.res_data) && same_read_low && same_read_high);
     end
@@ -189,10 +192,10 @@ module record_miter
   // ==========================================================================
 
   // Set while the mutant's low record RAM holds a read of its own
-  logic low_stale;
+  logic low_stale = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!started || u_original.record_enable[0]) begin
+    if (u_original.record_enable[0]) begin
       low_stale <= 1'b0;
     end else if (u_mutant.record_enable[0]) begin
       low_stale <= 1'b1;
@@ -208,10 +211,12 @@ module record_miter
   localparam logic [3:0] WaitLast    = 4'd5;
   localparam logic [3:0] Decide      = 4'd6;
   localparam logic [3:0] RecordRead  = 4'd8;
+  localparam logic [3:0] RecordWrite = 4'd9;
   localparam logic [3:0] Finish      = 4'd14;
 
   logic [3:0] state;
   logic [2:0] timer;
+  logic [8:0] pointer;
   logic       entry_lookup;
   logic       root_lookup;
   logic       branch_lookup;
@@ -219,8 +224,9 @@ module record_miter
   logic       pipe_probe;
   logic [3:0] stages;
 
-  assign state = u_original.`ENGINE.state;
-  assign timer = u_original.`ENGINE.timer;
+  assign state   = u_original.`ENGINE.state;
+  assign timer   = u_original.`ENGINE.timer;
+  assign pointer = u_original.`ENGINE.record_pointer;
 
   assign entry_lookup  = u_original.`PIPE.entry_valid && !u_original.`PIPE.entry_probe;
   assign root_lookup   = u_original.`PIPE.root_valid && !u_original.`PIPE.root_probe;
@@ -237,11 +243,15 @@ module record_miter
 
   // The differences between the copies
   always_comb begin
+    assert (same_pipe && same_engine && same_read_high);
+    assert (low_stale || same_read_low);
     if (started) begin
-      assert (same_pipe && same_engine && same_read_high);
-      assert (low_stale || same_read_low);
       assert (!low_stale || !u_original.`PIPE.leaf_valid || u_original.`PIPE.leaf_position[8]);
+      assert ((state < WaitLast) || same_base_probe);
       assert ((state < Decide) || same_engine_probe);
+      assert ((state != RecordRead)
+              || (u_original.`ENGINE.record_enable == {pointer[8], !pointer[8]}));
+      assert ((state != RecordWrite) || u_original.`ENGINE.move_bank || !low_stale);
     end
   end
 

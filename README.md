@@ -106,7 +106,7 @@ are in `signoff/pending`.
 | Timing views | closed: `make check-views` passed as a whole on the clean build, with both levels' GDS, abstracts and timing views read back and the slice's models within 5 ps of its own timing at SS, TT and FF (`signoff_4`, as on `birzai_elm_route_7`); the top's flow derates the slice models' output arcs a second time, which is pessimistic, and the top's models are not compared with the top's own timing |
 | Integration notes | the clock arrival table was measured on sign-off's files of the release build `birzai_elm_clean_1` by `scripts/clock_arrivals.tcl` |
 | Top's own cells | 19,774 at synthesis with the retimed drain read, against the plan's 16,000 (locked limit 32,000); the drain unit's counter file is most of it |
-| Mutant survivors | slice 2, 6, 97, 101, 104 and top 7, 25, 92, 96 survive, and no test within the interface shows any of them at the ports; `make prove-mutants` proves slice 2, slice 97 and top 7 equivalent at the scope of their argument, holds slice 104 for 12 cycles after reset but times out on its induction (a listed miss, so the target fails), and the other five are not proved (notes on surviving mutants) |
+| Mutant survivors | slice 2, 6, 97, 101, 104 and top 7, 25, 92, 96 survive, and no test within the interface shows any of them at the ports; `make prove-mutants` proves seven of them equivalent at the scope of their argument (slice 2, 6, 97, 101, 104, top 7, 96), the three of the ring access crossing for a `core_clk` of the interface's 943 ps and up to 1.33 ns, and top 25 (not equivalent, the slice stays closed longer) and top 92 (an argument over the whole tree) are not proved (notes on surviving mutants) |
 | `make signoff` from a clean checkout | run on 7c054f6 with `ROUTE_THREADS=14` (`signoff_4`): the slice in 2 h 4 min with the same DEF, SPEF and views as `elm_slice_clean_1`, the top in 3 h 44 min, SIGNOFF PASS at both levels with and without `--release`; the own checks, run again in full on that build after the session that ran `make signoff` ended, all pass except clock layers |
 | Release 1.0 | commit 7c054f6, signed off at both levels on its clean build, with the clock layer miss open (`doc/release.rst`) |
 | Message model run time | 243 s to 256 s against the 300 s bound, on 4 threads |
@@ -135,7 +135,7 @@ flow through global placement with its constraint checks, `signoff run
 | `make ci` | the CI checks above |
 | `make bench` | the eleven runs of the bench list and `drain_eight` on the RTL (Verilator) |
 | `make model` | the two protocol models (needs the Debian package `rumur`; outside CI) |
-| `make prove-mutants` | equivalence proofs of surviving mutants with SymbiYosys (outside CI; fails while the induction of slice 104 times out) |
+| `make prove-mutants` | equivalence proofs of surviving mutants with SymbiYosys, each also seen to fail on a caught mutant or a forbidden assumption (outside CI; 20 runs, 40 min) |
 | `make place` | both levels through detailed placement |
 | `make gds` | both levels to GDS, the slice's views between them |
 | `make views` | hand-off views of both levels from their final databases |
