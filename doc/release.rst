@@ -107,7 +107,13 @@ Clock layers               The own check finds 74 clock nets above the
                            (``elm_slice_clock_1`` to
                            ``elm_slice_clock_3``). Moving the guides onto
                            the pair left 62 nets for 4.3 ps of slice setup,
-                           so that step is not enabled.
+                           so that step is not enabled. A fourth trial
+                           after the release found that the slice's first
+                           global route knows no clock net
+                           (``elm_slice_clock_4``). With the constraints
+                           read first, the guides stay on the pair, but
+                           76 nets still stray, most of them under the M6
+                           bands.
 Surviving mutants          Slice 2, 6, 97, 101, 104 and top 7, 25, 92, 96
                            survive the bench, and no test within the
                            interface shows them at the ports. Seven are

@@ -50,6 +50,7 @@ elm_slice_clock_3   route trial   -4.3     -27.7    +9.3     0         0        
 birzai_elm_route_7  GDS           +4.5     0.0      +3.7     0         0        93,291 um2  8b1f971
 elm_slice_clean_2   GDS           -3.1     -18.4    +6.3     0         0        6,711 um2   7c054f6
 birzai_elm_clean_1  GDS           +3.7     0.0      +3.0     0         0        93,292 um2  7c054f6
+elm_slice_clock_4   route trial   +15.6    0.0      +8.3     0         0        not kept    76965d7 +
 ==================  ============  =======  =======  =======  ========  =======  ==========  =========
 
 WNS is the worst setup slack in ps, positive where the period is met, and
@@ -97,7 +98,10 @@ before any ECO. ``birzai_elm_route_7`` is built by ``make`` from
 synthesis on the same slice, and its figures are those of its final
 database. ``elm_slice_clean_2`` and ``birzai_elm_clean_1`` are the two
 levels of one ``make signoff`` from a clean checkout, and their figures
-are those of their final databases.
+are those of their final databases. ``elm_slice_clock_4`` routes the
+slice's tree stage database of ``elm_slice_clean_2`` again with the
+constraints read before the first global route, and its figures are the
+extracted timing of that route before any ECO.
 
 2 Records
 =========
@@ -179,6 +183,10 @@ Record                      Decision
                             step not enabled
 ``birzai_elm_route_7.rst``  tree buffers moved to their clustered loads,
                             top clock slew met, check-views whole
+``elm_slice_clock_4.rst``   first global route without clock nets, trunks
+                            on M5-M6 in the guides, 76 nets still stray
+                            (two thirds under the M6 bands), +15.6 ps
+                            routed setup, flow unchanged
 ``signoff_4.rst``           both levels by make signoff from a clean
                             checkout, release 1.0, every own check but
                             clock layers passes
