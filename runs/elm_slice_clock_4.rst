@@ -111,9 +111,12 @@ trial ``5_2_route.odb``                  713.4       485.6            34.4
 The bands take a third of the slice's height but hold two thirds of the
 stray wire. A trunk that joins two cells in a band row has no M6 above
 them, so the router turns to M4 rather than climb out of the band on M5.
-Keeping the tree's buffers and clock gates out of the band rows, so that
-the trunks cross the bands on M5 only, is the next step to try, together
-with this change. It needs a new build of both levels.
+In ``elm_slice_clean_2``, 215 of the 497 cells on the nets above the
+leaves overlap a band row, and 161 of the 170 nets have such a cell,
+among them 73 of the 74 stray nets. Keeping the tree's buffers and clock
+gates out of the band rows, so that the trunks cross the bands on M5
+only, is the next step to try, together with this change. It needs a new
+build of both levels.
 
 5 Top
 =====

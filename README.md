@@ -110,7 +110,7 @@ are in `signoff/pending`.
 | `make signoff` from a clean checkout | run on 7c054f6 with `ROUTE_THREADS=14` (`signoff_4`): the slice in 2 h 4 min with the same DEF, SPEF and views as `elm_slice_clean_1`, the top in 3 h 44 min, SIGNOFF PASS at both levels with and without `--release`; the own checks, run again in full on that build after the session that ran `make signoff` ended, all pass except clock layers |
 | Release 1.0 | commit 7c054f6, signed off at both levels on its clean build, with the clock layer miss open (`doc/release.rst`) |
 | Message model run time | 243 s to 256 s against the 300 s bound, on 4 threads |
-| CI time | about 20 minutes on a fresh clone of 11c5cbb (passed, 6 of 6); the later commits change records and documents |
+| CI time | about 20 minutes on a fresh clone of 5db974a (passed, 6 of 6); the later commit changes a record and this README |
 | Repeats | the eight slice instances of the top RTL are written out by hand, the reset guard of the assertions is repeated in each of six modules, the shift-mode hold step and the func repair rounds repeat the global route stage's guarded repair and its session set-up, the shift stage's walk from a clock pin to its port repeats the scan step's (whose depth is bounded for the placed design), the clock arrival script opens its session and fails as the checks do, and each proof miter of `tests/formal` instantiates its units twice, with the record path wrapper wiring them as the slice does, so `duplicates` lists them |
 
 The project's own checks (`make own-checks`, each seen to fail on a bad
