@@ -10,10 +10,12 @@ Release 1.0 of Birzai-ELM is the hard block ``birzai_elm`` on ASAP7 at
 943 ps (1.06 GHz), with eight copies of the hardened slice ``elm_slice``,
 as built from commit 7c054f6. Both levels are built by one ``make
 signoff`` from a clean checkout of that commit (record ``signoff_4``).
-Both levels of that build are signed off (SIGNOFF PASS), and both pass
-the release bars of ``signoff run --release``. One of the project's own checks still fails
-at both levels (clock layers, section 4), and the release carries that
-miss open.
+Release 1.0 is not signed off. The sign-off command gives SIGNOFF PASS
+at both levels of that build, with and without ``--release``, but the
+project's own clock layer check fails at both levels (section 4), so
+``make signoff`` ends with ``make signoff: FAIL``. The design counts as
+signed off only when both the command and every own check pass on one
+run, and the release carries the clock layer miss open.
 
 1 Contents
 ==========
@@ -61,7 +63,8 @@ Level           ``signoff run``             ``signoff run --release``
 The own checks of ``make signoff`` had reached flat timing when the
 session that ran it ended, so ``make own-checks`` was run again in full
 on sign-off's files of the clean build (record ``signoff_4``). Every own
-check passed except the clock layer check (74 slice and 48 top nets).
+check passed except the clock layer check (74 slice and 48 top nets),
+so the release build as a whole is not signed off.
 ``make check-views`` then wrote the hand-off views of that build and read
 them back, and it passed.
 

@@ -27,12 +27,14 @@ edge away from the spine, and `runs/*_place.png` the placed levels.
 
 ## Status
 
-The slice `elm_slice` and the top `birzai_elm` are **signed off** by the
-project's sign-off command (SIGNOFF PASS, 29 and 30 checks). Every own check
-passes on that build except the clock layer check, which fails at both
-levels (74 slice and 48 top nets), and that miss stands in
-`signoff/pending`. Release 1.0 is commit 7c054f6,
-built by one `make signoff` from a clean checkout, and its notes are in
+Birzai-ELM is **not signed off**. The design counts as signed off only
+when one `make signoff` run gives SIGNOFF PASS at every level and every
+own check passes. On the release build the sign-off command gives SIGNOFF
+PASS at both levels (29 and 30 checks), but the own clock layer check
+fails at both (74 slice and 48 top clock nets off their layer pair), so
+`make signoff` ends with `make signoff: FAIL`. That miss stands in
+`signoff/pending`. Release 1.0 is commit 7c054f6, built by one
+`make signoff` from a clean checkout, and its notes are in
 `doc/release.rst`.
 
 `make signoff ROUTE_THREADS=14` was run from a clean checkout of
@@ -107,8 +109,8 @@ are in `signoff/pending`.
 | Integration notes | the clock arrival table was measured on sign-off's files of the release build `birzai_elm_clean_1` by `scripts/clock_arrivals.tcl` |
 | Top's own cells | 19,774 at synthesis with the retimed drain read, against the plan's 16,000 (locked limit 32,000); the drain unit's counter file is most of it |
 | Mutant survivors | slice 2, 6, 97, 101, 104 and top 7, 25, 92, 96 survive, and no test within the interface shows any of them at the ports; `make prove-mutants` proves seven of them equivalent at the scope of their argument (slice 2, 6, 97, 101, 104, top 7, 96), the three of the ring access crossing for a `core_clk` of the interface's 943 ps and up to 1.33 ns, and top 25 (not equivalent, the slice stays closed longer) and top 92 (an argument over the whole tree) are not proved (notes on surviving mutants) |
-| `make signoff` from a clean checkout | run on 7c054f6 with `ROUTE_THREADS=14` (`signoff_4`): the slice in 2 h 4 min with the same DEF, SPEF and views as `elm_slice_clean_1`, the top in 3 h 44 min, SIGNOFF PASS at both levels with and without `--release`; the own checks, run again in full on that build after the session that ran `make signoff` ended, all pass except clock layers |
-| Release 1.0 | commit 7c054f6, signed off at both levels on its clean build, with the clock layer miss open (`doc/release.rst`) |
+| `make signoff` from a clean checkout | run on 7c054f6 with `ROUTE_THREADS=14` (`signoff_4`): the slice in 2 h 4 min with the same DEF, SPEF and views as `elm_slice_clean_1`, the top in 3 h 44 min, SIGNOFF PASS at both levels with and without `--release`; the own checks, run again in full on that build after the session that ran `make signoff` ended, all pass except clock layers, so the run as a whole fails |
+| Release 1.0 | commit 7c054f6, not signed off: SIGNOFF PASS at both levels on its clean build, and the own clock layer check fails at both (`doc/release.rst`) |
 | Message model run time | 243 s to 256 s against the 300 s bound, on 4 threads |
 | CI time | about 20 minutes on a fresh clone of 5db974a (passed, 6 of 6); the later commit changes a record and this README |
 | Repeats | the eight slice instances of the top RTL are written out by hand, the reset guard of the assertions is repeated in each of six modules, the shift-mode hold step and the func repair rounds repeat the global route stage's guarded repair and its session set-up, the shift stage's walk from a clock pin to its port repeats the scan step's (whose depth is bounded for the placed design), the clock arrival script opens its session and fails as the checks do, and each proof miter of `tests/formal` instantiates its units twice, with the record path wrapper wiring them as the slice does, so `duplicates` lists them |
