@@ -183,7 +183,7 @@ budget.
 ===========================  ===========
 Part                         Drop limit
 ===========================  ===========
-top grid, feeds to slices   1.5%
+top grid, feeds to slices    1.5%
 inside a slice               0.5%
 ===========================  ===========
 
@@ -384,8 +384,9 @@ The following figures and views rest on estimates or are open.
 * The top's flow derates the slice model's clock-to-output arcs a second
   time, by 9% late and 5% early at SS and by 5% each way at TT and FF
   (section 7.2).
-* An update closes its slice to lookups for up to 2,048 ``core_clk``
-  cycles, so lookups of the hosts of that slice wait meanwhile.
+* An update closes its slice to lookups for 16 to 1,231 ``core_clk``
+  cycles by kind and position (interface specification, section 3.5), so
+  lookups of the hosts of that slice wait meanwhile.
 * Eight lookups a cycle are reached only when the eight lane heads target
   different slices. The slice of a host is fixed by its SPID.
 * A completion of a generation that is not live, or with a count above

@@ -358,7 +358,8 @@ accepted, each to the slice that its SPID selects, when:
 Each slice performs one update at a time. The engine stops lookups to its
 slice, lets every lookup already sent to it finish, changes the tree, and
 lets lookups in again. A slice is closed to lookups for at most 2,048
-``core_clk`` cycles for one update. An update's response is issued no more
+``core_clk`` cycles for one update, and section 3.5 gives the closed time
+of each kind of update. An update's response is issued no more
 than 2,100 cycles after it leaves the holding register, except that a
 successful release also waits for its drain. Each update returns exactly
 one response.
@@ -393,6 +394,58 @@ it below that value. At most eight lookups a slice are then still on
 their way to the merge, so the counter never wraps. The margin of 127
 grants holds as long as the path from the limit check to the grant count
 has at most 14 registers.
+
+3.5 Slice closure
+-----------------
+
+A slice is closed from the cycle in which its update engine raises
+``stall`` until the cycle in which it lowers it. The allocator sends no
+new lookup to a closed slice (section 4), so lookups of its hosts wait,
+while the other slices keep the throughput of section 3.1. The closed
+time C of an update follows from the engine's steps in the Birzai-ELM
+specification (section 4), in ``core_clk`` cycles:
+
+* The engine waits 7 cycles for the lookups already sent, then passes the
+  base key and the end key through the lookup pipeline as probes and
+  decides, 15 cycles in all.
+* An update that ends in error (status 1, 2 or 3) then ends in 1 cycle.
+* An update that takes effect moves m records at 2 cycles each (read, then
+  write, because the record RAMs are single port). An add then writes its
+  new record in 1 cycle.
+* It rebuilds r node rows, from the row of its position to the last row in
+  use, at 3 cycles each (read, build, write), and ends in 1 cycle.
+
+A malformed update never reaches a slice and closes none. The position p
+of an update is the number of the slice's extents whose key
+``{SPID, base}`` is below the update's key, and n is the number of extents
+that the slice holds before the update. Rows hold 8 positions each, and
+the divisions below are integer divisions. An add borrows when its row is
+full, so that the last key of the row moves into the next row. The
+following table gives C for each kind of update.
+
+==========================  =============  =======================  ==================  =======
+Update                      m              r                        C                   Largest
+==========================  =============  =======================  ==================  =======
+add within its row          n - p          1                        20 + 2m             34
+add that borrows            n - p          n / 8 - p / 8 + 1 >= 2   17 + 2m + 3r        1,231
+release                     n - 1 - p > 0  (n - 1) / 8 - p / 8 + 1  16 + 2m + 3r        1,230
+release of the last extent  0              1                        19                  19
+update ending in error      none           none                     16                  16
+==========================  =============  =======================  ==================  =======
+
+The largest closed times are those of an add at position 0 of a slice that
+holds 511 extents and of the release of position 0 of a full slice. Both
+are within the limit of section 3.3.
+
+Seen at the ports, let L be the first edge after an update's acceptance
+at which ``upd_ready`` is 1. The update has then left the holding
+register, and its slice is closed from edge L + 1 to edge L + C. Its
+response is first valid at edge L + C + 4 for an add or an update that
+ends in error, and at edge L + C + 7 for a release that takes effect.
+These response edges hold when no other update response was valid at the
+two edges before, and, for a release, when its drain entry completes at
+once because no older entry waits and no grant of its generation or an
+older one is outstanding. Otherwise the response comes later.
 
 4 Slice boundary
 ================

@@ -13,10 +13,11 @@ bars of 26 and 14. A run of the mutation check alone on both levels
 (``signoff run --only mutants``) with the present bench list, which adds
 ``eight_markers`` and the released neighbours of ``fill``, gave the same
 counts and the same nine survivors. The check proved none of them
-equivalent. Each row below gives an argument from the RTL and the
-interface specification. Seven of the arguments are proved by the
-equivalence proofs of section 3 (slice 2, 6, 97, 101 and 104, top 7 and
-96), and the rows of top 25 and 92 are marked as not proved.
+equivalent. Top 25 is now caught by the closure check of the bench
+(section 4), and eight survivors remain. Each row below gives an argument
+from the RTL and the interface specification. Seven of the arguments are
+proved by the equivalence proofs of section 3 (slice 2, 6, 97, 101 and
+104, top 7 and 96), and the row of top 92 is marked as not proved.
 
 1 Search for a test
 ===================
@@ -25,7 +26,8 @@ A test for a survivor must show it at the ports of ``birzai_elm``, within
 the Birzai-ELM interface (the reset lengths of section 1.2 and the closure
 and response limits of section 3.3) and within the bench rules of
 ``signoff`` (at most twelve runs, under 40 seconds together, nothing read
-inside the design). No such test was found for any of the nine.
+inside the design). No such test was found for any of the nine while the
+interface gave only the closure limit of 2,048 cycles.
 
 Each survivor was then applied by hand to a scratch copy of the RTL outside
 the repository, in all eight slices where it sits in the slice RTL, and the
@@ -35,7 +37,8 @@ eight survivors the traces equal those of the unmutated RTL in every cycle
 of every run. For top 25 they differ in nine runs, from the first release
 of a slice's last extent on, because that slice's lookup and update
 responses return later. The scratch copy and its traces are not kept, and
-the comparison is not a proof.
+the comparison is not a proof. The interface now states the closed time of
+each kind of update, which shows top 25 (section 4).
 
 2 Survivors
 ===========
@@ -62,16 +65,6 @@ top    7       ``hold_checked`` in the update    In reset the register loads the
                                                  dispatcher with a 16-cycle reset and scan
                                                  inputs at 0, and fails with a reset of one
                                                  cycle.
-top    25      release position bit 5 held at 1  The row loop of a release of the last extent    not proved
-               when the engine loads the node    starts four rows above the released row and
-               address                           wraps through 61 rows instead of one. The rows
-                                                 above the count are written invalid and those
-                                                 below are written back unchanged, so the tree
-                                                 and every later result are the same. The slice
-                                                 stays closed 180 cycles longer (60 rows at
-                                                 three cycles), inside the 2,048-cycle closure
-                                                 and 2,100-cycle response limits. Only a
-                                                 tighter limit in the interface would catch it.
 top    92      base probe hit taken outside      ``base_hit`` then holds the end key's hit. The  not proved
                ``WaitBase``                      two differ only when the slice's first key
                                                  lies above the update's base key and not above
@@ -279,8 +272,8 @@ nor a trace within 1,200 s. The FAIL runs ``top96_early`` and
 ``slice6_early`` keep the core bounds of the proofs, and their traces
 hold whole accesses (request, register access and done), so the bounds
 leave accesses to prove. Top 25 is not equivalent, because the slice
-stays closed longer, and top 92 rests on properties of the whole tree, so
-neither was attempted.
+stays closed longer, and is now caught (section 4). Top 92 rests on
+properties of the whole tree, so no proof was attempted.
 
 The following table gives the runs of ``make prove-mutants`` on
 2026-12-27 from 10:30, on this machine while a slice route used 10 of its
@@ -311,3 +304,40 @@ Run                       Task                   Verdict   Time
 ``slice101_acknowledge``  ``acknowledge_lemma``  PASS      555 s
 ``slice101_short_reset``  ``short_reset``        FAIL      33 s
 ========================  =====================  ========  ======
+
+4 Caught by the closure check
+=============================
+
+Top mutant 25 holds bit 5 of the position at 1 where the update engine of
+slice 6 loads the node address for the release of the slice's last
+extent. When the released row has bit 2 clear, the row loop starts four
+rows above it and wraps through 61 rows instead of one. The rows above the
+count are written invalid and those below are written back unchanged, so
+the tree and every later result are the same, but the slice stays closed
+60 x 3 = 180 cycles longer. That is inside the closure limit of 2,048
+cycles, and the interface specification now gives the closed time of a
+release of the last extent as 19 cycles (section 3.5). The testbench's
+check ``update_closed_time`` holds every update to its closed time.
+
+The mutant was run alone against the bench. The mutated design is the one
+that the mutation check built in the release build's sign-off (record
+``signoff_4``), whose RTL the present RTL equals. It was compiled with the
+present bench, and each run of the bench list was given the plusarg
+``+signoff_mutant=25``, as the check's own repeat commands do. The
+following table gives the result.
+
+=================  ==========  ================================================
+Run                Verdict     Failing check
+=================  ==========  ================================================
+``contention``     BENCH FAIL  ``update_closed_time``, 199 cycles against 19
+``limit``          BENCH FAIL  ``update_closed_time``, 199 cycles against 19
+``update_stall``   BENCH FAIL  ``update_closed_time``, twice, 199 cycles each
+other eight runs   BENCH PASS
+=================  ==========  ================================================
+
+The same three runs pass on that build without a mutant. Applied by
+``tests/cases/top25_release_row.sed`` to a copy of the RTL, where every
+slice carries it, the mutant fails eight of the eleven runs, each only on
+``update_closed_time``. The whole mutation check was not run again, so
+the counts above are those of the earlier runs, with top 25 among the
+survivors.

@@ -207,25 +207,32 @@ nearest to 21,000 cells, and the planned value is 8.
 ===============
 
 Each slice has one update engine, and updates of one slice are performed
-one at a time. The following table gives the steps of one update.
+one at a time. The following table gives the steps of one update and the
+cycles that each takes.
 
-======  ==============================================================
-Step    Action
-======  ==============================================================
-stall   ``stall`` rises, and the top stops allocating to the slice
-wait    lookups sampled up to 3 edges after ``stall`` rose leave the
-        pipeline (7 cycles)
-search  the base key and the end key pass the lookup pipeline as
-        probes, which give the position and show existence (release)
-        or overlap and room (add)
-shift   records above the position move up (add) or down (release),
-        and an add writes its new record
-rows    the node rows from the position on are rebuilt in the new
-        order, with the flop keys of their positions
-finish  count and the row valid flops are updated, the result goes out
-        as ``sd_valid`` or, for a successful release, as
-        ``res_marker``, and ``stall`` falls
-======  ==============================================================
+======  ====================================================  ===============
+Step    Action                                                Cycles
+======  ====================================================  ===============
+stall   ``stall`` rises, and the top stops allocating to the  0
+        slice
+wait    lookups sampled up to 3 edges after ``stall`` rose    7
+        leave the pipeline
+search  the base key and the end key pass the lookup          8
+        pipeline as probes, which give the position and
+        show existence (release) or overlap and room (add),
+        and the engine decides
+shift   records above the position move up (add) or down      2 a record,
+        (release), and an add writes its new record           1 a new record
+rows    the node rows from the position on are rebuilt in     3 a row
+        the new order, with the flop keys of their positions
+finish  count and the row valid flops are updated, the        1
+        result goes out as ``sd_valid`` or, for a successful
+        release, as ``res_marker``, and ``stall`` falls
+======  ====================================================  ===============
+
+An update that ends in error skips the shift and the rows. The closed time
+of each kind of update follows from this table and is given in the
+interface specification (section 3.5).
 
 Because the tree is quiet while it changes, each lookup sees it wholly
 before or wholly after an update, and no bypass path exists. The marker
@@ -236,8 +243,9 @@ extents, or the release of position 0 of a full slice. It moves 511
 records and rebuilds all 64 node rows. The RAMs are single port, so a
 record takes two cycles (read, then write) and a row three (read, build,
 write). The records then take 2 x 511 = 1,022 cycles and the rows
-3 x 64 = 192 cycles. With the wait, the search and the finish this closes
-the slice for about 1,230 cycles, against the limit of 2,048 cycles in the
+3 x 64 = 192 cycles. The wait and the search take 15 cycles, the add's
+new record one and the finish one, so the add closes the slice for 1,231
+cycles and the release for 1,230, against the limit of 2,048 cycles in the
 interface specification (section 3.3).
 
 5 Generation and drain
@@ -610,19 +618,49 @@ The outlines were sized from the planned cell counts and fixed at RTL
 freeze. The slice is 113.94 x 95.31 um (10,860 um2) and the top 503.77 x
 287.82 um (144,995 um2), and the floorplan scripts hold both as fixed
 sizes. The following table gives the planned size beside the size of the
-RTL at synthesis, standard cells only, in runs ``elm_slice_route_5`` and
-``birzai_elm_route_5``. The top's count includes the drain unit's retimed
-counter read, the one RTL change after freeze that adds cells, and moves
-by about 0.5% with the slice's timing views, which its synthesis reads.
+RTL at synthesis, in runs ``elm_slice_route_5`` and ``birzai_elm_route_5``,
+and the size as placed and in the final layout of the release build, in
+runs ``elm_slice_clean_2`` and ``birzai_elm_clean_1``. All counts are
+standard cells without tap, tie and fill cells. The top's count includes
+the drain unit's retimed counter read, the one RTL change after freeze that
+adds cells, and moves by about 0.5% with the slice's timing views, which
+its synthesis reads.
 
-==================  =======  ===========  ================  ======================================
-Level               Planned  Synthesized  RAMs              Contents
-==================  =======  ===========  ================  ======================================
-``elm_slice``       21,000   16,899       1 node, 2 record  2,142 key flops at fanout 8
-``birzai_elm`` own  16,000   19,774       none              lanes, allocator, spine, merge, drain,
-                                                            update dispatch, ring head
-all levels          184,000  154,966      24                8 x slice + top
-==================  =======  ===========  ================  ======================================
+==================  =======  ===========  =======  =======  ================  ==================================
+Level               Planned  Synthesized  Placed   Final    RAMs              Contents
+==================  =======  ===========  =======  =======  ================  ==================================
+``elm_slice``       21,000   16,899       21,651   27,543   1 node, 2 record  2,142 key flops at fanout 8
+``birzai_elm`` own  16,000   19,774       35,511   48,551   none              lanes, allocator, spine, merge,
+                                                                              drain, update dispatch, ring head
+all levels          184,000  154,966      208,719  268,895  24                8 x slice + top
+==================  =======  ===========  =======  =======  ================  ==================================
+
+The requirement's figure of about 184,000 cells counts cells as placed,
+and the placed design is 13% above it. Nearly all of the growth from
+synthesis to placement is buffers, which the placement stage inserts to
+repair slew, capacitance and fanout. The synthesized netlists of the
+release build hold 3 buffers in the slice and 8 at the top, and the placed
+databases 4,757 and 15,751. The clock tree, hold repair and routing stages
+then add 5,892 cells to the slice and 13,040 to the top.
+
+The counts above are read from the instances of each level's
+``3_place.odb`` and ``6_final.odb``. The following table gives every
+instance of those databases. The floorplan stage inserts the tap cells,
+and the final stage fills the gaps between cells with ``FILLER`` and
+``DECAP`` cells. The slice holds 11 tie cells and the top none. The top's
+rows count each slice instance once as a block, and the rows of all levels
+count the contents of the eight slices in its place.
+
+====================  =======  =========  ======  =========  =====  ======  ========
+Level and stage       Cells    Tap cells  Tie     Fill       RAMs   Slices  Total
+====================  =======  =========  ======  =========  =====  ======  ========
+``elm_slice`` placed  21,651   1,402      11      0          3      0       23,067
+``elm_slice`` final   27,543   1,402      11      26,582     3      0       55,541
+top placed            35,511   11,276     0       0          0      8       46,795
+top final             48,551   11,276     0       185,891    0      8       245,726
+all levels placed     208,719  22,492     88      0          24     0       231,323
+all levels final      268,895  22,492     88      398,547    24     0       690,046
+====================  =======  =========  ======  =========  =====  ======  ========
 
 The top's own count is over the plan because of its registers. The
 following table splits its 4,470 registers by unit, from their names in the
@@ -681,8 +719,9 @@ Run                Content
 11.2 Eight markers in one cycle
 -------------------------------
 
-The interface gives only upper limits for the duration of an update, but
-the engine's steps fix it (section 4). A release takes two cycles for each
+The engine's steps fix the closed time of an update (section 4), and the
+interface specification states it for each kind of update (section 3.5).
+A release takes two cycles for each
 record above its position and three for each node row from its own to the
 last. ``eight_markers`` sends eight releases, slice 7 first, four cycles
 apart. Each has two records fewer above it than the one before and every
@@ -702,3 +741,42 @@ port can show them. Where none can, the notes on surviving mutants give the
 reason, and ``make prove-mutants`` proves the mutant equivalent at the
 scope of that reason with a SymbiYosys miter, outside CI. Each proof is
 also run on a mutant that the bench catches and must fail there.
+
+11.4 Slice closure
+------------------
+
+The testbench measures the closed time of each update at the ports, as
+the interface specification gives it (section 3.5). The update leaves the
+holding register at the first edge after its acceptance at which
+``upd_ready`` is 1, and the first cycle of its response marks the end of
+the closure. The reference model computes the closed time that the
+update must take from the tree that it finds, and the check
+``update_closed_time`` fails when a measured closed time exceeds it. A
+response that another response may have delayed gives no exact figure and
+is not judged. The same holds for a release whose drain may have waited.
+The bench takes a release as not delayed only when no older release is
+pending, and when every counter up to its generation was zero and no other
+update response left in the 16 cycles before its response.
+
+The following table gives the largest closed time measured for each kind
+of update in the eleven runs of the bench list (``make bench`` on the
+present RTL) and the number of updates judged over all of them. Every judged update took exactly the closed time that the
+model computed for it.
+
+==========================  ========================  =======  ================  ======
+Update                      Figure                    Largest  Run               Judged
+==========================  ========================  =======  ================  ======
+add within its row          ``closed_add``            34       ``reset_ring``    4,236
+add that borrows            ``closed_add_borrowing``  1,231    ``fill``          101
+release                     ``closed_release``        1,222    ``fill``          17
+release of the last extent  ``closed_release_last``   19       three runs        14
+update ending in error      ``closed_error``          16       eight runs        94
+==========================  ========================  =======  ================  ======
+
+The runs judged 4,462 of 5,381 updates and left 919 unjudged, most of them
+in ``fill``, whose updates follow each other closely.
+
+Top mutant 25 lengthens the release of a slice's last extent by 180 cycles
+when the released row has bit 2 clear. Run alone against the bench, it
+fails ``contention``, ``limit`` and ``update_stall`` with a closed time of
+199 cycles against 19, so it is caught (notes on surviving mutants).

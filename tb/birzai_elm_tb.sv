@@ -67,16 +67,20 @@ module birzai_elm_tb;
   // ==========================================================================
   // Bench state
   // ==========================================================================
-  localparam int  NEVER          = 32'h7FFF_FFFF;
-  localparam int  RESET_QUIET    = 4;
-  localparam int  READY_AFTER    = 4;
-  localparam int  RING_READY     = 2;
-  localparam int  RING_LIMIT     = 64;
-  localparam int  WINDOW         = 12;
-  localparam real RING_PERIOD    = 4.0;
-  localparam real CORE_DRIVE     = 0.1;
-  localparam real CORE_STEP      = 0.05;
-  localparam real RING_DRIVE     = 0.3;
+  localparam int  NEVER             = 32'h7FFF_FFFF;
+  localparam int  RESET_QUIET       = 4;
+  localparam int  READY_AFTER       = 4;
+  localparam int  RING_READY        = 2;
+  localparam int  RING_LIMIT        = 64;
+  localparam int  WINDOW            = 12;
+  localparam real RING_PERIOD       = 4.0;
+  localparam real CORE_DRIVE        = 0.1;
+  localparam real CORE_STEP         = 0.05;
+  localparam real RING_DRIVE        = 0.3;
+  localparam int  CLOSE_AFTER_LEAVE = 1;
+  localparam int  RESULT_AFTER_OPEN = 3;
+  localparam int  MARKER_AFTER_OPEN = 6;
+  localparam int  DRAIN_QUIET       = 16;
 
   elm_checks      checks;
   elm_ref_model   model;
@@ -130,6 +134,16 @@ module birzai_elm_tb;
   int             watch_update_status;
   int             watch_update_gen;
   int             watch_update_edge;
+
+  // slice closure per update
+  int             held_update;
+  int             leave_edge[int];
+  bit             before_upd_rsp_valid;
+  int             last_response_edge;
+  int             closed_largest [CLOSED_KINDS];
+  int             closed_judged [CLOSED_KINDS];
+  int             closed_unjudged;
+  int             closed_short;
 
   // memory controller
   typedef struct {
@@ -434,6 +448,9 @@ module birzai_elm_tb;
     cpl_forced.delete();
     model.reset();
     limit_high_since = -1;
+    held_update        = -1;
+    last_response_edge = -1000;
+    leave_edge.delete();
   endfunction
 
   // True when another lane's lookup to the slice was waiting for the arbiter in the
@@ -450,6 +467,41 @@ module birzai_elm_tb;
           if (expected[other][i].slice == slice && expected[other][i].sample_edge <= sample)
             return 1;
     return 0;
+  endfunction
+
+  // The first cycle of an update response gives the end of its slice closure,
+  // exactly when no other response held the port in the two cycles before
+  // and, for a release that took effect, the drain had nothing to wait for.
+  function automatic void judge_closure(int id, int gen9, int e);
+    update_t u;
+    int      closed;
+    bit      exact;
+    if (!model.pending.exists(id) || !leave_edge.exists(id))
+      return;
+    u = model.pending[id];
+    if (u.closed_kind == CLOSED_NONE)
+      return;
+    exact = !prev_upd_rsp_valid && !before_upd_rsp_valid;
+    if (model.drain_waiting(id)) begin
+      closed = e - leave_edge[id] - CLOSE_AFTER_LEAVE - MARKER_AFTER_OPEN;
+      exact  = exact && (e - last_response_edge > DRAIN_QUIET) &&
+               model.drain_clear(id, u.gen_at_accept + gen_forward(u.gen_at_accept, gen9), e - DRAIN_QUIET);
+    end else begin
+      closed = e - leave_edge[id] - CLOSE_AFTER_LEAVE - RESULT_AFTER_OPEN;
+    end
+    leave_edge.delete(id);
+    if (exact) begin
+      closed_judged[u.closed_kind]++;
+      if (closed > closed_largest[u.closed_kind])
+        closed_largest[u.closed_kind] = closed;
+      if (closed < u.closed_bound)
+        closed_short++;
+      checks.record("update_closed_time", closed <= u.closed_bound,
+                    $sformatf("edge %0d update %0d slice %0d: slice closed %0d cycles, bound %0d",
+                              e, id, u.slice, closed, u.closed_bound));
+    end else begin
+      closed_unjudged++;
+    end
   endfunction
 
   function automatic void observe_core(int e);
@@ -532,6 +584,11 @@ module birzai_elm_tb;
     // ------------------------------------------------------------------------
     // Update handshake
     // ------------------------------------------------------------------------
+    // upd_ready is 1 again in the cycle after the held update leaves for its slice
+    if (held_update >= 0 && upd_ready) begin
+      leave_edge[held_update] = e;
+      held_update = -1;
+    end
     if (upd_valid && upd_ready) begin
       update_t u;
       bit      alone;
@@ -541,6 +598,7 @@ module birzai_elm_tb;
         if (!model.drain_waiting(id))
           alone = 0;
       u = model.accept_update(upd_data, e, alone);
+      held_update = u.id;
       if (!u.malformed) begin
         slice_update_open[u.slice]++;
         slice_update_edge[u.slice] = e;
@@ -641,6 +699,8 @@ module birzai_elm_tb;
     if (upd_rsp_valid && !(prev_upd_rsp_valid && !prev_upd_rsp_ready)) begin
       int id;
       id = int'(upd_rsp_data[11:0]);
+      judge_closure(id, int'(upd_rsp_data[31:23]), e);
+      last_response_edge = e;
       if (!model.drain_waiting(id))
         void'(model.see_generation(int'(upd_rsp_data[31:23]), e, "update response"));
     end
@@ -673,9 +733,10 @@ module birzai_elm_tb;
                                   e, id, e - u.accept_edge));
       end
     end
-    prev_upd_rsp_valid = upd_rsp_valid;
-    prev_upd_rsp_ready = upd_rsp_ready;
-    prev_upd_rsp_data  = upd_rsp_data;
+    before_upd_rsp_valid = prev_upd_rsp_valid;
+    prev_upd_rsp_valid   = upd_rsp_valid;
+    prev_upd_rsp_ready   = upd_rsp_ready;
+    prev_upd_rsp_data    = upd_rsp_data;
 
     // ------------------------------------------------------------------------
     // Completions
@@ -2454,6 +2515,8 @@ module birzai_elm_tb;
       slice_update_edge[s] = -1000;
       slice_waits[s].delete();
     end
+    held_update        = -1;
+    last_response_edge = -1000;
 
     watchdog_ns = 400_000.0;
     fork
@@ -2529,6 +2592,14 @@ module birzai_elm_tb;
              model.shared_drain_groups);
     $display("FIGURE lookup_latency %0d", max_uncontended_latency);
     $display("FIGURE released_grants %0d", model.released_grants);
+    $display("NOTE slice closures judged: %0d add, %0d add borrowing, %0d release, %0d last release, %0d error, %0d shorter than their bound, %0d not judged",
+             closed_judged[CLOSED_ADD], closed_judged[CLOSED_ADD_BORROW], closed_judged[CLOSED_RELEASE],
+             closed_judged[CLOSED_RELEASE_LAST], closed_judged[CLOSED_ERROR], closed_short, closed_unjudged);
+    $display("FIGURE closed_add %0d", closed_largest[CLOSED_ADD]);
+    $display("FIGURE closed_add_borrowing %0d", closed_largest[CLOSED_ADD_BORROW]);
+    $display("FIGURE closed_release %0d", closed_largest[CLOSED_RELEASE]);
+    $display("FIGURE closed_release_last %0d", closed_largest[CLOSED_RELEASE_LAST]);
+    $display("FIGURE closed_error %0d", closed_largest[CLOSED_ERROR]);
     if (checks.failures() == 0)
       $display("BENCH PASS");
     else

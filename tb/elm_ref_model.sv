@@ -34,6 +34,15 @@ package elm_ref_pkg;
   localparam int OP_ADD     = 0;
   localparam int OP_RELEASE = 1;
 
+  localparam int CLOSED_NONE         = -1;
+  localparam int CLOSED_ADD          = 0;
+  localparam int CLOSED_ADD_BORROW   = 1;
+  localparam int CLOSED_RELEASE      = 2;
+  localparam int CLOSED_RELEASE_LAST = 3;
+  localparam int CLOSED_ERROR        = 4;
+  localparam int CLOSED_KINDS        = 5;
+  localparam int CLOSED_SEARCH       = 15;
+
   localparam int ERR_NOT_LIVE  = 1;
   localparam int ERR_OVERCOUNT = 2;
   localparam int ERR_ZERO      = 4;
@@ -146,6 +155,8 @@ package elm_ref_pkg;
     int accept_edge;
     int gen_at_accept;
     bit quiet_accept;
+    int closed_kind;
+    int closed_bound;
   } update_t;
 
   // ==========================================================================
@@ -289,6 +300,7 @@ package elm_ref_pkg;
     int             gen_seen_edge[int];
     int             grants_by_gen[int];
     int             retired_by_gen[int];
+    int             zero_edge[int];
     int             last_drain_key;
     int             last_done_drain;
     int             error_bits;
@@ -318,6 +330,7 @@ package elm_ref_pkg;
       gen_seen_edge.delete();
       grants_by_gen.delete();
       retired_by_gen.delete();
+      zero_edge.delete();
       gen                 = 0;
       last_gen_edge       = -1;
       releases_accepted   = 0;
@@ -350,6 +363,24 @@ package elm_ref_pkg;
              !pending[id].malformed && pending[id].status == UPD_DONE;
     endfunction
 
+    // A release response leaves at once when no older release waits and every
+    // counter up to its generation has been zero since the given edge.
+    function bit drain_clear(int id, int drained, int quiet_from);
+      foreach (release_order[i]) begin
+        if (release_order[i] == id)
+          break;
+        if (drain_waiting(release_order[i]))
+          return 0;
+      end
+      for (int h = (drained > 40) ? drained - 40 : 0; h <= drained; h++) begin
+        if (outstanding(h) != 0)
+          return 0;
+        if (zero_edge.exists(h) && zero_edge[h] >= quiet_from)
+          return 0;
+      end
+      return 1;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Generation seen in a response
     // ------------------------------------------------------------------------
@@ -375,6 +406,45 @@ package elm_ref_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
+    // Closed time of an update, from the tree that it finds
+    // ------------------------------------------------------------------------
+    function int position_of(elm_slice_model s, int spid, int base);
+      int below;
+      below = 0;
+      foreach (s.extents[other])
+        foreach (s.extents[other][i])
+          if (other < spid || (other == spid && s.extents[other][i].base < base))
+            below++;
+      return below;
+    endfunction
+
+    // An add at position p of n extents moves n - p records and rebuilds rows
+    // p / 8 to n / 8. A release moves n - 1 - p records and rebuilds rows p / 8
+    // to (n - 1) / 8.
+    function void closed_time(inout update_t u, input elm_slice_model s, input bit success);
+      int position;
+      int moved;
+      int rows;
+      if (!success) begin
+        u.closed_kind  = CLOSED_ERROR;
+        u.closed_bound = CLOSED_SEARCH + 1;
+        return;
+      end
+      position = position_of(s, u.spid, u.base);
+      if (u.opcode == OP_ADD) begin
+        moved          = s.count - position;
+        rows           = s.count / 8 - position / 8 + 1;
+        u.closed_kind  = (rows > 1) ? CLOSED_ADD_BORROW : CLOSED_ADD;
+        u.closed_bound = CLOSED_SEARCH + 2 * moved + 1 + 3 * rows + 1;
+      end else begin
+        moved          = s.count - 1 - position;
+        rows           = (s.count - 1) / 8 - position / 8 + 1;
+        u.closed_kind  = (moved == 0) ? CLOSED_RELEASE_LAST : CLOSED_RELEASE;
+        u.closed_bound = CLOSED_SEARCH + 2 * moved + 3 * rows + 1;
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Update accepted on the update port
     // ------------------------------------------------------------------------
     function update_t accept_update(logic [127:0] word, int cycle, bit quiet);
@@ -395,6 +465,8 @@ package elm_ref_pkg;
       u.change_index    = -1;
       u.full_or_overlap = 0;
       u.quiet_accept    = quiet;
+      u.closed_kind     = CLOSED_NONE;
+      u.closed_bound    = 0;
       u.malformed       = (word[127:84] != '0) || (u.opcode >= 2) || (u.last < u.base) ||
                           (u.opcode == OP_ADD && perm == 0);
       s = slices[u.slice];
@@ -407,6 +479,7 @@ package elm_ref_pkg;
         bit full;
         overlap = s.overlaps(u.spid, u.base, u.last);
         full    = (s.count >= SLICE_CAPACITY);
+        closed_time(u, s, !overlap && !full);
         if (overlap) begin
           u.status          = UPD_OVERLAP;
           u.full_or_overlap = full;
@@ -438,6 +511,7 @@ package elm_ref_pkg;
       end else begin
         int slot;
         slot = s.find(u.spid, u.base, u.last, u.handle);
+        closed_time(u, s, slot >= 0);
         if (slot < 0) begin
           u.status = UPD_NOT_FOUND;
         end else begin
@@ -766,6 +840,8 @@ package elm_ref_pkg;
             error_unsure = error_unsure | ERR_OVERCOUNT;
         end else begin
           retired_by_gen[h[port]] = (retired_by_gen.exists(h[port]) ? retired_by_gen[h[port]] : 0) + sum;
+          if (outstanding(h[port]) == 0)
+            zero_edge[h[port]] = cycle;
         end
       end
     endfunction

@@ -2,12 +2,15 @@
 # tb.mk : build and run the top-level testbench
 # ============================================================================
 
-PROJECT_ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+# Expanded at once, because the fragments included after this one change
+# MAKEFILE_LIST, and the bench would then build and run under tests/.
+PROJECT_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME     ?= /opt/orfs/flow
 VERILATOR     ?= verilator
 TB_BUILD      ?= $(PROJECT_ROOT)/build/tb/obj
 TB_LOGS       ?= $(PROJECT_ROOT)/build/tb/logs
 CORE_PERIOD   ?= 0.943
+TB_JOBS       ?= 4
 
 # ============================================================================
 # Sources
@@ -53,7 +56,7 @@ bench-build: $(TB_BINARY)
 
 $(TB_BINARY): $(TB_RTL_FILES) $(TB_FILES)
 	mkdir -p $(TB_BUILD)
-	$(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	$(VERILATOR) --binary --timing -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module birzai_elm_tb --Mdir $(TB_BUILD) \
 	  $(TB_RTL_FILES) $(CELL_MODELS) $(TB_FILES) > $(TB_BUILD)/verilator.log 2>&1 \
 	  || (tail -40 $(TB_BUILD)/verilator.log; exit 1)
