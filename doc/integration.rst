@@ -22,27 +22,59 @@ release 1.0 notes.
 1.1 Signal pins
 ---------------
 
-Every signal pin of the top is a 0.024 um wide shape on the die edge. The
-following table gives the pins as the top's abstract places them (run
-``birzai_elm_clean_1`` of release 1.0, read back by ``make check-views``).
-Positions count along the edge from its south end on the west and east
-edges, and from its west end on the south edge. No pin lies on the north
-edge.
+Every signal pin of the top is one shape on the die edge, 0.024 um wide
+and 0.084 um long on M4 and M5, and 0.032 um wide and 0.070 um long on
+M6. The following table gives the pins as the floorplan places them in
+run ``birzai_elm_pins_1``. Positions are pin centres, counted along the
+edge from its south end on the west and east edges, and from its west
+end on the south edge. No pin lies on the north edge.
 
-===============================  =====================================  =====  =====  ====  ================
-Group                            Ports                                  Edge   Layer  Pins  Position (um)
-===============================  =====================================  =====  =====  ====  ================
-request lanes                    ``req_valid``, ``req_ready``,          west   M4     400   118.9 to 157.3
-                                 ``req_data``
-response lanes                   ``rsp_valid``, ``rsp_data``            west   M4     200   157.3 to 176.5
-completions                      ``cpl_valid``, ``cpl_data``            east   M4     68    140.6 to 147.1
-update port and update response  ``upd_*``                              south  M5     164   226.1 to 241.7
-clocks                           ``core_clk``, ``ring_clk``             south  M5     2     241.8 to 241.9
-resets                           ``core_rst_n``, ``ring_rst_n``         south  M5     2     251.8 to 251.9
-register ring                    ``ring_in_*``, ``ring_out_*``          south  M5     96    262.0 to 271.1
-test                             ``scan_en``, ``test_mode``,            south  M5     18    292.2 to 312.3
+===============================  =====================================  =====  ======  ========  ==================
+Group                            Ports                                  Edge   Layers  Pins      Position (um)
+===============================  =====================================  =====  ======  ========  ==================
+request and response lanes       ``req_valid``, ``req_ready``,          west   M4, M6  300, 300  101.4 to 186.4
+                                 ``req_data``, ``rsp_valid``,
+                                 ``rsp_data``
+completions                      ``cpl_valid``, ``cpl_data``            east   M4, M6  34, 34    101.4 to 186.4
+update port and update response  ``upd_*``                              south  M5      164       226.1 to 241.7
+resets and clocks                ``ring_rst_n``, ``ring_clk``,          south  M5      4         251.484, 251.676,
+                                 ``core_clk``, ``core_rst_n``                                    251.868, 252.060
+register ring                    ``ring_in_*``, ``ring_out_*``          south  M5      96        262.0 to 271.1
+test                             ``scan_en``, ``test_mode``,            south  M5      18        292.2 to 312.3
                                  ``scan_in``, ``scan_out``
-===============================  =====================================  =====  =====  ====  ================
+===============================  =====================================  =====  ======  ========  ==================
+
+Each request lane has its own stretch of the west edge, with lane 0 at
+the south end, and its pins alternate between M4 and M6 within it. Bit b
+of ``req_data`` belongs to lane b / 48 and bit b of ``rsp_data`` to lane
+b / 24. The following table gives the stretches.
+
+====  ==============  ====  ==============
+Lane  Position (um)   Lane  Position (um)
+====  ==============  ====  ==============
+0     101.4 to 111.9  4     144.1 to 154.6
+1     111.9 to 122.5  5     154.6 to 165.1
+2     122.7 to 133.3  6     165.3 to 175.9
+3     133.2 to 143.8  7     175.9 to 186.4
+====  ==============  ====  ==============
+
+The completion ports lie on the east edge in the same way, bit b of
+``cpl_data`` in port b / 16. The following table gives their stretches.
+
+====  ==============
+Port  Position (um)
+====  ==============
+0     101.4 to 122.0
+1     122.0 to 142.7
+2     145.1 to 165.8
+3     165.8 to 186.4
+====  ==============
+
+The abstract of release 1.0 (run ``birzai_elm_clean_1``) was written
+before this placement. It has all 600 lane pins on M4 from 118.9 to
+176.5 um in no lane order, the 68 completion pins on M4 from 140.6 to
+147.1 um, the clocks at 241.8 um and the resets at 251.8 um. The
+placement above reaches the abstract with the next build of the top.
 
 The slice, as its abstract shows it in the R0 orientation, has every
 signal pin on its north edge on M5, facing the spine, except the ring. The

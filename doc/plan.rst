@@ -430,11 +430,34 @@ slice  lookup, result, update, clocks, scan  spine  192     M5
 slice  ring in, ring out                     short  48, 48  M4
 =====  ====================================  =====  ======  ======
 
-The west pins are spread over the 86 um of the spine's west end, 300 a
-layer, which is one pin every six M4 tracks and every four or five M6
-tracks. ``core_clk`` is placed at the middle of the south edge. The ring
-pins of a slice lie on the part of its short edges between the RAM row
-and the spine.
+The lane pins and the completion pins lie between the two slice rows,
+from 101.31 to 186.52 um along the west and east edges. Each group has
+half of its pins on M4 and half on M6 (300 of each on the west, 34 on
+the east), and on each layer they span at least 84 um. The lanes follow
+each other from the south end, lane 0 first, on both layers, and the four
+completion ports do the same on the east edge. Within a lane the pins
+alternate between the layers, so the logic of one lane meets all its pins
+in about 10.6 um of the west edge. Bit b of ``req_data`` belongs to lane
+b / 48, bit b of ``rsp_data`` to lane b / 24, bit b of ``cpl_data`` to
+port b / 16, and bit i of a valid or ready port to lane or port i.
+
+On M4 the west edge then has one pin every six tracks. The top's M6
+strap pairs cross the spine every 10.8 um and begin 1.32 um in from the
+die edge, where a pin wire on a track beside a pair would run into the
+strap. M6 tracks whose wire would come closer to a pair than its
+wide-metal spacing (0.072 um) are therefore not used, which leaves 1,224
+of the spine's 1,330 M6 tracks, one pin every four. The slices' M6
+reservation plays no part here, because the pins lie between the slice
+rows and the slices stand 6 um in from the edges. The pin wires run only
+to the port registers at the ends of the spine, so the M6 tracks that the
+crossbar buses take along the spine (section 8.3) stay free.
+
+``core_clk`` is placed on the M5 track nearest the middle of the south
+edge (251.885 um), under the centre channel, and is at most one track
+(0.048 um) from it. ``ring_clk`` and ``ring_rst_n`` follow to its west
+and ``core_rst_n`` to its east, four tracks apart. The ring pins of a
+slice lie on the part of its short edges between the RAM row and the
+spine.
 
 8.5 Routing layers
 ------------------

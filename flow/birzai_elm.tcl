@@ -40,25 +40,38 @@ set macro_halo     2.16
 set long_edge_layer  M5
 set short_edge_layer M4
 
-# Pin groups: edge, then the span along it as fractions of the edge. The
-# lanes enter on the west beside the spine, completions on the east, and the
-# update port, ring, clocks and test pins rise from the south through the
-# centre channel.
+# Pin groups of the placer: edge, then the span along it as fractions of
+# the edge. The update port, ring and test pins rise from the south through
+# the centre channel.
 set pin_groups {
-    {req_* rsp_*}                             {left   0.32 0.68}
-    {cpl_*}                                   {right  0.40 0.60}
     {upd_*}                                   {bottom 0.38 0.48}
-    {core_clk ring_clk core_rst_n ring_rst_n} {bottom 0.48 0.52}
-    {ring_*}                                  {bottom 0.52 0.58}
+    {ring_in_* ring_out_*}                    {bottom 0.52 0.58}
     {scan_* test_mode}                        {bottom 0.58 0.62}
 }
+
+# Lane groups, placed by the floorplan script over the height of the spine
+# in lane order from its south end, half the pins of a group on each layer
+set lane_pin_groups {
+    {req_* rsp_*}  {left  {M4 M6}}
+    {cpl_*}        {right {M4 M6}}
+}
+
+# Clock and reset pins from west to east, core_clk at the middle of the
+# south edge under the centre channel
+set centre_pins       {ring_rst_n ring_clk core_clk core_rst_n}
+set centre_pin_tracks 4
+set clock_pin_layer   M5
 
 # ============================================================================
 # Power grid
 # ============================================================================
 
-set rail_pitch     0.54
-set m5_strap_pitch 10.8
+set rail_pitch       0.54
+set m5_strap_pitch   10.8
+set m6_strap_pitch   10.8
+set m6_strap_offset  0.513
+set m6_strap_width   0.288
+set m6_strap_spacing 0.096
 
 # ============================================================================
 # Placement

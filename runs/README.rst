@@ -51,6 +51,7 @@ birzai_elm_route_7  GDS           +4.5     0.0      +3.7     0         0        
 elm_slice_clean_2   GDS           -3.1     -18.4    +6.3     0         0        6,711 um2   7c054f6
 birzai_elm_clean_1  GDS           +3.7     0.0      +3.0     0         0        93,292 um2  7c054f6
 elm_slice_clock_4   route trial   +15.6    0.0      +8.3     0         0        not kept    76965d7 +
+birzai_elm_pins_1   global route  +7.0     0.0      +7.0     0         not run  92,911 um2  3871875 +
 ==================  ============  =======  =======  =======  ========  =======  ==========  =========
 
 WNS is the worst setup slack in ps, positive where the period is met, and
@@ -101,7 +102,10 @@ levels of one ``make signoff`` from a clean checkout, and their figures
 are those of their final databases. ``elm_slice_clock_4`` routes the
 slice's tree stage database of ``elm_slice_clean_2`` again with the
 constraints read before the first global route, and its figures are the
-extracted timing of that route before any ECO.
+extracted timing of that route before any ECO. ``birzai_elm_pins_1``
+builds the top by ``make`` from synthesis to global route with the lane,
+completion and clock pins placed as planned, on the slice views of
+``elm_slice_clean_2``.
 
 2 Records
 =========
@@ -190,6 +194,10 @@ Record                      Decision
 ``signoff_4.rst``           both levels by make signoff from a clean
                             checkout, release 1.0, every own check but
                             clock layers passes
+``birzai_elm_pins_1.rst``   lane and completion pins on M4 and M6 in lane
+                            order over the spine, clock pin at the middle
+                            of the south edge, floorplan check on layers,
+                            spread and order
 ==========================  ================================================
 
 3 Pictures

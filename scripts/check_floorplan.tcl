@@ -37,6 +37,15 @@ set targets {
         sides         {req_* left rsp_* left cpl_* right upd_* bottom ring_* bottom
                        core_clk bottom ring_clk bottom core_rst_n bottom ring_rst_n bottom
                        scan_* bottom test_mode bottom}
+        spine         {101.31 186.52}
+        min_span      84.0
+        lane_pins     {
+            {req_* rsp_*} {edge left  layers {M4 300 M6 300} lanes 8
+                           lane_bits {req_data 48 rsp_data 24}}
+            {cpl_*}       {edge right layers {M4 34 M6 34} lanes 4
+                           lane_bits {cpl_data 16}}
+        }
+        middle_pin    {core_clk M5 0.048}
     }
 }
 set target [dict get $targets $design]
@@ -245,6 +254,25 @@ foreach {patterns placement} $pin_groups {
         }
     }
 }
+
+# Pins that the floorplan script places itself
+if {[info exists lane_pin_groups]} {
+    foreach {patterns placement} $lane_pin_groups {
+        foreach bterm [$block getBTerms] {
+            foreach pattern $patterns {
+                if {[string match $pattern [$bterm getName]]} {
+                    dict set covered [$bterm getName] 1
+                }
+            }
+        }
+    }
+}
+if {[info exists centre_pins]} {
+    foreach name $centre_pins {
+        dict set covered $name 1
+    }
+}
+
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     set name [$bterm getName]
@@ -264,6 +292,100 @@ foreach bterm [$block getBTerms] {
     if {$wanted ne $found} {
         lappend misses "pin $name is on the $found edge, planned $wanted"
     }
+}
+
+# ============================================================================
+# Lane pins
+# ============================================================================
+
+# Count, spread and lane order on each layer. Bit b of a bus is in lane
+# b / (bits per lane), and a bus without lane_bits has one bit a lane.
+if {[dict exists $target lane_pins]} {
+    lassign [dict get $target spine] spine_low spine_high
+    set min_span [dict get $target min_span]
+    foreach {patterns plan} [dict get $target lane_pins] {
+        set edge  [dict get $plan edge]
+        set lanes [dict get $plan lanes]
+        set found {}
+        foreach bterm [$block getBTerms] {
+            set name [$bterm getName]
+            set matched 0
+            foreach pattern $patterns {
+                if {[string match $pattern $name]} {
+                    set matched 1
+                }
+            }
+            if {!$matched || ![llength [$bterm getBPins]]} continue
+            set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+            set along [expr {$edge in {top bottom} ? [$box xMin] + [$box xMax] : [$box yMin] + [$box yMax]}]
+            set bus $name
+            set bit 0
+            regexp {^(.+)\[(\d+)\]$} $name -> bus bit
+            set lane_bits [expr {[dict exists $plan lane_bits $bus] ? [dict get $plan lane_bits $bus] : 1}]
+            dict lappend found [[$box getTechLayer] getName] \
+                [list [expr {$along / 2.0 / $dbu}] [expr {$bit / $lane_bits}] $name]
+        }
+
+        dict for {layer pins} $found {
+            if {![dict exists $plan layers $layer]} {
+                lappend misses "[llength $pins] pins of $patterns on $layer, planned on [dict keys [dict get $plan layers]]"
+            }
+        }
+        dict for {layer count} [dict get $plan layers] {
+            set pins {}
+            if {[dict exists $found $layer]} {
+                set pins [lsort -real -index 0 [dict get $found $layer]]
+            }
+            if {[llength $pins] != $count} {
+                lappend misses "[llength $pins] pins of $patterns on $layer, planned $count"
+            }
+            if {![llength $pins]} continue
+
+            set low  [lindex $pins 0 0]
+            set high [lindex $pins end 0]
+            if {$low < $spine_low || $high > $spine_high} {
+                lappend misses [format "pins of %s on %s reach %.2f to %.2f um, outside the spine %.2f to %.2f um" \
+                    $patterns $layer $low $high $spine_low $spine_high]
+            }
+            if {$high - $low < $min_span} {
+                lappend misses [format "pins of %s on %s span %.2f um, planned at least %.2f um" \
+                    $patterns $layer [expr {$high - $low}] $min_span]
+            }
+
+            set lane  0
+            set seen  {}
+            set order "in order"
+            foreach pin $pins {
+                lassign $pin along pin_lane name
+                dict set seen $pin_lane 1
+                if {$pin_lane < $lane && $order eq "in order"} {
+                    set order "out of order"
+                    lappend misses [format "pin %s of lane %d on %s at %.2f um follows lane %d" \
+                        $name $pin_lane $layer $along $lane]
+                }
+                set lane [expr {max($lane, $pin_lane)}]
+            }
+            if {[dict size $seen] != $lanes} {
+                lappend misses "pins of $patterns on $layer hold [dict size $seen] lanes, planned $lanes"
+            }
+            puts [format "lane pins %s on %s: %d pins, %.2f to %.2f um, %d lanes %s" \
+                $patterns $layer [llength $pins] $low $high [dict size $seen] $order]
+        }
+    }
+}
+
+# Clock pin at the middle of the south edge
+if {[dict exists $target middle_pin]} {
+    lassign [dict get $target middle_pin] name layer tolerance
+    set bterm [$block findBTerm $name]
+    set box   [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x     [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[[$box getTechLayer] getName] ne $layer || [$box yMin] != [$die yMin] ||
+        abs($x - [$die xCenter]) > $tolerance * $dbu} {
+        lappend misses "pin $name at [um $x] um on [[$box getTechLayer] getName], planned on $layer\
+            within $tolerance um of the middle of the south edge ([um [$die xCenter]] um)"
+    }
+    puts "middle pin $name: [um $x] um on [[$box getTechLayer] getName]"
 }
 
 # ============================================================================
