@@ -338,6 +338,10 @@ other eight runs   BENCH PASS
 The same three runs pass on that build without a mutant. Applied by
 ``tests/cases/top25_release_row.sed`` to a copy of the RTL, where every
 slice carries it, the mutant fails eight of the eleven runs, each only on
-``update_closed_time``. The whole mutation check was not run again, so
-the counts above are those of the earlier runs, with top 25 among the
-survivors.
+``update_closed_time``. The whole mutation check, run by CI on commit
+d4079bc with the closure check in the bench, caught 28 and 17 at the
+slice and 29 and 18 at the top. Top 25 is caught there in ``update_stall``
+(seed 6), and the survivors are slice 2, 6, 97, 101 and 104 and top 7,
+92 and 96. The check also proved top control mutant 109 (``state ==
+WaitLast`` held at 1 where the engine loads ``last_position``)
+equivalent.

@@ -74,7 +74,7 @@ The following table gives the targets against the measured results.
 | Lookups per cycle, eight lanes on eight slices | at least 8 | 8.000 | bench `workload`, `elm_slice_clean_1`, `birzai_elm_route_7` |
 | Largest uncontended lookup latency | at most 13 cycles | 10 | every bench run |
 | Grants on released extents | 0 | 0 | every bench run |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | slice 28 / 17, top 28 / 18 | `elm_slice_clean_1`, `birzai_elm_route_7` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | slice 28 / 17, top 29 / 18 | CI run on commit d4079bc |
 | Line and branch coverage | 90% | slice 98.2% / 96.8%, top 98.9% / 97.9% | `elm_slice_clean_1`, `birzai_elm_route_7` |
 | Slice cells, synthesis | about 21,000 (locked 42,000) | 16,896 | slice `elm_slice_clean_1` |
 | Top's own cells, synthesis | about 16,000 (locked 32,000) | 19,774 | top `birzai_elm_route_7` |
@@ -110,7 +110,7 @@ are in `signoff/pending`.
 | Timing views | closed: `make check-views` passed as a whole on the clean build, with both levels' GDS, abstracts and timing views read back and the slice's models within 5 ps of its own timing at SS, TT and FF (`signoff_4`, as on `birzai_elm_route_7`); the top's flow derates the slice models' output arcs a second time, which is pessimistic, and the top's models are not compared with the top's own timing |
 | Integration notes | the clock arrival table was measured on sign-off's files of the release build `birzai_elm_clean_1` by `scripts/clock_arrivals.tcl` |
 | Top's own cells | 19,774 at synthesis with the retimed drain read, against the plan's 16,000 (locked limit 32,000); the drain unit's counter file is most of it |
-| Mutant survivors | slice 2, 6, 97, 101, 104 and top 7, 92, 96 survive, and no test within the interface shows any of them at the ports; `make prove-mutants` proves seven of them equivalent at the scope of their argument (slice 2, 6, 97, 101, 104, top 7, 96), the three of the ring access crossing for a `core_clk` of the interface's 943 ps and up to 1.33 ns, and top 92 (an argument over the whole tree) is not proved; top 25, which keeps a slice closed 180 cycles longer, is caught by the bench's closure check when run alone, and the whole mutation check has not been run again (notes on surviving mutants) |
+| Mutant survivors | slice 2, 6, 97, 101, 104 and top 7, 92, 96 survive, and no test within the interface shows any of them at the ports; `make prove-mutants` proves seven of them equivalent at the scope of their argument (slice 2, 6, 97, 101, 104, top 7, 96), the three of the ring access crossing for a `core_clk` of the interface's 943 ps and up to 1.33 ns, and top 92 (an argument over the whole tree) is not proved; top 25, which keeps a slice closed 180 cycles longer, is caught by the bench's closure check, alone and in the whole mutation check of the CI run on commit d4079bc (top 29 of 30), where the check also proved control mutant 109 equivalent (notes on surviving mutants) |
 | `make signoff` from a clean checkout | run on 7c054f6 with `ROUTE_THREADS=14` (`signoff_4`): the slice in 2 h 4 min with the same DEF, SPEF and views as `elm_slice_clean_1`, the top in 3 h 44 min, SIGNOFF PASS at both levels with and without `--release`; the own checks, run again in full on that build after the session that ran `make signoff` ended, all pass except clock layers, so the run as a whole fails |
 | Release 1.0 | commit 7c054f6, not signed off: SIGNOFF PASS at both levels on its clean build, and the own clock layer check fails at both (`doc/release.rst`) |
 | Message model run time | 243 s to 256 s against the 300 s bound, on 4 threads |
