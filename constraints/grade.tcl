@@ -77,3 +77,25 @@ if {[llength $grade_rams]} {
 
 set_max_transition 90 [current_design]
 set_max_transition -clock_path 60 [all_clocks]
+
+# ============================================================================
+# Hardened blocks
+# ============================================================================
+
+# A hardened block's timing model already carries the grade derates of its
+# corner, so its cells are set back to 1.0 to avoid derating them twice.
+# The models are found by their clock tree path arcs, which only
+# write_timing_model gives a cell.
+set grade_blocks {}
+foreach cell [get_lib_cells -quiet */*] {
+    foreach arcs [$cell timing_arc_sets] {
+        if {[$arcs role] in {"min clock tree path" "max clock tree path"}} {
+            lappend grade_blocks $cell
+            break
+        }
+    }
+}
+if {[llength $grade_blocks]} {
+    set_timing_derate -early -cell_delay 1.0 $grade_blocks
+    set_timing_derate -late  -cell_delay 1.0 $grade_blocks
+}

@@ -133,9 +133,9 @@ Clock         Corner  Earliest      Latest        Mean at the top's registers
 The port budgets of section 4 count from the mean arrival at the top's own
 registers, which the last column gives. A chip register that
 exchanges data with the block should therefore be clocked about that much
-after the edge at the block's clock pin. Chip timing across the boundary
-must be closed on these figures or on a flat run, not on the clock tree
-figures of the top's timing model (section 7.3).
+after the edge at the block's clock pin. The top's timing models give
+the earliest and latest arrival too, without the delay of a driving cell
+at the clock pin (section 7.2).
 
 The chip must bring each clock to its pin with a transition of at most
 60 ps, the grade's limit on clock nets. In scan shift both clock ports
@@ -272,31 +272,39 @@ nor reset.
 
 ``make views`` builds every view from the final databases of both levels
 and the committed files, without running a flow stage. The views of a
-level lie in ``build/<level>/views/``. The following table lists them.
+level lie in ``build/<level>/views/``, and the folders of both levels
+together are self-contained. The following table lists them.
 
-=====================  ==================================  =====================
-View                   File                                Covers
-=====================  ==================================  =====================
-layout (GDS)           ``<level>.gds``                     the top holds the
-                                                           slice's GDS
-abstract (LEF)         ``<level>.lef``                     all corners
-timing model           ``<level>_slow.lib``,               SS 0.63 V 100 C,
-(Liberty)              ``<level>_typical.lib``,            TT 0.70 V 25 C,
-                       ``<level>_fast.lib``                FF 0.77 V 0 C
-netlist                ``<level>.v``                       all corners, with
-                                                           scan chains
-parasitics (SPEF)      ``<level>_slow.spef``,              one extraction
-                       ``<level>_typical.spef``,           under each corner's
-                       ``<level>_fast.spef``               name
-constraints (SDC)      ``<level>_func.sdc``,               functional and scan
-                       ``<level>_shift.sdc``               shift modes
-grade set-up           ``grade.tcl``                       the corner given
-                                                           when it is read
-=====================  ==================================  =====================
+=====================  =====================================  =====================
+View                   File                                   Covers
+=====================  =====================================  =====================
+layout (GDS)           ``<level>.gds``                        the top holds the
+                                                              slice's GDS
+abstract (LEF)         ``<level>.lef``                        all corners
+timing model           ``<level>_slow.lib``,                  SS 0.63 V 100 C,
+(Liberty)              ``<level>_typical.lib``,               TT 0.70 V 25 C,
+                       ``<level>_fast.lib``                   FF 0.77 V 0 C
+netlist                ``<level>.v``                          all corners, with
+                                                              scan chains
+parasitics (SPEF)      ``<level>_slow.spef``,                 one extraction
+                       ``<level>_typical.spef``,              under each corner's
+                       ``<level>_fast.spef``                  name
+constraints (SDC)      ``<level>_<mode>_<corner>.sdc``        one mode (``func``,
+                                                              ``shift``) at one
+                                                              corner
+flat exceptions        ``birzai_elm_flat_<mode>.sdc``         the slices' own
+(SDC, top only)                                               exceptions in a flat
+                                                              run
+grade set-up           ``grade.tcl``                          the corner given
+                                                              when it is read
+=====================  =====================================  =====================
 
 The ASAP7 platform has one extraction rule set, of one corner, so the
 SPEF of every corner is the final extraction of the level copied under
 the corner's name, and wire RC does not change between corners.
+
+7.2 Timing models
+-----------------
 
 Each timing model is written in a session of its own corner, from the
 functional SDC without a driving cell on the clock ports, because the
@@ -304,101 +312,181 @@ model would add that cell's delay to every arc. The top's models are
 written with the slice's model of the same corner.
 
 The model writer leaves out the grade derates and OCV, so the session
-times the level's boundary with and without them and moves each arc of
-the model by the difference. The models therefore carry the derates of
-their corner and are timed without further derates. Each output has two
-arcs from its clock pin, one for the latest arrival and one, marked
-``sdf_cond : "early"``, for the earliest. OpenSTA takes the later arc for
-setup and the earlier for hold. The output tables are indexed by the load
-alone, and the SDC's 4 fF is not counted in them. The derates are exact at
-4 fF, and at SS a late arc reads about 0.24 ps early for each fF above it.
+times the level's boundary with and without them and moves each setup,
+hold and output arc by the difference. The clock tree figures
+(``min_clock_tree_path``, ``max_clock_tree_path``) are replaced by the
+session's derated earliest and latest arrival over every register, which
+at the top counts each slice's own tree from the slice's model. The
+models therefore carry the derates of their corner and are timed without
+further derates (section 7.4). Each output has two arcs from its clock
+pin, one for the latest arrival and one, marked ``sdf_cond : "early"``,
+for the earliest. OpenSTA takes the later arc for setup and the earlier
+for hold. The output tables are indexed by the load alone, and the SDC's
+4 fF is not counted in them. The derates are exact at 4 fF, and at SS a
+late arc reads about 0.24 ps early for each fF above it.
 
-The SDCs are those of the project's ``constraints/`` folder. They read
-``constraints/grade.tcl`` and the installed sign-off command's
-``/opt/signoff/sdc.tcl`` by path, so they are read from the project's root.
+The following table gives the rising ``core_clk`` insertion of the top's
+models, earliest and latest (run ``views_3``). The latest arrival is at
+a slice register. The figures leave out the driving cell of the clock
+pin, which the flat figures of section 2 include.
 
-7.2 Grade set-up script
+======  ========  ========
+Corner  Earliest  Latest
+======  ========  ========
+SS      357.1 ps  503.8 ps
+TT      268.9 ps  371.8 ps
+FF      211.6 ps  310.2 ps
+======  ========  ========
+
+7.3 Constraints
+---------------
+
+The SDCs are generated by ``flow/views_sdc.tcl`` from the project's SDC
+of the level and mode. Each is read as the flow reads it, on the final
+database and its parasitics at one corner, and written out with every
+object named and every port delay resolved to a number. The files read
+no other file. The derates and transition limits are left to
+``grade.tcl`` of the same folder, which must be read after the SDC with
+the corner set, as the header of each SDC states.
+
+The project's port budgets count from the clock arrival at a reference
+register, the level's own register nearest the mean arrival. OpenSTA takes
+that register's late arrival for a ``-max`` delay and its early arrival
+for a ``-min`` delay. In the generated SDC each input delay is its budget
+plus that arrival and each output delay its budget less it, both against
+the ideal clock edge. The arrivals differ by corner, so each corner has
+its own file. The following table gives the reference arrivals of the
+top's functional mode, as the header of each file lists them.
+
+======  ============  ======================================  ==========  ==========
+Corner  Clock         Reference register                      Late        Early
+======  ============  ======================================  ==========  ==========
+SS      ``core_clk``  ``rsp_data[50]_reg``                    483.374 ps  397.578 ps
+SS      ``ring_clk``  ``u_ring_head.saved_node[0]_reg``       503.699 ps  418.678 ps
+TT      ``core_clk``  ``rsp_data[42]_reg``                    344.656 ps  298.899 ps
+TT      ``ring_clk``  ``ring_out_data[34]_reg``               354.753 ps  311.738 ps
+FF      ``core_clk``  ``g_result[7].u_result_pipe.q[3]_reg``  279.782 ps  236.980 ps
+FF      ``ring_clk``  ``u_ring_head.in_data[20]_reg``         282.803 ps  241.701 ps
+======  ============  ======================================  ==========  ==========
+
+A session for one level and mode reads the files in this order, shown
+for the top at SS:
+
+.. code-block:: tcl
+
+   read_liberty ...                  ;# kit cells and RAMs of one corner
+   read_liberty elm_slice/elm_slice_slow.lib
+   read_verilog birzai_elm/birzai_elm.v
+   link_design birzai_elm
+   read_spef birzai_elm/birzai_elm_slow.spef
+   read_sdc birzai_elm/birzai_elm_func_slow.sdc
+   set ::env(FLOW_CORNER) slow       ;# slow, typical or fast
+   source birzai_elm/grade.tcl
+
+The header of each SDC also gives the worst setup and hold slack that
+the flow's session read with it, which such a session must repeat.
+
+7.4 Grade set-up script
 -----------------------
 
 ``grade.tcl`` sets the long-life grade for one corner. It needs no file of
 the project and runs in OpenSTA or OpenROAD on the kit's Liberty files in
 ``$FLOW_HOME/platforms/asap7/lib/NLDM``. It must be read after the Liberty
-files and the clocks, as in this example for the slow corner:
-
-.. code-block:: tcl
-
-   read_liberty ...                  ;# kit cells of one corner and the block's model
-   link_design chip
-   create_clock -name core_clk -period 943 [get_ports core_clk]
-   set ::env(FLOW_CORNER) slow       ;# slow, typical or fast
-   source build/birzai_elm/views/grade.tcl
-
-The corner is taken from the first of ``SIGNOFF_ROLE``, ``SIGNOFF_CORNER``,
-the Tcl variable ``flow_corner`` and ``FLOW_CORNER`` that is set, and the
-script stops with an error when none is. It applies these settings to
-every cell in the session:
+files and the clocks. The corner is taken from the first of
+``SIGNOFF_ROLE``, ``SIGNOFF_CORNER``, the Tcl variable ``flow_corner`` and
+``FLOW_CORNER`` that is set, and the script stops with an error when none
+is. It applies these settings to every cell in the session:
 
 * 5% early and late derates on cells and nets at every corner,
 * a further 4% late on data cells and 6% late on clock cells at SS,
 * a further 3% early on clock cells at FF,
 * 10% early and late on the RAM cells, which have a typical view only,
   and the 4% data addition on top at SS,
+* a derate of 1.0 on the cells of hardened blocks' timing models, found
+  by their clock tree path arcs, because those models carry their
+  corner's derates already (section 7.2),
 * a maximum transition of 90 ps, and 60 ps on clock paths.
 
 Clock uncertainty is set by the SDCs, 28 ps for setup and 8 ps for hold.
 
-The cell derates also apply to the clock-to-output arcs of a block's
-timing model, which already carry them (section 7.1). Its setup and hold
-values and clock tree figures are not derated. To avoid derating the
-outputs twice, a chip session sets the model's cells back to 1.0 after
-``grade.tcl``:
+A chip session that reads the block's model and then ``grade.tcl``
+therefore times the block's arcs as the block's own timing gives them. The
+top's own flow and its sign-off read the slice's models in the same way.
+A sign-off check that holds every cell to a 5% derate sees the model's
+cell at 1.0 and needs the reason written down, as the top's sign-off
+configuration gives it for the slice (``timing.depth_derates``). Before
+this set-up, the top derated the slice's clock-to-output arcs a second
+time, by 9% late and 5% early at SS and 5% each way at TT and FF (run
+``views_3``).
+
+7.5 Flat timing
+---------------
+
+A flat run of the top reads both levels' netlists, the top's SPEF and the
+slice's SPEF under each slice copy, then the top's SDC of the mode and
+corner, then ``birzai_elm_flat_<mode>.sdc`` and last ``grade.tcl``. The
+flat SDC holds the slice's own exceptions for each of the eight copies,
+named from the top, as the project's flat check applies them
+(``scripts/flat_timing.tcl``). The slice's scan shift constraints hold no
+exception, so the shift file sets none. The port delays of such a run are
+those of the top's SDC, counted from the top's own registers, whereas the
+project's flat check measures its reference on the flat design.
 
 .. code-block:: tcl
 
-   set_timing_derate -early -cell_delay 1.0 [get_lib_cells */birzai_elm]
-   set_timing_derate -late  -cell_delay 1.0 [get_lib_cells */birzai_elm]
+   read_liberty ...                  ;# kit cells and RAMs of one corner
+   read_verilog elm_slice/elm_slice.v
+   read_verilog birzai_elm/birzai_elm.v
+   link_design birzai_elm
+   read_spef birzai_elm/birzai_elm_slow.spef
+   foreach slice [get_cells -filter "ref_name == elm_slice"] {
+       read_spef -path [get_full_name $slice] elm_slice/elm_slice_slow.spef
+   }
+   read_sdc birzai_elm/birzai_elm_func_slow.sdc
+   read_sdc birzai_elm/birzai_elm_flat_func.sdc
+   set ::env(FLOW_CORNER) slow
+   source birzai_elm/grade.tcl
 
-The block's own flow does not do this for the slice's models, so the top
-reads the slice's outputs derated twice (run ``views_2``).
-
-7.3 View checks
+7.6 View checks
 ---------------
 
-``make check-views`` reads every view back once with the tool that uses it
-and compares the slice's timing model with the slice's own timing. The GDS
-is read in KLayout against the abstract's outline, the abstract in
-OpenROAD against the netlist's ports and the models' pins, and the
-netlist, parasitics and SDCs in OpenROAD's OpenSTA at each corner. The model
-comparison times the model under a one-instance wrapper and the slice's
+``make check-views`` copies both views folders into a temporary folder
+and reads every view back from there once, with the tool that uses it and
+only the kit's files beside it. The GDS is read in KLayout against the
+abstract's outline, the abstract in OpenROAD against the netlist's ports
+and the models' pins, and the netlist, parasitics, each SDC and
+``grade.tcl`` in OpenROAD's OpenSTA at each corner, where the worst setup
+and hold slack must repeat the figures of the SDC's header within 0.15 ps.
+The flat runs of section 7.5 are read at SS and FF in functional mode and
+at SS in shift mode. A name in any SDC that matches nothing fails the
+check.
+
+The check also compares each level's timing model with the level's own
+timing. It times the model under a one-instance wrapper and the level's
 final database with its SPEF, both with every port at 0 against its clock,
-and fails where a figure differs by more than 5 ps.
+and fails where a figure differs by more than 5 ps. At the top, the
+level's own timing reads the slices from their models. The following
+table gives the largest difference, model less layout, in each group of
+boundary figures (run ``views_3``). Input figures are the setup and hold
+margins against the clock pin, output figures the arrival after the clock
+edge at the 4 fF load, and insertion the earliest and latest clock
+arrival at the level's registers.
 
-The following table gives the largest difference, model less layout, in
-each group of boundary figures (run ``views_2``). Input figures are the
-setup and hold margins against the clock pin, output figures the arrival
-after the clock edge at the 4 fF load, and insertion the earliest and
-latest clock arrival at the slice's registers.
+=========================  =======  =======  =======  =======  =======  =======
+Group                      Slice    Slice    Slice    Top      Top      Top
+                           SS       TT       FF       SS       TT       FF
+=========================  =======  =======  =======  =======  =======  =======
+input setup                0.0 ps   0.0 ps   0.0 ps   0.0 ps   0.0 ps   0.0 ps
+input hold                 0.0 ps   0.0 ps   0.0 ps   0.0 ps   0.0 ps   0.0 ps
+output, late               -0.9 ps  -0.8 ps  -0.8 ps  -1.0 ps  -1.0 ps  -0.9 ps
+output, early              -0.9 ps  -0.8 ps  -0.8 ps  -1.0 ps  -1.0 ps  -0.9 ps
+core_clk insertion, early  0.0 ps   0.0 ps   0.0 ps   0.0 ps   0.0 ps   0.0 ps
+core_clk insertion, late   0.0 ps   0.0 ps   0.0 ps   0.0 ps   0.0 ps   0.0 ps
+ring_clk insertion, early  0.0 ps   0.0 ps   0.0 ps   0.0 ps   0.0 ps   0.0 ps
+ring_clk insertion, late   0.0 ps   0.0 ps   0.0 ps   0.0 ps   0.0 ps   0.0 ps
+=========================  =======  =======  =======  =======  =======  =======
 
-=========================  ===========  ===========  ===========
-Group                      SS           TT           FF
-=========================  ===========  ===========  ===========
-input setup                0.0 ps       0.0 ps       0.0 ps
-input hold                 0.0 ps       0.0 ps       0.0 ps
-output, late               -0.9 ps      -0.8 ps      -0.8 ps
-output, early              -0.9 ps      -0.8 ps      -0.8 ps
-core_clk insertion, early  0.0 ps       0.0 ps       0.0 ps
-core_clk insertion, late   0.0 ps       0.0 ps       0.0 ps
-ring_clk insertion, early  0.0 ps       0.0 ps       0.0 ps
-ring_clk insertion, late   0.0 ps       0.0 ps       0.0 ps
-=========================  ===========  ===========  ===========
-
-Every corner is within the margin. The top's own models are written the
-same way but are not compared with the top's timing. Their clock tree
-figures also leave out the slices' internal insertion, so their latest
-``core_clk`` insertion at SS reads 308.5 ps, below the earliest of
-337.9 ps (run ``views_2``).
-Chip timing across the block's boundary must therefore take its clock
-arrivals from section 2.
+Every figure is within the margin at every corner.
 
 8 Estimates and open items
 ==========================
@@ -411,11 +499,10 @@ The following figures and views rest on estimates or are open.
 * The RAM cells have no layout in the kit, so they are empty cells in both
   GDS files.
 * Wire RC is the same at every corner (section 7.1).
-* The top's timing models are not compared with the top's own timing,
-  and their clock tree figures are wrong (section 7.3).
-* The top's flow derates the slice model's clock-to-output arcs a second
-  time, by 9% late and 5% early at SS and by 5% each way at TT and FF
-  (section 7.2).
+* The top's layout of release 1.0 was built while its flow derated the
+  slice model's clock-to-output arcs a second time (section 7.4). Its
+  views are written and timed without that derate, but its flow stages
+  have not been run again since.
 * An update closes its slice to lookups for 16 to 1,231 ``core_clk``
   cycles by kind and position (interface specification, section 3.5), so
   lookups of the hosts of that slice wait meanwhile.

@@ -9,6 +9,9 @@ set ::flow_corner      $::env(VIEW_CORNER)
 set ::timing_views     1
 set ::clock_tree_built 1
 source flow/open.tcl
+if {[info exists ::env(THREADS)]} {
+    set_thread_count $::env(THREADS)
+}
 
 # CI writes estimate views from the placed slice, so that the top's netlist
 # can be made without a routed slice.
@@ -29,6 +32,8 @@ file mkdir $out/views
 # Figures in ps, keyed as the model's arcs: setup and hold of each input
 # against its clock pin, arrival of each output after the clock edge, and
 # the earliest and latest clock arrival at the registers of a clock pin.
+# The clock arrival counts the insertion inside hardened blocks, which at the
+# top is the slices' own tree.
 proc boundary_figures {} {
     set figures {}
     foreach port [all_inputs -no_clocks] {
@@ -56,7 +61,7 @@ proc boundary_figures {} {
     }
 
     sta::redirect_string_begin
-    report_clock_latency -digits 3
+    report_clock_latency -include_internal_latency -digits 5
     set report [sta::redirect_string_end]
     foreach line [split $report \n] {
         if {[regexp {^Clock (\S+)} $line -> clock]} {
@@ -86,6 +91,24 @@ proc shift_tables {lines shifts} {
         if {$transition ne "" && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail]} {
             set shifted [lmap value [split $values ,] {format %.5f [expr {$value + [dict get $shifts $transition]}]}]
             set line "$head[join $shifted ,]$tail"
+        }
+        lappend result $line
+    }
+    return $result
+}
+
+# Sets every delay value of one timing group, by transition
+proc set_tables {lines values} {
+    set tables {cell_rise rise cell_fall fall}
+    set result {}
+    set transition ""
+    foreach line $lines {
+        if {[regexp {^\s*(\w+)\(.*\{$} $line -> table]} {
+            set transition [expr {[dict exists $tables $table] ? [dict get $tables $table] : ""}]
+        }
+        if {$transition ne "" && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head entries tail]} {
+            set value [format %.5f [dict get $values $transition]]
+            set line "$head[join [lmap entry [split $entries ,] {set value}] ,]$tail"
         }
         lappend result $line
     }
@@ -152,14 +175,24 @@ foreach line $lines {
         default           { error "views: timing type $type of $port not handled" }
     }
     set shifts {}
+    set values {}
     foreach transition {rise fall} {
         set key [list $check $port $transition]
         if {![dict exists $derated $key] || ![dict exists $without_derates $key]} {
             error "views: no layout figure for the $check arc of $port, $transition"
         }
         dict set shifts $transition [expr {[dict get $derated $key] - [dict get $without_derates $key]}]
+        dict set values $transition [dict get $derated $key]
     }
-    lappend model {*}[shift_tables $group $shifts]
+
+    # The writer's clock tree figures leave out the insertion inside a
+    # hardened block, and at the top put the latest arrival below the
+    # earliest, so they take the session's derated figures instead.
+    if {[string match *_clock_tree_path $check]} {
+        lappend model {*}[set_tables $group $values]
+    } else {
+        lappend model {*}[shift_tables $group $shifts]
+    }
 
     # The writer gives an output only its latest arc. The early arc is a
     # copy moved to the derated earliest arrival. OpenSTA merges a second

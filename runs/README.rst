@@ -194,6 +194,10 @@ Record                      Decision
 ``signoff_4.rst``           both levels by make signoff from a clean
                             checkout, release 1.0, every own check but
                             clock layers passes
+``views_3.rst``             top models' clock figures from the session,
+                            slice model cells at 1.0 in the grade set-up,
+                            SDCs resolved per corner and read outside the
+                            checkout
 ``birzai_elm_pins_1.rst``   lane and completion pins on M4 and M6 in lane
                             order over the spine, clock pin at the middle
                             of the south edge, floorplan check on layers,

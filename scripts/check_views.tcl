@@ -1,14 +1,15 @@
 # ============================================================================
-# check_views.tcl : slice timing model against the slice's layout
+# check_views.tcl : a level's timing model against its layout
 # ============================================================================
 
+set level   [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "elm_slice"}]
 set corner  $::env(CORNER)
 set side    $::env(VIEW_SIDE)
 set margin  5.0
 set out     build/checks/views
-set tag     "check_views $corner"
-set netlist build/elm_slice/views/elm_slice.v
-set layout_figures $out/elm_slice_layout_$corner.tcl
+set tag     "check_views $level $corner"
+set netlist build/$level/views/$level.v
+set layout_figures $out/${level}_layout_$corner.tcl
 file mkdir $out
 
 # ============================================================================
@@ -74,10 +75,11 @@ proc port_figures {inputs outputs} {
 }
 
 # Earliest and latest clock arrival of each edge, as report_clock_latency
-# gives it, with the pin that has it.
-proc clock_figures {args} {
+# gives it, with the pin that has it. The arrival counts the insertion
+# inside hardened blocks, which at the top is the slices' own tree.
+proc clock_figures {} {
     sta::redirect_string_begin
-    report_clock_latency {*}$args -digits 3
+    report_clock_latency -include_internal_latency -digits 3
     set text [sta::redirect_string_end]
     set figures {}
     set pins {}
@@ -110,7 +112,7 @@ proc clock_figures {args} {
 
 if {$side eq "layout"} {
     file delete -force $layout_figures
-    set ::env(DESIGN)      elm_slice
+    set ::env(DESIGN)      $level
     set ::flow_corner      $corner
     set ::timing_views     1
     set ::clock_tree_built 1
@@ -118,12 +120,15 @@ if {$side eq "layout"} {
         unset -nocomplain ::env($name)
     }
     source flow/open.tcl
-    read_db build/elm_slice/6_final.odb
-    read_spef build/elm_slice/views/elm_slice_$corner.spef
+    if {[info exists ::env(THREADS)]} {
+        set_thread_count $::env(THREADS)
+    }
+    read_db build/$level/6_final.odb
+    read_spef build/$level/views/${level}_$corner.spef
 
-    # The view's SDC as the model was written from it. Port delays are
-    # noted and set to 0 on the same clock afterwards, and loads noted as
-    # they are set.
+    # The SDC as the model was written from it. Port delays are noted and
+    # set to 0 on the same clock afterwards, and loads noted as they are
+    # set.
     set port_clock {}
     set loads {}
     proc note_delay {direction arguments} {
@@ -144,13 +149,13 @@ if {$side eq "layout"} {
     proc ::set_input_delay {args} { note_delay input $args }
     proc ::set_output_delay {args} { note_delay output $args }
     proc ::set_load {args} { note_load $args }
-    set failed [catch {source build/elm_slice/views/elm_slice_func.sdc} message]
+    set failed [catch {source constraints/${level}_func.sdc} message]
     foreach command {set_input_delay set_output_delay set_load} {
         rename ::$command {}
         rename ::held_$command ::$command
     }
     if {$failed} {
-        puts "$tag: FAIL, the view's SDC: $message"
+        puts "$tag: FAIL, constraints/${level}_func.sdc: $message"
         exit 1
     }
 
@@ -198,8 +203,8 @@ if {![file exists $layout_figures]} {
 }
 source $layout_figures
 
-# One instance of the model, with every port of the slice's netlist
-set model_file [format $::env(SLICE_MODEL) $corner]
+# One instance of the model, with every port of the level's netlist
+set model_file [format $::env(MODEL) $corner]
 set ports {}
 set declarations {}
 set channel [open $netlist]
@@ -214,18 +219,18 @@ set connections {}
 foreach name $ports {
     lappend connections ".$name\($name\)"
 }
-set wrapper $out/elm_slice_model.v
+set wrapper $out/${level}_model.v
 set channel [open $wrapper w]
-puts $channel "module elm_slice_model ([join $ports {, }]);"
+puts $channel "module ${level}_model ([join $ports {, }]);"
 puts $channel [join $declarations \n]
-puts $channel "  elm_slice u_slice ([join $connections {, }]);"
+puts $channel "  $level u_model ([join $connections {, }]);"
 puts $channel "endmodule"
 close $channel
 
 if {[catch {
     read_liberty $model_file
     read_verilog $wrapper
-    link_design elm_slice_model
+    link_design ${level}_model
 } message]} {
     puts "$tag: FAIL, $model_file: $message"
     exit 1
@@ -236,7 +241,7 @@ foreach port [get_ports *] {
     lappend port_names [get_full_name $port]
 }
 set pin_names {}
-foreach pin [get_pins u_slice/*] {
+foreach pin [get_pins u_model/*] {
     lappend pin_names [get_name $pin]
 }
 set unmatched {}
@@ -267,8 +272,8 @@ dict for {port entry} $port_clock {
 }
 # The model is timed as its Liberty gives it, without derates
 set ram_cells {}
-set model [dict merge [port_figures $inputs $outputs] [clock_figures -include_internal_latency]]
-set channel [open $out/elm_slice_model_$corner.tcl w]
+set model [dict merge [port_figures $inputs $outputs] [clock_figures]]
+set channel [open $out/${level}_model_$corner.tcl w]
 puts $channel [list set model $model]
 close $channel
 
@@ -292,7 +297,7 @@ set groups {
 # without derates, which tells a fault of the model from the derates that
 # the model leaves out.
 
-set report [open $out/elm_slice_model_$corner.rpt w]
+set report [open $out/${level}_model_$corner.rpt w]
 set misses {}
 set header [format "  %-26s %5s %8s %8s %10s  %-24s %10s  %s" \
     group items model layout difference "at" "no derate" "within $margin ps"]

@@ -4,10 +4,14 @@
 
 source scripts/check_session.tcl
 
-set design $::env(DESIGN)
+# The views are read from VIEWS_DIR, which holds a copy of each level's
+# views folder under the level's name, so that nothing of the checkout but
+# the kit's file list is read. The session works inside that folder.
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "birzai_elm"}]
 set part   $::env(PART)
-set views  build/$design/views
 set misses {}
+cd $::env(VIEWS_DIR)
+set views  $design
 
 # Netlist ports, one name per bit
 proc netlist_ports {netlist} {
@@ -37,7 +41,7 @@ proc read_libraries {design} {
         read_lef $lef
     }
     if {$design eq "birzai_elm"} {
-        read_lef build/elm_slice/views/elm_slice.lef
+        read_lef elm_slice/elm_slice.lef
     }
 }
 
@@ -161,17 +165,58 @@ if {$part eq "abstract"} {
 # Netlist, parasitics and constraints at one corner
 # ============================================================================
 
+# Names in an SDC that match nothing are only warnings to OpenSTA
+proc read_quietly {sdc} {
+    global misses
+    if {![file exists $sdc]} {
+        lappend misses "no $sdc"
+        return
+    }
+    set channel [open $sdc]
+    set text [read $channel]
+    close $channel
+    foreach line [regexp -all -inline -line {^\s*(?:source|read_sdc|include)\s.*$} $text] {
+        lappend misses "$sdc reads another file: $line"
+    }
+    set openroad [expr {[info commands utl::teeStringBegin] ne ""}]
+    if {$openroad} {
+        utl::teeStringBegin
+    } else {
+        sta::redirect_string_begin
+    }
+    set failed [catch {read_sdc $sdc} message]
+    set log [expr {$openroad ? [utl::teeStringEnd] : [sta::redirect_string_end]}]
+    if {$failed} {
+        lappend misses "$sdc: $message"
+    }
+    foreach line [regexp -all -inline -line {^(?:\[WARNING STA-\d+\]|Warning \d+:).*not found.*$} $log] {
+        lappend misses "$sdc: $line"
+    }
+}
+
+proc worst_slack {} {
+    sta::redirect_string_begin
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    set text [sta::redirect_string_end]
+    regexp {worst slack max (-?[0-9.]+)} $text -> setup
+    regexp {worst slack min (-?[0-9.]+)} $text -> hold
+    return [list $setup $hold]
+}
+
+# The corner reaches grade.tcl as an integrator gives it
+proc set_corner {corner} {
+    foreach name {SIGNOFF_ROLE SIGNOFF_CORNER} {
+        unset -nocomplain ::env($name)
+    }
+    set ::env(FLOW_CORNER) $corner
+}
+
 if {$part eq "timing"} {
     set corner $::env(CORNER)
     set mode   $::env(MODE)
     set tag    "read_views $design $mode $corner"
-
-    # The SDC reads the corner as the flow names it
-    set ::flow_corner      $corner
-    set ::clock_tree_built 1
-    foreach name {SIGNOFF_ROLE SIGNOFF_CORNER} {
-        unset -nocomplain ::env($name)
-    }
+    set_corner $corner
 
     if {[catch {
         read_libraries $design
@@ -179,7 +224,7 @@ if {$part eq "timing"} {
             read_liberty $lib
         }
         if {$design eq "birzai_elm"} {
-            read_liberty build/elm_slice/views/elm_slice_$corner.lib
+            read_liberty elm_slice/elm_slice_$corner.lib
         }
         read_verilog $views/$design.v
         link_design $design
@@ -196,27 +241,79 @@ if {$part eq "timing"} {
         lappend misses "[llength $missing] drivers without parasitics ([lindex $missing 0] first)"
     }
 
-    # A name in the SDC that matches nothing is only a warning to OpenSTA
-    set sdc $views/${design}_$mode.sdc
-    utl::teeStringBegin
-    set failed [catch {read_sdc $sdc} message]
-    set log [utl::teeStringEnd]
-    if {$failed} {
-        lappend misses "$sdc: $message"
+    # The generated SDC, then the grade set-up, as the SDC's header asks.
+    # The header also gives the slack that the flow's session read, which
+    # this reading must repeat.
+    set sdc $views/${design}_${mode}_$corner.sdc
+    read_quietly $sdc
+    source $views/grade.tcl
+    lassign [worst_slack] setup hold
+    set expected ""
+    if {[file exists $sdc]} {
+        set channel [open $sdc]
+        set header [read $channel 4000]
+        close $channel
+        regexp {worst setup slack is (-?[0-9.]+) ps\s+#\s+and the worst hold slack (-?[0-9.]+) ps} $header -> flow_setup flow_hold
     }
-    foreach line [regexp -all -inline -line {^\[WARNING STA-\d+\].*not found.*$} $log] {
-        lappend misses "$sdc: $line"
+    if {![info exists flow_setup]} {
+        lappend misses "$sdc gives no slack of the flow's session"
+    } else {
+        foreach check {setup hold} {
+            set read [set $check]
+            set flow [set flow_$check]
+            if {![string is double -strict $read] || abs($read - $flow) > 0.15} {
+                lappend misses "worst $check $read ps against $flow ps in the flow's session"
+            }
+        }
+        set expected ", flow's session $flow_setup and $flow_hold ps"
+    }
+    puts [format "%s: %d instances, %d nets with parasitics from %s, %d clocks, worst setup %s ps, hold %s ps%s" \
+        $tag [llength [get_cells *]] [llength [get_nets *]] [file tail $views/${design}_$corner.spef] \
+        [llength [all_clocks]] $setup $hold $expected]
+}
+
+# ============================================================================
+# Flat run of the top
+# ============================================================================
+
+# Both levels' netlists, each slice copy with the slice's SPEF, the top's
+# SDC and the slices' exceptions, then the grade set-up
+if {$part eq "flat"} {
+    set corner $::env(CORNER)
+    set mode   $::env(MODE)
+    set tag    "read_views flat $mode $corner"
+    set_corner $corner
+
+    if {[catch {
+        foreach lib [corner_libs $corner] {
+            read_liberty $lib
+        }
+        read_verilog elm_slice/elm_slice.v
+        read_verilog birzai_elm/birzai_elm.v
+        link_design birzai_elm
+        set slices [get_cells -filter "ref_name == elm_slice"]
+        read_parasitics birzai_elm/birzai_elm_$corner.spef
+        foreach slice $slices {
+            read_parasitics elm_slice/elm_slice_$corner.spef -path [get_full_name $slice]
+        }
+    } message]} {
+        puts "$tag: FAIL, $message"
+        exit 1
+    }
+    if {[catch {unannotated_drivers} missing]} {
+        puts "$tag: FAIL, $missing"
+        exit 1
+    }
+    if {[llength $missing]} {
+        lappend misses "[llength $missing] drivers without parasitics ([lindex $missing 0] first)"
     }
 
-    sta::redirect_string_begin
-    report_worst_slack -max -digits 1
-    report_worst_slack -min -digits 1
-    set slack [sta::redirect_string_end]
-    regexp {worst slack max (-?[0-9.]+)} $slack -> setup
-    regexp {worst slack min (-?[0-9.]+)} $slack -> hold
-    puts [format "%s: %d instances, %d nets with parasitics from %s, %d clocks, worst setup %s ps, hold %s ps" \
-        $tag [llength [get_cells *]] [llength [get_nets *]] [file tail $views/${design}_$corner.spef] \
-        [llength [all_clocks]] $setup $hold]
+    read_quietly birzai_elm/birzai_elm_${mode}_$corner.sdc
+    read_quietly birzai_elm/birzai_elm_flat_$mode.sdc
+    source birzai_elm/grade.tcl
+    lassign [worst_slack] setup hold
+    puts [format "%s: %d slice copies, %d instances, worst setup %s ps, hold %s ps" \
+        $tag [llength $slices] [llength [get_cells -hierarchical *]] $setup $hold]
 }
 
 if {[llength $misses]} {

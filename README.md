@@ -107,7 +107,7 @@ are in `signoff/pending`.
 | Top clock tree | closed: core_clk 525.3 ps and 68.1 ps, ring_clk 537.3 ps and 41.9 ps (targets 600 ps and 100 ps), worst tree pin 50.3 ps at SS (`birzai_elm_clean_1`); a tree buffer that drove twelve stacked split copies 37 um away at up to 63.7 ps (`birzai_elm_route_6`) is now moved to its loads (`birzai_elm_route_7`) |
 | ECO repair | at the top the ECO repairs setup first by flavour swaps, which need no detailed route; the resizer's repair stood at 283 markers after a pin without an access point (`birzai_elm_route_6`), and flavour swaps alone closed `birzai_elm_route_7`; on the slice its repair stops in the resizer (RSZ-0074) and the swapped database stands |
 | Clock layers | open: 74 slice and 48 top clock nets (49 in `birzai_elm_route_7`) above the leaves leave their layer pair, already in the global route's guides; in the slice most stray segments lie in gcell rows that the M6 bands and strap pairs close (`elm_slice_clock_1`, `elm_slice_clock_2`); guides moved onto the pair from Tcl were followed, but a windowed ECO route is too slow for all 74 nets (`elm_slice_clock_2`), and moved before the whole detailed route they left 62 nets and 144.0 um off the pair against 556.2 um, all laid by the detailed router outside the guides, for 4.3 ps of slice setup, so the step is in the flow but not enabled (`elm_slice_clock_3`); the slice's first global route runs before the constraints and finds no clock net, and with them read first the trunk guides leave M4 except at the pins, but the detailed router still laid 718.9 um of M4 on 76 nets, two thirds of it under the M6 bands, so the flow is unchanged; that trial routed at +15.6 ps setup against -3.1 ps, but its sign-off failed on three register clock pins of one leaf net at up to 103 ps, which its ECO could not repair (`elm_slice_clock_4`), and keeping the tree's cells out of the band rows together with it is the next step, which needs a new build of both levels |
-| Timing views | closed: `make check-views` passed as a whole on the clean build, with both levels' GDS, abstracts and timing views read back and the slice's models within 5 ps of its own timing at SS, TT and FF (`signoff_4`, as on `birzai_elm_route_7`); the top's flow derates the slice models' output arcs a second time, which is pessimistic, and the top's models are not compared with the top's own timing |
+| Timing views | closed on the release build: both levels' models within 1.0 ps of their own timing at SS, TT and FF, the top's models with the slices' own insertion in their clock figures, slice model arcs derated once at the top, and self-contained SDCs per level, mode and corner and a flat-run SDC read back outside the checkout (`views_3`); the top's layout of 1.0 was built while its flow derated the slice arcs twice |
 | Integration notes | the clock arrival table was measured on sign-off's files of the release build `birzai_elm_clean_1` by `scripts/clock_arrivals.tcl` |
 | Top's own cells | 19,774 at synthesis with the retimed drain read, against the plan's 16,000 (locked limit 32,000); the drain unit's counter file is most of it |
 | Mutant survivors | slice 2, 6, 97, 101, 104 and top 7, 92, 96 survive, and no test within the interface shows any of them at the ports; `make prove-mutants` proves seven of them equivalent at the scope of their argument (slice 2, 6, 97, 101, 104, top 7, 96), the three of the ring access crossing for a `core_clk` of the interface's 943 ps and up to 1.33 ns, and top 92 (an argument over the whole tree) is not proved; top 25, which keeps a slice closed 180 cycles longer, is caught by the bench's closure check, alone and in the whole mutation check of the CI run on commit d4079bc (top 29 of 30), where the check also proved control mutant 109 equivalent (notes on surviving mutants) |
