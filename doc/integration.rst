@@ -408,6 +408,10 @@ is. It applies these settings to every cell in the session:
 * a maximum transition of 90 ps, and 60 ps on clock paths.
 
 Clock uncertainty is set by the SDCs, 28 ps for setup and 8 ps for hold.
+A session that loads several corners gets the derates of the one corner
+named at all of them, because OpenSTA holds derates per mode, not per
+corner. Each corner must therefore be timed in a session of its own, as
+sign-off times it.
 
 A chip session that reads the block's model and then ``grade.tcl``
 therefore times the block's arcs as the block's own timing gives them. The

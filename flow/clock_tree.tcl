@@ -1057,20 +1057,10 @@ report_stage "tree before repair" $out/reports/4_cts_tree.txt
 repair_electrical
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
 
-set guarded [ram_input_nets $block $ram_masters]
-if {[llength $guarded]} {
-    set_dont_touch [get_nets $guarded]
-}
-repair_timing -hold -hold_margin $hold_margin -max_utilization 80
-if {[llength $guarded]} {
-    unset_dont_touch [get_nets $guarded]
-}
+repair_hold $hold_margin 80
 
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
-estimate_parasitics -placement
-report_stage "tree" $out/reports/4_cts_timing.txt
-
-write_db $out/4_cts.odb
+# Cells are mirrored in a session of their own (tree_mirror.tcl)
+write_db $out/4_1_tree.odb

@@ -7,10 +7,12 @@ set ::clock_tree_built 1
 source flow/open.tcl
 
 # Detailed route is half of a level's run time and scales with threads, so
-# it takes 8, pinned like the rest so that runs repeat. ROUTE_THREADS gives
-# more to a level routed alone. The slice's first two passes wrote the same
-# DEF, byte for byte, at 8 and at 12 threads (record elm_slice_drt_2).
-set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 8}]
+# it takes 14 of the machine's 15 cores, pinned like the rest so that runs
+# repeat. The count is not taken from the caller, because the stage sums do
+# not hold it, and only the slice's route has been seen to come out the
+# same at another count (8, 12 and 14, records elm_slice_drt_2 and
+# signoff_4).
+set_thread_count 14
 read_db $out/5_1_shift.odb
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

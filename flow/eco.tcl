@@ -43,8 +43,7 @@ foreach corner $::flow_corners {
 read_constraints $sdc_func
 report_stage "routed" $out/reports/5_3_routed_timing.txt
 
-set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+lassign [corner_slacks] setup_slack hold_slack
 utl::teeStringBegin
 report_check_types -max_slew -max_capacitance -violators
 set electrical [regexp -all {VIOLATED} [utl::teeStringEnd]]

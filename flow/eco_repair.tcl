@@ -25,8 +25,7 @@ foreach corner $::flow_corners {
 }
 read_constraints $sdc_func
 
-set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+lassign [corner_slacks] setup_slack hold_slack
 utl::teeStringBegin
 report_check_types -max_slew -max_capacitance -violators
 set electrical [regexp -all {VIOLATED} [utl::teeStringEnd]]
@@ -64,8 +63,7 @@ foreach {line name} [limit_pins] {
     }
 }
 if {$swapped} {
-    set swap_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set swap_hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    lassign [corner_slacks] swap_setup swap_hold
     set swap_electrical [llength [limit_pins]]
     set swap_electrical [expr {$swap_electrical / 2}]
     puts [format "eco: %d drivers swapped to SLVT, setup %.1f ps, hold %.1f ps, %d slew or capacitance misses" \
@@ -101,7 +99,7 @@ if {$block_views ne "" && $setup_slack < 0} {
     # the global router's callback), so the cells of the worst path are
     # swapped from its report, a path at a time.
     for {set round 0} {$round < 10} {incr round} {
-        if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= 2.0} break
+        if {[lindex [corner_slacks] 0] >= 2.0} break
         sta::redirect_string_begin
         report_checks -path_delay max -format full -digits 1
         set report [sta::redirect_string_end]
@@ -131,8 +129,7 @@ if {$block_views ne "" && $setup_slack < 0} {
     if {[dict size $masters] != [llength [$block getInsts]]} {
         error "eco: flavour repair removed cells"
     }
-    set swap_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set swap_hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    lassign [corner_slacks] swap_setup swap_hold
     set swap_electrical [expr {[llength [limit_pins]] / 2}]
     puts [format "eco: %d cells swapped for setup, setup %.1f ps, hold %.1f ps, %d slew or capacitance misses" \
         $changed $swap_setup $swap_hold $swap_electrical]
@@ -181,14 +178,7 @@ if {[catch {
         repair_timing -setup -setup_margin $eco_margin -max_utilization 85
     }
     if {$hold_slack < 0} {
-        set guarded [ram_input_nets $block $ram_masters]
-        if {[llength $guarded]} {
-            set_dont_touch [get_nets $guarded]
-        }
-        repair_timing -hold -hold_margin $eco_margin -max_utilization 85
-        if {[llength $guarded]} {
-            unset_dont_touch [get_nets $guarded]
-        }
+        repair_hold $eco_margin 85
     }
 } message]} {
     abandon $message
@@ -315,8 +305,7 @@ report_stage "repaired" $out/reports/5_3_repaired_timing.txt
 utl::teeStringBegin
 report_check_types -max_slew -max_capacitance -violators
 set electrical [regexp -all {VIOLATED} [utl::teeStringEnd]]
-set repaired_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set repaired_hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+lassign [corner_slacks] repaired_setup repaired_hold
 puts [format "eco: repaired setup %.1f ps, hold %.1f ps, %d slew or capacitance misses" \
     $repaired_setup $repaired_hold $electrical]
 

@@ -1,11 +1,10 @@
 # ============================================================================
-# final.tcl : fill, final database and extracted timing
+# final.tcl : fill, final database and parasitics
 # ============================================================================
 
 set ::flow_corners     {slow fast}
 set ::clock_tree_built 1
 source flow/open.tcl
-source flow/timing.tcl
 read_db $out/5_3_eco.odb
 
 set block [ord::get_db_block]
@@ -40,15 +39,10 @@ write_def $out/6_final.def
 write_verilog -remove_cells [concat $fill_cells $tap_master] $out/6_final.v
 
 # ============================================================================
-# Extracted timing
+# Parasitics
 # ============================================================================
 
+# Each corner is then timed in a session of its own (corner_timing.tcl)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/6_final.spef
-foreach corner $::flow_corners {
-    read_spef -corner $corner $out/6_final.spef
-}
-
-read_constraints $sdc_func
-report_stage "final" $out/reports/6_final_timing.txt

@@ -81,12 +81,14 @@ build/%/3_place.odb: build/%/3_place.sum
 	@grep -h "^threshold mix\|^placed timing" build/$*/logs/3_place.log
 
 build/%/4_cts.sum: build/%/3_place.odb FORCE
-	$(call hash_inputs,flow/clock_tree.tcl flow/timing.tcl flow/open.tcl $(FLOW_COMMON) \
+	$(call hash_inputs,flow/clock_tree.tcl flow/tree_mirror.tcl flow/timing.tcl flow/open.tcl $(FLOW_COMMON) \
 	    constraints/$*_func.sdc constraints/grade.tcl $<)
 
+# The tree is built and repaired first, then mirrored in a second session.
 build/%/4_cts.odb: build/%/4_cts.sum
 	$(call run_stage,$(OPENROAD) flow/clock_tree.tcl,4_cts)
-	@grep -h "^clock tree:\|^tree timing" build/$*/logs/4_cts.log
+	$(call run_stage,$(OPENROAD) flow/tree_mirror.tcl,4_cts_mirror)
+	@grep -h "^clock tree:\|^tree timing" build/$*/logs/4_cts.log build/$*/logs/4_cts_mirror.log
 
 build/%/5_1_grt.sum: build/%/4_cts.odb FORCE
 	$(call hash_inputs,flow/global_route.tcl flow/timing.tcl flow/open.tcl $(FLOW_COMMON) \
@@ -124,12 +126,17 @@ build/%/5_3_eco.odb: build/%/5_3_eco.sum
 	@grep -h "^eco\|^routed timing\|^repaired timing" build/$*/logs/5_3_eco.log build/$*/logs/5_3_eco_repair.log
 
 build/%/6_final.sum: build/%/5_3_eco.odb FORCE
-	$(call hash_inputs,flow/final.tcl flow/timing.tcl flow/open.tcl $(FLOW_COMMON) \
+	$(call hash_inputs,flow/final.tcl flow/corner_timing.tcl flow/timing.tcl flow/open.tcl $(FLOW_COMMON) \
 	    constraints/$*_func.sdc constraints/grade.tcl $<)
+
+# The extracted timing is read one corner a session, as sign-off reads it.
+FINAL_TIMING = TIMING_DATABASE=6_final TIMING_SPEF=6_final TIMING_NAME=final
 
 build/%/6_final.odb: build/%/6_final.sum
 	$(call run_stage,$(OPENROAD) flow/final.tcl,6_final)
-	@grep -h "^final timing" build/$*/logs/6_final.log
+	$(call run_stage,$(FINAL_TIMING) FLOW_CORNER=slow $(OPENROAD) flow/corner_timing.tcl,6_final_slow)
+	$(call run_stage,$(FINAL_TIMING) FLOW_CORNER=fast $(OPENROAD) flow/corner_timing.tcl,6_final_fast)
+	@grep -h "^final timing" build/$*/logs/6_final_slow.log build/$*/logs/6_final_fast.log
 
 build/%/6_final.def build/%/6_final.v build/%/6_final.spef: build/%/6_final.odb ;
 

@@ -23,7 +23,6 @@ if {![info exists congestion_iterations]} {
 if {![info exists incremental_repair]} {
     set incremental_repair 1
 }
-set guarded [ram_input_nets $block $ram_masters]
 
 # A level can repair data slew on these routes against a limit below the
 # grade's (route_slew_limit, ps), for nets that detailed routing makes
@@ -50,8 +49,7 @@ proc routed_misses {} {
     utl::teeStringBegin
     report_check_types -max_slew -max_capacitance -violators
     set electrical [regexp -all {VIOLATED} [utl::teeStringEnd]]
-    return [list $electrical [sta::time_sta_ui [sta::worst_slack_cmd max]] \
-        [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    return [list $electrical {*}[corner_slacks]]
 }
 set misses [routed_misses]
 for {set round 1} {$round <= 3} {incr round} {
@@ -64,13 +62,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     repair_electrical
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
-    if {[llength $guarded]} {
-        set_dont_touch [get_nets $guarded]
-    }
-    repair_timing -hold -hold_margin $hold_margin -max_utilization 80
-    if {[llength $guarded]} {
-        unset_dont_touch [get_nets $guarded]
-    }
+    repair_hold $hold_margin 80
     detailed_placement
     check_placement -verbose
     if {$incremental_repair} {

@@ -57,14 +57,7 @@ if {$incremental_repair} {
 repair_electrical
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
 
-set guarded [ram_input_nets $block $ram_masters]
-if {[llength $guarded]} {
-    set_dont_touch [get_nets $guarded]
-}
-repair_timing -hold -hold_margin $hold_margin -max_utilization 80
-if {[llength $guarded]} {
-    unset_dont_touch [get_nets $guarded]
-}
+repair_hold $hold_margin 80
 
 detailed_placement
 check_placement -verbose

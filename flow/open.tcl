@@ -19,8 +19,9 @@ suppress_message STA 1212
 
 # Standard cells first, so the session takes their units (ps, fF). From
 # the clock tree on, a stage loads the slow and fast corners together, so
-# hold is repaired where it binds. The grade derates then stay those of
-# ::flow_corner in both.
+# hold is repaired where it binds. The SDC sets the grade derates of
+# ::flow_corner for both, and the steps that read the fast corner swap in
+# its own (grade_derates in timing.tcl).
 if {[info exists ::flow_corners]} {
     define_corners {*}$::flow_corners
     foreach corner $::flow_corners {

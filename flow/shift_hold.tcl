@@ -113,14 +113,7 @@ if {$incremental_repair} {
     global_route -start_incremental
 }
 
-set guarded [ram_input_nets $block $ram_masters]
-if {[llength $guarded]} {
-    set_dont_touch [get_nets $guarded]
-}
-repair_timing -hold -hold_margin $hold_margin -max_utilization 80
-if {[llength $guarded]} {
-    unset_dont_touch [get_nets $guarded]
-}
+repair_hold $hold_margin 80
 
 detailed_placement
 check_placement -verbose

@@ -52,6 +52,8 @@ elm_slice_clean_2   GDS           -3.1     -18.4    +6.3     0         0        
 birzai_elm_clean_1  GDS           +3.7     0.0      +3.0     0         0        93,292 um2  7c054f6
 elm_slice_clock_4   route trial   +15.6    0.0      +8.3     0         0        not kept    76965d7 +
 birzai_elm_pins_1   global route  +7.0     0.0      +7.0     0         not run  92,911 um2  3871875 +
+elm_slice_timing_1  final trial   +0.5     0.0      +8.4     0         0        6,711 um2   3871875 +
+repeat_1            tree trial    -26.9    -245.0   +6.2     not run   not run  92,766 um2  3871875 +
 ==================  ============  =======  =======  =======  ========  =======  ==========  =========
 
 WNS is the worst setup slack in ps, positive where the period is met, and
@@ -105,7 +107,9 @@ constraints read before the first global route, and its figures are the
 extracted timing of that route before any ECO. ``birzai_elm_pins_1``
 builds the top by ``make`` from synthesis to global route with the lane,
 completion and clock pins placed as planned, on the slice views of
-``elm_slice_clean_2``.
+``elm_slice_clean_2``. ``elm_slice_timing_1`` reads the final
+timing of the release slice one corner a session, and ``repeat_1`` runs
+the top's tree stage of the new flow on the release's placed top.
 
 2 Records
 =========
@@ -198,6 +202,11 @@ Record                      Decision
                             slice model cells at 1.0 in the grade set-up,
                             SDCs resolved per corner and read outside the
                             checkout
+``elm_slice_timing_1.rst``  final timing one corner a session, hold
+                            repaired with the FF derates and a setup margin
+``repeat_1.rst``            tree mirroring in a session of its own, global
+                            route and placement repeat, detailed route
+                            threads fixed
 ``birzai_elm_pins_1.rst``   lane and completion pins on M4 and M6 in lane
                             order over the spine, clock pin at the middle
                             of the south edge, floorplan check on layers,

@@ -45,10 +45,22 @@ The top took 3 h 44 min and its sign-off gave SIGNOFF PASS (30 checks,
 setup +3.6 ps, hold +6.2 ps), with and without `--release`. Its ECO
 found nothing to repair. The top is a new layout of the same netlist as
 `birzai_elm_route_7`, because its tree stage's detailed placement
-mirrored 18,011 cells against 18,009, and the cause was not traced. The
+mirrored 18,011 cells against 18,009 (cause in record `repeat_1`). The
 own checks of `make signoff` had reached flat timing when the session
 ended, so `make own-checks` was run again in full on the same build. All
 of them pass except clock layers.
+
+The flow's final reading of the release slice was 3.6 ps below
+sign-off's (setup -3.1 ps against +0.5 ps at SS), because a session that
+loads both corners takes another register as the port budgets' reference,
+and the same sessions timed FF with the SS grade derates. The flow now
+reads its final timing one corner a session, which gives sign-off's
+figures, and repairs hold with the FF derates (record
+`elm_slice_timing_1`). The tree stage's cell mirroring did not repeat at
+4 threads and now runs in a session of its own, and detailed routing
+takes a fixed 14 threads (record `repeat_1`). Neither level has been
+rebuilt with these changes, so the figures below are those of the
+release build.
 
 The figures below come from the clean build of 7c054f6 (`elm_slice_clean_2`,
 `birzai_elm_clean_1`) unless a row names another run. The bench, coverage
@@ -115,7 +127,7 @@ are in `signoff/pending`.
 | Release 1.0 | commit 7c054f6, not signed off: SIGNOFF PASS at both levels on its clean build, and the own clock layer check fails at both (`doc/release.rst`) |
 | Message model run time | 243 s to 256 s against the 300 s bound, on 4 threads |
 | CI time | about 20 minutes on a fresh clone of 5db974a (passed, 6 of 6); the later commit changes a record and this README |
-| Repeats | the eight slice instances of the top RTL are written out by hand, the reset guard of the assertions is repeated in each of six modules, the shift-mode hold step and the func repair rounds repeat the global route stage's guarded repair and its session set-up, the shift stage's walk from a clock pin to its port repeats the scan step's (whose depth is bounded for the placed design), the clock arrival script opens its session and fails as the checks do, and each proof miter of `tests/formal` instantiates its units twice, with the record path wrapper wiring them as the slice does, so `duplicates` lists them |
+| Repeats | the eight slice instances of the top RTL are written out by hand, the reset guard of the assertions is repeated in each of six modules, the shift-mode hold step and the func repair rounds repeat the global route stage's session set-up, the shift stage's walk from a clock pin to its port repeats the scan step's (whose depth is bounded for the placed design), the clock arrival script opens its session and fails as the checks do, and each proof miter of `tests/formal` instantiates its units twice, with the record path wrapper wiring them as the slice does, so `duplicates` lists them |
 
 The project's own checks (`make own-checks`, each seen to fail on a bad
 input in `tests/cases/`) were run on sign-off's files of both levels of
@@ -145,7 +157,7 @@ flow through global placement with its constraint checks, `signoff run
 | `make views` | hand-off views of both levels from their final databases |
 | `make check-views` | views read back, and the slice's timing model against its own timing |
 | `make own-checks` | the project's own sign-off scripts, after both sign-off runs |
-| `make signoff` | both levels to GDS, `signoff run` on each (the slice's beside the top's build), and the own checks; `SIGNOFF_FLAGS=--release` applies the release bars, and `ROUTE_THREADS=N` gives detailed routing N threads (8 by default; at 14 the slice's whole route gave the same DEF and SPEF as at 8, record `signoff_4`) |
+| `make signoff` | both levels to GDS, `signoff run` on each (the slice's beside the top's build), and the own checks; `SIGNOFF_FLAGS=--release` applies the release bars. Detailed routing takes 14 threads, fixed so that two builds of one commit give the same DEF (record `repeat_1`) |
 
 The project needs the installed `signoff` command, which is its sign-off,
 and Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog and the
