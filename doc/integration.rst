@@ -85,12 +85,12 @@ faces the spine.
 1.2 Supply pins and layers
 --------------------------
 
-The block has one supply, ``VDD`` with ``VSS``. Its supply pins are 12
-``VDD`` and 12 ``VSS`` straps on M9, 1.6 um wide, running the full height
-of the block at a pitch of 43.2 um per net, with each ``VSS`` strap 3.2 um
-west of its ``VDD`` strap. Signals are routed on M1 to M7, and M8 and M9
-carry the power mesh. The abstract obstructs every layer over the whole
-block, M9 included, so no chip signal crosses the block.
+The block has one supply, ``VDD`` with ``VSS``. Its supply pins are 63
+``VDD`` and 64 ``VSS`` straps on M9, 2.0 um wide, running the full height
+of the block. The straps of the two nets alternate 3.936 um apart, from a
+``VSS`` strap at x = 5.898 um, so each net's straps repeat every 7.872 um.
+Signals are routed on M1 to M7, and M8 and M9 carry the power mesh. The abstract obstructs every layer over the
+whole block, M9 included, so no chip signal crosses the block.
 
 The slice's supply pins are 12 pairs of ``VDD`` and ``VSS`` straps on M6,
 running east to west. Its abstract obstructs M1 to M5 over the whole slice
@@ -205,53 +205,85 @@ generation are outstanding. In functional mode ``scan_en`` and
 5.1 IR drop
 -----------
 
-Static IR drop is at most 2% per rail from the block's feed points
-(section 5.2) to any cell, shared out between the levels, because their
-drops add. The
+Static IR drop is at most 2% per rail from the bumps (section 5.2) to any
+cell, shared out between the levels, because their drops add. The
 following table gives the shares, which are the sign-off limits of each
-level. The drop of the chip grid up to the block's pins is outside this
-budget.
+level. The drop of the chip grid up to the bumps is outside this budget.
 
 ===========================  ===========
 Part                         Drop limit
 ===========================  ===========
-top grid, feeds to slices    1.5%
+top grid, bumps to slices    1.5%
 inside a slice               0.5%
 ===========================  ===========
 
 The analysis counts 6 mW for each ``fakeram7_64x256`` and 4 mW for each
 ``fakeram_256x64``, 112 mW for the 24 RAMs.
 
-5.2 Feed points
+5.2 Bump map
+------------
+
+The chip must feed the block from a flip-chip bump array in which each
+rail's bumps stand on a 50 um square lattice and the VSS lattice is
+shifted by 25 um in both axes from the VDD lattice. The bumps then lie in
+rows 25 um apart, each row of one rail, and a bump is 35.4 um from its
+nearest neighbours of the other rail. Each bump pad must join every M9
+strap of its net that it covers. The following table gives the map that
+the block's IR analysis assumes, with positions from the south-west corner
+of the block's outline.
+
+=====================  ================================================
+Item                   Value
+=====================  ================================================
+bump pad               16 x 16 um
+pitch of each rail     50 um in x and in y
+rows                   11, 25 um apart, from y = 18.91 um
+rails of the rows      VDD in the south row, then VSS and VDD in turn
+first VDD bump         (51.9, 18.91) um, 9 a row in 6 rows
+first VSS bump         (26.9, 43.91) um, 10 a row in 5 rows
+bumps                  54 VDD, 50 VSS
+=====================  ================================================
+
+The rows are centred in the height of the block, and every pad lies
+wholly inside the outline. The analysis draws each slice's current on the
+slice's midline, so the columns are placed to put a VDD column 11.1 to
+13.0 um from every midline on one side and a VSS column 12.0 to 13.9 um
+from it on the other. Because a net's M9 straps repeat every 7.872 um, a
+pad covers one or two of them wherever it lies. The same array moved
+12.5 um west, which puts each slice midline on a column, read 1.31% (VDD)
+and 1.36% (VSS) in run ``birzai_elm_ir_2``. A bump array that is sparser
+than this one, or placed otherwise on the block, needs an analysis of its
+own, for which ``scripts/supply_sources.tcl`` takes the first VDD bump in
+``BUMP_ORIGIN``.
+
+5.3 Feed points
 ---------------
 
-The M9 straps are 1.6 um wide, in VSS and VDD pairs that repeat every
-20.992 um, with one pair straddling the midline of each slice. The chip
-must feed them from above at the block's feed points, which
-``scripts/supply_sources.tcl`` writes from the final database to
-``build/birzai_elm/supply_sources.toml``. There is a feed point on every M9
-strap over every second M8 strap of the same net, so the points lie 21.6 um
-apart along each strap, and each one feeds the V8 array beneath it. The
-block's IR analysis holds the supply at these points only, because no chip
-grid feeds a strap along its whole length, and feeding over the whole
-straps reads lower than any real connection.
+The block's IR analysis holds the supply at the V8 arrays under each pad,
+where an M9 strap of the bump's net crosses an M8 strap of the same net
+and both lie wholly under the pad. ``scripts/supply_sources.tcl`` writes
+these feed points from the power grid and the bump map, 224 for VDD and
+216 for VSS, and fails when a pad covers no strap of its net. The
+sign-off configuration holds the points that it wrote from the grid of
+the flow.
 
-The following table gives the static drop of the top grid by feeding, on
-a copy of the earlier final database with the grid rebuilt by the current
-power grid script (run ``birzai_elm_ir_1``). Each drop is the worst over
-the top's cells and the slices' supply pins.
+The following table gives the static drop of the top grid by feeding.
+The release 1.0 grid has M9 pairs every 20.992 um and M8 pairs every
+10.8 um, and the current grid is the one of section 1.2. Each drop is the
+worst over the top's cells and the slices' supply pins.
 
-=====================  ====================  ==============  ==============
-Feeding                Points (VDD, VSS)     VDD             VSS
-=====================  ====================  ==============  ==============
-whole M9 straps        23, 24 straps         7.56 mV, 1.08%  7.33 mV, 1.05%
-every 21.6 um          299, 336              7.95 mV, 1.14%  8.38 mV, 1.20%
-every 43.2 um          161, 168              10.4 mV, 1.48%  11.4 mV, 1.63%
-=====================  ====================  ==============  ==============
+=======================  ===========  ========  ==============  ==============  ======================
+Feeding                  Grid         Points    VDD             VSS             Run
+=======================  ===========  ========  ==============  ==============  ======================
+every M9 strap, 21.6 um  release 1.0  299, 336  8.14 mV, 1.16%  8.43 mV, 1.20%  ``birzai_elm_clean_1``
+bump map                 release 1.0  48, 42    41.5 mV, 5.93%  29.2 mV, 4.17%  ``birzai_elm_ir_2``
+bump map                 current      224, 216  8.82 mV, 1.26%  9.36 mV, 1.34%  ``birzai_elm_ir_2``
+=======================  ===========  ========  ==============  ==============  ======================
 
-Feed points 43.2 um apart leave VSS over the top's share of the budget, so
-a chip grid that reaches each strap less often needs an analysis of its
-own with the block.
+On the release 1.0 grid, 18 VDD and 20 VSS pads of the map cover no
+strap of their net. The figures of the current grid are for a copy of the
+release 1.0 database with its supply grid rebuilt by the flow's power grid
+script.
 
 6 Scan
 ======

@@ -522,20 +522,30 @@ M9 and joins it to the M6 straps of the slices and the spine through M7.
 
 The top's M7 and M9 straps repeat with the slices, which stand 125.952 um
 apart. M7 pairs (0.544 um wide and apart) repeat every 10.496 um, a
-twelfth of that, and M9 pairs (1.6 um) every 20.992 um, a sixth. So every
-slice sees the same straps, and a VSS and VDD pair of each layer
-straddles its midline. M8 pairs (1.6 um) repeat every 10.8 um. Each M6
-pin strap of a slice is then crossed by 11 M7 straps of its net, each
-joined to it by a via array of 28 cuts. The top's M5 and M6 straps stop
-1.08 um from each slice, two rail pitches inside the halo that cuts the
-rows, so that the last rail beside a slice keeps its M5 via.
+twelfth of that, and M9 pairs every 7.872 um, a sixteenth. So every slice
+sees the same straps, and a VSS and VDD pair of each layer straddles its
+midline. M8 pairs repeat every 6.0 um. Each M6 pin strap of a slice is
+then crossed by 11 M7 straps of its net, each joined to it by a via array
+of 28 cuts. The top's M5 and M6 straps stop 1.08 um from each slice, two
+rail pitches inside the halo that cuts the rows, so that the last rail
+beside a slice keeps its M5 via.
+
+The block is fed from flip-chip bumps, each rail's on a 50 um lattice,
+with 16 um pads (integration notes, section 5.2). M9 spreads each bump's
+current at 0.4 Ohm a square, so the M8 and M9 straps are 2.0 um wide, the
+largest width that the deck allows, and the straps of the two nets are
+spaced evenly. M9 is then half covered and M8 two thirds. A pad covers a
+strap wholly when the strap's centre lies within 7 um of the pad's
+centre, so a net's M9 straps must repeat at 14 um or less for every pad
+to reach one. At 7.872 um every pad reaches one or two M9 straps of its
+net, and at 6.0 um two or three M8 straps.
 
 Static IR drop is limited to 2% per rail in all. Because the drop inside a
 slice adds to the drop of the top grid that feeds it, the 2% is split as
 0.5% inside a slice and 1.5% at the top, or 3.5 mV and 10.5 mV of the
-typical 0.70 V supply at which the drop is analysed. The top is fed at the
-feed points that the integration notes give. The following table gives the
-RAM powers counted in the analysis.
+typical 0.70 V supply at which the drop is analysed. The top's analysis
+holds the supply at the V8 arrays under the bump pads. The following
+table gives the RAM powers counted in the analysis.
 
 ===================  =====  =========  =====
 Macro                Power  Per slice  Block

@@ -36,7 +36,7 @@ set centres     [lsort -real $centres]
 set midline     [lindex $centres 0]
 set slice_pitch [expr {[lindex $centres 1] - $midline}]
 set m7_pitch    [format %.3f [expr {$slice_pitch / 12}]]
-set m9_pitch    [format %.3f [expr {$slice_pitch / 6}]]
+set m9_pitch    [format %.3f [expr {$slice_pitch / 16}]]
 
 # pdngen puts the centre line of the first strap, a VSS one, at the offset
 # from the core edge, and its VDD partner one width and spacing further.
@@ -51,10 +51,14 @@ proc midline_offset {pitch width spacing} {
 
 # The spine cells take M1 and M2 rails and M5 and M6 straps. M7 runs across
 # the whole die and reaches down to the slices' M6 straps, and the M8 and M9
-# mesh above carries the supply from the pins. M8 repeats every 10.8 um, so
+# mesh above carries the supply from the bumps. M8 repeats every 6.0 um, so
 # the current that the M7 pair on a slice midline collects runs at most
-# 5.4 um on M7. The cut pitches keep the M6 to M7 and M8 to M9 via arrays
+# 3.0 um on M7. The cut pitches keep the M6 to M7 and M8 to M9 via arrays
 # within the deck's via spacing.
+#
+# M8 and M9 straps are 2.0 um wide, the deck's largest width, and spread
+# evenly. With M9 pairs every 7.872 um, each 16 um bump pad covers one or
+# two M9 straps and two or three M8 straps of its net, wherever it lies.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
@@ -63,9 +67,10 @@ add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_sp
     -pitch $m6_strap_pitch -offset $m6_strap_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch \
     -offset [midline_offset $m7_pitch 0.544 0.544]
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch $m9_pitch \
-    -offset [midline_offset $m9_pitch 1.6 1.6]
+set m9_spacing  [format %.3f [expr {$m9_pitch / 2 - 2.0}]]
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0         -pitch 6.0       -offset 1.5
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing $m9_spacing -pitch $m9_pitch \
+    -offset [midline_offset $m9_pitch 2.0 $m9_spacing]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -54,6 +54,7 @@ elm_slice_clock_4   route trial   +15.6    0.0      +8.3     0         0        
 birzai_elm_pins_1   global route  +7.0     0.0      +7.0     0         not run  92,911 um2  3871875 +
 elm_slice_timing_1  final trial   +0.5     0.0      +8.4     0         0        6,711 um2   3871875 +
 repeat_1            tree trial    -26.9    -245.0   +6.2     not run   not run  92,766 um2  3871875 +
+birzai_elm_ir_2     global route  -4.1     -4.1     +7.2     0         not run  92,933 um2  3871875 +
 ==================  ============  =======  =======  =======  ========  =======  ==========  =========
 
 WNS is the worst setup slack in ps, positive where the period is met, and
@@ -109,7 +110,10 @@ builds the top by ``make`` from synthesis to global route with the lane,
 completion and clock pins placed as planned, on the slice views of
 ``elm_slice_clean_2``. ``elm_slice_timing_1`` reads the final
 timing of the release slice one corner a session, and ``repeat_1`` runs
-the top's tree stage of the new flow on the release's placed top.
+the top's tree stage of the new flow on the release's placed top. ``birzai_elm_ir_2``
+rebuilds the top's power grid stage on the release floorplan and runs
+placement, clock tree and global route on it, and its figures are those
+of the global route.
 
 2 Records
 =========
@@ -207,6 +211,9 @@ Record                      Decision
 ``repeat_1.rst``            tree mirroring in a session of its own, global
                             route and placement repeat, detailed route
                             threads fixed
+``birzai_elm_ir_2.rst``     flip-chip bump map as the feed, M8 and M9 at
+                            2.0 um with pairs every 6.0 and 7.872 um,
+                            1.26% and 1.34% under the bumps
 ``birzai_elm_pins_1.rst``   lane and completion pins on M4 and M6 in lane
                             order over the spine, clock pin at the middle
                             of the south edge, floorplan check on layers,

@@ -98,7 +98,7 @@ The following table gives the targets against the measured results.
 | Top insertion, skew from the top root | 600 ps, 100 ps | 525.3 ps, 68.1 ps (core_clk), 537.3 ps, 41.9 ps (ring_clk) | own checks on `birzai_elm_clean_1` |
 | Clock slew at every tree pin | 60 ps | slice 52.2 ps, top 50.3 ps (at SS) | own checks on `elm_slice_clean_2`, `birzai_elm_clean_1` |
 | SLVT share | at most 35% | 2.0% slice, 2.4% top | own checks on `elm_slice_clean_2`, `birzai_elm_clean_1` |
-| Static IR drop | 0.5% slice, 1.5% top | 0.392% slice, 1.204% top at its feed points | `elm_slice_clean_2`, `birzai_elm_clean_1` |
+| Static IR drop | 0.5% slice, 1.5% top | 0.392% slice, 1.204% top at the release's feed points 21.6 um apart; 1.337% top under a 50 um bump map on the widened M8/M9 mesh, on the release layout with only its grid rebuilt | `elm_slice_clean_2`, `birzai_elm_clean_1`; `birzai_elm_ir_2` |
 | Power at the workload, TT | none set | slice 28.2 mW, top 244.9 mW | `elm_slice_clean_2`, `birzai_elm_clean_1` |
 | DRC, LVS, routing, antennas | clean | clean at both levels (DRC beyond the stock cells' markers) | `elm_slice_clean_2`, `birzai_elm_clean_1` |
 
