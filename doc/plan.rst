@@ -554,6 +554,60 @@ Macro                Power  Per slice  Block
 ``fakeram_256x64``   4 mW   8 mW       64 mW
 ===================  =====  =========  =====
 
+8.8 Spine M6 and M7 capacity
+----------------------------
+
+The crossbar buses and the top's clock trunks share the M6 of the spine,
+and the trunks take M7 wherever they cross it. Between the slice rows the
+spine is 85.2 um high and, inside the core, 501.6 um long. M6 runs along
+it and M7 across it, both on a 64 nm pitch. The following table gives
+the tracks of each layer and what takes them. Measured figures are the
+most wires found on one of nine vertical cuts through the spine (M6) or
+on its midline (M7) in the routed top of run ``birzai_elm_clean_1``.
+The signal row counts every signal net, the crossbar buses included.
+
+============================  ======  ======
+Tracks                        M6      M7
+============================  ======  ======
+across the spine              1,332   7,838
+under the top's straps        106     1,080
+free                          1,226   6,758
+crossbar buses, planned       485     0
+signal nets, measured         150     9
+clock trunks, measured        31      49
+left at the measured peaks    1,045   6,700
+============================  ======  ======
+
+The figures are derived as follows.
+
+* An M6 strap pair is 0.288 + 0.096 + 0.288 = 0.672 um wide. With the
+  72 nm spacing of wide metal and half a 32 nm track on each side it
+  closes 0.848 um, or 13.25 tracks, and eight pairs at the 10.8 um pitch
+  lie in the spine, which gives 106 tracks.
+* An M7 strap of 0.544 um closes 0.72 um, or 11.25 tracks, so a pair
+  closes 22.5. The spine is crossed by 48 pairs at the 10.496 um pitch,
+  which gives 1,080 tracks.
+* The crossbars carry 8 x 182 = 1,456 wires on M2, M4 and M6 (section
+  8.3). A third of them on M6 would take 485 tracks, 40% of the free M6.
+  They drop into the slice pins on M5 and use no M7 by plan.
+* The slices' reservation does not reach into the spine. Over a slice row
+  the slice abstract blocks M6 except six bands of 5.295 um, so the top
+  has 496 of the row's 1,489 M6 tracks there, beside its straps.
+
+The spine therefore has M6 and M7 to spare, and the crossbars took less
+than a third of the M6 planned for them. The trunks are kept off their
+layers by the straps next to the tree cells instead. The global router
+counts tracks in gcells of 0.57 um, about nine tracks of M6 or M7 each.
+An M6 strap pair leaves one or two gcell rows in every 19 short of
+tracks, and an M7 pair three or four gcell columns in every 18. A trunk
+with a pin in such a gcell is laid on M4 and M5 (run
+``birzai_elm_clock_1``). Every pin of a cell on a trunk, which is a tree
+net that reaches no register or slice, must therefore lie in gcells that
+keep at least 7 free tracks on M6 and on M7. The tree stage moves the
+cells that break this rule and then holds every trunk cell in place. In
+run ``birzai_elm_clock_1`` it moved 444 of the 1,299 trunk cells, by
+0.83 um on average.
+
 9 Timing set-up
 ===============
 

@@ -126,6 +126,11 @@ set clock_tap_spacing      60
 set clock_pair_window      {2 31}
 # With BUFx8 leaves, 72 register clock pins were over 60 ps at SS.
 set clock_leaf_buffer      BUFx12f_ASAP7_75t_L
+# A trunk with a pin in a gcell that the M6 or M7 straps leave short of
+# tracks is laid on M4 and M5. Routed alone, 7 trunks still left the pair
+# with a bar of 5 of the 9 tracks of a gcell, and 4 with a bar of 7
+# (record birzai_elm_clock_1).
+set clock_strap_tracks     7
 # Routed setup came out 10 ps below the global route's (-12.9 to -22.6 ps
 # at SS), so repair aims 15 ps above it.
 set setup_margin           15

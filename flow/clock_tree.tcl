@@ -1040,6 +1040,248 @@ foreach clock {core_clk ring_clk} {
 }
 
 # ============================================================================
+# Tree cells clear of the supply straps
+# ============================================================================
+
+# FastRoute gives up a trunk's clock layers where one of the trunk's pins
+# lies in a gcell that the supply straps leave short of tracks on a clock
+# layer, and lays that part of the net, often the whole net, on the layers
+# below (record birzai_elm_clock_1). A level can give the tracks that every
+# such gcell must keep free on each clock layer (clock_strap_tracks). Cells
+# on a trunk that fall short move to the nearest site that keeps them, and
+# every cell on a trunk is then FIRM, so that no later legalization moves
+# one back under a strap.
+proc tree_sink {iterm} {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+        return 1
+    }
+    if {[string match ICG* [$master getName]]} {
+        return 0
+    }
+    return [expr {[$master findMTerm CLK] ne "NULL"}]
+}
+
+# Cell name -> its pins on tree nets that reach no register or block
+proc trunk_pins {block} {
+    set pins {}
+    foreach net [tree_nets $block] {
+        set iterms [$net getITerms]
+        set trunk 1
+        foreach iterm $iterms {
+            if {![$iterm isOutputSignal] && [tree_sink $iterm]} {
+                set trunk 0
+                break
+            }
+        }
+        if {!$trunk} continue
+        foreach iterm $iterms {
+            dict lappend pins [[$iterm getInst] getName] $iterm
+        }
+    }
+    return $pins
+}
+
+# Straps of a layer as {low high along_low along_high}, across the layer's
+# direction and widened by their spacing to a track
+proc strap_spans {block layer} {
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    set spans {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [$wire getTechLayer] ne $layer} continue
+                if {$horizontal != ([$wire getDX] > [$wire getDY])} continue
+                set width [expr {$horizontal ? [$wire getDY] : [$wire getDX]}]
+                set clearance [expr {[$layer getSpacing $width] + [$layer getWidth] / 2}]
+                if {$horizontal} {
+                    lappend spans [list [expr {[$wire yMin] - $clearance}] [expr {[$wire yMax] + $clearance}] \
+                        [$wire xMin] [$wire xMax]]
+                } else {
+                    lappend spans [list [expr {[$wire xMin] - $clearance}] [expr {[$wire xMax] + $clearance}] \
+                        [$wire yMin] [$wire yMax]]
+                }
+            }
+        }
+    }
+    return $spans
+}
+
+# Free tracks of each clock layer, fewest over the gcells that a pin
+# touches. A wide output pin spans two or three gcells, and FastRoute may
+# take any of them.
+proc pin_tracks {iterm} {
+    global strap_layers gcell
+    set box [$iterm getBBox]
+    set fewest ""
+    foreach item $strap_layers {
+        lassign $item horizontal origin tracks by_gcell
+        if {$horizontal} {
+            lassign [list [$box yMin] [$box yMax] [$box xCenter]] pin_low pin_high along
+        } else {
+            lassign [list [$box xMin] [$box xMax] [$box yCenter]] pin_low pin_high along
+        }
+        for {set index [expr {($pin_low - $origin) / $gcell}]} {$index <= ($pin_high - $origin) / $gcell} {incr index} {
+            set low   [expr {$origin + $index * $gcell}]
+            set high  [expr {$low + $gcell}]
+            set spans [expr {[dict exists $by_gcell $index] ? [dict get $by_gcell $index] : {}}]
+            set free  0
+            for {set track [expr {max(0, [lsearch -sorted -integer -bisect $tracks $low])}]} \
+                    {$track < [llength $tracks] && [lindex $tracks $track] < $high} {incr track} {
+                set position [lindex $tracks $track]
+                if {$position < $low} continue
+                set covered 0
+                foreach span $spans {
+                    lassign $span span_low span_high along_low along_high
+                    if {$position > $span_low && $position < $span_high && $along >= $along_low && $along <= $along_high} {
+                        set covered 1
+                        break
+                    }
+                }
+                incr free [expr {!$covered}]
+            }
+            set fewest [expr {$fewest eq "" ? $free : min($fewest, $free)}]
+        }
+    }
+    return $fewest
+}
+
+proc short_of_tracks {iterms} {
+    global clock_strap_tracks
+    foreach iterm $iterms {
+        if {[pin_tracks $iterm] < $clock_strap_tracks} {
+            return 1
+        }
+    }
+    return 0
+}
+
+if {[info exists clock_strap_tracks]} {
+    # FastRoute lays its gcells from the die origin, 15 average track
+    # pitches of the lowest routing layer apart (0.57 um on ASAP7).
+    set die          [$block getDieArea]
+    set route_layer  [[ord::get_db_tech] findLayer [lindex $signal_layers 0]]
+    set route_tracks [$block findTrackGrid $route_layer]
+    set route_lines  [expr {[$route_layer getDirection] eq "HORIZONTAL" ? [$route_tracks getGridY] : [$route_tracks getGridX]}]
+    set gcell [expr {15 * int(([lindex $route_lines end] - [lindex $route_lines 0]) / ([llength $route_lines] - 1))}]
+
+    # Clock layers with their tracks and their straps by gcell index
+    set strap_layers {}
+    foreach name $clock_layers {
+        set layer      [[ord::get_db_tech] findLayer $name]
+        set tracks     [$block findTrackGrid $layer]
+        set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+        set origin     [expr {$horizontal ? [$die yMin] : [$die xMin]}]
+        set by_gcell   {}
+        foreach span [strap_spans $block $layer] {
+            lassign $span low high
+            for {set index [expr {($low - $origin) / $gcell}]} {$index <= ($high - $origin) / $gcell} {incr index} {
+                dict lappend by_gcell $index $span
+            }
+        }
+        lappend strap_layers [list $horizontal $origin \
+            [expr {$horizontal ? [$tracks getGridY] : [$tracks getGridX]}] $by_gcell]
+    }
+
+    # Row segments by their y, and the cells that legalization cannot move
+    set trunk_cells [trunk_pins $block]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+    }
+    set site       [[lindex [$block getRows] 0] getSite]
+    set row_height [$site getHeight]
+    set site_width [$site getWidth]
+    set fixed {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        if {[$inst isFixed] || [dict exists $trunk_cells [$inst getName]]} {
+            set box [$inst getBBox]
+            dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+        }
+    }
+
+    # Moves within eight rows and 40 sites, nearest first
+    set offsets {}
+    for {set row_step -8} {$row_step <= 8} {incr row_step} {
+        for {set site_step -40} {$site_step <= 40} {incr site_step} {
+            set dx [expr {$site_step * $site_width}]
+            set dy [expr {$row_step * $row_height}]
+            lappend offsets [list [expr {abs($dx) + abs($dy)}] $dx $dy]
+        }
+    }
+    set offsets [lrange [lsort -integer -index 0 $offsets] 1 end]
+
+    set short    0
+    set moved    0
+    set distance 0
+    dict for {name iterms} $trunk_cells {
+        if {![short_of_tracks $iterms]} continue
+        incr short
+        set inst   [$block findInst $name]
+        set width  [[$inst getMaster] getWidth]
+        set orient [$inst getOrient]
+        lassign [$inst getLocation] x y
+        set placed 0
+        foreach offset $offsets {
+            lassign $offset length dx dy
+            set new_x [expr {$x + $dx}]
+            set new_y [expr {$y + $dy}]
+            if {![dict exists $rows $new_y]} continue
+            set row_orient ""
+            foreach segment [dict get $rows $new_y] {
+                lassign $segment row_low row_high segment_orient
+                if {$new_x >= $row_low && $new_x + $width <= $row_high} {
+                    set row_orient $segment_orient
+                    break
+                }
+            }
+            if {$row_orient eq ""} continue
+            set clear 1
+            if {[dict exists $fixed $new_y]} {
+                foreach item [dict get $fixed $new_y] {
+                    lassign $item low high other
+                    if {$other ne $name && $low < $new_x + $width && $high > $new_x} {
+                        set clear 0
+                        break
+                    }
+                }
+            }
+            if {!$clear} continue
+            $inst setOrient $row_orient
+            $inst setLocation $new_x $new_y
+            if {![short_of_tracks $iterms]} {
+                set placed 1
+                break
+            }
+        }
+        if {!$placed} {
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            continue
+        }
+        dict set fixed $y [lsearch -all -inline -not -index 2 [dict get $fixed $y] $name]
+        dict lappend fixed $new_y [list $new_x [expr {$new_x + $width}] $name]
+        incr moved
+        incr distance $length
+    }
+    foreach name [dict keys $trunk_cells] {
+        [$block findInst $name] setPlacementStatus FIRM
+    }
+    detailed_placement
+
+    set left 0
+    dict for {name iterms} $trunk_cells {
+        incr left [short_of_tracks $iterms]
+    }
+    puts [format "clock tree: %d of %d trunk cells short of %d tracks on %s, %d moved by %.2f um on average, %d left" \
+        $short [dict size $trunk_cells] $clock_strap_tracks [join $clock_layers " or "] $moved \
+        [expr {$moved ? $distance / double($moved) / $dbu : 0.0}] $left]
+}
+
+# ============================================================================
 # Propagated clocks
 # ============================================================================
 
@@ -1061,6 +1303,13 @@ repair_hold $hold_margin 80
 
 detailed_placement
 check_placement -verbose
+if {[info exists clock_strap_tracks]} {
+    set left 0
+    dict for {name iterms} $trunk_cells {
+        incr left [short_of_tracks $iterms]
+    }
+    puts "clock tree: $left trunk cells short of $clock_strap_tracks tracks after repair"
+}
 
 # Cells are mirrored in a session of their own (tree_mirror.tcl)
 write_db $out/4_1_tree.odb

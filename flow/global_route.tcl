@@ -25,15 +25,16 @@ foreach {layer adjustment} $route_adjustments {
 # rule off a few more clock nets. In the slice it had not stopped after 90
 # iterations of 50 or 10 a round; with 5 a round and congestion allowed it
 # ended in half a minute without overflow. A level can set its own rounds
-# (congestion_iterations). The first route runs before the constraints are
-# read, so it is not timing driven.
+# (congestion_iterations). The router finds the clock nets through the
+# SDC's clocks, so the constraints are read first: without them it found
+# no clock net and laid the trunks with the signal range.
 if {![info exists congestion_iterations]} {
     set congestion_iterations 5
 }
+read_constraints $sdc_func
 global_route -congestion_iterations $congestion_iterations -allow_congestion \
     -congestion_report_file $out/reports/5_1_congestion.rpt -verbose
 
-read_constraints $sdc_func
 estimate_wires
 set_dont_use $dont_use_cells
 estimate_parasitics -global_routing

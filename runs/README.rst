@@ -55,6 +55,7 @@ birzai_elm_pins_1   global route  +7.0     0.0      +7.0     0         not run  
 elm_slice_timing_1  final trial   +0.5     0.0      +8.4     0         0        6,711 um2   3871875 +
 repeat_1            tree trial    -26.9    -245.0   +6.2     not run   not run  92,766 um2  3871875 +
 birzai_elm_ir_2     global route  -4.1     -4.1     +7.2     0         not run  92,933 um2  3871875 +
+birzai_elm_clock_1  GDS           +4.7     0.0      +4.6     0         0        93,286 um2  3871875 +
 ==================  ============  =======  =======  =======  ========  =======  ==========  =========
 
 WNS is the worst setup slack in ps, positive where the period is met, and
@@ -113,7 +114,10 @@ timing of the release slice one corner a session, and ``repeat_1`` runs
 the top's tree stage of the new flow on the release's placed top. ``birzai_elm_ir_2``
 rebuilds the top's power grid stage on the release floorplan and runs
 placement, clock tree and global route on it, and its figures are those
-of the global route.
+of the global route. ``birzai_elm_clock_1`` builds the top
+from the tree stage of ``birzai_elm_clean_1`` with the trunk cells moved
+clear of the M6 and M7 straps, and its figures are those of its final
+database.
 
 2 Records
 =========
@@ -214,6 +218,10 @@ Record                      Decision
 ``birzai_elm_ir_2.rst``     flip-chip bump map as the feed, M8 and M9 at
                             2.0 um with pairs every 6.0 and 7.872 um,
                             1.26% and 1.34% under the bumps
+``birzai_elm_clock_1.rst``  top trunk cells kept out of gcells that the
+                            M6 and M7 straps leave short of tracks,
+                            constraints before the first route; 64 nets
+                            and 142.4 um off M6-M7 against 48 and 598.4 um
 ``birzai_elm_pins_1.rst``   lane and completion pins on M4 and M6 in lane
                             order over the spine, clock pin at the middle
                             of the south edge, floorplan check on layers,
