@@ -496,7 +496,11 @@ BUFx12f inputs at the end of 37 um of wire reached 63.7 ps. The slice's insertio
 register arrival that the slice's timing model gives at SS (216.9 ps on
 ``core_clk``). RAM clock pins are leaves of the
 register tree. Clock nets above the leaves use M5 and M6 in a slice and M6
-and M7 at the top. The following
+and M7 at the top. In the slice, every tree buffer and clock gate is
+placed outside the rows under the M6 bands, so that a trunk crosses a band
+on M5 and turns onto M6 beside it, while registers and RAMs keep their
+places. A slice leaf whose registers spread over more than 40 um is split,
+and the copy of its driver is placed beside the original. The following
 table gives the clock targets, which hold for both clocks.
 
 ===============  ======  ========================

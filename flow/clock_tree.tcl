@@ -48,6 +48,106 @@ if {$block_views ne ""} {
 }
 
 # ============================================================================
+# Tree cells out of the band rows
+# ============================================================================
+
+# The tracks that a level keeps for the level above are routing blockages
+# on the upper clock layer (the slice's M6 bands). A trunk between two tree
+# cells under a band has no way onto that layer, and the detailed router
+# then takes the layer below the pair (record elm_slice_clock_5). So every
+# legalization of this stage is followed by one with the band rows blocked,
+# in which only the tree's buffers, inverters and clock gates must leave
+# them. Registers, latches and cells inside the bands are locked meanwhile,
+# and other logic may make room. With the logic outside the bands locked as
+# well, the row gates' BUFx16f leaf drivers went up to 23 um to find a gap.
+set band_layer [lindex $clock_layers end]
+set band_rows  {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne $band_layer} continue
+    if {[$box getDX] < [[$block getCoreArea] dx] / 2} continue
+    lappend band_rows [list [$box yMin] [$box yMax]]
+}
+
+proc in_band_rows {inst} {
+    global band_rows
+    set box [$inst getBBox]
+    foreach band $band_rows {
+        lassign $band low high
+        if {[$box yMax] > $low && [$box yMin] < $high} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc tree_cells {block} {
+    set cells {}
+    set queue {}
+    foreach port {core_clk ring_clk} {
+        lappend queue [[$block findBTerm $port] getNet]
+    }
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$inst getMaster] isBlock] || ![regexp {^(BUF|INV|ICG)} $master]} continue
+            if {[string match ICG* $master] && [[$iterm getMTerm] getName] ne "CLK"} continue
+            if {[dict exists $cells [$inst getName]]} continue
+            dict set cells [$inst getName] $inst
+            set output [$inst getFirstOutput]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend queue [$output getNet]
+            }
+        }
+    }
+    return $cells
+}
+
+proc legalize_tree {block} {
+    global band_rows band_layer
+    detailed_placement
+    if {![llength $band_rows]} return
+
+    set cells [tree_cells $block]
+    set inside 0
+    dict for {name inst} $cells {
+        incr inside [in_band_rows $inst]
+    }
+    if {!$inside} return
+
+    set core [$block getCoreArea]
+    set blockages {}
+    foreach band $band_rows {
+        lassign $band low high
+        lappend blockages [odb::dbBlockage_create $block [$core xMin] $low [$core xMax] $high]
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $cells [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[[$inst getMaster] findMTerm CLK] eq "NULL" && ![in_band_rows $inst]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+    }
+
+    set left 0
+    dict for {name inst} $cells {
+        incr left [in_band_rows $inst]
+    }
+    puts [format "clock tree: %d of %d tree cells in the %s band rows, %d after legalization" \
+        $inside [dict size $cells] $band_layer $left]
+}
+
+# ============================================================================
 # Tree
 # ============================================================================
 
@@ -88,6 +188,14 @@ estimate_parasitics -placement
 # own, and the leaves came out about 60 ps later in a trial. A clock port
 # over the limit gets a buffer beside it, which is no tap, because it
 # stands at the die edge below the slice row.
+#
+# A level can also bound the spread of a leaf's registers (clock_leaf_span,
+# um, along either side), since the estimates take every clock wire on the
+# upper clock layers while a leaf routes as a signal, down to M2. A leaf
+# over the bound is split in the same way, but its copy stands beside the
+# original. At the far registers' centre, the copy's input lengthened the
+# trunk above by up to 35 um, which the global router laid on M4 along the
+# band edges.
 proc tree_nets {block} {
     set levels {}
     set queue {}
@@ -128,7 +236,7 @@ proc worst_load_slew {net} {
 
 # The loads part into two groups by one-dimensional two-means along the
 # longer side, which keeps a few far registers of a leaf apart from the rest.
-proc split_net {block net driver name} {
+proc split_net {block net driver name {beside 0}} {
     set loads {}
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} {
@@ -188,7 +296,7 @@ proc split_net {block net driver name} {
             incr sinks
         }
     }
-    if {$sinks} {
+    if {$sinks && !$beside} {
         set copy_x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
         set copy_y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]}]
     } else {
@@ -200,15 +308,40 @@ proc split_net {block net driver name} {
     return 1
 }
 
-if {[info exists clock_net_slew]} {
+proc leaf_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [regexp {^(BUF|INV|ICG)} [$master getName]]} {
+            return 0.0
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] < 2} {
+        return 0.0
+    }
+    set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [expr {max($spread_x, $spread_y) / double([[$net getBlock] getDbUnitsPerMicron])}]
+}
+
+if {[info exists clock_net_slew] || [info exists clock_leaf_span]} {
     set port_master [[ord::get_db] findMaster [lindex $clock_buffers end]]
     set split 0
     for {set pass 0} {$pass < 4} {incr pass} {
         set changed 0
         foreach net [tree_nets $block] {
-            set worst [worst_load_slew $net]
-            if {$worst <= $clock_net_slew} continue
+            set worst [expr {[info exists clock_net_slew] ? [worst_load_slew $net] : 0.0}]
+            set span  [expr {[info exists clock_leaf_span] ? [leaf_span $net] : 0.0}]
+            set slow  [expr {[info exists clock_net_slew] && $worst > $clock_net_slew}]
+            set wide  [expr {[info exists clock_leaf_span] && $span > $clock_leaf_span}]
+            if {!$slow && !$wide} continue
             set driver [$net getFirstOutput]
+            if {$driver eq "NULL" && !$slow} continue
             if {$driver eq "NULL"} {
                 set port [lindex [$net getBTerms] 0]
                 set name [$port getName]
@@ -230,8 +363,12 @@ if {[info exists clock_net_slew]} {
             }
             set inst [$driver getInst]
             if {![string match BUF* [[$inst getMaster] getName]]} continue
-            if {[split_net $block $net $inst clkbuf_split_$split]} {
-                puts [format "clock tree: %s at %.1f ps, split by clkbuf_split_%d" [$net getName] $worst $split]
+            if {[split_net $block $net $inst clkbuf_split_$split [expr {!$slow}]]} {
+                if {$slow} {
+                    puts [format "clock tree: %s at %.1f ps, split by clkbuf_split_%d" [$net getName] $worst $split]
+                } else {
+                    puts [format "clock tree: %s over %.1f um, split by clkbuf_split_%d" [$net getName] $span $split]
+                }
                 incr split
                 incr changed
             }
@@ -602,7 +739,7 @@ foreach item $macro_clock_pins {
         [[$iterm getInst] getName] $pin_name [$chosen getName] $chosen_distance $chosen_arrival $target]
 }
 global_connect
-detailed_placement
+legalize_tree $block
 
 # A tap's repeater that lands on a slice is legalized off its path: on the
 # top that left 100.3 um between clkbuf_tap_14_5 and clkbuf_tap_14_6, and
@@ -629,7 +766,7 @@ if {[info exists clock_tap_spacing]} {
         }
     }
     if {$widened} {
-        detailed_placement
+        legalize_tree $block
     }
 
     # A tree buffer over 1.6 spacings from a tree load after legalization
@@ -657,7 +794,7 @@ if {[info exists clock_tap_spacing]} {
         }
     }
     if {$repeated} {
-        detailed_placement
+        legalize_tree $block
     }
 }
 estimate_parasitics -placement
@@ -903,7 +1040,7 @@ if {[info exists clock_equalize] && $clock_equalize} {
                 $clock $round $inserted $step [lindex $means 0] [lindex $means end]]
         }
     }
-    detailed_placement
+    legalize_tree $block
     estimate_parasitics -placement
 }
 
@@ -1021,7 +1158,7 @@ for {set round 0} {$round < 3} {incr round} {
     global_connect
     estimate_parasitics -placement
 }
-detailed_placement
+legalize_tree $block
 estimate_parasitics -placement
 foreach item $macro_clock_pins {
     lassign $item iterm root
@@ -1301,7 +1438,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilizatio
 
 repair_hold $hold_margin 80
 
-detailed_placement
+legalize_tree $block
 check_placement -verbose
 if {[info exists clock_strap_tracks]} {
     set left 0

@@ -6,8 +6,8 @@ set ::flow_corners     {slow fast}
 set ::clock_tree_built 1
 source flow/open.tcl
 
-# Detailed route is half of a level's run time and scales with threads, so
-# it takes 8, pinned like the rest so that runs repeat.
+# Extraction and the repair route take 8 threads, pinned like the rest so
+# that runs repeat.
 set_thread_count 8
 
 source flow/timing.tcl

@@ -165,6 +165,71 @@ if {[catch {global_route -start_incremental} message]} {
     abandon $message
 }
 
+# The resizer leaves clock nets alone, so a register clock pin over its
+# slew limit is repaired here. Its leaf's loads part in two by their
+# distance from the driver, and the far part moves to a copy of the driver
+# at its centre, on the driver's own input net. On the slice a row gate's
+# leaf kept one key register 47 um from its driver and read 103 ps there.
+set split_nets {}
+foreach {line name} [limit_pins] {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {$iterm eq "" || $iterm eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [dict exists $split_nets [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set driver [$driver getInst]
+    lassign [$driver getLocation] driver_x driver_y
+    set loads {}
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        lassign [$load getAvgXY] found x y
+        lappend loads [list $load $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    }
+    set distances [lmap load $loads {lindex $load 3}]
+    set near [tcl::mathfunc::min {*}$distances]
+    set far  [tcl::mathfunc::max {*}$distances]
+    for {set round 0} {$round < 8} {incr round} {
+        set near_part {}
+        set far_part  {}
+        foreach distance $distances {
+            if {$distance - $near <= $far - $distance} {
+                lappend near_part $distance
+            } else {
+                lappend far_part $distance
+            }
+        }
+        if {![llength $near_part] || ![llength $far_part]} break
+        set near [expr {[tcl::mathop::+ {*}$near_part] / double([llength $near_part])}]
+        set far  [expr {[tcl::mathop::+ {*}$far_part] / double([llength $far_part])}]
+    }
+    set moved {}
+    foreach load $loads {
+        if {[lindex $load 3] - $near > $far - [lindex $load 3]} {
+            lappend moved $load
+        }
+    }
+    if {![llength $moved] || [llength $moved] == [llength $loads]} continue
+
+    set index [dict size $split_nets]
+    set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_eco_$index]
+    set copy_net [odb::dbNet_create $block clknet_eco_$index]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm [[[$driver getFirstOutput] getMTerm] getName]] connect $copy_net
+    foreach load $moved {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $copy_net
+    }
+    set copy_x [expr {int([tcl::mathop::+ {*}[lmap load $moved {lindex $load 1}]] / [llength $moved])}]
+    set copy_y [expr {int([tcl::mathop::+ {*}[lmap load $moved {lindex $load 2}]] / [llength $moved])}]
+    $copy setLocation $copy_x $copy_y
+    $copy setPlacementStatus PLACED
+    dict set split_nets [$net getName] $net
+    puts [format "eco: %s split, %d of %d loads on clkbuf_eco_%d" [$net getName] [llength $moved] \
+        [llength $loads] $index]
+}
+
 # The timing here is extracted, as at sign-off, so the repair aims only a
 # few picoseconds above zero, and a side that is met is left alone. With
 # the stage margins, the top's hold repair buffered 350 endpoints that met.
@@ -215,6 +280,14 @@ foreach inst [$block getInsts] {
 # Each touched net loses its wires, and its pins are connected again so
 # that the incremental router sees the net as changed and writes it new
 # guides. Without that, resized cells kept guides that missed their pins.
+foreach net [dict values $split_nets] {
+    if {[$net getWire] ne "NULL"} {
+        dict set touched [$net getName] $net
+    }
+}
+if {![dict size $touched]} {
+    abandon "nothing repaired"
+}
 foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
     foreach iterm [$net getITerms] {
@@ -230,11 +303,14 @@ if {[catch {global_route -end_incremental -allow_congestion} message]} {
 
 # The router can still stop on nets that were not touched (pins not
 # visited, a connectivity break, a pin without an access point). Those
-# nets lose their wires too and the route is run again, once. On the slice
-# the second attempt stopped on another such pin, and a third started from
-# 1,105 markers and stood near 980 after three passes, so the route is also
-# cut at ten passes. The database before the repair stands if the route never
-# ends clean.
+# nets lose their wires too and the route is run again. Each stop names
+# only the pins of the part of the die routed before it: on the slice the
+# first attempt stopped at 30% on a scan pin (DRT-1231) and the second at
+# 70% on a record RAM output, so up to four attempts are made, and the
+# named nets add up. A third attempt on another copy of the slice started
+# from 1,105 markers and stood near 980 after three passes, so the route is
+# also cut at ten passes. The database before the repair stands if the
+# route never ends clean.
 set log_file build/$design/logs/5_3_eco_repair.log
 for {set attempt 1} {1} {incr attempt} {
     set log_start [expr {[file exists $log_file] ? [file size $log_file] : 0}]
@@ -275,7 +351,7 @@ for {set attempt 1} {1} {incr attempt} {
         }
     }
     puts "eco: detailed route attempt $attempt stopped ($message), [dict size $broken] nets named"
-    if {$attempt == 2 || ![dict size $broken]} {
+    if {$attempt == 4 || ![dict size $broken]} {
         abandon "detailed route stopped $attempt times"
     }
     foreach name [dict keys $broken] {

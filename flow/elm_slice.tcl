@@ -78,6 +78,12 @@ set clock_root_buffer      BUFx16f_ASAP7_75t_L
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size     20
 set clock_cluster_diameter 40
+# A row's top key bits are placed away from the rest of the row, and the
+# tree builder hangs them on one of the row gate's leaves, which then spread
+# over 45 to 72 um. The routed leaf of g_row[52] reached 103 ps at its far
+# clock pins (record elm_slice_clock_4), so leaves are held to the cluster
+# diameter.
+set clock_leaf_span        40
 # Routed setup came out 15 ps below the global route's (-0.7 to -15.4 ps at
 # SS), so repair aims 25 ps above it.
 set setup_margin           25

@@ -38,6 +38,13 @@ global_route -congestion_iterations $congestion_iterations -allow_congestion \
 estimate_wires
 set_dont_use $dont_use_cells
 estimate_parasitics -global_routing
+
+# The port budgets refer to the mean register arrival at the time the SDC
+# is read, and the first read has no wire estimates. With that read alone
+# the stage ended 46.0 ps short of setup after its repair (record
+# elm_slice_clock_4), so the SDC is read again on the routed wires.
+read_constraints $sdc_func
+estimate_parasitics -global_routing
 report_stage "global route" $out/reports/5_1_grt_before.txt
 
 # ============================================================================

@@ -56,6 +56,7 @@ elm_slice_timing_1  final trial   +0.5     0.0      +8.4     0         0        
 repeat_1            tree trial    -26.9    -245.0   +6.2     not run   not run  92,766 um2  3871875 +
 birzai_elm_ir_2     global route  -4.1     -4.1     +7.2     0         not run  92,933 um2  3871875 +
 birzai_elm_clock_1  GDS           +4.7     0.0      +4.6     0         0        93,286 um2  3871875 +
+elm_slice_clock_5   GDS trial     +15.1    0.0      +8.0     0         0        6,699 um2   3871875 +
 ==================  ============  =======  =======  =======  ========  =======  ==========  =========
 
 WNS is the worst setup slack in ps, positive where the period is met, and
@@ -117,7 +118,11 @@ placement, clock tree and global route on it, and its figures are those
 of the global route. ``birzai_elm_clock_1`` builds the top
 from the tree stage of ``birzai_elm_clean_1`` with the trunk cells moved
 clear of the M6 and M7 straps, and its figures are those of its final
-database.
+database. ``elm_slice_clock_5`` routes the slice again
+from the tree stage of ``elm_slice_clean_2``, with the tree cells kept
+out of the band rows and the constraints read before and after the first
+global route. Its ECO, final and GDS stages were run by hand, and its
+figures are those of its final database.
 
 2 Records
 =========
@@ -222,6 +227,10 @@ Record                      Decision
                             M6 and M7 straps leave short of tracks,
                             constraints before the first route; 64 nets
                             and 142.4 um off M6-M7 against 48 and 598.4 um
+``elm_slice_clock_5.rst``   tree cells out of the M6 band rows, 70 nets
+                            and 247.4 um still off the pair, SIGNOFF PASS
+                            at +15.1 ps, own clock slew miss at SS, leaf
+                            split and ECO clock pin repair in the flow
 ``birzai_elm_pins_1.rst``   lane and completion pins on M4 and M6 in lane
                             order over the spine, clock pin at the middle
                             of the south edge, floorplan check on layers,

@@ -118,7 +118,7 @@ are in `signoff/pending`.
 | Flat timing across both levels | closed: flat timing passes in both modes at every corner (func setup +1.2 ps at SS, hold +6.2 ps at FF, shift hold +23.8, +6.2 and +15.7 ps at SS, FF and TT, `birzai_elm_clean_1`); the tree places the slices by their latest register at SS (216.9 ps) from the derated models, and the flat port budget counts from about the top's own mean, where before it counted 24.7 ps later and func setup missed by 21.8 ps (`birzai_elm_cts_3`, `birzai_elm_route_6`) |
 | Top clock tree | closed: core_clk 525.3 ps and 68.1 ps, ring_clk 537.3 ps and 41.9 ps (targets 600 ps and 100 ps), worst tree pin 50.3 ps at SS (`birzai_elm_clean_1`); a tree buffer that drove twelve stacked split copies 37 um away at up to 63.7 ps (`birzai_elm_route_6`) is now moved to its loads (`birzai_elm_route_7`) |
 | ECO repair | at the top the ECO repairs setup first by flavour swaps, which need no detailed route; the resizer's repair stood at 283 markers after a pin without an access point (`birzai_elm_route_6`), and flavour swaps alone closed `birzai_elm_route_7`; on the slice its repair stops in the resizer (RSZ-0074) and the swapped database stands |
-| Clock layers | open: 74 slice and 48 top clock nets (49 in `birzai_elm_route_7`) above the leaves leave their layer pair, already in the global route's guides; in the slice most stray segments lie in gcell rows that the M6 bands and strap pairs close (`elm_slice_clock_1`, `elm_slice_clock_2`); guides moved onto the pair from Tcl were followed, but a windowed ECO route is too slow for all 74 nets (`elm_slice_clock_2`), and moved before the whole detailed route they left 62 nets and 144.0 um off the pair against 556.2 um, all laid by the detailed router outside the guides, for 4.3 ps of slice setup, so the step is in the flow but not enabled (`elm_slice_clock_3`); the slice's first global route runs before the constraints and finds no clock net, and with them read first the trunk guides leave M4 except at the pins, but the detailed router still laid 718.9 um of M4 on 76 nets, two thirds of it under the M6 bands, so the flow is unchanged; that trial routed at +15.6 ps setup against -3.1 ps, but its sign-off failed on three register clock pins of one leaf net at up to 103 ps, which its ECO could not repair (`elm_slice_clock_4`), and keeping the tree's cells out of the band rows together with it is the next step, which needs a new build of both levels |
+| Clock layers | open: 74 slice and 48 top clock nets (49 in `birzai_elm_route_7`) above the leaves leave their layer pair, already in the global route's guides; in the slice most stray segments lie in gcell rows that the M6 bands and strap pairs close (`elm_slice_clock_1`, `elm_slice_clock_2`); guides moved onto the pair from Tcl were followed, but a windowed ECO route is too slow for all 74 nets (`elm_slice_clock_2`), and moved before the whole detailed route they left 62 nets and 144.0 um off the pair against 556.2 um, all laid by the detailed router outside the guides, for 4.3 ps of slice setup, so the step is in the flow but not enabled (`elm_slice_clock_3`); the slice's first global route runs before the constraints and finds no clock net, and with them read first the trunk guides leave M4 except at the pins, but the detailed router still laid 718.9 um of M4 on 76 nets, two thirds of it under the M6 bands, so the flow is unchanged; that trial routed at +15.6 ps setup against -3.1 ps, but its sign-off failed on three register clock pins of one leaf net at up to 103 ps, which its ECO could not repair (`elm_slice_clock_4`), and keeping the tree's cells out of the band rows together with it is the next step, which needs a new build of both levels; with both changes now in the flow, a routed slice trial lays 247.4 um off the pair on 70 nets, 10.4 um of it under the bands, and gives SIGNOFF PASS at +15.1 ps setup, but its own clock slew check fails at SS on one register leaf at 66.8 ps, and the top was not rebuilt (`elm_slice_clock_5`) |
 | Timing views | closed on the release build: both levels' models within 1.0 ps of their own timing at SS, TT and FF, the top's models with the slices' own insertion in their clock figures, slice model arcs derated once at the top, and self-contained SDCs per level, mode and corner and a flat-run SDC read back outside the checkout (`views_3`); the top's layout of 1.0 was built while its flow derated the slice arcs twice |
 | Integration notes | the clock arrival table was measured on sign-off's files of the release build `birzai_elm_clean_1` by `scripts/clock_arrivals.tcl` |
 | Top's own cells | 19,774 at synthesis with the retimed drain read, against the plan's 16,000 (locked limit 32,000); the drain unit's counter file is most of it |
