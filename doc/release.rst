@@ -22,9 +22,11 @@ run, and the release carries the clock layer miss open.
 
 The following table gives what the release holds. Every built file comes
 from ``make`` on the committed files of the release commit. The commits
-after 7c054f6 add these notes, the run records and the equivalence proofs
-of surviving mutants (``make prove-mutants``), and change no RTL,
-constraint or flow file.
+after 7c054f6 up to 861bca1 add these notes, the run records and the
+equivalence proofs of surviving mutants (``make prove-mutants``), and
+change no RTL, constraint or flow file. The commits after 861bca1 change
+the flow, the grade set-up, the views and the testbench towards release
+1.1 (README), so release 1.0 is rebuilt from its own commit.
 
 =====================  ====================================================
 Item                   Content

@@ -50,17 +50,34 @@ own checks of `make signoff` had reached flat timing when the session
 ended, so `make own-checks` was run again in full on the same build. All
 of them pass except clock layers.
 
-The flow's final reading of the release slice was 3.6 ps below
-sign-off's (setup -3.1 ps against +0.5 ps at SS), because a session that
-loads both corners takes another register as the port budgets' reference,
-and the same sessions timed FF with the SS grade derates. The flow now
-reads its final timing one corner a session, which gives sign-off's
-figures, and repairs hold with the FF derates (record
-`elm_slice_timing_1`). The tree stage's cell mirroring did not repeat at
-4 threads and now runs in a session of its own, and detailed routing
-takes a fixed 14 threads (record `repeat_1`). Neither level has been
-rebuilt with these changes, so the figures below are those of the
-release build.
+Release 1.1 is under way. The flow, constraints, views and testbench
+changed after release 1.0 as listed below, each change judged on a trial
+from the release build's saved databases. Neither level has yet been
+built by `make` from a clean checkout with all of them together, so the
+figures in the table below are those of the release build unless a row
+names another run.
+
+* The top's lane and completion pins lie half on M4 and half on M6 in
+  lane order over the spine, and `core_clk` at the middle of the south
+  edge (`birzai_elm_pins_1`).
+* The top's M8 and M9 straps are 2.0 um wide and denser, so that a
+  flip-chip bump map with each rail's bumps 50 um apart feeds the block
+  within its 1.5% share of IR drop (`birzai_elm_ir_2`).
+* The top's tree keeps its trunk cells out of gcells that the M6 and M7
+  straps leave short of tracks (`birzai_elm_clock_1`), and the slice's tree
+  keeps its buffers and clock gates out of the M6 band rows and its leaves
+  within 40 um (`elm_slice_clock_5`). Both levels read the constraints
+  before the first global route, and again on its wires.
+* The flow reads its final timing one corner a session, as sign-off does,
+  and repairs hold with the FF derates (`elm_slice_timing_1`). The tree
+  stage's mirroring runs in a session of its own, so the stage repeats, and
+  detailed routing takes a fixed 14 threads (`repeat_1`).
+* The top's timing models carry the slices' own insertion, the slice
+  models' arcs are derated once at the top, and the hand-off SDCs are
+  self-contained (`views_3`).
+* `make bench` had run no test since the proof fragment was added to the
+  Makefile, and is mended. A new bench check holds each update's slice
+  closure to the closed time that the interface specification states.
 
 The figures below come from the clean build of 7c054f6 (`elm_slice_clean_2`,
 `birzai_elm_clean_1`) unless a row names another run. The bench, coverage
@@ -117,16 +134,20 @@ are in `signoff/pending`.
 | Port register skew | closed since `birzai_elm_route_5`, where the response clock gate became an ICGx5 |
 | Flat timing across both levels | closed: flat timing passes in both modes at every corner (func setup +1.2 ps at SS, hold +6.2 ps at FF, shift hold +23.8, +6.2 and +15.7 ps at SS, FF and TT, `birzai_elm_clean_1`); the tree places the slices by their latest register at SS (216.9 ps) from the derated models, and the flat port budget counts from about the top's own mean, where before it counted 24.7 ps later and func setup missed by 21.8 ps (`birzai_elm_cts_3`, `birzai_elm_route_6`) |
 | Top clock tree | closed: core_clk 525.3 ps and 68.1 ps, ring_clk 537.3 ps and 41.9 ps (targets 600 ps and 100 ps), worst tree pin 50.3 ps at SS (`birzai_elm_clean_1`); a tree buffer that drove twelve stacked split copies 37 um away at up to 63.7 ps (`birzai_elm_route_6`) is now moved to its loads (`birzai_elm_route_7`) |
-| ECO repair | at the top the ECO repairs setup first by flavour swaps, which need no detailed route; the resizer's repair stood at 283 markers after a pin without an access point (`birzai_elm_route_6`), and flavour swaps alone closed `birzai_elm_route_7`; on the slice its repair stops in the resizer (RSZ-0074) and the swapped database stands |
-| Clock layers | open: 74 slice and 48 top clock nets (49 in `birzai_elm_route_7`) above the leaves leave their layer pair, already in the global route's guides; in the slice most stray segments lie in gcell rows that the M6 bands and strap pairs close (`elm_slice_clock_1`, `elm_slice_clock_2`); guides moved onto the pair from Tcl were followed, but a windowed ECO route is too slow for all 74 nets (`elm_slice_clock_2`), and moved before the whole detailed route they left 62 nets and 144.0 um off the pair against 556.2 um, all laid by the detailed router outside the guides, for 4.3 ps of slice setup, so the step is in the flow but not enabled (`elm_slice_clock_3`); the slice's first global route runs before the constraints and finds no clock net, and with them read first the trunk guides leave M4 except at the pins, but the detailed router still laid 718.9 um of M4 on 76 nets, two thirds of it under the M6 bands, so the flow is unchanged; that trial routed at +15.6 ps setup against -3.1 ps, but its sign-off failed on three register clock pins of one leaf net at up to 103 ps, which its ECO could not repair (`elm_slice_clock_4`), and keeping the tree's cells out of the band rows together with it is the next step, which needs a new build of both levels; with both changes now in the flow, a routed slice trial lays 247.4 um off the pair on 70 nets, 10.4 um of it under the bands, and gives SIGNOFF PASS at +15.1 ps setup, but its own clock slew check fails at SS on one register leaf at 66.8 ps, and the top was not rebuilt (`elm_slice_clock_5`) |
+| ECO repair | at the top the ECO repairs setup first by flavour swaps, which need no detailed route; the resizer's repair stood at 283 markers after a pin without an access point (`birzai_elm_route_6`), and flavour swaps alone closed `birzai_elm_route_7`; on the release slice its repair stopped in the resizer (RSZ-0074), because the two-corner session read a false -3.1 ps; the ECO now splits a leaf whose clock pins are over their slew limit and retries a route stopped by DRT-1231 with the named nets' wires destroyed, which passed the first DRT-1231 on a copy of `elm_slice_clock_4` but was stopped before its route ended (`elm_slice_clock_5`) |
+| Clock layers | open: 74 slice and 48 top clock nets above the leaves leave their layer pair on the release build; four earlier attempts are recorded (`elm_slice_clock_1` to `elm_slice_clock_4`); with the constraints read before the first global route and the slice's tree cells kept out of the M6 band rows, a routed slice trial leaves 70 nets and 247.4 um off M5-M6 (556.2 um before), 49 of them by under 2 um, and signs off at +15.1 ps, but its own clock slew check fails at SS on one leaf at 66.8 ps (`elm_slice_clock_5`); with the top's trunk cells moved clear of the straps, a routed top trial leaves 64 nets and 142.4 um off M6-M7 (598.4 um before), 35 of them short delay-chain nets on M3 (`birzai_elm_clock_1`); both changes are in the flow and need the 1.1 build |
 | Timing views | closed on the release build: both levels' models within 1.0 ps of their own timing at SS, TT and FF, the top's models with the slices' own insertion in their clock figures, slice model arcs derated once at the top, and self-contained SDCs per level, mode and corner and a flat-run SDC read back outside the checkout (`views_3`); the top's layout of 1.0 was built while its flow derated the slice arcs twice |
-| Integration notes | the clock arrival table was measured on sign-off's files of the release build `birzai_elm_clean_1` by `scripts/clock_arrivals.tcl` |
+| Integration notes | the clock arrival table was measured on sign-off's files of the release build `birzai_elm_clean_1` by `scripts/clock_arrivals.tcl`; the pin tables, bump map and views sections describe the flow after 1.0, whose abstract and views are not yet built |
 | Top's own cells | 19,774 at synthesis with the retimed drain read, against the plan's 16,000 (locked limit 32,000); the drain unit's counter file is most of it |
 | Mutant survivors | slice 2, 6, 97, 101, 104 and top 7, 92, 96 survive, and no test within the interface shows any of them at the ports; `make prove-mutants` proves seven of them equivalent at the scope of their argument (slice 2, 6, 97, 101, 104, top 7, 96), the three of the ring access crossing for a `core_clk` of the interface's 943 ps and up to 1.33 ns, and top 92 (an argument over the whole tree) is not proved; top 25, which keeps a slice closed 180 cycles longer, is caught by the bench's closure check, alone and in the whole mutation check of the CI run on commit d4079bc (top 29 of 30), where the check also proved control mutant 109 equivalent (notes on surviving mutants) |
 | `make signoff` from a clean checkout | run on 7c054f6 with `ROUTE_THREADS=14` (`signoff_4`): the slice in 2 h 4 min with the same DEF, SPEF and views as `elm_slice_clean_1`, the top in 3 h 44 min, SIGNOFF PASS at both levels with and without `--release`; the own checks, run again in full on that build after the session that ran `make signoff` ended, all pass except clock layers, so the run as a whole fails |
 | Release 1.0 | commit 7c054f6, not signed off: SIGNOFF PASS at both levels on its clean build, and the own clock layer check fails at both (`doc/release.rst`) |
+| Top pins | closed at global route: 300 lane pins a layer on M4 and M6 over 85.06 um, completions likewise, lanes in order, `core_clk` at 251.868 um, and the floorplan check holds layer, spread and order; global route +7.0 ps setup and +7.0 ps hold without overflow (`birzai_elm_pins_1`); not yet routed |
+| Power feed | a bump map of 54 VDD and 50 VSS bumps, each rail on a 50 um lattice with 16 um pads, is the feed; on the release layout with the new M8/M9 grid, sign-off's IR check reads 1.260% VDD and 1.337% VSS against the top's 1.5% (5.93% and 4.17% on the old grid) (`birzai_elm_ir_2`); the top has not been routed on the new grid |
+| Flow and sign-off agreement | closed on the release build: the final reading one corner a session equals sign-off's at both levels (slice +0.5 ps setup, top +3.6 ps) (`elm_slice_timing_1`); the repair stages still load both corners, so their port budgets count from a different reference register |
+| Repeatable builds | the tree stage repeats byte for byte with its mirroring in a session of its own, and global route and placement repeat (`repeat_1`); the shift, func, detailed route and ECO stages of the top were not repeated, and two builds of one commit have not been compared to the final DEF |
 | Message model run time | 243 s to 256 s against the 300 s bound, on 4 threads |
-| CI time | about 20 minutes on a fresh clone of 5db974a (passed, 6 of 6); the later commit changes a record and this README |
+| CI time | about 20 minutes on a fresh clone of d4079bc (passed, 6 of 6) |
 | Repeats | the eight slice instances of the top RTL are written out by hand, the reset guard of the assertions is repeated in each of six modules, the shift-mode hold step and the func repair rounds repeat the global route stage's session set-up, the shift stage's walk from a clock pin to its port repeats the scan step's (whose depth is bounded for the placed design), the clock arrival script opens its session and fails as the checks do, and each proof miter of `tests/formal` instantiates its units twice, with the record path wrapper wiring them as the slice does, so `duplicates` lists them |
 
 The project's own checks (`make own-checks`, each seen to fail on a bad
@@ -155,7 +176,7 @@ flow through global placement with its constraint checks, `signoff run
 | `make place` | both levels through detailed placement |
 | `make gds` | both levels to GDS, the slice's views between them |
 | `make views` | hand-off views of both levels from their final databases |
-| `make check-views` | views read back, and the slice's timing model against its own timing |
+| `make check-views` | views read back outside the checkout, and both levels' timing models against their own timing |
 | `make own-checks` | the project's own sign-off scripts, after both sign-off runs |
 | `make signoff` | both levels to GDS, `signoff run` on each (the slice's beside the top's build), and the own checks; `SIGNOFF_FLAGS=--release` applies the release bars. Detailed routing takes 14 threads, fixed so that two builds of one commit give the same DEF (record `repeat_1`) |
 
