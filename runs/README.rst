@@ -57,6 +57,9 @@ repeat_1            tree trial    -26.9    -245.0   +6.2     not run   not run  
 birzai_elm_ir_2     global route  -4.1     -4.1     +7.2     0         not run  92,933 um2  3871875 +
 birzai_elm_clock_1  GDS           +4.7     0.0      +4.6     0         0        93,286 um2  3871875 +
 elm_slice_clock_5   GDS trial     +15.1    0.0      +8.0     0         0        6,699 um2   3871875 +
+elm_slice_merge_1   GDS trial     +4.6     0.0      +8.1     0         0        not kept    ee2db35 +
+birzai_elm_merge_1  func repair   +9.3     0.0      +11.9    0         not run  not kept    186b537
+elm_slice_merge_2   route trial   +25.0    0.0      +12.0    0         not run  not kept    f7499bb
 ==================  ============  =======  =======  =======  ========  =======  ==========  =========
 
 WNS is the worst setup slack in ps, positive where the period is met, and
@@ -122,7 +125,13 @@ database. ``elm_slice_clock_5`` routes the slice again
 from the tree stage of ``elm_slice_clean_2``, with the tree cells kept
 out of the band rows and the constraints read before and after the first
 global route. Its ECO, final and GDS stages were run by hand, and its
-figures are those of its final database.
+figures are those of its final database. ``elm_slice_merge_1``,
+``birzai_elm_merge_1`` and ``elm_slice_merge_2`` build the changes after
+release 1.0 together by ``make`` from the release build's databases
+(record ``merge_1``). The first gives the one-corner timing of its final
+database, the second the func repair's figures on the final global
+routes, and the third the same figures, since its detailed route had not
+ended.
 
 2 Records
 =========
@@ -231,6 +240,10 @@ Record                      Decision
                             and 247.4 um still off the pair, SIGNOFF PASS
                             at +15.1 ps, own clock slew miss at SS, leaf
                             split and ECO clock pin repair in the flow
+``merge_1.rst``             the changes after 1.0 built together: the leaf
+                            split is needed with the constraints first,
+                            and the slice's route with the band rule is
+                            slow
 ``birzai_elm_pins_1.rst``   lane and completion pins on M4 and M6 in lane
                             order over the spine, clock pin at the middle
                             of the south edge, floorplan check on layers,

@@ -79,6 +79,13 @@ names another run.
   Makefile, and is mended. A new bench check holds each update's slice
   closure to the closed time that the interface specification states.
 
+Built together in scratch checkouts (record `merge_1`), the top reaches
++9.3 ps setup and +11.9 ps hold on its final global routes, and the slice
++25.0 ps and +12.0 ps, against +14.0 / +11.9 ps and -13.4 / +12.0 ps in
+the release build. The slice's detailed route with the band rule had not
+ended after 70 minutes, and a slice built without the band rule and the
+leaf split reads up to 185.6 ps at register clock pins.
+
 The figures below come from the clean build of 7c054f6 (`elm_slice_clean_2`,
 `birzai_elm_clean_1`) unless a row names another run. The bench, coverage
 and mutation rows come from `elm_slice_clean_1` and `birzai_elm_route_7`
