@@ -1351,58 +1351,167 @@ if {[info exists clock_strap_tracks]} {
     }
     set offsets [lrange [lsort -integer -index 0 $offsets] 1 end]
 
-    set short    0
-    set moved    0
-    set distance 0
-    dict for {name iterms} $trunk_cells {
-        if {![short_of_tracks $iterms]} continue
-        incr short
-        set inst   [$block findInst $name]
-        set width  [[$inst getMaster] getWidth]
-        set orient [$inst getOrient]
-        lassign [$inst getLocation] x y
-        set placed 0
-        foreach offset $offsets {
-            lassign $offset length dx dy
-            set new_x [expr {$x + $dx}]
-            set new_y [expr {$y + $dy}]
-            if {![dict exists $rows $new_y]} continue
-            set row_orient ""
-            foreach segment [dict get $rows $new_y] {
-                lassign $segment row_low row_high segment_orient
-                if {$new_x >= $row_low && $new_x + $width <= $row_high} {
-                    set row_orient $segment_orient
-                    break
-                }
-            }
-            if {$row_orient eq ""} continue
-            set clear 1
-            if {[dict exists $fixed $new_y]} {
-                foreach item [dict get $fixed $new_y] {
-                    lassign $item low high other
-                    if {$other ne $name && $low < $new_x + $width && $high > $new_x} {
-                        set clear 0
+    # A delay chain stands in one row or one column with its buffers
+    # abutted in chain order, so that the short nets between them stay
+    # within their pins' reach: a chain whose buffers moved one by one
+    # stood on both sides of a strap, and the router joined it on M3
+    # (records birzai_elm_clock_1 and birzai_elm_chain_1). Those nets need
+    # no clock layer, so only the pins of a chain's nets to other cells
+    # must be clear of the straps. Each chain takes the nearest such span
+    # to its first buffer. Every other trunk cell moves alone, and only
+    # when it is short of tracks.
+    set units {}
+    foreach name [dict keys $trunk_cells] {
+        if {[regexp {^clkbuf_even_(.+)_\d+$} $name -> tag]} {
+            dict lappend units chain_$tag $name
+        } else {
+            dict lappend units $name $name
+        }
+    }
+    set checked_pins {}
+    dict for {unit names} $units {
+        foreach name $names {
+            set pins {}
+            foreach iterm [dict get $trunk_cells $name] {
+                foreach other [[$iterm getNet] getITerms] {
+                    if {[[$other getInst] getName] ni $names} {
+                        lappend pins $iterm
                         break
                     }
                 }
             }
-            if {!$clear} continue
-            $inst setOrient $row_orient
-            $inst setLocation $new_x $new_y
-            if {![short_of_tracks $iterms]} {
-                set placed 1
+            dict set checked_pins $name $pins
+        }
+    }
+
+    set short    0
+    set chains   0
+    set moved    0
+    set distance 0
+    dict for {unit names} $units {
+        set chain [string match chain_* $unit]
+        if {$chain} {
+            set names [lsort -command {apply {{a b} {
+                regexp {_(\d+)$} $a -> i
+                regexp {_(\d+)$} $b -> j
+                expr {$i - $j}
+            }}} $names]
+        }
+        set is_short 0
+        foreach name $names {
+            if {[short_of_tracks [dict get $checked_pins $name]]} {
+                set is_short 1
                 break
             }
         }
+        if {!$is_short && !$chain} continue
+        incr short [expr {$is_short * [llength $names]}]
+        incr chains $chain
+        set cells {}
+        # A chain is laid out in one row, left to right, or in one column,
+        # bottom to top, from its first buffer
+        set along 0
+        set index 0
+        foreach name $names {
+            set inst [$block findInst $name]
+            lassign [$inst getLocation] x y
+            if {$index == 0} {
+                lassign [list $x $y] chain_x chain_y
+            }
+            set width [[$inst getMaster] getWidth]
+            lappend cells [list $name $inst $width [$inst getOrient] \
+                [list row    [list [expr {$chain_x + $along}] $chain_y] \
+                      column [list $chain_x [expr {$chain_y + $index * $row_height}]] \
+                      placed [list $x $y]]]
+            incr along $width
+            incr index
+        }
+        # A chain tries its row and its column where it stands and then
+        # nearby, the nearest first. A chain that neither keeps clear moves
+        # as placed, by one offset for all its buffers.
+        set tries {}
+        if {$chain} {
+            foreach offset [concat {{0 0 0}} $offsets] {
+                lappend tries [list row {*}$offset] [list column {*}$offset]
+            }
+        }
+        foreach offset $offsets {
+            lappend tries [list placed {*}$offset]
+        }
+        set placed 0
+        foreach try $tries {
+            lassign $try base length dx dy
+            set fits 1
+            set targets {}
+            foreach cell $cells {
+                lassign $cell name inst width orient layouts
+                lassign [dict get $layouts $base] x y
+                set new_x [expr {$x + $dx}]
+                set new_y [expr {$y + $dy}]
+                set row_orient ""
+                if {[dict exists $rows $new_y]} {
+                    foreach segment [dict get $rows $new_y] {
+                        lassign $segment row_low row_high segment_orient
+                        if {$new_x >= $row_low && $new_x + $width <= $row_high} {
+                            set row_orient $segment_orient
+                            break
+                        }
+                    }
+                }
+                if {$row_orient eq ""} {
+                    set fits 0
+                    break
+                }
+                if {[dict exists $fixed $new_y]} {
+                    foreach item [dict get $fixed $new_y] {
+                        lassign $item low high other
+                        if {$other ni $names && $low < $new_x + $width && $high > $new_x} {
+                            set fits 0
+                            break
+                        }
+                    }
+                }
+                if {!$fits} break
+                lappend targets [list $inst $row_orient $new_x $new_y]
+            }
+            if {!$fits} continue
+            foreach target $targets {
+                lassign $target inst row_orient new_x new_y
+                $inst setOrient $row_orient
+                $inst setLocation $new_x $new_y
+            }
+            set placed 1
+            foreach name $names {
+                if {[short_of_tracks [dict get $checked_pins $name]]} {
+                    set placed 0
+                    break
+                }
+            }
+            if {$placed} break
+        }
         if {!$placed} {
-            $inst setOrient $orient
-            $inst setLocation $x $y
+            foreach cell $cells {
+                lassign $cell name inst width orient layouts
+                $inst setOrient $orient
+                $inst setLocation {*}[dict get $layouts placed]
+            }
             continue
         }
-        dict set fixed $y [lsearch -all -inline -not -index 2 [dict get $fixed $y] $name]
-        dict lappend fixed $new_y [list $new_x [expr {$new_x + $width}] $name]
-        incr moved
-        incr distance $length
+        foreach cell $cells {
+            lassign $cell name inst width orient layouts
+            lassign [dict get $layouts placed] old_x old_y
+            dict set fixed $old_y [lsearch -all -inline -not -index 2 [dict get $fixed $old_y] $name]
+        }
+        foreach cell $cells {
+            lassign $cell name inst width orient layouts
+            lassign [dict get $layouts placed] old_x old_y
+            lassign [$inst getLocation] new_x new_y
+            dict lappend fixed $new_y [list $new_x [expr {$new_x + $width}] $name]
+            if {$new_x != $old_x || $new_y != $old_y} {
+                incr moved
+                incr distance [expr {abs($new_x - $old_x) + abs($new_y - $old_y)}]
+            }
+        }
     }
     foreach name [dict keys $trunk_cells] {
         [$block findInst $name] setPlacementStatus FIRM
@@ -1410,11 +1519,11 @@ if {[info exists clock_strap_tracks]} {
     detailed_placement
 
     set left 0
-    dict for {name iterms} $trunk_cells {
+    dict for {name iterms} $checked_pins {
         incr left [short_of_tracks $iterms]
     }
-    puts [format "clock tree: %d of %d trunk cells short of %d tracks on %s, %d moved by %.2f um on average, %d left" \
-        $short [dict size $trunk_cells] $clock_strap_tracks [join $clock_layers " or "] $moved \
+    puts [format "clock tree: %d of %d trunk cells short of %d tracks on %s, %d delay chains abutted, %d cells moved by %.2f um on average, %d left" \
+        $short [dict size $trunk_cells] $clock_strap_tracks [join $clock_layers " or "] $chains $moved \
         [expr {$moved ? $distance / double($moved) / $dbu : 0.0}] $left]
 }
 
@@ -1442,7 +1551,7 @@ legalize_tree $block
 check_placement -verbose
 if {[info exists clock_strap_tracks]} {
     set left 0
-    dict for {name iterms} $trunk_cells {
+    dict for {name iterms} $checked_pins {
         incr left [short_of_tracks $iterms]
     }
     puts "clock tree: $left trunk cells short of $clock_strap_tracks tracks after repair"

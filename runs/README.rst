@@ -60,6 +60,7 @@ elm_slice_clock_5   GDS trial     +15.1    0.0      +8.0     0         0        
 elm_slice_merge_1   GDS trial     +4.6     0.0      +8.1     0         0        not kept    ee2db35 +
 birzai_elm_merge_1  func repair   +9.3     0.0      +11.9    0         not run  not kept    186b537
 elm_slice_merge_2   route trial   +25.0    0.0      +12.0    0         not run  not kept    f7499bb
+birzai_elm_chain_1  ECO trial     +18.3    0.0      -5.4     0         0        not kept    bab7636 +
 ==================  ============  =======  =======  =======  ========  =======  ==========  =========
 
 WNS is the worst setup slack in ps, positive where the period is met, and
@@ -131,7 +132,9 @@ release 1.0 together by ``make`` from the release build's databases
 (record ``merge_1``). The first gives the one-corner timing of its final
 database, the second the func repair's figures on the final global
 routes, and the third the same figures, since its detailed route had not
-ended.
+ended. ``birzai_elm_chain_1`` builds the merged top of ``birzai_elm_merge_1``
+from its placed database by ``make`` with each delay chain kept whole,
+through the ECO, and its figures are those of the ECO's kept database.
 
 2 Records
 =========
@@ -244,6 +247,10 @@ Record                      Decision
                             split is needed with the constraints first,
                             and the slice's route with the band rule is
                             slow
+``birzai_elm_chain_1.rst``  delay chains kept whole by the strap step, 28
+                            top nets and 144.4 um off M6-M7, three centre
+                            channel trunks on M5; tap lanes tried and not
+                            taken; ECO hold repair route abandoned
 ``birzai_elm_pins_1.rst``   lane and completion pins on M4 and M6 in lane
                             order over the spine, clock pin at the middle
                             of the south edge, floorplan check on layers,

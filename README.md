@@ -68,6 +68,10 @@ names another run.
   keeps its buffers and clock gates out of the M6 band rows and its leaves
   within 40 um (`elm_slice_clock_5`). Both levels read the constraints
   before the first global route, and again on its wires.
+* The top's tree lays out each delay chain whole, in one row or one
+  column, so its short nets stay within their pins' reach
+  (`birzai_elm_chain_1`). This change came after the commit of the 1.1
+  build below.
 * The flow reads its final timing one corner a session, as sign-off does,
   and repairs hold with the FF derates (`elm_slice_timing_1`). The tree
   stage's mirroring runs in a session of its own, so the stage repeats, and
@@ -141,8 +145,8 @@ are in `signoff/pending`.
 | Port register skew | closed since `birzai_elm_route_5`, where the response clock gate became an ICGx5 |
 | Flat timing across both levels | closed: flat timing passes in both modes at every corner (func setup +1.2 ps at SS, hold +6.2 ps at FF, shift hold +23.8, +6.2 and +15.7 ps at SS, FF and TT, `birzai_elm_clean_1`); the tree places the slices by their latest register at SS (216.9 ps) from the derated models, and the flat port budget counts from about the top's own mean, where before it counted 24.7 ps later and func setup missed by 21.8 ps (`birzai_elm_cts_3`, `birzai_elm_route_6`) |
 | Top clock tree | closed: core_clk 525.3 ps and 68.1 ps, ring_clk 537.3 ps and 41.9 ps (targets 600 ps and 100 ps), worst tree pin 50.3 ps at SS (`birzai_elm_clean_1`); a tree buffer that drove twelve stacked split copies 37 um away at up to 63.7 ps (`birzai_elm_route_6`) is now moved to its loads (`birzai_elm_route_7`) |
-| ECO repair | at the top the ECO repairs setup first by flavour swaps, which need no detailed route; the resizer's repair stood at 283 markers after a pin without an access point (`birzai_elm_route_6`), and flavour swaps alone closed `birzai_elm_route_7`; on the release slice its repair stopped in the resizer (RSZ-0074), because the two-corner session read a false -3.1 ps; the ECO now splits a leaf whose clock pins are over their slew limit and retries a route stopped by DRT-1231 with the named nets' wires destroyed, which passed the first DRT-1231 on a copy of `elm_slice_clock_4` but was stopped before its route ended (`elm_slice_clock_5`) |
-| Clock layers | open: 74 slice and 48 top clock nets above the leaves leave their layer pair on the release build; four earlier attempts are recorded (`elm_slice_clock_1` to `elm_slice_clock_4`); with the constraints read before the first global route and the slice's tree cells kept out of the M6 band rows, a routed slice trial leaves 70 nets and 247.4 um off M5-M6 (556.2 um before), 49 of them by under 2 um, and signs off at +15.1 ps, but its own clock slew check fails at SS on one leaf at 66.8 ps (`elm_slice_clock_5`); with the top's trunk cells moved clear of the straps, a routed top trial leaves 64 nets and 142.4 um off M6-M7 (598.4 um before), 35 of them short delay-chain nets on M3 (`birzai_elm_clock_1`); both changes are in the flow and need the 1.1 build |
+| ECO repair | at the top the ECO repairs setup first by flavour swaps, which need no detailed route; the resizer's repair stood at 283 markers after a pin without an access point (`birzai_elm_route_6`), and flavour swaps alone closed `birzai_elm_route_7`; on the release slice its repair stopped in the resizer (RSZ-0074), because the two-corner session read a false -3.1 ps; the ECO now splits a leaf whose clock pins are over their slew limit and retries a route stopped by DRT-1231 with the named nets' wires destroyed, which passed the first DRT-1231 on a copy of `elm_slice_clock_4` but was stopped before its route ended (`elm_slice_clock_5`); on the merged top with the delay chains kept whole, the ECO's hold repair (24 nets) stopped on DRT-1231, its retry ended with 259 markers, and the stage kept the database before the repair at -5.4 ps hold (`birzai_elm_chain_1`) |
+| Clock layers | open: 74 slice and 48 top clock nets above the leaves leave their layer pair on the release build; four earlier attempts are recorded (`elm_slice_clock_1` to `elm_slice_clock_4`); with the constraints read before the first global route and the slice's tree cells kept out of the M6 band rows, a routed slice trial leaves 70 nets and 247.4 um off M5-M6 (556.2 um before), 49 of them by under 2 um, and signs off at +15.1 ps, but its own clock slew check fails at SS on one leaf at 66.8 ps (`elm_slice_clock_5`); with the top's trunk cells moved clear of the straps, a routed top trial leaves 64 nets and 142.4 um off M6-M7 (598.4 um before), 35 of them short delay-chain nets on M3 (`birzai_elm_clock_1`); with each delay chain also kept whole, a routed trial of the merged top leaves 28 nets and 144.4 um, 97.0 um of it on M5 in three trunks up the centre channel, where four double-spaced clock nets share one M7 gcell column (`birzai_elm_chain_1`); tap lanes were tried there and not taken |
 | Timing views | closed on the release build: both levels' models within 1.0 ps of their own timing at SS, TT and FF, the top's models with the slices' own insertion in their clock figures, slice model arcs derated once at the top, and self-contained SDCs per level, mode and corner and a flat-run SDC read back outside the checkout (`views_3`); the top's layout of 1.0 was built while its flow derated the slice arcs twice |
 | Integration notes | the clock arrival table was measured on sign-off's files of the release build `birzai_elm_clean_1` by `scripts/clock_arrivals.tcl`; the pin tables, bump map and views sections describe the flow after 1.0, whose abstract and views are not yet built |
 | Top's own cells | 19,774 at synthesis with the retimed drain read, against the plan's 16,000 (locked limit 32,000); the drain unit's counter file is most of it |
