@@ -61,6 +61,7 @@ elm_slice_merge_1   GDS trial     +4.6     0.0      +8.1     0         0        
 birzai_elm_merge_1  func repair   +9.3     0.0      +11.9    0         not run  not kept    186b537
 elm_slice_merge_2   route trial   +25.0    0.0      +12.0    0         not run  not kept    f7499bb
 birzai_elm_chain_1  ECO trial     +18.3    0.0      -5.4     0         0        not kept    bab7636 +
+elm_slice_clean_3   GDS           +15.0    0.0      +8.2     0         0        6,690 um2   bab7636
 ==================  ============  =======  =======  =======  ========  =======  ==========  =========
 
 WNS is the worst setup slack in ps, positive where the period is met, and
@@ -134,7 +135,9 @@ database, the second the func repair's figures on the final global
 routes, and the third the same figures, since its detailed route had not
 ended. ``birzai_elm_chain_1`` builds the merged top of ``birzai_elm_merge_1``
 from its placed database by ``make`` with each delay chain kept whole,
-through the ECO, and its figures are those of the ECO's kept database.
+through the ECO, and its figures are those of the ECO's kept database. ``elm_slice_clean_3`` is the slice of ``make signoff`` from a clean
+checkout of bab7636, the 1.1 flow, whose top was stopped at placement
+(record ``signoff_5``), and its figures are those of its final database.
 
 2 Records
 =========
@@ -247,6 +250,10 @@ Record                      Decision
                             split is needed with the constraints first,
                             and the slice's route with the band rule is
                             slow
+``signoff_5.rst``           make signoff from a clean checkout of the 1.1
+                            flow: slice in 4 h 37 min, two data slew pins
+                            over 90 ps, clock slew met, 61 nets off M5-M6;
+                            top stopped at placement
 ``birzai_elm_chain_1.rst``  delay chains kept whole by the strap step, 28
                             top nets and 144.4 um off M6-M7, three centre
                             channel trunks on M5; tap lanes tried and not

@@ -1,4 +1,9 @@
 name,figure,value
+birzai_elm,bench_closed_add,30
+birzai_elm,bench_closed_add_borrowing,62
+birzai_elm,bench_closed_error,16
+birzai_elm,bench_closed_release,55
+birzai_elm,bench_closed_release_last,0
 birzai_elm,bench_lookup_latency,10
 birzai_elm,bench_lookups_per_cycle,8
 birzai_elm,bench_released_grants,0
@@ -15,6 +20,11 @@ birzai_elm,setup_slack_ns,0.003781
 birzai_elm,synth_cells,19766
 birzai_elm,timed_endpoints,21588
 birzai_elm,wire_length_um,623746
+elm_slice,bench_closed_add,30
+elm_slice,bench_closed_add_borrowing,62
+elm_slice,bench_closed_error,16
+elm_slice,bench_closed_release,55
+elm_slice,bench_closed_release_last,0
 elm_slice,bench_lookup_latency,10
 elm_slice,bench_lookups_per_cycle,8
 elm_slice,bench_released_grants,0

@@ -52,8 +52,17 @@ of them pass except clock layers.
 
 Release 1.1 is under way. The flow, constraints, views and testbench
 changed after release 1.0 as listed below, each change judged on a trial
-from the release build's saved databases. Neither level has yet been
-built by `make` from a clean checkout with all of them together, so the
+from the release build's saved databases. `make signoff
+SIGNOFF_FLAGS=--release` was then run from a clean checkout of bab7636
+(record `signoff_5`), but the run does not fit a working session: the
+slice alone took 4 h 37 min, 2 h 42 min of it in detailed routing and
+1 h 40 min in its ECO's repair route, and the top's build was stopped at
+placement. The 1.1 slice (`elm_slice_clean_3`) does not sign off: two
+data pins read 91.9 and 90.2 ps against the 90 ps slew limit at SS
+(SIGNOFF FAIL, both pins now rows of `signoff/pending`), at setup
++15.0 ps and hold +8.2 ps. Its own checks pass but for clock layers: the
+worst clock pin is 57.4 ps at SS, so the `clock_slew` row is gone, and
+61 clock nets with 263.4 um of wire leave M5-M6 (556.2 um in 1.0). The
 figures in the table below are those of the release build unless a row
 names another run.
 
@@ -70,8 +79,8 @@ names another run.
   before the first global route, and again on its wires.
 * The top's tree lays out each delay chain whole, in one row or one
   column, so its short nets stay within their pins' reach
-  (`birzai_elm_chain_1`). This change came after the commit of the 1.1
-  build below.
+  (`birzai_elm_chain_1`). This change came after bab7636, the commit of
+  the clean build of record `signoff_5`.
 * The flow reads its final timing one corner a session, as sign-off does,
   and repairs hold with the FF derates (`elm_slice_timing_1`). The tree
   stage's mirroring runs in a session of its own, so the stage repeats, and
@@ -86,9 +95,10 @@ names another run.
 Built together in scratch checkouts (record `merge_1`), the top reaches
 +9.3 ps setup and +11.9 ps hold on its final global routes, and the slice
 +25.0 ps and +12.0 ps, against +14.0 / +11.9 ps and -13.4 / +12.0 ps in
-the release build. The slice's detailed route with the band rule had not
-ended after 70 minutes, and a slice built without the band rule and the
-leaf split reads up to 185.6 ps at register clock pins.
+the release build. The slice's detailed route with the band rule took
+2 h 42 min in the clean build of record `signoff_5`, and a slice built
+without the band rule and the leaf split reads up to 185.6 ps at
+register clock pins.
 
 The figures below come from the clean build of 7c054f6 (`elm_slice_clean_2`,
 `birzai_elm_clean_1`) unless a row names another run. The bench, coverage
@@ -120,12 +130,13 @@ The following table gives the targets against the measured results.
 | Top's own cells, synthesis | about 16,000 (locked 32,000) | 19,774 | top `birzai_elm_route_7` |
 | Cells as placed, eight slices and the top | about 184,000 | 208,719 (231,323 with tap and tie cells and RAMs) | `elm_slice_clean_2`, `birzai_elm_clean_1` |
 | Slice closed time per update | interface section 3.5, at most 2,048 | largest add 34, borrowing add 1,231, release 1,222, last release 19, error 16 cycles; each of 4,462 judged updates exactly at its bound | bench check `update_closed_time`, the eleven runs of the bench list |
-| Slice setup / hold, every mode and corner | 0 | +0.5 ps / +8.4 ps | slice `elm_slice_clean_2` (commit 7c054f6) and `elm_slice_clean_1` (commit 5d29ba4) |
+| Slice setup / hold, every mode and corner | 0 | +0.5 ps / +8.4 ps; 1.1 flow +15.0 ps / +8.2 ps | slice `elm_slice_clean_2` (commit 7c054f6) and `elm_slice_clean_1` (commit 5d29ba4); `elm_slice_clean_3` (commit bab7636) |
 | Top setup / hold, every mode and corner | 0 | +3.6 ps / +6.2 ps (+3.8 ps / +7.3 ps) | top `birzai_elm_clean_1` (commit 7c054f6; `birzai_elm_route_7`, commit 8b1f971) |
-| Slice insertion, skew at SS | 350 ps, 80 ps | 246.6 ps, 27.3 ps (core_clk) | own checks on `elm_slice_clean_2` |
+| Slice insertion, skew at SS | 350 ps, 80 ps | 246.6 ps, 27.3 ps (core_clk); 1.1 flow 247.9 ps, 31.9 ps | own checks on `elm_slice_clean_2`; `elm_slice_clean_3` |
 | Top insertion, skew from the top root | 600 ps, 100 ps | 525.3 ps, 68.1 ps (core_clk), 537.3 ps, 41.9 ps (ring_clk) | own checks on `birzai_elm_clean_1` |
-| Clock slew at every tree pin | 60 ps | slice 52.2 ps, top 50.3 ps (at SS) | own checks on `elm_slice_clean_2`, `birzai_elm_clean_1` |
-| SLVT share | at most 35% | 2.0% slice, 2.4% top | own checks on `elm_slice_clean_2`, `birzai_elm_clean_1` |
+| Clock slew at every tree pin | 60 ps | slice 52.2 ps, top 50.3 ps (at SS); 1.1 slice 57.4 ps | own checks on `elm_slice_clean_2`, `birzai_elm_clean_1`; `elm_slice_clean_3` |
+| Data slew at every pin | 90 ps | met at both levels; 1.1 slice 91.9 ps and 90.2 ps at two pins (missed) | sign-off of `elm_slice_clean_2`, `birzai_elm_clean_1`; `elm_slice_clean_3` |
+| SLVT share | at most 35% | 2.0% slice, 2.4% top; 1.1 slice 1.9% | own checks on `elm_slice_clean_2`, `birzai_elm_clean_1`; `elm_slice_clean_3` |
 | Static IR drop | 0.5% slice, 1.5% top | 0.392% slice, 1.204% top at the release's feed points 21.6 um apart; 1.337% top under a 50 um bump map on the widened M8/M9 mesh, on the release layout with only its grid rebuilt | `elm_slice_clean_2`, `birzai_elm_clean_1`; `birzai_elm_ir_2` |
 | Power at the workload, TT | none set | slice 28.2 mW, top 244.9 mW | `elm_slice_clean_2`, `birzai_elm_clean_1` |
 | DRC, LVS, routing, antennas | clean | clean at both levels (DRC beyond the stock cells' markers) | `elm_slice_clean_2`, `birzai_elm_clean_1` |
@@ -145,18 +156,20 @@ are in `signoff/pending`.
 | Port register skew | closed since `birzai_elm_route_5`, where the response clock gate became an ICGx5 |
 | Flat timing across both levels | closed: flat timing passes in both modes at every corner (func setup +1.2 ps at SS, hold +6.2 ps at FF, shift hold +23.8, +6.2 and +15.7 ps at SS, FF and TT, `birzai_elm_clean_1`); the tree places the slices by their latest register at SS (216.9 ps) from the derated models, and the flat port budget counts from about the top's own mean, where before it counted 24.7 ps later and func setup missed by 21.8 ps (`birzai_elm_cts_3`, `birzai_elm_route_6`) |
 | Top clock tree | closed: core_clk 525.3 ps and 68.1 ps, ring_clk 537.3 ps and 41.9 ps (targets 600 ps and 100 ps), worst tree pin 50.3 ps at SS (`birzai_elm_clean_1`); a tree buffer that drove twelve stacked split copies 37 um away at up to 63.7 ps (`birzai_elm_route_6`) is now moved to its loads (`birzai_elm_route_7`) |
-| ECO repair | at the top the ECO repairs setup first by flavour swaps, which need no detailed route; the resizer's repair stood at 283 markers after a pin without an access point (`birzai_elm_route_6`), and flavour swaps alone closed `birzai_elm_route_7`; on the release slice its repair stopped in the resizer (RSZ-0074), because the two-corner session read a false -3.1 ps; the ECO now splits a leaf whose clock pins are over their slew limit and retries a route stopped by DRT-1231 with the named nets' wires destroyed, which passed the first DRT-1231 on a copy of `elm_slice_clock_4` but was stopped before its route ended (`elm_slice_clock_5`); on the merged top with the delay chains kept whole, the ECO's hold repair (24 nets) stopped on DRT-1231, its retry ended with 259 markers, and the stage kept the database before the repair at -5.4 ps hold (`birzai_elm_chain_1`) |
-| Clock layers | open: 74 slice and 48 top clock nets above the leaves leave their layer pair on the release build; four earlier attempts are recorded (`elm_slice_clock_1` to `elm_slice_clock_4`); with the constraints read before the first global route and the slice's tree cells kept out of the M6 band rows, a routed slice trial leaves 70 nets and 247.4 um off M5-M6 (556.2 um before), 49 of them by under 2 um, and signs off at +15.1 ps, but its own clock slew check fails at SS on one leaf at 66.8 ps (`elm_slice_clock_5`); with the top's trunk cells moved clear of the straps, a routed top trial leaves 64 nets and 142.4 um off M6-M7 (598.4 um before), 35 of them short delay-chain nets on M3 (`birzai_elm_clock_1`); with each delay chain also kept whole, a routed trial of the merged top leaves 28 nets and 144.4 um, 97.0 um of it on M5 in three trunks up the centre channel, where four double-spaced clock nets share one M7 gcell column (`birzai_elm_chain_1`); tap lanes were tried there and not taken |
+| ECO repair | at the top the ECO repairs setup first by flavour swaps, which need no detailed route; the resizer's repair stood at 283 markers after a pin without an access point (`birzai_elm_route_6`), and flavour swaps alone closed `birzai_elm_route_7`; on the release slice its repair stopped in the resizer (RSZ-0074), because the two-corner session read a false -3.1 ps; the ECO now splits a leaf whose clock pins are over their slew limit and retries a route stopped by DRT-1231 with the named nets' wires destroyed, which passed the first DRT-1231 on a copy of `elm_slice_clock_4` but was stopped before its route ended (`elm_slice_clock_5`); on the merged top with the delay chains kept whole, the ECO's hold repair (24 nets) stopped on DRT-1231, its retry ended with 259 markers, and the stage kept the database before the repair at -5.4 ps hold (`birzai_elm_chain_1`); on the 1.1 slice the repair buffered one slew net and its route passed over the whole slice in 9 passes and 1 h 40 min, mostly on one thread, and two data pins stayed over 90 ps (`signoff_5`) |
+| Slice data slew | open on the 1.1 flow: two data pins of the clean slice build read 91.9 ps and 90.2 ps at SS against 90 ps, each at the end of a 45 to 60 um two-pin net along an M6 band, after the ECO's repair with no margin; the slice sets no `route_slew_limit` for its final global routes as the top does (72 ps); rows `elm_slice:electrical:*` of `signoff/pending` (`signoff_5`) |
+| Run time of `make signoff` | about 8 hours for the 1.1 flow, so it does not end in a working session: the slice's detailed route took 2 h 42 min against 1 h 33 min in 1.0, mostly single-thread passes round a few markers beside the row clock gates that the band rule keeps just outside the M6 bands, and its ECO's repair route 1 h 40 min (`signoff_5`) |
+| Clock layers | open: 74 slice and 48 top clock nets above the leaves leave their layer pair on the release build; four earlier attempts are recorded (`elm_slice_clock_1` to `elm_slice_clock_4`); with the constraints read before the first global route and the slice's tree cells kept out of the M6 band rows, a routed slice trial leaves 70 nets and 247.4 um off M5-M6 (556.2 um before), 49 of them by under 2 um, and signs off at +15.1 ps, but its own clock slew check fails at SS on one leaf at 66.8 ps (`elm_slice_clock_5`); with the top's trunk cells moved clear of the straps, a routed top trial leaves 64 nets and 142.4 um off M6-M7 (598.4 um before), 35 of them short delay-chain nets on M3 (`birzai_elm_clock_1`); with each delay chain also kept whole, a routed trial of the merged top leaves 28 nets and 144.4 um, 97.0 um of it on M5 in three trunks up the centre channel, where four double-spaced clock nets share one M7 gcell column (`birzai_elm_chain_1`); tap lanes were tried there and not taken; the 1.1 slice built by `make` from a clean checkout leaves 61 nets and 263.4 um, 244.7 um of it on M4, the longest the row gates' own tree nets (`signoff_5`) |
 | Timing views | closed on the release build: both levels' models within 1.0 ps of their own timing at SS, TT and FF, the top's models with the slices' own insertion in their clock figures, slice model arcs derated once at the top, and self-contained SDCs per level, mode and corner and a flat-run SDC read back outside the checkout (`views_3`); the top's layout of 1.0 was built while its flow derated the slice arcs twice |
 | Integration notes | the clock arrival table was measured on sign-off's files of the release build `birzai_elm_clean_1` by `scripts/clock_arrivals.tcl`; the pin tables, bump map and views sections describe the flow after 1.0, whose abstract and views are not yet built |
 | Top's own cells | 19,774 at synthesis with the retimed drain read, against the plan's 16,000 (locked limit 32,000); the drain unit's counter file is most of it |
 | Mutant survivors | slice 2, 6, 97, 101, 104 and top 7, 92, 96 survive, and no test within the interface shows any of them at the ports; `make prove-mutants` proves seven of them equivalent at the scope of their argument (slice 2, 6, 97, 101, 104, top 7, 96), the three of the ring access crossing for a `core_clk` of the interface's 943 ps and up to 1.33 ns, and top 92 (an argument over the whole tree) is not proved; top 25, which keeps a slice closed 180 cycles longer, is caught by the bench's closure check, alone and in the whole mutation check of the CI run on commit d4079bc (top 29 of 30), where the check also proved control mutant 109 equivalent (notes on surviving mutants) |
-| `make signoff` from a clean checkout | run on 7c054f6 with `ROUTE_THREADS=14` (`signoff_4`): the slice in 2 h 4 min with the same DEF, SPEF and views as `elm_slice_clean_1`, the top in 3 h 44 min, SIGNOFF PASS at both levels with and without `--release`; the own checks, run again in full on that build after the session that ran `make signoff` ended, all pass except clock layers, so the run as a whole fails |
+| `make signoff` from a clean checkout | run on 7c054f6 with `ROUTE_THREADS=14` (`signoff_4`): the slice in 2 h 4 min with the same DEF, SPEF and views as `elm_slice_clean_1`, the top in 3 h 44 min, SIGNOFF PASS at both levels with and without `--release`; the own checks, run again in full on that build after the session that ran `make signoff` ended, all pass except clock layers, so the run as a whole fails; run on bab7636 with `SIGNOFF_FLAGS=--release` (`signoff_5`): the slice took 4 h 37 min (detailed route 2 h 42 min in 19 passes, ECO repair route 1 h 40 min for one buffered net) and failed its sign-off on two data slew pins and on five bench figures then missing from `runs/signoff.csv`, since recorded; the top was stopped at placement, because the whole run needs about 8 hours as it stands |
 | Release 1.0 | commit 7c054f6, not signed off: SIGNOFF PASS at both levels on its clean build, and the own clock layer check fails at both (`doc/release.rst`) |
 | Top pins | closed at global route: 300 lane pins a layer on M4 and M6 over 85.06 um, completions likewise, lanes in order, `core_clk` at 251.868 um, and the floorplan check holds layer, spread and order; global route +7.0 ps setup and +7.0 ps hold without overflow (`birzai_elm_pins_1`); not yet routed |
 | Power feed | a bump map of 54 VDD and 50 VSS bumps, each rail on a 50 um lattice with 16 um pads, is the feed; on the release layout with the new M8/M9 grid, sign-off's IR check reads 1.260% VDD and 1.337% VSS against the top's 1.5% (5.93% and 4.17% on the old grid) (`birzai_elm_ir_2`); the top has not been routed on the new grid |
 | Flow and sign-off agreement | closed on the release build: the final reading one corner a session equals sign-off's at both levels (slice +0.5 ps setup, top +3.6 ps) (`elm_slice_timing_1`); the repair stages still load both corners, so their port budgets count from a different reference register |
-| Repeatable builds | the tree stage repeats byte for byte with its mirroring in a session of its own, and global route and placement repeat (`repeat_1`); the shift, func, detailed route and ECO stages of the top were not repeated, and two builds of one commit have not been compared to the final DEF |
+| Repeatable builds | the tree stage repeats byte for byte with its mirroring in a session of its own, and global route and placement repeat (`repeat_1`); the shift, func, detailed route and ECO stages of the top were not repeated, and two builds of one commit have not been compared to the final DEF; the clean slice build of `signoff_5` gave the detailed route's first seven marker counts of the merged slice of `merge_1`, built from the release's placed slice, so the stages before the route agree there, but their databases were not compared |
 | Message model run time | 243 s to 256 s against the 300 s bound, on 4 threads |
 | CI time | about 26 minutes on a fresh clone of 9f7329c (passed, 6 of 6) while a slice route used 14 cores; later commits change records and this README |
 | Repeats | the eight slice instances of the top RTL are written out by hand, the reset guard of the assertions is repeated in each of six modules, the shift-mode hold step and the func repair rounds repeat the global route stage's session set-up, the shift stage's walk from a clock pin to its port repeats the scan step's (whose depth is bounded for the placed design), the clock arrival script opens its session and fails as the checks do, each proof miter of `tests/formal` instantiates its units twice, with the record path wrapper wiring them as the slice does, the tree stage's leaf split and the ECO's split of a leaf over its slew limit divide the loads in two by the same rounds, and the views check reads each level's netlist and parasitics and fails as the other checks do, so `duplicates` lists them |
