@@ -108,9 +108,12 @@ Both slow pins are at the end of long two-pin nets along the M6 band from
 swapped database, failed on one of them (``place10505/A``, 91.1 ps) in a
 scratch copy. The slice's stage repairs keep a 20% slew margin on
 estimated and global-route parasitics, and the misses appear only on the
-detailed routes. The top also repairs its final global routes against
-72 ps (``route_slew_limit``), which the slice does not set, and the ECO
-repairs with no margin.
+detailed routes. Read on the final global routes of the func stage
+(``5_1_shift.odb``, routed again in a scratch session), the two pins are
+at 63.1 and 64.2 ps, so detailed routing made them 1.41 to 1.46 times
+slower. The top repairs its final global routes against 72 ps
+(``route_slew_limit``), which the slice does not set, but 72 ps would not
+have caught these two. The ECO repairs with no margin.
 
 The five bench figures are the closed times per update kind that the
 bench has given since the check ``update_closed_time`` was added, and
