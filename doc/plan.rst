@@ -612,6 +612,21 @@ cells that break this rule and then holds every trunk cell in place. In
 run ``birzai_elm_clock_1`` it moved 444 of the 1,299 trunk cells, by
 0.83 um on average.
 
+A leaf's delay chain is laid out whole, its buffers abutted in chain
+order in one row or one column, at the nearest span to its first buffer
+where the pins of its nets to other cells keep those tracks. The nets
+between its buffers then stay within their pins' reach and need no clock
+layer, where buffers moved one by one had stood on both sides of a strap
+and been joined on M3 (run ``birzai_elm_chain_1``).
+
+The centre channel between the south slices, 12 um wide with one M7
+strap pair, carries the taps of both clocks from the south pins to the
+spine. Their buffers stand in a few columns of it, and four
+double-spaced clock nets filled one M7 gcell column there while the next
+columns were nearly empty, so three trunks were laid on M5 (run
+``birzai_elm_chain_1``). A plan of the channel's M7 columns per trunk is
+still to be made.
+
 9 Timing set-up
 ===============
 
