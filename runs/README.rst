@@ -62,6 +62,7 @@ birzai_elm_merge_1  func repair   +9.3     0.0      +11.9    0         not run  
 elm_slice_merge_2   route trial   +25.0    0.0      +12.0    0         not run  not kept    f7499bb
 birzai_elm_chain_1  ECO trial     +18.3    0.0      -5.4     0         0        not kept    bab7636 +
 elm_slice_clean_3   GDS           +15.0    0.0      +8.2     0         0        6,690 um2   bab7636
+elm_slice_pad_1     route trial   +25.8    0.0      +12.0    0         165      not kept    bab7636 +
 ==================  ============  =======  =======  =======  ========  =======  ==========  =========
 
 WNS is the worst setup slack in ps, positive where the period is met, and
@@ -137,7 +138,11 @@ ended. ``birzai_elm_chain_1`` builds the merged top of ``birzai_elm_merge_1``
 from its placed database by ``make`` with each delay chain kept whole,
 through the ECO, and its figures are those of the ECO's kept database. ``elm_slice_clean_3`` is the slice of ``make signoff`` from a clean
 checkout of bab7636, the 1.1 flow, whose top was stopped at placement
-(record ``signoff_5``), and its figures are those of its final database.
+(record ``signoff_5``), and its figures are those of its final database. ``elm_slice_pad_1`` builds that slice again from its placed database
+with the clock gates padded in the tree stage's band legalization, and
+its figures are the func repair's on the final global routes and the
+markers after the eighth pass of its detailed route, where it was
+stopped.
 
 2 Records
 =========
@@ -250,6 +255,9 @@ Record                      Decision
                             split is needed with the constraints first,
                             and the slice's route with the band rule is
                             slow
+``elm_slice_pad_1.rst``     clock gates padded in the band legalization:
+                            the route converges more slowly (165 markers
+                            after 8 passes against 42), not taken
 ``signoff_5.rst``           make signoff from a clean checkout of the 1.1
                             flow: slice in 4 h 37 min, two data slew pins
                             over 90 ps, clock slew met, 61 nets off M5-M6;

@@ -67,9 +67,9 @@ ran on one thread for 5 to 20 minutes each, around a few markers:
 At pass 10 the markers lay at x = 44.8 to 48.9 um, y = 62.9 to 68.0 um,
 beside six row clock gates (``g_row[34]`` to ``g_row[45]``) that stand
 between 66.4 and 67.5 um, just below the M6 band from 68.835 um, which
-the band rule had kept them out of. Whether the rule's crowding at the
-band edges is what slows the route is tried in record
-``elm_slice_pad_1``.
+the band rule had kept them out of. Padding the clock gates there made the
+route converge more slowly (record ``elm_slice_pad_1``), so the cause of
+the slow passes is not yet shown.
 
 The ECO swapped four slew drivers to SLVT, which left one data pin over
 the flow's slew bound. Its repair then buffered one net. The repair
@@ -162,7 +162,9 @@ tree nets (``clknet_0_u_tree_regs.g_row[53].gated_clk`` 33.3 um,
 
 * The clean run needs about 8 hours as it stands, so the slice's route
   and ECO must become faster before ``make signoff`` can end in a
-  session: the pad trial of record ``elm_slice_pad_1`` tests one cause.
+  session. Padding the clock gates did not help (record
+  ``elm_slice_pad_1``); the band rule and the leaf split are still to be
+  parted.
 * The slice's two slow data pins need a repair that holds on detailed
   routes, and the ECO's repair route should not pass over the whole slice
   for one net.
