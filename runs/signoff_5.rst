@@ -25,7 +25,7 @@ ended by then.
 The slice does not sign off: SIGNOFF FAIL, with 26 checks passed and two
 failed. ``electrical`` finds two data pins over the 90 ps slew limit at
 SS, and ``record`` finds five bench figures missing from
-``runs/signoff.csv`` (section 4). Its own checks, run by hand on the same
+``runs/signoff.csv`` (section 3). Its own checks, run by hand on the same
 files, pass but for clock layers: the leaf split of the tree stage brings
 the worst clock pin to 57.4 ps at SS, where the trial of record
 ``elm_slice_clock_5`` read 66.8 ps, and 61 clock nets still leave M5-M6,
@@ -55,8 +55,9 @@ The stages up to the func repair took 10 minutes. The tree stage kept all
 row gate leaves over 40 um. The detailed route started at 17,320 markers
 and gave 17,320, 4,575, 3,989, 360, 114, 75 and 71 in its first seven
 passes, the counts of the merged slice of record ``merge_1`` (built from
-the release build's placed slice on commit f7499bb), so the placed slice
-and the stages before the route came out the same there. Its later passes
+the release build's placed slice on commit f7499bb). That suggests that
+the placed slice and the stages before the route came out the same in
+both, but their databases were not compared. Its later passes
 ran on one thread for 5 to 20 minutes each, around a few markers:
 
 .. code-block:: text
