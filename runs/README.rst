@@ -63,6 +63,7 @@ elm_slice_merge_2   route trial   +25.0    0.0      +12.0    0         not run  
 birzai_elm_chain_1  ECO trial     +18.3    0.0      -5.4     0         0        not kept    bab7636 +
 elm_slice_clean_3   GDS           +15.0    0.0      +8.2     0         0        6,690 um2   bab7636
 elm_slice_pad_1     route trial   +25.8    0.0      +12.0    0         165      not kept    bab7636 +
+elm_slice_band_1    route trial   +2.4     0.0      +12.1    0         0        not kept    bab7636 +
 ==================  ============  =======  =======  =======  ========  =======  ==========  =========
 
 WNS is the worst setup slack in ps, positive where the period is met, and
@@ -142,7 +143,8 @@ checkout of bab7636, the 1.1 flow, whose top was stopped at placement
 with the clock gates padded in the tree stage's band legalization, and
 its figures are the func repair's on the final global routes and the
 markers after the eighth pass of its detailed route, where it was
-stopped.
+stopped. ``elm_slice_band_1`` builds it again without the band rule, and its
+figures are the func repair's and its route's final marker count.
 
 2 Records
 =========
@@ -255,6 +257,9 @@ Record                      Decision
                             split is needed with the constraints first,
                             and the slice's route with the band rule is
                             slow
+``elm_slice_band_1.rst``    slice routed without the band rule in 1 h 2 min
+                            against 2 h 42 min, but 624.4 um of trunk wire
+                            off M5-M6 against 263.4 um; rule kept
 ``elm_slice_pad_1.rst``     clock gates padded in the band legalization:
                             the route converges more slowly (165 markers
                             after 8 passes against 42), not taken

@@ -164,8 +164,9 @@ tree nets (``clknet_0_u_tree_regs.g_row[53].gated_clk`` 33.3 um,
 * The clean run needs about 8 hours as it stands, so the slice's route
   and ECO must become faster before ``make signoff`` can end in a
   session. Padding the clock gates did not help (record
-  ``elm_slice_pad_1``); the band rule and the leaf split are still to be
-  parted.
+  ``elm_slice_pad_1``). Without the band rule the route took 1 h 2 min,
+  but the trunks strayed more than twice as far off M5-M6 (record
+  ``elm_slice_band_1``).
 * The slice's two slow data pins need a repair that holds on detailed
   routes, and the ECO's repair route should not pass over the whole slice
   for one net.

@@ -158,7 +158,7 @@ are in `signoff/pending`.
 | Top clock tree | closed: core_clk 525.3 ps and 68.1 ps, ring_clk 537.3 ps and 41.9 ps (targets 600 ps and 100 ps), worst tree pin 50.3 ps at SS (`birzai_elm_clean_1`); a tree buffer that drove twelve stacked split copies 37 um away at up to 63.7 ps (`birzai_elm_route_6`) is now moved to its loads (`birzai_elm_route_7`) |
 | ECO repair | at the top the ECO repairs setup first by flavour swaps, which need no detailed route; the resizer's repair stood at 283 markers after a pin without an access point (`birzai_elm_route_6`), and flavour swaps alone closed `birzai_elm_route_7`; on the release slice its repair stopped in the resizer (RSZ-0074), because the two-corner session read a false -3.1 ps; the ECO now splits a leaf whose clock pins are over their slew limit and retries a route stopped by DRT-1231 with the named nets' wires destroyed, which passed the first DRT-1231 on a copy of `elm_slice_clock_4` but was stopped before its route ended (`elm_slice_clock_5`); on the merged top with the delay chains kept whole, the ECO's hold repair (24 nets) stopped on DRT-1231, its retry ended with 259 markers, and the stage kept the database before the repair at -5.4 ps hold (`birzai_elm_chain_1`); on the 1.1 slice the repair buffered one slew net and its route passed over the whole slice in 9 passes and 1 h 40 min, mostly on one thread, and two data pins stayed over 90 ps (`signoff_5`) |
 | Slice data slew | open on the 1.1 flow: two data pins of the clean slice build read 91.9 ps and 90.2 ps at SS against 90 ps, each at the end of a 45 to 60 um two-pin net along an M6 band, after the ECO's repair with no margin; on the final global routes they read 63.1 and 64.2 ps, so detailed routing made them 1.41 to 1.46 times slower, more than the top's `route_slew_limit` of 72 ps allows for; rows `elm_slice:electrical:*` of `signoff/pending` (`signoff_5`) |
-| Run time of `make signoff` | about 8 hours for the 1.1 flow, so it does not end in a working session: the slice's detailed route took 2 h 42 min against 1 h 33 min in 1.0, mostly single-thread passes round a few markers beside the row clock gates that the band rule keeps just outside the M6 bands, and its ECO's repair route 1 h 40 min (`signoff_5`); padding the clock gates by 4 sites in that legalization made the route converge more slowly, 165 markers after 8 passes against 42, and is not taken (`elm_slice_pad_1`) |
+| Run time of `make signoff` | about 8 hours for the 1.1 flow, so it does not end in a working session: the slice's detailed route took 2 h 42 min against 1 h 33 min in 1.0, mostly single-thread passes round a few markers beside the row clock gates that the band rule keeps just outside the M6 bands, and its ECO's repair route 1 h 40 min (`signoff_5`); padding the clock gates by 4 sites in that legalization made the route converge more slowly, 165 markers after 8 passes against 42, and is not taken (`elm_slice_pad_1`); without the band rule the slice routed in 1 h 2 min and 9 passes, but left 624.4 um of clock wire off M5-M6 against 263.4 um, so the rule stays and the route's time is open (`elm_slice_band_1`) |
 | Clock layers | open: 74 slice and 48 top clock nets above the leaves leave their layer pair on the release build; four earlier attempts are recorded (`elm_slice_clock_1` to `elm_slice_clock_4`); with the constraints read before the first global route and the slice's tree cells kept out of the M6 band rows, a routed slice trial leaves 70 nets and 247.4 um off M5-M6 (556.2 um before), 49 of them by under 2 um, and signs off at +15.1 ps, but its own clock slew check fails at SS on one leaf at 66.8 ps (`elm_slice_clock_5`); with the top's trunk cells moved clear of the straps, a routed top trial leaves 64 nets and 142.4 um off M6-M7 (598.4 um before), 35 of them short delay-chain nets on M3 (`birzai_elm_clock_1`); with each delay chain also kept whole, a routed trial of the merged top leaves 28 nets and 144.4 um, 97.0 um of it on M5 in three trunks up the centre channel, where four double-spaced clock nets share one M7 gcell column (`birzai_elm_chain_1`); tap lanes were tried there and not taken; the 1.1 slice built by `make` from a clean checkout leaves 61 nets and 263.4 um, 244.7 um of it on M4, the longest the row gates' own tree nets (`signoff_5`) |
 | Timing views | closed on the release build: both levels' models within 1.0 ps of their own timing at SS, TT and FF, the top's models with the slices' own insertion in their clock figures, slice model arcs derated once at the top, and self-contained SDCs per level, mode and corner and a flat-run SDC read back outside the checkout (`views_3`); the top's layout of 1.0 was built while its flow derated the slice arcs twice |
 | Integration notes | the clock arrival table was measured on sign-off's files of the release build `birzai_elm_clean_1` by `scripts/clock_arrivals.tcl`; the pin tables, bump map and views sections describe the flow after 1.0, whose abstract and views are not yet built |
