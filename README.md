@@ -171,7 +171,7 @@ are in `signoff/pending`.
 | Flow and sign-off agreement | closed on the release build: the final reading one corner a session equals sign-off's at both levels (slice +0.5 ps setup, top +3.6 ps) (`elm_slice_timing_1`); the repair stages still load both corners, so their port budgets count from a different reference register |
 | Repeatable builds | the tree stage repeats byte for byte with its mirroring in a session of its own, and global route and placement repeat (`repeat_1`); the shift, func, detailed route and ECO stages of the top were not repeated, and two builds of one commit have not been compared to the final DEF; the clean slice build of `signoff_5` gave the detailed route's first seven marker counts of the merged slice of `merge_1`, built from the release's placed slice, so the stages before the route agree there, but their databases were not compared |
 | Message model run time | 243 s to 256 s against the 300 s bound, on 4 threads |
-| CI time | about 16 minutes on a fresh clone of 2156dd9 (passed, 6 of 6) while a slice route used 10 cores; later commits change records, the plan and this README |
+| CI time | about 13 minutes on a fresh clone of 802ce6d (passed, 6 of 6) on an otherwise idle machine, and 16 minutes on 2156dd9 while a slice route used 10 cores; the next commit changes only this row |
 | Repeats | the eight slice instances of the top RTL are written out by hand, the reset guard of the assertions is repeated in each of six modules, the shift-mode hold step and the func repair rounds repeat the global route stage's session set-up, the shift stage's walk from a clock pin to its port repeats the scan step's (whose depth is bounded for the placed design), the clock arrival script opens its session and fails as the checks do, each proof miter of `tests/formal` instantiates its units twice, with the record path wrapper wiring them as the slice does, the tree stage's leaf split and the ECO's split of a leaf over its slew limit divide the loads in two by the same rounds, and the views check reads each level's netlist and parasitics and fails as the other checks do, so `duplicates` lists them |
 
 The project's own checks (`make own-checks`, each seen to fail on a bad
