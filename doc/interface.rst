@@ -47,20 +47,27 @@ Reset             Minimum low time
 ``ring_rst_n``    6 ``ring_clk`` cycles
 ================  ===================================================================
 
-A core reset empties every tree, the drain table and the generation
-counters, sets the generation to 0, and discards every lookup and update in
-flight without a response. ``req_ready`` and ``upd_ready`` are low while the
-core domain is in reset and rise no later than 4 ``core_clk`` cycles after
-``core_rst_n`` rises. ``rsp_valid`` and ``upd_rsp_valid`` are low from the
-third ``core_clk`` edge after ``core_rst_n`` falls until the next accepted
-request or update produces a response. The requesters and the memory
-controller must be reset with the core domain or be idle, because
-completions of grants from before the reset cannot be told apart from later
-ones.
+Each reset takes effect at the third edge of its clock after its pin
+falls. ``rsp_valid``, ``upd_rsp_valid``, ``req_ready`` and ``upd_ready``
+are 0 when sampled at the fourth ``core_clk`` edge after ``core_rst_n``
+falls and later, and ``ring_out_valid`` when sampled at the fourth
+``ring_clk`` edge after ``ring_rst_n`` falls and later. A transfer accepted
+before then is discarded with the rest.
 
-A ring reset alone drops the ring flit in flight and leaves the core domain
-running. ``ring_out_valid`` is low while the ring domain is in reset, and a
-flit offered on ``ring_in`` while the ring domain is in reset is dropped.
+A core reset empties every tree, the drain table and the generation
+counters, sets the generation to 0, clears ERROR, and discards every lookup
+and update in flight without a response. ``req_ready`` and ``upd_ready``
+stay low while the core domain is in reset and rise no later than 4
+``core_clk`` cycles after ``core_rst_n`` rises. ``rsp_valid`` and
+``upd_rsp_valid`` stay low until the next accepted request or update
+produces a response. The requesters and the memory controller must be reset
+with the core domain or be idle, because completions of grants from before
+the reset cannot be told apart from later ones.
+
+A ring reset alone drops the ring flit in flight, changes no register and
+leaves the core domain running. ``ring_out_valid`` stays low while the ring
+domain is in reset, and a flit offered on ``ring_in`` while the ring domain
+is in reset is dropped.
 The ring is ready for a new access 2 ``ring_clk`` cycles after
 ``ring_rst_n`` rises. A register write whose flit was in flight when the
 ring reset began is performed or not, in free order.
@@ -222,8 +229,9 @@ Bits        Field        Meaning
 
 An update whose reserved bits are not all 0, whose opcode is 2 or 3, whose
 end is below its base, or which is an add with permission 0, is malformed.
-A malformed update is answered with status 4 by the top without reaching a
-slice, and sets bit 3 of the top error register.
+A malformed update is answered with status 4 by the top, without reaching
+a slice or taking a drain credit, whatever its opcode, and sets bit 3 of
+the top error register.
 
 An add stores the extent ``[base, end]`` of the SPID with its permission and
 tag handle. It fails with status 2 when the range overlaps an extent of the
@@ -325,7 +333,12 @@ extent                                 before or wholly after the update.
                                        update, unless a later update of the
                                        same extent was accepted before the
                                        lookup is sampled. A lookup sampled
-                                       in between may see either.
+                                       in between may see either. A lookup
+                                       sees the tree as it stands when it
+                                       is allocated to its slice, so one
+                                       that waits for its slice may also
+                                       see an update accepted after it was
+                                       sampled.
 Two updates of the same slice          Performed in the order accepted.
 (an add and a release of one extent)   Their responses may return in either
                                        order, because a successful release
@@ -347,9 +360,11 @@ A ring access and a core reset         Answered with an error response
 -----------
 
 The update port accepts one update word into a holding register when the
-register is empty, which allows one update every 3 cycles. Update
-responses leave at most one every 2 cycles. Updates leave the holding register in the order
-accepted, each to the slice that its SPID selects, when:
+register is empty, which allows one update every 3 cycles. Update responses
+are issued at most one every 2 cycles. After a response has waited for
+``upd_rsp_ready``, the next one can leave at the following edge. Updates
+leave the holding register in the order accepted, each to the slice that its
+SPID selects, when:
 
 * the slice's update engine is idle,
 * the slice's update result register at the top is empty, and
@@ -364,10 +379,11 @@ than 2,100 cycles after it leaves the holding register, except that a
 successful release also waits for its drain. Each update returns exactly
 one response.
 
-Update responses leave on ``upd_rsp`` one at a time. A result waiting for
-``upd_rsp_ready`` holds its slice's result register, so no later update is
-sent to that slice, and nothing is lost while ``upd_rsp_ready`` is held
-low.
+Update responses leave on ``upd_rsp`` one at a time. A result leaves its
+slice's result register when it is issued to ``upd_rsp``, so while
+``upd_rsp_ready`` is held low one issued response waits there and each
+slice's result register can hold one more result. No update is sent to a
+slice whose result register is full, and nothing is lost.
 
 3.4 Generation and drain
 ------------------------
@@ -389,11 +405,15 @@ with status 1. So the table never overflows and at most 17 generations are
 live.
 
 Allocation of lookups to every slice stops while the counter of the current
-generation is 65,408 (16'hFF80) or more, and resumes when completions bring
-it below that value. At most eight lookups a slice are then still on
-their way to the merge, so the counter never wraps. The margin of 127
-grants holds as long as the path from the limit check to the grant count
-has at most 14 registers.
+generation is 65,408 (16'hFF80) or more. Allocation stops at the fifth edge
+after the response whose grant brings the counter to that value is
+sampled, so at most 13 more grants a slice, 104 in all, are counted, and
+the counter never wraps. It reaches at most 16'hFFEF, because the grants of
+the cycle that reaches the limit can take it up to 16'hFF87. Allocation
+resumes at the third edge after completions that bring the counter below
+that value are applied. The margin of 127 grants above 16'hFF80 holds while
+a slice adds at most 15 grants after the limit is reached, so the loop from
+the grant count to the allocators can take at most two more registers.
 
 3.5 Slice closure
 -----------------
@@ -437,15 +457,18 @@ The largest closed times are those of an add at position 0 of a slice that
 holds 511 extents and of the release of position 0 of a full slice. Both
 are within the limit of section 3.3.
 
-Seen at the ports, let L be the first edge after an update's acceptance
-at which ``upd_ready`` is 1. The update has then left the holding
-register, and its slice is closed from edge L + 1 to edge L + C. Its
-response is first valid at edge L + C + 4 for an add or an update that
-ends in error, and at edge L + C + 7 for a release that takes effect.
-These response edges hold when no other update response was valid at the
-two edges before, and, for a release, when its drain entry completes at
-once because no older entry waits and no grant of its generation or an
-older one is outstanding. Otherwise the response comes later.
+Seen at the ports, let L be the first edge after an update's acceptance at
+which ``upd_ready`` is 1. The update has then left the holding register, and
+its slice is closed from edge L + 1 to edge L + C (``stall`` is sampled 1 at
+those edges), so no lookup is allocated to the slice from edge L + 2 to edge
+L + C + 1. Its response is first valid at edge L + C + 4 for an add or an
+update that ends in error, and at edge L + C + 7 for a release that takes
+effect. These response edges hold when no other update response was valid at
+the two edges before and no other result was ready in the same cycle, and,
+for a release, when its drain entry completes at once because no older entry
+waits and no grant of its generation or an older one is outstanding.
+Otherwise the response comes later. Of results ready in one cycle, any may
+be issued first.
 
 4 Slice boundary
 ================
@@ -549,7 +572,7 @@ place of the request, with kind 2 and the read data (0 for a write). An
 access to an address that the node does not have, a write to a read-only
 register, or an access while the node sees the core domain in reset, is
 answered with kind 3 and data 0. A request for a node above 8 comes back
-with kind 3. Apart from kind and data, a response equals its request. A
+with kind 3 and data 0. Apart from kind and data, a response equals its request. A
 response leaves the ring within 64 ``ring_clk`` cycles of its request.
 
 A flit for a slice passes through eleven registers (three in the top head
@@ -601,7 +624,8 @@ Address  Name        Access  Content
 2        GRANTS      RO      grants issued by the slice, wrapping
 3        DENIALS     RO      denials issued by the slice, wrapping
 4        TREE        RO      [9:0] extents held, [10] update in progress,
-                             [13:11] status of the last update
+                             [13:11] status of the last update, 0 after a
+                             core reset
 5        CLEAR       WO      writing 1 to bit 0 clears LOOKUPS, GRANTS and
                              DENIALS; reads return 0
 =======  ==========  ======  ==================================================

@@ -182,15 +182,19 @@ deadlock       From every state, an idle, empty state with every credit free
                can be reached, and no state is stuck.
 =============  ==============================================================
 
-The counter bound follows from the allocation limit. The limit is checked
-on the counter register, and a grant is counted at the merge edge, so the
+The counter bound follows from the allocation limit. The model checks the
+limit on the counter register, and counts a grant at the merge edge, so the
 lookups in the eight registers from allocate to merge and the one allocated
 at the counting edge can still be counted. One slice therefore adds at most
 9 to a counter at the limit, and the model reaches exactly ``LIMIT + 8``.
-For the block, with 8 slices, this gives 72 grants, and 96 if the three
-spare latency cycles are all used for spine registers, within the 127 from
-16'hFF80 to 16'hFFFF. The limit stays safe while 8 x (n + 1) <= 127, that
-is, for at most 14 registers between the limit check and the grant count.
+
+The model checks a shorter loop than the RTL's. The RTL counts a grant
+three edges after its response is registered and registers the limit twice
+before the arbiters, so one slice adds at most 13 and the block 104, and
+the counter reaches at most 16'hFFEF (Birzai-ELM interface, section 3.4).
+With the three spare spine stages of the Birzai-ELM specification, section
+2.1, a slice would add 16 and the block 128, beyond the margin of 127 from
+16'hFF80 to 16'hFFFF, so using them needs a lower limit.
 
 2.4 Omissions
 -------------
@@ -279,8 +283,10 @@ interface must fix others.
 * The engine raises ``stall`` at the edge at which it samples the update,
   and writes the release marker into the result register at the edge at
   which ``stall`` falls.
-* The allocation limit is compared with the counter register itself, not
-  with a registered copy of the comparison.
+* The model compares the allocation limit with the counter register
+  itself. The RTL registers the comparison twice and counts a grant three
+  edges after its response, so its loop is longer than the model's and its
+  bound is that of section 2.3.
 * A faulty completion is checked in the cycle in which it is sampled. The
   message model applies a legal completion any number of steps after it is
   sampled, which covers the bound of 6 cycles.

@@ -270,10 +270,15 @@ the apply cycle, the top missed setup by 13.1 ps there (run
 ``birzai_elm_route_3``).
 
 Allocation stops while the counter of the current generation is 16'hFF80
-or more. Lookups already past the allocator when the stop takes effect
-are at most eight a cycle over the eight cycles to the merge, 64 in all,
-plus those of the cycle in which the stop is registered. They fit in the
-128 counts above 16'hFF80, and the counter cannot wrap.
+or more. A grant is counted three edges after its response is registered,
+the limit is registered from the counter, and registered again before the
+arbiters, so allocation stops at the fifth edge after the response that
+reaches the limit is sampled. Each slice then answers at most 13 more
+lookups, 104 in all, and the counter, which the grants of the cycle that
+reaches the limit can take to 16'hFF87, stays at or below 16'hFFEF within
+the 127 counts above 16'hFF80. With the three spare spine stages of section
+2.1 a slice would add 16 and the block 128, beyond that margin, so using
+them needs a lower limit.
 
 6 Register ring
 ===============
