@@ -69,7 +69,8 @@
       "+test=reset_ring +seed=8",
       "+test=reset_both +seed=9",
       "+test=ring +seed=10",
-      "+test=eight_markers +seed=11"
+      "+test=eight_markers +seed=11",
+      "+test=reset_ring_phase +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

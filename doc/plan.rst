@@ -806,26 +806,28 @@ written from the interface specification. The runs of the bench list in
 marker inputs through a tap and is therefore kept out of that list. The
 following table gives the runs.
 
-=================  ==========================================================
-Run                Content
-=================  ==========================================================
-``workload``       eight lanes on eight slices in bursts, updates between
-                   them, lookups per cycle
-``contention``     several lanes on one slice, refused updates, release of
-                   the highest key
-``fill``           every slice to 512 extents, every key and separator,
-                   releases and refill, extreme keys, malformed updates
-``drain``          completions held, 16 releases and a 17th that waits,
-                   faulty completions
-``limit``          the outstanding-grant limit reached and left
-``update_stall``   update responses held, reads racing a release
-``reset_core``     core reset in traffic, ring accesses in and across it
-``reset_ring``     ring reset in traffic and in each cycle of an access
-``reset_both``     both resets at nine offsets, from random inputs
-``ring``           every register, clear, error flags, refused accesses
-``eight_markers``  release markers of all eight slices in one cycle
-``drain_eight``    the same releases, markers also read at the drain unit
-=================  ==========================================================
+====================  =======================================================
+Run                   Content
+====================  =======================================================
+``workload``          eight lanes on eight slices in bursts, updates between
+                      them, lookups per cycle
+``contention``        several lanes on one slice, refused updates, release of
+                      the highest key
+``fill``              every slice to 512 extents, every key and separator,
+                      releases and refill, extreme keys, malformed updates
+``drain``             completions held, 16 releases and a 17th that waits,
+                      faulty completions
+``limit``             the outstanding-grant limit reached and left
+``update_stall``      update responses held, reads racing a release
+``reset_core``        core reset in traffic, ring accesses in and across it
+``reset_ring``        ring reset in traffic and in each cycle of an access
+``reset_both``        both resets at nine offsets, from random inputs
+``reset_ring_phase``  ring reset of minimum length in each ring cycle of a slice
+                      and of a top register access
+``ring``              every register, clear, error flags, refused accesses
+``eight_markers``     release markers of all eight slices in one cycle
+``drain_eight``       the same releases, markers also read at the drain unit
+====================  =======================================================
 
 11.2 Eight markers in one cycle
 -------------------------------
@@ -870,21 +872,21 @@ pending, and when every counter up to its generation was zero and no other
 update response left in the 16 cycles before its response.
 
 The following table gives the largest closed time measured for each kind
-of update in the eleven runs of the bench list (``make bench`` on the
-present RTL) and the number of updates judged over all of them. Every judged update took exactly the closed time that the
-model computed for it.
+of update in the twelve runs of the bench list (``make bench`` on the
+present RTL) and the number of updates judged over all of them. Every
+judged update took exactly the closed time that the model computed for it.
 
 ==========================  ========================  =======  ================  ======
 Update                      Figure                    Largest  Run               Judged
 ==========================  ========================  =======  ================  ======
-add within its row          ``closed_add``            34       ``reset_ring``    4,236
-add that borrows            ``closed_add_borrowing``  1,231    ``fill``          101
-release                     ``closed_release``        1,222    ``fill``          17
+add within its row          ``closed_add``            32       ``reset_ring``    4,183
+add that borrows            ``closed_add_borrowing``  1,231    ``fill``          76
+release                     ``closed_release``        1,222    ``fill``          16
 release of the last extent  ``closed_release_last``   19       three runs        14
-update ending in error      ``closed_error``          16       eight runs        94
+update ending in error      ``closed_error``          16       eight runs        77
 ==========================  ========================  =======  ================  ======
 
-The runs judged 4,462 of 5,381 updates and left 919 unjudged, most of them
+The runs judged 4,366 of 5,222 updates and left 856 unjudged, most of them
 in ``fill``, whose updates follow each other closely.
 
 Top mutant 25 lengthens the release of a slice's last extent by 180 cycles

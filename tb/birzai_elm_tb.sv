@@ -179,6 +179,7 @@ module birzai_elm_tb;
   ring_rx_t       ring_rx[$];
   int             ring_sequence;
   int             ring_request_edge;
+  int             ring_reply_edge;
   int             ring_command_node;
   int             ring_command_address;
   int             ring_command_kind;
@@ -783,6 +784,9 @@ module birzai_elm_tb;
     if (ring_fall_edge >= 0 && e >= ring_fall_edge + RESET_QUIET && e <= ring_rise_edge)
       checks.record("ring_reset_quiet", !ring_out_valid,
                     $sformatf("ring cycle %0d: ring_out_valid while the ring is in reset", e));
+    if (!ring_out_valid)
+      checks.record("ring_idle_data_zero", ring_out_data == '0,
+                    $sformatf("ring edge %0d: ring_out_data %012h while ring_out_valid is 0", e, ring_out_data));
     if (ring_out_valid) begin
       ring_rx_t r;
       r.flit = ring_out_data;
@@ -799,6 +803,7 @@ module birzai_elm_tb;
       logic [46:0] flit;
       int          flit_sequence;
       int          waited;
+      bit          dropped;
       wait (ring_tickets_issued != ring_tickets_done);
       flit_sequence = ring_sequence;
       ring_sequence = (ring_sequence + 1) % 16;
@@ -822,7 +827,8 @@ module birzai_elm_tb;
       ring_replied    = 0;
       ring_reply_kind = -1;
       ring_reply_data = 0;
-      for (waited = 0; waited < RING_LIMIT + 16 && !ring_replied; waited++) begin
+      dropped         = 0;
+      for (waited = 0; waited < RING_LIMIT + 16 && !ring_replied && !dropped; waited++) begin
         @(negedge ring_clk);
         #(0.01);
         while (ring_rx.size() > 0 && !ring_replied) begin
@@ -835,6 +841,7 @@ module birzai_elm_tb;
             continue;
           end
           ring_replied    = 1;
+          ring_reply_edge = r.cycle;
           ring_reply_kind = int'(r.flit[42:41]);
           ring_reply_data = int'(r.flit[31:0]);
           checks.record("ring_response_fields",
@@ -849,6 +856,11 @@ module birzai_elm_tb;
           checks.record("ring_write_data", ring_command_kind != 1 || ring_reply_kind != 2 || ring_reply_data == 0,
                         $sformatf("ring write response %012h carries data", r.flit));
         end
+
+        // A droppable access still unanswered when a ring reset after its
+        // request ends is given up, because the reset drops the flit in
+        // flight. A late response then fails the next access as a stray flit.
+        dropped = ring_command_may_drop && ring_rise_edge != NEVER && ring_rise_edge >= ring_request_edge;
       end
       if (!ring_command_may_drop)
         checks.record("ring_response", ring_replied,
@@ -2282,6 +2294,79 @@ module birzai_elm_tb;
   endtask
 
   // ==========================================================================
+  // Test: ring reset in each ring cycle of an access
+  // ==========================================================================
+  task automatic test_reset_ring_phase();
+    int lookups;
+
+    // slice 2 LOOKUPS made non-zero
+    for (int n = 0; n < 5; n++)
+      lookup(n, stimulus.spid_for_slice(2), int'($urandom % 32'h40_0000), 0);
+    settle();
+    lookups = model.slice_register(2, 1);
+
+    // slice read, slice write, top read, top write
+    for (int a = 0; a < 4; a++) begin
+      int node;
+      int address;
+      int kind;
+      int expect_data;
+      int latency;
+      node        = (a < 2) ? 3 : 0;
+      kind        = a % 2;
+      address     = (node == 0) ? ((kind == 1) ? 3 : 0) : ((kind == 1) ? 5 : 1);
+      expect_data = (kind == 1) ? 0 : (node == 0) ? TOP_ID : lookups;
+
+      ring_expect(node, address, kind, 0, 2, expect_data, "ring_unraced_reply");
+      latency = ring_reply_edge - ring_request_edge;
+
+      // ring_rst_n falls between ring edges R+offset-1 and R+offset, where R
+      // samples the request. The server drives a flit one edge after it is
+      // called, so R is the fourth edge after the common one.
+      for (int offset = -2; offset <= latency + 2; offset++) begin
+        int reply_kind;
+        int reply_data;
+        bit replied;
+        int request;
+        int first_low;
+
+        ring_tick();
+        fork
+          begin
+            ring_tick(2);
+            ring_access(node, address, kind, 0, reply_kind, reply_data, replied, 1);
+          end
+          begin
+            ring_tick(offset + 3);
+            #((RING_PERIOD - 2.0 * RING_DRIVE) * real'(random_range(0, 99)) / 100.0);
+            ring_reset_pulse();
+          end
+        join
+        request   = ring_request_edge;
+        first_low = ring_fall_edge + 1;
+
+        checks.record("ring_reset_phase_reply", !replied || (reply_kind == 2 && reply_data == expect_data),
+                      $sformatf("ring_rst_n low from ring edge %0d, request at %0d to node %0d address %0d kind %0d: reply kind %0d data %08h, expected %08h",
+                                first_low, request, node, address, kind, reply_kind, reply_data, expect_data));
+        if (offset == -2 || offset == latency + 2)
+          checks.record("ring_reset_phase_ends", replied == (offset > 0),
+                        $sformatf("ring_rst_n low from ring edge %0d, request at %0d to node %0d address %0d: %s",
+                                  first_low, request, node, address, replied ? "answered" : "dropped"));
+
+        ring_after_reset();
+        if (offset % 2 == 0)
+          ring_expect(3, 1, 0, 0, 2, lookups, "ring_first_access_after_reset");
+        else
+          ring_expect(0, 0, 0, 0, 2, TOP_ID, "ring_first_access_after_reset");
+      end
+    end
+
+    // core domain untouched
+    settle();
+    ring_check_registers(SLICES);
+  endtask
+
+  // ==========================================================================
   // Test: both resets
   // ==========================================================================
   task automatic both_resets(input real ring_offset_ns);
@@ -2477,6 +2562,7 @@ module birzai_elm_tb;
     ring_reply_kind = 0;
     ring_reply_data = 0;
     ring_request_edge = 0;
+    ring_reply_edge = 0;
     max_uncontended_latency = 0;
     uncontended_lookups = 0;
     measure_on      = 0;
@@ -2566,19 +2652,20 @@ module birzai_elm_tb;
     end
 
     case (test_name)
-      "workload":      test_workload();
-      "contention":    test_contention();
-      "fill":          test_fill();
-      "drain":         test_drain();
-      "limit":         test_limit();
-      "update_stall":  test_update_stall();
-      "reset_core":    test_reset_core();
-      "reset_ring":    test_reset_ring();
-      "reset_both":    test_reset_both();
-      "ring":          test_ring();
-      "drain_eight":   test_drain_eight(1);
-      "eight_markers": test_drain_eight(0);
-      default:         checks.record("test_name", 0, $sformatf("unknown test %s", test_name));
+      "workload":         test_workload();
+      "contention":       test_contention();
+      "fill":             test_fill();
+      "drain":            test_drain();
+      "limit":            test_limit();
+      "update_stall":     test_update_stall();
+      "reset_core":       test_reset_core();
+      "reset_ring":       test_reset_ring();
+      "reset_both":       test_reset_both();
+      "reset_ring_phase": test_reset_ring_phase();
+      "ring":             test_ring();
+      "drain_eight":      test_drain_eight(1);
+      "eight_markers":    test_drain_eight(0);
+      default:            checks.record("test_name", 0, $sformatf("unknown test %s", test_name));
     endcase
     if (test_name != "reset_both" && test_name != "reset_core")
       probe_latency();

@@ -46,7 +46,8 @@ TB_RUNS       := workload:+test=workload+seed=1 \
                  reset_both:+test=reset_both+seed=9 \
                  ring:+test=ring+seed=10 \
                  eight_markers:+test=eight_markers+seed=11 \
-                 drain_eight:+test=drain_eight+seed=11
+                 drain_eight:+test=drain_eight+seed=11 \
+                 reset_ring_phase:+test=reset_ring_phase+seed=12
 
 TB_BINARY     := $(TB_BUILD)/Vbirzai_elm_tb
 
@@ -70,7 +71,7 @@ bench: $(TB_BINARY)
 	  t0=$$(date +%s.%N); \
 	  (cd $(PROJECT_ROOT) && $(TB_BINARY) $$args +period_ns=$(CORE_PERIOD)) > $(TB_LOGS)/$$name.log 2>&1; \
 	  t1=$$(date +%s.%N); \
-	  printf '%-14s %-10s %5.1f s  %s\n' $$name "$$(grep '^BENCH' $(TB_LOGS)/$$name.log | tail -1)" \
+	  printf '%-16s %-10s %5.1f s  %s\n' $$name "$$(grep '^BENCH' $(TB_LOGS)/$$name.log | tail -1)" \
 	    $$(echo "$$t1 - $$t0" | bc) "$$(grep '^FIGURE' $(TB_LOGS)/$$name.log | cut -d' ' -f2- | tr '\n' ' ')"; \
 	done; \
 	end=$$(date +%s.%N); printf 'total %.1f s\n' $$(echo "$$end - $$start" | bc)

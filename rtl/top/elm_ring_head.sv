@@ -164,9 +164,13 @@ module elm_ring_head (
     end
   end
 
-  // The flit bus is 0 between flits
+  // The flit bus is 0 between flits. It is cleared in ring reset too,
+  // because the slice nodes enter the reset two edges after the head and
+  // may still pass a flit to it meanwhile.
   always_ff @(posedge ring_clk) begin
-    if (access_done) begin
+    if (ring_rst) begin
+      ring_out_data <= 47'd0;
+    end else if (access_done) begin
       ring_out_data <= {local_header[12:9],
                         access_error ? KIND_ERROR : KIND_RESPONSE,
                         local_header[8:0],

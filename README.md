@@ -129,7 +129,7 @@ The following table gives the targets against the measured results.
 | Slice cells, synthesis | about 21,000 (locked 42,000) | 16,896 | slice `elm_slice_clean_1` |
 | Top's own cells, synthesis | about 16,000 (locked 32,000) | 19,774 | top `birzai_elm_route_7` |
 | Cells as placed, eight slices and the top | about 184,000 | 208,719 (231,323 with tap and tie cells and RAMs) | `elm_slice_clean_2`, `birzai_elm_clean_1` |
-| Slice closed time per update | interface section 3.5, at most 2,048 | largest add 34, borrowing add 1,231, release 1,222, last release 19, error 16 cycles; each of 4,462 judged updates exactly at its bound | bench check `update_closed_time`, the eleven runs of the bench list |
+| Slice closed time per update | interface section 3.5, at most 2,048 | largest add 32, borrowing add 1,231, release 1,222, last release 19, error 16 cycles; each of 4,366 judged updates exactly at its bound | bench check `update_closed_time`, the twelve runs of the bench list |
 | Slice setup / hold, every mode and corner | 0 | +0.5 ps / +8.4 ps; 1.1 flow +15.0 ps / +8.2 ps | slice `elm_slice_clean_2` (commit 7c054f6) and `elm_slice_clean_1` (commit 5d29ba4); `elm_slice_clean_3` (commit bab7636) |
 | Top setup / hold, every mode and corner | 0 | +3.6 ps / +6.2 ps (+3.8 ps / +7.3 ps) | top `birzai_elm_clean_1` (commit 7c054f6; `birzai_elm_route_7`, commit 8b1f971) |
 | Slice insertion, skew at SS | 350 ps, 80 ps | 246.6 ps, 27.3 ps (core_clk); 1.1 flow 247.9 ps, 31.9 ps | own checks on `elm_slice_clean_2`; `elm_slice_clean_3` |
@@ -194,7 +194,7 @@ flow through global placement with its constraint checks, `signoff run
 | Command | Result |
 |---|---|
 | `make ci` | the CI checks above |
-| `make bench` | the eleven runs of the bench list and `drain_eight` on the RTL (Verilator) |
+| `make bench` | the twelve runs of the bench list and `drain_eight` on the RTL (Verilator) |
 | `make model` | the two protocol models (needs the Debian package `rumur`; outside CI) |
 | `make prove-mutants` | equivalence proofs of surviving mutants with SymbiYosys, each also seen to fail on a caught mutant or a forbidden assumption (outside CI; 20 runs, 40 min) |
 | `make place` | both levels through detailed placement |
