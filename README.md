@@ -108,13 +108,21 @@ and mutation rows come from `elm_slice_clean_1` and `birzai_elm_route_7`
 setup and hold rows give both top builds. The runs are listed in
 `runs/README.rst`.
 
-**RTL freeze.** The RTL was frozen at commit 67fe7ad. Two changes came
+**RTL freeze.** The RTL was frozen at commit 67fe7ad. Three changes came
 after it. Commit 0421834 holds every assertion until a reset has been
 seen, outside synthesis. Commit 5cf15fc retimes the drain unit's counter
 read by one cycle, with a patch for the results stored at the edge in
 between, because the top missed setup by 13.1 ps on that read
 (`birzai_elm_route_3`). Its cycle behaviour is unchanged and every bench
-run passes. The outlines are fixed sizes in the floorplan scripts (slice
+run passes. Commit 3d90ab0 clears `ring_out_data` in ring reset, because
+a ring reset could leave a response flit on the bus while `ring_out_valid`
+was 0, where the interface requires 0. The bench run `reset_ring_phase`
+and a check of the bus at every ring edge cover it, and both fail on the
+RTL before. The change adds 171 cells to the top's synthesis (19,945
+against 19,774, both read against the placed slice's views) and leaves the
+slice's netlist as it was. The top has not
+yet been laid out with it, so every top layout figure below is of the RTL
+before it. The outlines are fixed sizes in the floorplan scripts (slice
 113.94 x 95.31 um, top 503.77 x 287.82 um).
 
 The following table gives the targets against the measured results.
@@ -127,7 +135,7 @@ The following table gives the targets against the measured results.
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | slice 28 / 17, top 29 / 18 | CI run on commit d4079bc |
 | Line and branch coverage | 90% | slice 98.2% / 96.8%, top 98.9% / 97.9% | `elm_slice_clean_1`, `birzai_elm_route_7` |
 | Slice cells, synthesis | about 21,000 (locked 42,000) | 16,896 | slice `elm_slice_clean_1` |
-| Top's own cells, synthesis | about 16,000 (locked 32,000) | 19,774 | top `birzai_elm_route_7` |
+| Top's own cells, synthesis | about 16,000 (locked 32,000) | 19,774; 19,945 with the ring output reset | top `birzai_elm_route_7`; synthesis of commit 3d90ab0 against the placed slice's views |
 | Cells as placed, eight slices and the top | about 184,000 | 208,719 (231,323 with tap and tie cells and RAMs) | `elm_slice_clean_2`, `birzai_elm_clean_1` |
 | Slice closed time per update | interface section 3.5, at most 2,048 | largest add 32, borrowing add 1,231, release 1,222, last release 19, error 16 cycles; each of 4,366 judged updates exactly at its bound | bench check `update_closed_time`, the twelve runs of the bench list |
 | Slice setup / hold, every mode and corner | 0 | +0.5 ps / +8.4 ps; 1.1 flow +15.0 ps / +8.2 ps | slice `elm_slice_clean_2` (commit 7c054f6) and `elm_slice_clean_1` (commit 5d29ba4); `elm_slice_clean_3` (commit bab7636) |
@@ -162,8 +170,9 @@ are in `signoff/pending`.
 | Clock layers | open: 74 slice and 48 top clock nets above the leaves leave their layer pair on the release build; four earlier attempts are recorded (`elm_slice_clock_1` to `elm_slice_clock_4`); with the constraints read before the first global route and the slice's tree cells kept out of the M6 band rows, a routed slice trial leaves 70 nets and 247.4 um off M5-M6 (556.2 um before), 49 of them by under 2 um, and signs off at +15.1 ps, but its own clock slew check fails at SS on one leaf at 66.8 ps (`elm_slice_clock_5`); with the top's trunk cells moved clear of the straps, a routed top trial leaves 64 nets and 142.4 um off M6-M7 (598.4 um before), 35 of them short delay-chain nets on M3 (`birzai_elm_clock_1`); with each delay chain also kept whole, a routed trial of the merged top leaves 28 nets and 144.4 um, 97.0 um of it on M5 in three trunks up the centre channel, where four double-spaced clock nets share one M7 gcell column (`birzai_elm_chain_1`); tap lanes were tried there and not taken; the 1.1 slice built by `make` from a clean checkout leaves 61 nets and 263.4 um, 244.7 um of it on M4, the longest the row gates' own tree nets (`signoff_5`) |
 | Timing views | closed on the release build: both levels' models within 1.0 ps of their own timing at SS, TT and FF, the top's models with the slices' own insertion in their clock figures, slice model arcs derated once at the top, and self-contained SDCs per level, mode and corner and a flat-run SDC read back outside the checkout (`views_3`); the top's layout of 1.0 was built while its flow derated the slice arcs twice |
 | Integration notes | the clock arrival table was measured on sign-off's files of the release build `birzai_elm_clean_1` by `scripts/clock_arrivals.tcl`; the pin tables, bump map and views sections describe the flow after 1.0, whose abstract and views are not yet built |
+| Ring output data in ring reset | the RTL clears `ring_out_data` in ring reset since commit 3d90ab0, and the bench checks it at every ring edge and in a ring reset of minimum length at each ring cycle of four accesses (`reset_ring_phase`); the top has not been laid out with the change, because `make signoff` takes longer than a working session (row below) |
 | Top's own cells | 19,774 at synthesis with the retimed drain read, against the plan's 16,000 (locked limit 32,000); the drain unit's counter file is most of it |
-| Mutant survivors | slice 2, 6, 97, 101, 104 and top 7, 92, 96 survive, and no test within the interface shows any of them at the ports; `make prove-mutants` proves seven of them equivalent at the scope of their argument (slice 2, 6, 97, 101, 104, top 7, 96), the three of the ring access crossing for a `core_clk` of the interface's 943 ps and up to 1.33 ns, and top 92 (an argument over the whole tree) is not proved; top 25, which keeps a slice closed 180 cycles longer, is caught by the bench's closure check, alone and in the whole mutation check of the CI run on commit d4079bc (top 29 of 30), where the check also proved control mutant 109 equivalent (notes on surviving mutants) |
+| Mutant survivors | slice 2, 6, 97, 101, 104 and top 7, 92, 96 survive, and no test within the interface shows any of them at the ports; `make prove-mutants` proves seven of them equivalent at the scope of their argument (slice 2, 6, 97, 101, 104, top 7, 96), the three of the ring access crossing for a `core_clk` of the interface's 943 ps and up to 1.33 ns, and top 92 (an argument over the whole tree) is not proved; top 25, which keeps a slice closed 180 cycles longer, is caught by the bench's closure check, alone and in the whole mutation check of the CI run on commit d4079bc (top 29 of 30), where the check also proved control mutant 109 equivalent (notes on surviving mutants); CI on 3d90ab0, after the ring output change, gave the same survivors and counts (slice 28 / 17, top 29 / 18), and the nine proof runs that read the ring head (slice 6, 7, 97 and top 96) end as required |
 | `make signoff` from a clean checkout | run on 7c054f6 with `ROUTE_THREADS=14` (`signoff_4`): the slice in 2 h 4 min with the same DEF, SPEF and views as `elm_slice_clean_1`, the top in 3 h 44 min, SIGNOFF PASS at both levels with and without `--release`; the own checks, run again in full on that build after the session that ran `make signoff` ended, all pass except clock layers, so the run as a whole fails; run on bab7636 with `SIGNOFF_FLAGS=--release` (`signoff_5`): the slice took 4 h 37 min (detailed route 2 h 42 min in 19 passes, ECO repair route 1 h 40 min for one buffered net) and failed its sign-off on two data slew pins and on five bench figures then missing from `runs/signoff.csv`, since recorded; the top was stopped at placement, because the whole run needs about 8 hours as it stands |
 | Release 1.0 | commit 7c054f6, not signed off: SIGNOFF PASS at both levels on its clean build, and the own clock layer check fails at both (`doc/release.rst`) |
 | Top pins | closed at global route: 300 lane pins a layer on M4 and M6 over 85.06 um, completions likewise, lanes in order, `core_clk` at 251.868 um, and the floorplan check holds layer, spread and order; global route +7.0 ps setup and +7.0 ps hold without overflow (`birzai_elm_pins_1`); not yet routed |
@@ -171,7 +180,7 @@ are in `signoff/pending`.
 | Flow and sign-off agreement | closed on the release build: the final reading one corner a session equals sign-off's at both levels (slice +0.5 ps setup, top +3.6 ps) (`elm_slice_timing_1`); the repair stages still load both corners, so their port budgets count from a different reference register |
 | Repeatable builds | the tree stage repeats byte for byte with its mirroring in a session of its own, and global route and placement repeat (`repeat_1`); the shift, func, detailed route and ECO stages of the top were not repeated, and two builds of one commit have not been compared to the final DEF; the clean slice build of `signoff_5` gave the detailed route's first seven marker counts of the merged slice of `merge_1`, built from the release's placed slice, so the stages before the route agree there, but their databases were not compared |
 | Message model run time | 243 s to 256 s against the 300 s bound, on 4 threads |
-| CI time | about 13 minutes on a fresh clone of 802ce6d (passed, 6 of 6) on an otherwise idle machine, and 16 minutes on 2156dd9 while a slice route used 10 cores; the next commit changes only this row |
+| CI time | about 13 minutes on a fresh clone of 802ce6d (passed, 6 of 6) on an otherwise idle machine, and 24 minutes on 3d90ab0 (passed, 6 of 6) while a slice's detailed route used 14 threads |
 | Repeats | the eight slice instances of the top RTL are written out by hand, the reset guard of the assertions is repeated in each of six modules, the shift-mode hold step and the func repair rounds repeat the global route stage's session set-up, the shift stage's walk from a clock pin to its port repeats the scan step's (whose depth is bounded for the placed design), the clock arrival script opens its session and fails as the checks do, each proof miter of `tests/formal` instantiates its units twice, with the record path wrapper wiring them as the slice does, the tree stage's leaf split and the ECO's split of a leaf over its slew limit divide the loads in two by the same rounds, and the views check reads each level's netlist and parasitics and fails as the other checks do, so `duplicates` lists them |
 
 The project's own checks (`make own-checks`, each seen to fail on a bad
