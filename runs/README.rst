@@ -64,6 +64,9 @@ birzai_elm_chain_1  ECO trial     +18.3    0.0      -5.4     0         0        
 elm_slice_clean_3   GDS           +15.0    0.0      +8.2     0         0        6,690 um2   bab7636
 elm_slice_pad_1     route trial   +25.8    0.0      +12.0    0         165      not kept    bab7636 +
 elm_slice_band_1    route trial   +2.4     0.0      +12.1    0         0        not kept    bab7636 +
+birzai_elm_ring_1   ECO trial     +0.9     0.0      -17.2    0         0        not kept    3d90ab0
+elm_slice_clean_4   GDS           +15.0    0.0      +8.2     0         0        6,690 um2   3d90ab0
+birzai_elm_ring_2   global route  +0.2     0.0      +10.1    0         not run  not kept    3d90ab0
 ==================  ============  =======  =======  =======  ========  =======  ==========  =========
 
 WNS is the worst setup slack in ps, positive where the period is met, and
@@ -137,7 +140,13 @@ database, the second the func repair's figures on the final global
 routes, and the third the same figures, since its detailed route had not
 ended. ``birzai_elm_chain_1`` builds the merged top of ``birzai_elm_merge_1``
 from its placed database by ``make`` with each delay chain kept whole,
-through the ECO, and its figures are those of the ECO's kept database. ``elm_slice_clean_3`` is the slice of ``make signoff`` from a clean
+through the ECO, and its figures are those of the ECO's kept database. ``birzai_elm_ring_1`` builds the top of commit 3d90ab0 by ``make`` on the
+placed slice's views through the ECO, and its figures are those of the
+routed database, read with a slice clock pin load that is not real.
+``elm_slice_clean_4`` and ``birzai_elm_ring_2`` are the two levels of
+``make signoff`` on 3d90ab0 (record ``signoff_6``), the first with the
+figures of its final database and the second with those of its global
+route, the last stage it ended. ``elm_slice_clean_3`` is the slice of ``make signoff`` from a clean
 checkout of bab7636, the 1.1 flow, whose top was stopped at placement
 (record ``signoff_5``), and its figures are those of its final database. ``elm_slice_pad_1`` builds that slice again from its placed database
 with the clock gates padded in the tree stage's band legalization, and
@@ -267,6 +276,11 @@ Record                      Decision
                             flow: slice in 4 h 37 min, two data slew pins
                             over 90 ps, clock slew met, 61 nets off M5-M6;
                             top stopped at placement
+``signoff_6.rst``           make signoff of the ring output change: slice
+                            as in signoff_5, SIGNOFF OPEN on the two
+                            pending slew pins; top reached its func repair;
+                            top trial on the placed slice's views routed
+                            clean in 47 min
 ``birzai_elm_chain_1.rst``  delay chains kept whole by the strap step, 28
                             top nets and 144.4 um off M6-M7, three centre
                             channel trunks on M5; tap lanes tried and not
