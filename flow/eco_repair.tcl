@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_repair.tcl : repair and reroute on the routed database
+# eco_repair.tcl : repair and reroute on the routed database, by mode
 # ============================================================================
 
 set ::flow_corners     {slow fast}
@@ -8,12 +8,39 @@ source flow/open.tcl
 set_thread_count 8
 source flow/timing.tcl
 
-# The routed database is read afresh, with its router patches, and timed
-# on the parasitics that the ECO stage extracted from it.
-read_db $out/5_2_route.odb
+# ECO_MODE names the mode of the pass. The func pass reads the routed
+# database afresh, with its router patches, and times it on the parasitics
+# that the ECO stage extracted from it. The shift pass follows it on the
+# database that the func pass kept, and repairs hold alone, since the
+# shift SDC times both clock ports as one clock and so checks paths
+# between the two trees that func mode does not: on the top, shift hold
+# read +6.6 ps at global route, and sign-off found three ring input
+# registers missing it by up to 13.0 ps once routed (record
+# birzai_elm_ring_2). Each pass leaves 5_3_eco.spef as the extraction of
+# the database it keeps.
+set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+switch -- $eco_mode {
+    func {
+        set eco_input $out/5_2_route.odb
+        set eco_spef  $out/5_3_eco_routed.spef
+        set eco_sdc   $sdc_func
+        set log_file  build/$design/logs/5_3_eco_repair.log
+        file copy -force $eco_spef $out/5_3_eco.spef
+    }
+    shift {
+        set eco_input $out/5_3_eco.odb
+        set eco_spef  $out/5_3_eco.spef
+        set eco_sdc   $sdc_shift
+        set log_file  build/$design/logs/5_3_eco_shift.log
+    }
+    default {
+        error "eco: unknown ECO_MODE $eco_mode"
+    }
+}
+read_db $eco_input
 set block [ord::get_db_block]
 
-read_constraints $sdc_func
+read_constraints $eco_sdc
 estimate_wires
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -21,15 +48,21 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 foreach corner $::flow_corners {
-    read_spef -corner $corner $out/5_3_eco_routed.spef
+    read_spef -corner $corner $eco_spef
 }
-read_constraints $sdc_func
+read_constraints $eco_sdc
 
 lassign [corner_slacks] setup_slack hold_slack
 utl::teeStringBegin
 report_check_types -max_slew -max_capacitance -violators
 set electrical [regexp -all {VIOLATED} [utl::teeStringEnd]]
-if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
+if {$eco_mode eq "shift"} {
+    puts [format "eco: shift setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+    if {$hold_slack >= 0} {
+        puts "eco: shift hold met, database kept"
+        exit
+    }
+} elseif {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
     puts "eco: nothing to repair, routed database kept"
     exit
 }
@@ -48,7 +81,7 @@ proc limit_pins {} {
     return [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} [utl::teeStringEnd]]
 }
 set swapped 0
-foreach {line name} [limit_pins] {
+foreach {line name} [expr {$eco_mode eq "func" ? [limit_pins] : {}}] {
     set pin [get_pins $name]
     if {[get_property $pin direction] ne "output"} {
         set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -90,7 +123,7 @@ if {$swapped} {
 # stood at 283 markers (record birzai_elm_route_6). The step is taken at
 # the level with hardened blocks only, because the slice's routed
 # database, which it would change, is signed off as it stands.
-if {$block_views ne "" && $setup_slack < 0} {
+if {$eco_mode eq "func" && $block_views ne "" && $setup_slack < 0} {
     set masters {}
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -171,7 +204,7 @@ if {[catch {global_route -start_incremental} message]} {
 # at its centre, on the driver's own input net. On the slice a row gate's
 # leaf kept one key register 47 um from its driver and read 103 ps there.
 set split_nets {}
-foreach {line name} [limit_pins] {
+foreach {line name} [expr {$eco_mode eq "func" ? [limit_pins] : {}}] {
     set iterm [sta::sta_to_db_pin [get_pins $name]]
     if {$iterm eq "" || $iterm eq "NULL" || [[$iterm getMTerm] getName] ne "CLK"} continue
     set net [$iterm getNet]
@@ -238,8 +271,10 @@ foreach {line name} [limit_pins] {
 # (RSZ-0074 on the slice), which abandons the repair.
 set eco_margin 3
 if {[catch {
-    repair_electrical 0
-    if {$setup_slack < 0} {
+    if {$eco_mode eq "func"} {
+        repair_electrical 0
+    }
+    if {$eco_mode eq "func" && $setup_slack < 0} {
         repair_timing -setup -setup_margin $eco_margin -max_utilization 85
     }
     if {$hold_slack < 0} {
@@ -265,11 +300,17 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# The resizer removes the wires of each net whose pins it changes, so such
+# a net is routed anew whether it is listed here or not. On the top the
+# hold repair of the func pass buffered 23 port nets and left no wired net
+# to list (record birzai_elm_ring_2), so a repair counts by its cells.
 set touched {}
+set changed_cells 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq
         [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    incr changed_cells
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
@@ -285,7 +326,7 @@ foreach net [dict values $split_nets] {
         dict set touched [$net getName] $net
     }
 }
-if {![dict size $touched]} {
+if {!$changed_cells && ![dict size $touched]} {
     abandon "nothing repaired"
 }
 foreach net [dict values $touched] {
@@ -296,6 +337,7 @@ foreach net [dict values $touched] {
     }
 }
 puts "eco: [dict size $touched] nets rerouted"
+puts "eco: $changed_cells cells new, resized or moved"
 
 if {[catch {global_route -end_incremental -allow_congestion} message]} {
     abandon $message
@@ -376,8 +418,12 @@ write_spef $out/5_3_eco_repaired.spef
 foreach corner $::flow_corners {
     read_spef -corner $corner $out/5_3_eco_repaired.spef
 }
-read_constraints $sdc_func
-report_stage "repaired" $out/reports/5_3_repaired_timing.txt
+read_constraints $eco_sdc
+if {$eco_mode eq "func"} {
+    report_stage "repaired" $out/reports/5_3_repaired_timing.txt
+} else {
+    report_stage "repaired $eco_mode" $out/reports/5_3_repaired_${eco_mode}_timing.txt
+}
 utl::teeStringBegin
 report_check_types -max_slew -max_capacitance -violators
 set electrical [regexp -all {VIOLATED} [utl::teeStringEnd]]
@@ -392,5 +438,6 @@ if {$repaired_setup < min($setup_slack, 0.0) - 1.0 || $repaired_hold < min($hold
     puts "eco: repair rejected, database before it kept"
 } else {
     file rename -force $out/5_3_eco_repaired.odb $out/5_3_eco.odb
+    file rename -force $out/5_3_eco_repaired.spef $out/5_3_eco.spef
     puts "eco: repaired database kept"
 }

@@ -116,14 +116,18 @@ build/%/5_2_route.odb: build/%/5_2_route.sum
 	$(call run_stage,$(OPENROAD) flow/detail_route.tcl,5_2_route)
 	@grep -h "Number of violations\|DRT-0199" build/$*/logs/5_2_route.log | tail -n 1
 
+# The func pass repairs what the routed database misses in func mode, and
+# the shift pass then repairs shift-mode hold alone on what it kept.
 build/%/5_3_eco.sum: build/%/5_2_route.odb FORCE
 	$(call hash_inputs,flow/eco.tcl flow/eco_repair.tcl flow/timing.tcl flow/open.tcl $(FLOW_COMMON) \
-	    constraints/$*_func.sdc constraints/grade.tcl $<)
+	    constraints/$*_func.sdc constraints/$*_shift.sdc constraints/grade.tcl $<)
 
 build/%/5_3_eco.odb: build/%/5_3_eco.sum
 	$(call run_stage,$(OPENROAD) flow/eco.tcl,5_3_eco)
-	$(call run_stage,$(OPENROAD) flow/eco_repair.tcl,5_3_eco_repair)
-	@grep -h "^eco\|^routed timing\|^repaired timing" build/$*/logs/5_3_eco.log build/$*/logs/5_3_eco_repair.log
+	$(call run_stage,ECO_MODE=func $(OPENROAD) flow/eco_repair.tcl,5_3_eco_repair)
+	$(call run_stage,ECO_MODE=shift $(OPENROAD) flow/eco_repair.tcl,5_3_eco_shift)
+	@grep -h "^eco\|^routed timing\|^repaired" build/$*/logs/5_3_eco.log build/$*/logs/5_3_eco_repair.log \
+	    build/$*/logs/5_3_eco_shift.log
 
 build/%/6_final.sum: build/%/5_3_eco.odb FORCE
 	$(call hash_inputs,flow/final.tcl flow/corner_timing.tcl flow/timing.tcl flow/open.tcl $(FLOW_COMMON) \
