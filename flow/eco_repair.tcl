@@ -266,10 +266,15 @@ foreach {line name} [expr {$eco_mode eq "func" ? [limit_pins] : {}}] {
 # The timing here is extracted, as at sign-off, so the repair aims only a
 # few picoseconds above zero, and a side that is met is left alone. With
 # the stage margins, the top's hold repair buffered 350 endpoints that met.
-# A setup or hold repair starts only where that side is missed.
+# A setup or hold repair starts only where that side is missed. Hold is
+# repaired to a larger margin, because flat timing of the top read the
+# completion port registers 2.9 ps worse than sign-off did, which itself
+# read them 0.4 ps worse than this session (-6.9, -4.0 and -3.6 ps at FF,
+# record birzai_elm_ring_2).
 # The resizer can stop on a net whose global route it cannot rebuild
 # (RSZ-0074 on the slice), which abandons the repair.
-set eco_margin 3
+set eco_margin      3
+set eco_hold_margin 8
 if {[catch {
     if {$eco_mode eq "func"} {
         repair_electrical 0
@@ -278,7 +283,7 @@ if {[catch {
         repair_timing -setup -setup_margin $eco_margin -max_utilization 85
     }
     if {$hold_slack < 0} {
-        repair_hold $eco_margin 85
+        repair_hold $eco_hold_margin 85
     }
 } message]} {
     abandon $message
