@@ -2,23 +2,32 @@
 # eco_repair.tcl : repair and reroute on the routed database, by mode
 # ============================================================================
 
-set ::flow_corners     {slow fast}
+# ECO_MODE names the mode of the pass. The func pass reads the routed
+# database afresh, with its router patches, and times it on the parasitics
+# that the ECO stage extracted from it, at both corners. The shift passes
+# follow it on the database that the func pass kept, one corner a session
+# (ECO_CORNER), and repair hold alone, since the shift SDC times both
+# clock ports as one clock and so checks paths between the two trees that
+# func mode does not: on the top, shift hold read +6.6 ps at global route,
+# and sign-off found three ring input registers missing it by up to
+# 13.0 ps once routed (record birzai_elm_ring_2). A session with both
+# corners loaded counts the port budgets from another reference register
+# than sign-off, which reads one corner at a time: a shift pass with both
+# corners read +2.2 ps where sign-off then read -4.6 ps at SS on a ring
+# input register (record birzai_elm_ring_3). Each pass leaves
+# 5_3_eco.spef as the extraction of the database it keeps.
+set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+if {$eco_mode eq "shift"} {
+    set ::flow_corner  $::env(ECO_CORNER)
+    set ::flow_corners [list $::flow_corner]
+} else {
+    set ::flow_corners {slow fast}
+}
 set ::clock_tree_built 1
 source flow/open.tcl
 set_thread_count 8
 source flow/timing.tcl
 
-# ECO_MODE names the mode of the pass. The func pass reads the routed
-# database afresh, with its router patches, and times it on the parasitics
-# that the ECO stage extracted from it. The shift pass follows it on the
-# database that the func pass kept, and repairs hold alone, since the
-# shift SDC times both clock ports as one clock and so checks paths
-# between the two trees that func mode does not: on the top, shift hold
-# read +6.6 ps at global route, and sign-off found three ring input
-# registers missing it by up to 13.0 ps once routed (record
-# birzai_elm_ring_2). Each pass leaves 5_3_eco.spef as the extraction of
-# the database it keeps.
-set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 switch -- $eco_mode {
     func {
         set eco_input $out/5_2_route.odb
@@ -31,7 +40,7 @@ switch -- $eco_mode {
         set eco_input $out/5_3_eco.odb
         set eco_spef  $out/5_3_eco.spef
         set eco_sdc   $sdc_shift
-        set log_file  build/$design/logs/5_3_eco_shift.log
+        set log_file  build/$design/logs/5_3_eco_shift_$::flow_corner.log
     }
     default {
         error "eco: unknown ECO_MODE $eco_mode"
@@ -57,9 +66,9 @@ utl::teeStringBegin
 report_check_types -max_slew -max_capacitance -violators
 set electrical [regexp -all {VIOLATED} [utl::teeStringEnd]]
 if {$eco_mode eq "shift"} {
-    puts [format "eco: shift setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
-    if {$hold_slack >= 0} {
-        puts "eco: shift hold met, database kept"
+    puts [format "eco: shift at %s, setup %.1f ps, hold %.1f ps" $::flow_corner $setup_slack $hold_slack]
+    if {$hold_slack >= 3} {
+        puts "eco: shift hold met with 3 ps, database kept"
         exit
     }
 } elseif {$setup_slack >= 0 && $hold_slack >= 0 && $electrical == 0} {
@@ -282,8 +291,17 @@ if {[catch {
     if {$eco_mode eq "func" && $setup_slack < 0} {
         repair_timing -setup -setup_margin $eco_margin -max_utilization 85
     }
-    if {$hold_slack < 0} {
+    if {$eco_mode eq "func" && $hold_slack < 0} {
         repair_hold $eco_hold_margin 85
+    }
+    # A shift pass repairs with the derates of its one corner, as sign-off
+    # reads them; the RAM address nets stay as they are.
+    if {$eco_mode eq "shift"} {
+        set guarded [ram_input_nets $block $ram_masters]
+        if {[llength $guarded]} {
+            set_dont_touch [get_nets $guarded]
+        }
+        repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 85
     }
 } message]} {
     abandon $message
@@ -427,7 +445,7 @@ read_constraints $eco_sdc
 if {$eco_mode eq "func"} {
     report_stage "repaired" $out/reports/5_3_repaired_timing.txt
 } else {
-    report_stage "repaired $eco_mode" $out/reports/5_3_repaired_${eco_mode}_timing.txt
+    report_stage "repaired $eco_mode" $out/reports/5_3_repaired_${eco_mode}_$::flow_corner.txt
 }
 utl::teeStringBegin
 report_check_types -max_slew -max_capacitance -violators

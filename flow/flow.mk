@@ -117,7 +117,8 @@ build/%/5_2_route.odb: build/%/5_2_route.sum
 	@grep -h "Number of violations\|DRT-0199" build/$*/logs/5_2_route.log | tail -n 1
 
 # The func pass repairs what the routed database misses in func mode, and
-# the shift pass then repairs shift-mode hold alone on what it kept.
+# the shift passes then repair shift-mode hold alone on what it kept, one
+# corner a session.
 build/%/5_3_eco.sum: build/%/5_2_route.odb FORCE
 	$(call hash_inputs,flow/eco.tcl flow/eco_repair.tcl flow/timing.tcl flow/open.tcl $(FLOW_COMMON) \
 	    constraints/$*_func.sdc constraints/$*_shift.sdc constraints/grade.tcl $<)
@@ -125,9 +126,10 @@ build/%/5_3_eco.sum: build/%/5_2_route.odb FORCE
 build/%/5_3_eco.odb: build/%/5_3_eco.sum
 	$(call run_stage,$(OPENROAD) flow/eco.tcl,5_3_eco)
 	$(call run_stage,ECO_MODE=func $(OPENROAD) flow/eco_repair.tcl,5_3_eco_repair)
-	$(call run_stage,ECO_MODE=shift $(OPENROAD) flow/eco_repair.tcl,5_3_eco_shift)
+	$(call run_stage,ECO_MODE=shift ECO_CORNER=slow $(OPENROAD) flow/eco_repair.tcl,5_3_eco_shift_slow)
+	$(call run_stage,ECO_MODE=shift ECO_CORNER=fast $(OPENROAD) flow/eco_repair.tcl,5_3_eco_shift_fast)
 	@grep -h "^eco\|^routed timing\|^repaired" build/$*/logs/5_3_eco.log build/$*/logs/5_3_eco_repair.log \
-	    build/$*/logs/5_3_eco_shift.log
+	    build/$*/logs/5_3_eco_shift_slow.log build/$*/logs/5_3_eco_shift_fast.log
 
 build/%/6_final.sum: build/%/5_3_eco.odb FORCE
 	$(call hash_inputs,flow/final.tcl flow/corner_timing.tcl flow/timing.tcl flow/open.tcl $(FLOW_COMMON) \
