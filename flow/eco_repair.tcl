@@ -282,8 +282,9 @@ foreach {line name} [expr {$eco_mode eq "func" ? [limit_pins] : {}}] {
 # record birzai_elm_ring_2).
 # The resizer can stop on a net whose global route it cannot rebuild
 # (RSZ-0074 on the slice), which abandons the repair.
-set eco_margin      3
-set eco_hold_margin 8
+set eco_margin       3
+set eco_hold_margin  8
+set eco_shift_margin 12
 if {[catch {
     if {$eco_mode eq "func"} {
         repair_electrical 0
@@ -295,13 +296,17 @@ if {[catch {
         repair_hold $eco_hold_margin 85
     }
     # A shift pass repairs with the derates of its one corner, as sign-off
-    # reads them; the RAM address nets stay as they are.
+    # reads them; the RAM address nets stay as they are. Its margin is
+    # larger, because the shift SDC counts the input budgets from the
+    # register nearest the mean clock arrival, and a one-corner session
+    # here chose alloc_data[361]_reg, 7.2 ps later at SS than sign-off's
+    # drain_head[19]_reg (record birzai_elm_ring_3).
     if {$eco_mode eq "shift"} {
         set guarded [ram_input_nets $block $ram_masters]
         if {[llength $guarded]} {
             set_dont_touch [get_nets $guarded]
         }
-        repair_timing -hold -hold_margin $eco_hold_margin -max_utilization 85
+        repair_timing -hold -hold_margin $eco_shift_margin -max_utilization 85
     }
 } message]} {
     abandon $message

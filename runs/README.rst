@@ -66,7 +66,7 @@ elm_slice_pad_1     route trial   +25.8    0.0      +12.0    0         165      
 elm_slice_band_1    route trial   +2.4     0.0      +12.1    0         0        not kept    bab7636 +
 birzai_elm_ring_1   ECO trial     +0.9     0.0      -17.2    0         0        not kept    3d90ab0
 elm_slice_clean_4   GDS           +15.0    0.0      +8.2     0         0        6,690 um2   3d90ab0
-birzai_elm_ring_2   global route  +0.2     0.0      +10.1    0         not run  not kept    3d90ab0
+birzai_elm_ring_2   GDS           +4.2     0.0      -4.0     0         0        93,162 um2  3d90ab0
 ==================  ============  =======  =======  =======  ========  =======  ==========  =========
 
 WNS is the worst setup slack in ps, positive where the period is met, and
@@ -144,9 +144,8 @@ through the ECO, and its figures are those of the ECO's kept database. ``birzai_
 placed slice's views through the ECO, and its figures are those of the
 routed database, read with a slice clock pin load that is not real.
 ``elm_slice_clean_4`` and ``birzai_elm_ring_2`` are the two levels of
-``make signoff`` on 3d90ab0 (record ``signoff_6``), the first with the
-figures of its final database and the second with those of its global
-route, the last stage it ended. ``elm_slice_clean_3`` is the slice of ``make signoff`` from a clean
+``make signoff`` on 3d90ab0 (record ``signoff_6``), with the figures of
+their final databases. ``elm_slice_clean_3`` is the slice of ``make signoff`` from a clean
 checkout of bab7636, the 1.1 flow, whose top was stopped at placement
 (record ``signoff_5``), and its figures are those of its final database. ``elm_slice_pad_1`` builds that slice again from its placed database
 with the clock gates padded in the tree stage's band legalization, and
