@@ -69,10 +69,18 @@ names another run.
 `make signoff` was run again on commit 3d90ab0, the ring output change
 (record `signoff_6`). Its slice (`elm_slice_clean_4`) repeated
 `elm_slice_clean_3` in every figure read and gives SIGNOFF OPEN, failing
-only on the two pending slew pins. Its top had reached the func repair on
-its final global routes (+0.2 ps setup, +10.1 ps hold) when this was
-written, so the top of the ring output change is not yet routed or
-signed off, and the own checks were not run on this build.
+only on the two pending slew pins. Its top (`birzai_elm_ring_2`) routed
+clean in 38 min but gives SIGNOFF FAIL on hold (-4.0 ps in func at FF,
+-13.0 ps in shift at SS) and the own flat timing check fails on hold,
+because the ECO stage abandoned its func hold repair through a flow
+defect and never timed shift mode. The ECO stage now routes such a
+repair and adds shift-mode hold passes, one corner a session (commits
+c5c1ba3 to f88c109). Run `birzai_elm_ring_3` repeats the ECO stage on
+that routed top: with the first shift pass, sign-off failed only on shift
+hold at SS (-4.6 ps, two ring input registers), since the flow and
+sign-off count the shift input budgets from registers 7.2 ps apart, and
+the shift passes now repair to 12 ps. Rerun in a copy, the slice's ECO
+stage gives the same database byte for byte.
 
 * The top's lane and completion pins lie half on M4 and half on M6 in
   lane order over the spine, and `core_clk` at the middle of the south
@@ -178,7 +186,7 @@ are in `signoff/pending`.
 | Clock layers | open: 74 slice and 48 top clock nets above the leaves leave their layer pair on the release build; four earlier attempts are recorded (`elm_slice_clock_1` to `elm_slice_clock_4`); with the constraints read before the first global route and the slice's tree cells kept out of the M6 band rows, a routed slice trial leaves 70 nets and 247.4 um off M5-M6 (556.2 um before), 49 of them by under 2 um, and signs off at +15.1 ps, but its own clock slew check fails at SS on one leaf at 66.8 ps (`elm_slice_clock_5`); with the top's trunk cells moved clear of the straps, a routed top trial leaves 64 nets and 142.4 um off M6-M7 (598.4 um before), 35 of them short delay-chain nets on M3 (`birzai_elm_clock_1`); with each delay chain also kept whole, a routed trial of the merged top leaves 28 nets and 144.4 um, 97.0 um of it on M5 in three trunks up the centre channel, where four double-spaced clock nets share one M7 gcell column (`birzai_elm_chain_1`); tap lanes were tried there and not taken; the 1.1 slice built by `make` from a clean checkout leaves 61 nets and 263.4 um, 244.7 um of it on M4, the longest the row gates' own tree nets (`signoff_5`) |
 | Timing views | closed on the release build: both levels' models within 1.0 ps of their own timing at SS, TT and FF, the top's models with the slices' own insertion in their clock figures, slice model arcs derated once at the top, and self-contained SDCs per level, mode and corner and a flat-run SDC read back outside the checkout (`views_3`); the top's layout of 1.0 was built while its flow derated the slice arcs twice |
 | Integration notes | the clock arrival table was measured on sign-off's files of the release build `birzai_elm_clean_1` by `scripts/clock_arrivals.tcl`; the pin tables, bump map and views sections describe the flow after 1.0, whose abstract and views are not yet built |
-| Ring output data in ring reset | the RTL clears `ring_out_data` in ring reset since commit 3d90ab0, and the bench checks it at every ring edge and in a ring reset of minimum length at each ring cycle of four accesses (`reset_ring_phase`); the top of `make signoff` on 3d90ab0 reached its func repair on the final global routes and was not routed, because `make signoff` takes longer than a working session (row below); its slice signs off OPEN on the pending slew pins (`signoff_6`) |
+| Ring output data in ring reset | the RTL clears `ring_out_data` in ring reset since commit 3d90ab0, and the bench checks it at every ring edge and in a ring reset of minimum length at each ring cycle of four accesses (`reset_ring_phase`); the top of `make signoff` on 3d90ab0 routed clean and failed sign-off on hold (`birzai_elm_ring_2`, record `signoff_6`); its ECO stage, mended and run again, is `birzai_elm_ring_3`; the slice signs off OPEN on the pending slew pins (`elm_slice_clean_4`) |
 | Top's own cells | 19,774 at synthesis with the retimed drain read, against the plan's 16,000 (locked limit 32,000); the drain unit's counter file is most of it |
 | Mutant survivors | slice 2, 6, 97, 101, 104 and top 7, 92, 96 survive, and no test within the interface shows any of them at the ports; `make prove-mutants` proves seven of them equivalent at the scope of their argument (slice 2, 6, 97, 101, 104, top 7, 96), the three of the ring access crossing for a `core_clk` of the interface's 943 ps and up to 1.33 ns, and top 92 (an argument over the whole tree) is not proved; top 25, which keeps a slice closed 180 cycles longer, is caught by the bench's closure check, alone and in the whole mutation check of the CI run on commit d4079bc (top 29 of 30), where the check also proved control mutant 109 equivalent (notes on surviving mutants); CI on 3d90ab0, after the ring output change, gave the same survivors and counts (slice 28 / 17, top 29 / 18), and the nine proof runs that read the ring head (slice 6, 7, 97 and top 96) end as required |
 | `make signoff` from a clean checkout | run on 7c054f6 with `ROUTE_THREADS=14` (`signoff_4`): the slice in 2 h 4 min with the same DEF, SPEF and views as `elm_slice_clean_1`, the top in 3 h 44 min, SIGNOFF PASS at both levels with and without `--release`; the own checks, run again in full on that build after the session that ran `make signoff` ended, all pass except clock layers, so the run as a whole fails; run on bab7636 with `SIGNOFF_FLAGS=--release` (`signoff_5`): the slice took 4 h 37 min (detailed route 2 h 42 min in 19 passes, ECO repair route 1 h 40 min for one buffered net) and failed its sign-off on two data slew pins and on five bench figures then missing from `runs/signoff.csv`, since recorded; the top was stopped at placement, because the whole run needs about 8 hours as it stands |
