@@ -67,7 +67,7 @@ elm_slice_band_1    route trial   +2.4     0.0      +12.1    0         0        
 birzai_elm_ring_1   ECO trial     +0.9     0.0      -17.2    0         0        not kept    3d90ab0
 elm_slice_clean_4   GDS           +15.0    0.0      +8.2     0         0        6,690 um2   3d90ab0
 birzai_elm_ring_2   GDS           +4.2     0.0      -4.0     0         0        93,162 um2  3d90ab0
-birzai_elm_ring_3   GDS           +3.9     0.0      +6.1     0         0        93,167 um2  df41efd
+birzai_elm_ring_3   GDS           +4.4     0.0      +6.6     0         0        93,167 um2  f88c109
 ==================  ============  =======  =======  =======  ========  =======  ==========  =========
 
 WNS is the worst setup slack in ps, positive where the period is met, and
@@ -146,10 +146,11 @@ placed slice's views through the ECO, and its figures are those of the
 routed database, read with a slice clock pin load that is not real.
 ``elm_slice_clean_4`` and ``birzai_elm_ring_2`` are the two levels of
 ``make signoff`` on 3d90ab0 (record ``signoff_6``), with the figures of
-their final databases. ``birzai_elm_ring_3`` runs the ECO stage of the
-commit given again on the routed database of ``birzai_elm_ring_2``, and
-then the final stage and the GDS; its figures are those of its final
-database, read one corner a session in func mode. ``elm_slice_clean_3`` is the slice of ``make signoff`` from a clean
+their final databases. ``birzai_elm_ring_3`` runs the ECO stage again on the routed database
+of ``birzai_elm_ring_2``, its func pass at df41efd and its shift passes
+at the commit given, and then the final stage and the GDS; its figures
+are those of its final database, read one corner a session in func mode,
+and sign-off read the same (SIGNOFF OPEN on ``levels`` alone). ``elm_slice_clean_3`` is the slice of ``make signoff`` from a clean
 checkout of bab7636, the 1.1 flow, whose top was stopped at placement
 (record ``signoff_5``), and its figures are those of its final database. ``elm_slice_pad_1`` builds that slice again from its placed database
 with the clock gates padded in the tree stage's band legalization, and
@@ -288,7 +289,9 @@ Record                      Decision
 ``birzai_elm_ring_3.rst``   ECO repair routed by its cells, shift-mode hold
                             passes one corner a session to 12 ps, shift
                             input budgets counted from registers 7.2 ps
-                            apart in the flow and at sign-off
+                            apart in the flow and at sign-off; top of
+                            3d90ab0 SIGNOFF OPEN on levels alone, own
+                            checks pass but clock layers
 ``birzai_elm_chain_1.rst``  delay chains kept whole by the strap step, 28
                             top nets and 144.4 um off M6-M7, three centre
                             channel trunks on M5; tap lanes tried and not

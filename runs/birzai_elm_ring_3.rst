@@ -89,8 +89,32 @@ arrival (``at_mean_arrival``), and the flow's session chose
 session does not make them agree, so the shift passes (f88c109) repair
 to 12 ps, one corner a session, wherever hold reads under 3 ps.
 
-The shift pass at SS found 5 endpoints under its margin and inserted
-5 hold buffers.
+The shift passes of f88c109 then ran on the database that the func pass
+and the first shift pass had kept. The func pass was not run again at
+f88c109: its steps are those of df41efd, and the stages were started by
+hand (``ECO_MODE=shift ECO_CORNER=slow``, then ``fast``, each with the
+ECO stage's script), so ``5_3_eco.sum`` holds the hashes of df41efd.
+At SS the pass read shift hold at +2.6 ps, found 7 endpoints under
+12 ps and inserted 7 hold buffers; its repair route ended clean after
+4 passes in about 30 min:
+
+.. code-block:: text
+
+   eco: shift at slow, setup 4673.9 ps, hold 2.6 ps
+   [INFO RSZ-0046] Found 7 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 7 hold buffers.
+   eco: 7 cells new, resized or moved
+   218. 210. 210. 0.
+   repaired shift timing at slow: setup WNS 4674.5 ps, TNS 0.0 ps, hold WNS 12.3 ps, TNS 0.0 ps
+   eco: repaired database kept
+
+At FF the pass read +8.3 ps, above its 3 ps trigger, and kept the
+database:
+
+.. code-block:: text
+
+   eco: shift at fast, setup 4815.9 ps, hold 8.3 ps
+   eco: shift hold met with 3 ps, database kept
 
 5 Slice
 =======
@@ -101,4 +125,93 @@ pass took the same steps as before (4 drivers to SLVT, one buffered
 net, repair route ``513. 498. 492. 73. 35. 8. 3. 3. 0.``), its shift
 pass found shift hold met at +10.9 ps, and the stage wrote a
 ``5_3_eco.odb`` equal byte for byte to that of ``elm_slice_clean_4``, so
-the final stage was not run again.
+the final stage was not run again. The shift passes of f88c109, run
+one corner a session on that database, read shift hold at +30.7 ps at
+SS and +10.9 ps at FF, above their trigger, and left it unchanged.
+
+6 Final stage and sign-off
+==========================
+
+The final stage and the GDS were run on the kept database by ``make
+build/birzai_elm/6_final.gds`` with both ECO databases held old
+(``-o``), so that the stage used the database of section 4 and not a
+new ECO run:
+
+.. code-block:: text
+
+   final timing at slow: setup WNS 4.4 ps, TNS 0.0 ps, hold WNS 19.8 ps, TNS 0.0 ps
+   final timing at fast: setup WNS 241.7 ps, TNS 0.0 ps, hold WNS 6.6 ps, TNS 0.0 ps
+   stream: build/birzai_elm/6_final.gds, 228 cells, 0 empty, 0 orphans
+
+``signoff run signoff/birzai_elm.toml -j 8 --record`` (signoff 1.6d)
+then gave SIGNOFF OPEN, with every check passed or not applicable but
+``levels``, which is open while the slice is open on its pending slew
+pins. The run took 37 min, 2,248 s of it to ``drc``:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 200 s
+   PASS  drc          3 of 3 items passed, 2248 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail elm_slice: build/signoff/elm_slice/report.json says OPEN [open: listed at the block's level]
+   figures: ... synth_cells=19937 ... cell_area_um2=5961.5 wire_length_um=6.1051e+05 power_mw=244.48 period_ns=0.943 setup_slack_ns=0.004359 hold_slack_ns=0.006621 ...
+   SIGNOFF OPEN birzai_elm (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The mutation check left top survivors 7, 92 and 96, as before. The
+figures were written to ``runs/signoff.csv`` with ``--record``, since
+the top's cell area and wire length on the changed RTL lie outside the
+tolerances of the figures recorded for the layout before the change
+(record ``signoff_6``, section 3).
+
+7 Own checks
+============
+
+``make own-checks`` was run after the top's sign-off, on sign-off's files
+of this top and of ``elm_slice_clean_4``:
+
+- grade set-up passes at both levels in both modes at every corner;
+- SLVT share passes: 2.6% top, 1.9% slice;
+- clock slew passes: top 52.3 ps, slice 57.4 ps at SS;
+- clock tree passes: core_clk 570.7 ps and 93.9 ps, ring_clk 594.8 ps
+  and 72.6 ps at the top; core_clk 247.9 ps and 31.9 ps, ring_clk
+  244.4 ps and 10.2 ps in the slice;
+- flat timing passes in both modes at every corner:
+
+  .. code-block:: text
+
+     flat_timing func SS: setup WNS 4.4 ps TNS 0.0 ps, hold WNS 19.8 ps TNS 0.0 ps
+     flat_timing func FF: setup WNS 242.4 ps TNS 0.0 ps, hold WNS 5.0 ps TNS 0.0 ps
+     flat_timing func TT: setup WNS 171.5 ps TNS 0.0 ps, hold WNS 15.4 ps TNS 0.0 ps
+     flat_timing shift SS: setup WNS 4661.9 ps TNS 0.0 ps, hold WNS 12.3 ps TNS 0.0 ps
+     flat_timing shift FF: setup WNS 4815.9 ps TNS 0.0 ps, hold WNS 8.3 ps TNS 0.0 ps
+     flat_timing shift TT: setup WNS 4784.7 ps TNS 0.0 ps, hold WNS 15.4 ps TNS 0.0 ps
+
+- clock layers fails: 62 top nets above the leaves leave M6-M7, against
+  39 in ``birzai_elm_ring_2``, and 61 slice nets leave M5-M6. Summed from
+  the check's reports, the top's nets off the pair carry 139.6 um of
+  wire, against 78.7 um before the ECO; 25 nets are new to the list
+  (62.6 um), among them ``core_clk``, ``ring_clk`` and the roots of lane
+  slot and result clock gates. The ECO's two repair routes are the only
+  routing between the two readings, so they moved these clock wires off
+  their pair;
+- scan shift passes: two chains of 1,716 flops in the slice, eight of
+  3,990 and 3,991 at the top;
+- four-state passes: 441 core and 103 ring samples known after reset,
+  2,022 responses;
+- spread-current IR passes: 1.25% on VDD and 0.92% on VSS at the top
+  against 1.5%.
+
+``make own-checks`` ran from 15:48 to 16:49 UTC and failed on clock layers
+alone, the miss listed in ``signoff/pending``.
+
+8 Result
+========
+
+The top of 3d90ab0 with the ECO stage of f88c109 gives SIGNOFF OPEN, on
+``levels`` alone, and its own checks pass but for clock layers; the slice
+of 3d90ab0 (``elm_slice_clean_4``) gives SIGNOFF OPEN on its two pending
+slew pins. The design is therefore not signed off. The layout is not the
+output of one ``make signoff``: the ECO stage ran by hand in the
+checkout of ``birzai_elm_ring_2``, across commits df41efd and f88c109,
+and a build of f88c109 or later runs the func pass again before its
+shift passes, which was not done.

@@ -7,19 +7,19 @@ birzai_elm,bench_closed_release_last,0
 birzai_elm,bench_lookup_latency,10
 birzai_elm,bench_lookups_per_cycle,8
 birzai_elm,bench_released_grants,0
-birzai_elm,cell_area_um2,6084.79
+birzai_elm,cell_area_um2,5961.51
 birzai_elm,core_area_um2,143289
 birzai_elm,die_area_um2,144995
 birzai_elm,excepted_endpoints,94
 birzai_elm,exceptions,18
-birzai_elm,hold_slack_ns,0.007322
+birzai_elm,hold_slack_ns,0.006621
 birzai_elm,max_delays_ns,4.943
 birzai_elm,period_ns,0.943
-birzai_elm,power_mw,244.946
-birzai_elm,setup_slack_ns,0.003781
-birzai_elm,synth_cells,19766
+birzai_elm,power_mw,244.48
+birzai_elm,setup_slack_ns,0.004359
+birzai_elm,synth_cells,19937
 birzai_elm,timed_endpoints,21588
-birzai_elm,wire_length_um,623746
+birzai_elm,wire_length_um,610506
 elm_slice,bench_closed_add,30
 elm_slice,bench_closed_add_borrowing,62
 elm_slice,bench_closed_error,16

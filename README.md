@@ -18,8 +18,8 @@ and three SRAM macros.
 
 ![Routed top level](runs/birzai_elm_route.png)
 
-The picture shows the routed top level of the clean build (run
-`birzai_elm_clean_1`): eight slices in two rows of four, the south row R0
+The picture shows the routed top level of commit 3d90ab0, the present
+RTL (run `birzai_elm_ring_3`): eight slices in two rows of four, the south row R0
 and the north row R180, with the spine logic between them.
 `runs/elm_slice_route.png` shows one routed slice (runs `elm_slice_clean_1`
 and `elm_slice_clean_2`, whose DEF is the same) with its RAM row along the
@@ -66,21 +66,18 @@ worst clock pin is 57.4 ps at SS, so the `clock_slew` row is gone, and
 figures in the table below are those of the release build unless a row
 names another run.
 
-`make signoff` was run again on commit 3d90ab0, the ring output change
-(record `signoff_6`). Its slice (`elm_slice_clean_4`) repeated
-`elm_slice_clean_3` in every figure read and gives SIGNOFF OPEN, failing
-only on the two pending slew pins. Its top (`birzai_elm_ring_2`) routed
-clean in 38 min but gives SIGNOFF FAIL on hold (-4.0 ps in func at FF,
--13.0 ps in shift at SS) and the own flat timing check fails on hold,
-because the ECO stage abandoned its func hold repair through a flow
-defect and never timed shift mode. The ECO stage now routes such a
-repair and adds shift-mode hold passes, one corner a session (commits
-c5c1ba3 to f88c109). Run `birzai_elm_ring_3` repeats the ECO stage on
-that routed top: with the first shift pass, sign-off failed only on shift
-hold at SS (-4.6 ps, two ring input registers), since the flow and
-sign-off count the shift input budgets from registers 7.2 ps apart, and
-the shift passes now repair to 12 ps. Rerun in a copy, the slice's ECO
-stage gives the same database byte for byte.
+The present RTL, commit 3d90ab0, is laid out at both levels. Its slice
+(`elm_slice_clean_4`, record `signoff_6`) equals `elm_slice_clean_3` in
+every figure read and gives SIGNOFF OPEN, failing only on the two pending
+slew pins. Its top (`birzai_elm_ring_3`) is the routed top of `make
+signoff` on 3d90ab0 with the ECO stage of commit f88c109 run on it, which
+repairs func hold to 8 ps and shift hold to 12 ps, one corner a session.
+The top gives SIGNOFF OPEN (setup +4.4 ps, hold +6.6 ps): every check
+passes but `levels`, which stays open while the slice does. Its own
+checks pass but for clock layers (62 top nets and 61 slice nets off
+their layer pairs). The ECO stage was run by hand at f88c109 after the
+func pass of df41efd, whose steps it keeps, so that layout is not yet
+the output of one `make signoff`.
 
 * The top's lane and completion pins lie half on M4 and half on M6 in
   lane order over the spine, and `core_clk` at the middle of the south
@@ -136,8 +133,8 @@ was 0, where the interface requires 0. The bench run `reset_ring_phase`
 and a check of the bus at every ring edge cover it, and both fail on the
 RTL before. The change adds 171 cells to the top's synthesis (19,945
 against 19,774, both read against the placed slice's views) and leaves the
-slice's netlist as it was. The top has not
-yet been laid out with it, so every top layout figure below is of the RTL
+slice's netlist as it was. The top is laid out with it in
+`birzai_elm_ring_3`; the other top layout figures below are of the RTL
 before it. The outlines are fixed sizes in the floorplan scripts (slice
 113.94 x 95.31 um, top 503.77 x 287.82 um).
 
@@ -155,15 +152,15 @@ The following table gives the targets against the measured results.
 | Cells as placed, eight slices and the top | about 184,000 | 208,719 (231,323 with tap and tie cells and RAMs) | `elm_slice_clean_2`, `birzai_elm_clean_1` |
 | Slice closed time per update | interface section 3.5, at most 2,048 | largest add 32, borrowing add 1,231, release 1,222, last release 19, error 16 cycles; each of 4,366 judged updates exactly at its bound | bench check `update_closed_time`, the twelve runs of the bench list |
 | Slice setup / hold, every mode and corner | 0 | +0.5 ps / +8.4 ps; 1.1 flow +15.0 ps / +8.2 ps | slice `elm_slice_clean_2` (commit 7c054f6) and `elm_slice_clean_1` (commit 5d29ba4); `elm_slice_clean_3` (commit bab7636) |
-| Top setup / hold, every mode and corner | 0 | +3.6 ps / +6.2 ps (+3.8 ps / +7.3 ps) | top `birzai_elm_clean_1` (commit 7c054f6; `birzai_elm_route_7`, commit 8b1f971) |
+| Top setup / hold, every mode and corner | 0 | +3.6 ps / +6.2 ps (+3.8 ps / +7.3 ps); present RTL +4.4 ps / +6.6 ps | top `birzai_elm_clean_1` (commit 7c054f6; `birzai_elm_route_7`, commit 8b1f971); `birzai_elm_ring_3` (commit 3d90ab0, ECO stage of f88c109) |
 | Slice insertion, skew at SS | 350 ps, 80 ps | 246.6 ps, 27.3 ps (core_clk); 1.1 flow 247.9 ps, 31.9 ps | own checks on `elm_slice_clean_2`; `elm_slice_clean_3` |
-| Top insertion, skew from the top root | 600 ps, 100 ps | 525.3 ps, 68.1 ps (core_clk), 537.3 ps, 41.9 ps (ring_clk) | own checks on `birzai_elm_clean_1` |
-| Clock slew at every tree pin | 60 ps | slice 52.2 ps, top 50.3 ps (at SS); 1.1 slice 57.4 ps | own checks on `elm_slice_clean_2`, `birzai_elm_clean_1`; `elm_slice_clean_3` |
+| Top insertion, skew from the top root | 600 ps, 100 ps | 525.3 ps, 68.1 ps (core_clk), 537.3 ps, 41.9 ps (ring_clk); present RTL 570.7 ps, 93.9 ps and 594.8 ps, 72.6 ps | own checks on `birzai_elm_clean_1`; `birzai_elm_ring_3` |
+| Clock slew at every tree pin | 60 ps | slice 52.2 ps, top 50.3 ps (at SS); 1.1 slice 57.4 ps; present RTL top 52.3 ps | own checks on `elm_slice_clean_2`, `birzai_elm_clean_1`; `elm_slice_clean_3`; `birzai_elm_ring_3` |
 | Data slew at every pin | 90 ps | met at both levels; 1.1 slice 91.9 ps and 90.2 ps at two pins (missed) | sign-off of `elm_slice_clean_2`, `birzai_elm_clean_1`; `elm_slice_clean_3` |
-| SLVT share | at most 35% | 2.0% slice, 2.4% top; 1.1 slice 1.9% | own checks on `elm_slice_clean_2`, `birzai_elm_clean_1`; `elm_slice_clean_3` |
-| Static IR drop | 0.5% slice, 1.5% top | 0.392% slice, 1.204% top at the release's feed points 21.6 um apart; 1.337% top under a 50 um bump map on the widened M8/M9 mesh, on the release layout with only its grid rebuilt | `elm_slice_clean_2`, `birzai_elm_clean_1`; `birzai_elm_ir_2` |
-| Power at the workload, TT | none set | slice 28.2 mW, top 244.9 mW | `elm_slice_clean_2`, `birzai_elm_clean_1` |
-| DRC, LVS, routing, antennas | clean | clean at both levels (DRC beyond the stock cells' markers) | `elm_slice_clean_2`, `birzai_elm_clean_1` |
+| SLVT share | at most 35% | 2.0% slice, 2.4% top; 1.1 slice 1.9%; present RTL top 2.6% | own checks on `elm_slice_clean_2`, `birzai_elm_clean_1`; `elm_slice_clean_3`; `birzai_elm_ring_3` |
+| Static IR drop | 0.5% slice, 1.5% top | 0.392% slice, 1.204% top at the release's feed points 21.6 um apart; 1.337% top under a 50 um bump map on the widened M8/M9 mesh, on the release layout with only its grid rebuilt; present RTL top, routed on that mesh, 1.338% | `elm_slice_clean_2`, `birzai_elm_clean_1`; `birzai_elm_ir_2`; `birzai_elm_ring_3` |
+| Power at the workload, TT | none set | slice 28.2 mW, top 244.9 mW; present RTL top 244.5 mW | `elm_slice_clean_2`, `birzai_elm_clean_1`; `birzai_elm_ring_3` |
+| DRC, LVS, routing, antennas | clean | clean at both levels (DRC beyond the stock cells' markers) | `elm_slice_clean_2`, `birzai_elm_clean_1`; sign-off's DRC, LVS and routing checks pass on `elm_slice_clean_4` and `birzai_elm_ring_3`, whose ECO routes were not checked for antennas |
 
 Every timing figure that crosses a RAM rests on its typical-only view with
 a 10% derate, so it is an estimate.
@@ -180,20 +177,20 @@ are in `signoff/pending`.
 | Port register skew | closed since `birzai_elm_route_5`, where the response clock gate became an ICGx5 |
 | Flat timing across both levels | closed: flat timing passes in both modes at every corner (func setup +1.2 ps at SS, hold +6.2 ps at FF, shift hold +23.8, +6.2 and +15.7 ps at SS, FF and TT, `birzai_elm_clean_1`); the tree places the slices by their latest register at SS (216.9 ps) from the derated models, and the flat port budget counts from about the top's own mean, where before it counted 24.7 ps later and func setup missed by 21.8 ps (`birzai_elm_cts_3`, `birzai_elm_route_6`) |
 | Top clock tree | closed: core_clk 525.3 ps and 68.1 ps, ring_clk 537.3 ps and 41.9 ps (targets 600 ps and 100 ps), worst tree pin 50.3 ps at SS (`birzai_elm_clean_1`); a tree buffer that drove twelve stacked split copies 37 um away at up to 63.7 ps (`birzai_elm_route_6`) is now moved to its loads (`birzai_elm_route_7`) |
-| ECO repair | at the top the ECO repairs setup first by flavour swaps, which need no detailed route; the resizer's repair stood at 283 markers after a pin without an access point (`birzai_elm_route_6`), and flavour swaps alone closed `birzai_elm_route_7`; on the release slice its repair stopped in the resizer (RSZ-0074), because the two-corner session read a false -3.1 ps; the ECO now splits a leaf whose clock pins are over their slew limit and retries a route stopped by DRT-1231 with the named nets' wires destroyed, which passed the first DRT-1231 on a copy of `elm_slice_clock_4` but was stopped before its route ended (`elm_slice_clock_5`); on the merged top with the delay chains kept whole, the ECO's hold repair (24 nets) stopped on DRT-1231, its retry ended with 259 markers, and the stage kept the database before the repair at -5.4 ps hold (`birzai_elm_chain_1`); on the 1.1 slice the repair buffered one slew net and its route passed over the whole slice in 9 passes and 1 h 40 min, mostly on one thread, and two data pins stayed over 90 ps (`signoff_5`) |
+| ECO repair | at the top the ECO repairs setup first by flavour swaps, which need no detailed route; the resizer's repair stood at 283 markers after a pin without an access point (`birzai_elm_route_6`), and flavour swaps alone closed `birzai_elm_route_7`; on the release slice its repair stopped in the resizer (RSZ-0074), because the two-corner session read a false -3.1 ps; the ECO now splits a leaf whose clock pins are over their slew limit and retries a route stopped by DRT-1231 with the named nets' wires destroyed, which passed the first DRT-1231 on a copy of `elm_slice_clock_4` but was stopped before its route ended (`elm_slice_clock_5`); on the merged top with the delay chains kept whole, the ECO's hold repair (24 nets) stopped on DRT-1231, its retry ended with 259 markers, and the stage kept the database before the repair at -5.4 ps hold (`birzai_elm_chain_1`); on the 1.1 slice the repair buffered one slew net and its route passed over the whole slice in 9 passes and 1 h 40 min, mostly on one thread, and two data pins stayed over 90 ps (`signoff_5`); a repair that changes cells is now routed even when the resizer has left no wired net to list, the func pass repairs hold to 8 ps, and shift-mode passes, one corner a session, repair shift hold to 12 ps wherever it reads under 3 ps; on the top of 3d90ab0 the func pass swapped 80 cells to SLVT and inserted 67 hold buffers (repair route 4 passes, 40 min) and the shift pass at SS 7 (4 passes, about 30 min) (`birzai_elm_ring_3`) |
 | Slice data slew | open on the 1.1 flow: two data pins of the clean slice build read 91.9 ps and 90.2 ps at SS against 90 ps, each at the end of a 45 to 60 um two-pin net along an M6 band, after the ECO's repair with no margin; on the final global routes they read 63.1 and 64.2 ps, so detailed routing made them 1.41 to 1.46 times slower, more than the top's `route_slew_limit` of 72 ps allows for; rows `elm_slice:electrical:*` of `signoff/pending` (`signoff_5`) |
 | Run time of `make signoff` | about 8 hours for the 1.1 flow, so it does not end in a working session: the slice's detailed route took 2 h 42 min against 1 h 33 min in 1.0, mostly single-thread passes round a few markers beside the row clock gates that the band rule keeps just outside the M6 bands, and its ECO's repair route 1 h 40 min (`signoff_5`); padding the clock gates by 4 sites in that legalization made the route converge more slowly, 165 markers after 8 passes against 42, and is not taken (`elm_slice_pad_1`); without the band rule the slice routed in 1 h 2 min and 9 passes, but left 624.4 um of clock wire off M5-M6 against 263.4 um, so the rule stays and the route's time is open (`elm_slice_band_1`) |
-| Clock layers | open: 74 slice and 48 top clock nets above the leaves leave their layer pair on the release build; four earlier attempts are recorded (`elm_slice_clock_1` to `elm_slice_clock_4`); with the constraints read before the first global route and the slice's tree cells kept out of the M6 band rows, a routed slice trial leaves 70 nets and 247.4 um off M5-M6 (556.2 um before), 49 of them by under 2 um, and signs off at +15.1 ps, but its own clock slew check fails at SS on one leaf at 66.8 ps (`elm_slice_clock_5`); with the top's trunk cells moved clear of the straps, a routed top trial leaves 64 nets and 142.4 um off M6-M7 (598.4 um before), 35 of them short delay-chain nets on M3 (`birzai_elm_clock_1`); with each delay chain also kept whole, a routed trial of the merged top leaves 28 nets and 144.4 um, 97.0 um of it on M5 in three trunks up the centre channel, where four double-spaced clock nets share one M7 gcell column (`birzai_elm_chain_1`); tap lanes were tried there and not taken; the 1.1 slice built by `make` from a clean checkout leaves 61 nets and 263.4 um, 244.7 um of it on M4, the longest the row gates' own tree nets (`signoff_5`) |
+| Clock layers | open: 74 slice and 48 top clock nets above the leaves leave their layer pair on the release build; four earlier attempts are recorded (`elm_slice_clock_1` to `elm_slice_clock_4`); with the constraints read before the first global route and the slice's tree cells kept out of the M6 band rows, a routed slice trial leaves 70 nets and 247.4 um off M5-M6 (556.2 um before), 49 of them by under 2 um, and signs off at +15.1 ps, but its own clock slew check fails at SS on one leaf at 66.8 ps (`elm_slice_clock_5`); with the top's trunk cells moved clear of the straps, a routed top trial leaves 64 nets and 142.4 um off M6-M7 (598.4 um before), 35 of them short delay-chain nets on M3 (`birzai_elm_clock_1`); with each delay chain also kept whole, a routed trial of the merged top leaves 28 nets and 144.4 um, 97.0 um of it on M5 in three trunks up the centre channel, where four double-spaced clock nets share one M7 gcell column (`birzai_elm_chain_1`); tap lanes were tried there and not taken; the 1.1 slice built by `make` from a clean checkout leaves 61 nets and 263.4 um, 244.7 um of it on M4, the longest the row gates' own tree nets (`signoff_5`); the top of the present RTL leaves 62 nets and 139.6 um off M6-M7, against 39 nets and 78.7 um before its ECO's two repair routes, which moved clock wires of 25 nets off the pair (`birzai_elm_ring_3`) |
 | Timing views | closed on the release build: both levels' models within 1.0 ps of their own timing at SS, TT and FF, the top's models with the slices' own insertion in their clock figures, slice model arcs derated once at the top, and self-contained SDCs per level, mode and corner and a flat-run SDC read back outside the checkout (`views_3`); the top's layout of 1.0 was built while its flow derated the slice arcs twice |
 | Integration notes | the clock arrival table was measured on sign-off's files of the release build `birzai_elm_clean_1` by `scripts/clock_arrivals.tcl`; the pin tables, bump map and views sections describe the flow after 1.0, whose abstract and views are not yet built |
-| Ring output data in ring reset | the RTL clears `ring_out_data` in ring reset since commit 3d90ab0, and the bench checks it at every ring edge and in a ring reset of minimum length at each ring cycle of four accesses (`reset_ring_phase`); the top of `make signoff` on 3d90ab0 routed clean and failed sign-off on hold (`birzai_elm_ring_2`, record `signoff_6`); its ECO stage, mended and run again, is `birzai_elm_ring_3`; the slice signs off OPEN on the pending slew pins (`elm_slice_clean_4`) |
-| Top's own cells | 19,774 at synthesis with the retimed drain read, against the plan's 16,000 (locked limit 32,000); the drain unit's counter file is most of it |
+| Ring output data in ring reset | closed as far as the slice's open rows allow: the RTL clears `ring_out_data` in ring reset since commit 3d90ab0, and the bench checks it at every ring edge and in a ring reset of minimum length at each ring cycle of four accesses (`reset_ring_phase`); laid out, the top gives SIGNOFF OPEN on `levels` alone and the slice SIGNOFF OPEN on the two pending slew pins (`birzai_elm_ring_3`, `elm_slice_clean_4`); the own checks pass but for clock layers |
+| Top's own cells | 19,945 at synthesis with the ring output reset (19,937 as sign-off counts them), against the plan's 16,000 (locked limit 32,000); the drain unit's counter file is most of it |
 | Mutant survivors | slice 2, 6, 97, 101, 104 and top 7, 92, 96 survive, and no test within the interface shows any of them at the ports; `make prove-mutants` proves seven of them equivalent at the scope of their argument (slice 2, 6, 97, 101, 104, top 7, 96), the three of the ring access crossing for a `core_clk` of the interface's 943 ps and up to 1.33 ns, and top 92 (an argument over the whole tree) is not proved; top 25, which keeps a slice closed 180 cycles longer, is caught by the bench's closure check, alone and in the whole mutation check of the CI run on commit d4079bc (top 29 of 30), where the check also proved control mutant 109 equivalent (notes on surviving mutants); CI on 3d90ab0, after the ring output change, gave the same survivors and counts (slice 28 / 17, top 29 / 18), and the nine proof runs that read the ring head (slice 6, 7, 97 and top 96) end as required |
 | `make signoff` from a clean checkout | run on 7c054f6 with `ROUTE_THREADS=14` (`signoff_4`): the slice in 2 h 4 min with the same DEF, SPEF and views as `elm_slice_clean_1`, the top in 3 h 44 min, SIGNOFF PASS at both levels with and without `--release`; the own checks, run again in full on that build after the session that ran `make signoff` ended, all pass except clock layers, so the run as a whole fails; run on bab7636 with `SIGNOFF_FLAGS=--release` (`signoff_5`): the slice took 4 h 37 min (detailed route 2 h 42 min in 19 passes, ECO repair route 1 h 40 min for one buffered net) and failed its sign-off on two data slew pins and on five bench figures then missing from `runs/signoff.csv`, since recorded; the top was stopped at placement, because the whole run needs about 8 hours as it stands |
 | Release 1.0 | commit 7c054f6, not signed off: SIGNOFF PASS at both levels on its clean build, and the own clock layer check fails at both (`doc/release.rst`) |
-| Top pins | closed at global route: 300 lane pins a layer on M4 and M6 over 85.06 um, completions likewise, lanes in order, `core_clk` at 251.868 um, and the floorplan check holds layer, spread and order; global route +7.0 ps setup and +7.0 ps hold without overflow (`birzai_elm_pins_1`); not yet routed |
-| Power feed | a bump map of 54 VDD and 50 VSS bumps, each rail on a 50 um lattice with 16 um pads, is the feed; on the release layout with the new M8/M9 grid, sign-off's IR check reads 1.260% VDD and 1.337% VSS against the top's 1.5% (5.93% and 4.17% on the old grid) (`birzai_elm_ir_2`); the top has not been routed on the new grid |
-| Flow and sign-off agreement | closed on the release build: the final reading one corner a session equals sign-off's at both levels (slice +0.5 ps setup, top +3.6 ps) (`elm_slice_timing_1`); the repair stages still load both corners, so their port budgets count from a different reference register |
+| Top pins | closed at global route: 300 lane pins a layer on M4 and M6 over 85.06 um, completions likewise, lanes in order, `core_clk` at 251.868 um, and the floorplan check holds layer, spread and order; global route +7.0 ps setup and +7.0 ps hold without overflow (`birzai_elm_pins_1`); routed with the present RTL in `birzai_elm_ring_3` |
+| Power feed | a bump map of 54 VDD and 50 VSS bumps, each rail on a 50 um lattice with 16 um pads, is the feed; on the release layout with the new M8/M9 grid, sign-off's IR check reads 1.260% VDD and 1.337% VSS against the top's 1.5% (5.93% and 4.17% on the old grid) (`birzai_elm_ir_2`); the top of the present RTL, routed on the new grid, reads 1.261% and 1.338% (`birzai_elm_ring_3`) |
+| Flow and sign-off agreement | the final reading one corner a session equals sign-off's at both levels (slice +0.5 ps setup, top +3.6 ps on the release build, `elm_slice_timing_1`; top +4.4 ps and +6.6 ps on `birzai_elm_ring_3`); open in shift mode: the shift SDC counts the input budgets from the register nearest the mean clock arrival, and a flow session chose one 7.2 ps later at SS than sign-off did, so the shift passes repair to 12 ps; the repair stages before the ECO still load both corners |
 | Repeatable builds | the tree stage repeats byte for byte with its mirroring in a session of its own, and global route and placement repeat (`repeat_1`); the shift, func, detailed route and ECO stages of the top were not repeated, and two builds of one commit have not been compared to the final DEF; the clean slice build of `signoff_5` gave the detailed route's first seven marker counts of the merged slice of `merge_1`, built from the release's placed slice, so the stages before the route agree there, but their databases were not compared |
 | Message model run time | 243 s to 256 s against the 300 s bound, on 4 threads |
 | CI time | about 13 minutes on a fresh clone of 802ce6d (passed, 6 of 6) on an otherwise idle machine, and 24 minutes on 3d90ab0 (passed, 6 of 6) while a slice's detailed route used 14 threads |
@@ -201,13 +198,15 @@ are in `signoff/pending`.
 
 The project's own checks (`make own-checks`, each seen to fail on a bad
 input in `tests/cases/`) were run on sign-off's files of both levels of
-the clean build (`elm_slice_clean_2`, `birzai_elm_clean_1`, record
-`signoff_4`).
+the present RTL (`elm_slice_clean_4`, `birzai_elm_ring_3`), as on those
+of the clean build of release 1.0 (`elm_slice_clean_2`,
+`birzai_elm_clean_1`, record `signoff_4`).
 The grade set-up, SLVT share, clock tree, clock slew, flat timing in both
 modes at every corner, scan shift (two chains of 1,716 flops in the slice,
 eight of 3,990 and 3,991 at the top), four-state and spread-current IR
-checks pass. The clock layer check fails at both levels (74 and 48 nets),
-and that miss is the row in `signoff/pending`.
+checks pass on both. The clock layer check fails at both levels (61 and
+62 nets on the present RTL, 74 and 48 on the release), and that miss is
+the row in `signoff/pending`.
 
 ## Use
 
