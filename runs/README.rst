@@ -150,7 +150,8 @@ their final databases. ``birzai_elm_ring_3`` runs the ECO stage again on the rou
 of ``birzai_elm_ring_2``, its func pass at df41efd and its shift passes
 at the commit given, and then the final stage and the GDS; its figures
 are those of its final database, read one corner a session in func mode,
-and sign-off read the same (SIGNOFF OPEN on ``levels`` alone). ``elm_slice_clean_3`` is the slice of ``make signoff`` from a clean
+and sign-off read the same (SIGNOFF OPEN on ``levels`` alone). ``make``
+at 88664d8 repeats its ECO database byte for byte. ``elm_slice_clean_3`` is the slice of ``make signoff`` from a clean
 checkout of bab7636, the 1.1 flow, whose top was stopped at placement
 (record ``signoff_5``), and its figures are those of its final database. ``elm_slice_pad_1`` builds that slice again from its placed database
 with the clock gates padded in the tree stage's band legalization, and

@@ -210,8 +210,24 @@ alone, the miss listed in ``signoff/pending``.
 The top of 3d90ab0 with the ECO stage of f88c109 gives SIGNOFF OPEN, on
 ``levels`` alone, and its own checks pass but for clock layers; the slice
 of 3d90ab0 (``elm_slice_clean_4``) gives SIGNOFF OPEN on its two pending
-slew pins. The design is therefore not signed off. The layout is not the
-output of one ``make signoff``: the ECO stage ran by hand in the
-checkout of ``birzai_elm_ring_2``, across commits df41efd and f88c109,
-and a build of f88c109 or later runs the func pass again before its
-shift passes, which was not done.
+slew pins. The design is therefore not signed off.
+
+9 Repeat by make
+================
+
+Since the ECO stage above ran across two commits and partly by hand, it
+was run again by ``make`` at commit 88664d8, whose flow equals that of
+f88c109, in a copy of this build (``make build/birzai_elm/6_final.gds
+-o build/elm_slice/5_3_eco.odb``; the slice's ECO database is held,
+since section 5 shows that its stage gives the same database). Only the
+top's ECO stage and the two GDS streams ran. The func pass, the shift
+pass at SS and the shift pass at FF printed the same lines as above,
+with the same repair route marker counts, and the stage wrote a
+``5_3_eco.odb`` equal byte for byte to the one of sections 3 and 4, so
+the final stage kept its input sums and was not run again. The final
+DEF, database, netlist and SPEF are those signed off in section 6. Each
+GDS stream differs from the earlier one only in the date fields of its
+library and structure headers. The run took from about 16:52 to 18:03 UTC.
+
+The layout is still not the output of one ``make signoff`` from a clean
+checkout, which needs about 9 hours.

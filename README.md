@@ -75,9 +75,10 @@ repairs func hold to 8 ps and shift hold to 12 ps, one corner a session.
 The top gives SIGNOFF OPEN (setup +4.4 ps, hold +6.6 ps): every check
 passes but `levels`, which stays open while the slice does. Its own
 checks pass but for clock layers (62 top nets and 61 slice nets off
-their layer pairs). The ECO stage was run by hand at f88c109 after the
-func pass of df41efd, whose steps it keeps, so that layout is not yet
-the output of one `make signoff`.
+their layer pairs). `make` at commit 88664d8, run again from the routed
+top in a copy of the build, gives the same ECO database byte for byte.
+The layout is not the output of one `make signoff` from a clean checkout,
+which needs about 9 hours.
 
 * The top's lane and completion pins lie half on M4 and half on M6 in
   lane order over the spine, and `core_clk` at the middle of the south
@@ -191,9 +192,9 @@ are in `signoff/pending`.
 | Top pins | closed at global route: 300 lane pins a layer on M4 and M6 over 85.06 um, completions likewise, lanes in order, `core_clk` at 251.868 um, and the floorplan check holds layer, spread and order; global route +7.0 ps setup and +7.0 ps hold without overflow (`birzai_elm_pins_1`); routed with the present RTL in `birzai_elm_ring_3` |
 | Power feed | a bump map of 54 VDD and 50 VSS bumps, each rail on a 50 um lattice with 16 um pads, is the feed; on the release layout with the new M8/M9 grid, sign-off's IR check reads 1.260% VDD and 1.337% VSS against the top's 1.5% (5.93% and 4.17% on the old grid) (`birzai_elm_ir_2`); the top of the present RTL, routed on the new grid, reads 1.261% and 1.338% (`birzai_elm_ring_3`) |
 | Flow and sign-off agreement | the final reading one corner a session equals sign-off's at both levels (slice +0.5 ps setup, top +3.6 ps on the release build, `elm_slice_timing_1`; top +4.4 ps and +6.6 ps on `birzai_elm_ring_3`); open in shift mode: the shift SDC counts the input budgets from the register nearest the mean clock arrival, and a flow session chose one 7.2 ps later at SS than sign-off did, so the shift passes repair to 12 ps; the repair stages before the ECO still load both corners |
-| Repeatable builds | the tree stage repeats byte for byte with its mirroring in a session of its own, and global route and placement repeat (`repeat_1`); the shift, func, detailed route and ECO stages of the top were not repeated, and two builds of one commit have not been compared to the final DEF; the clean slice build of `signoff_5` gave the detailed route's first seven marker counts of the merged slice of `merge_1`, built from the release's placed slice, so the stages before the route agree there, but their databases were not compared |
+| Repeatable builds | the tree stage repeats byte for byte with its mirroring in a session of its own, and global route and placement repeat (`repeat_1`); the top's ECO stage repeats byte for byte from its routed database (`birzai_elm_ring_3`); the shift, func and detailed route stages of the top were not repeated, and two builds of one commit have not been compared to the final DEF; the clean slice build of `signoff_5` gave the detailed route's first seven marker counts of the merged slice of `merge_1`, built from the release's placed slice, so the stages before the route agree there, but their databases were not compared |
 | Message model run time | 243 s to 256 s against the 300 s bound, on 4 threads |
-| CI time | about 13 minutes on a fresh clone of 802ce6d (passed, 6 of 6) on an otherwise idle machine, and 24 minutes on 3d90ab0 (passed, 6 of 6) while a slice's detailed route used 14 threads |
+| CI time | about 13 minutes on a fresh clone of 802ce6d (passed, 6 of 6) on an otherwise idle machine, and 24 minutes on 3d90ab0 (passed, 6 of 6) while a slice's detailed route used 14 threads; 18 minutes on 88664d8 (passed, 6 of 6) beside a top ECO stage on 8 threads |
 | Repeats | the eight slice instances of the top RTL are written out by hand, the reset guard of the assertions is repeated in each of six modules, the shift-mode hold step and the func repair rounds repeat the global route stage's session set-up, the shift stage's walk from a clock pin to its port repeats the scan step's (whose depth is bounded for the placed design), the clock arrival script opens its session and fails as the checks do, each proof miter of `tests/formal` instantiates its units twice, with the record path wrapper wiring them as the slice does, the tree stage's leaf split and the ECO's split of a leaf over its slew limit divide the loads in two by the same rounds, and the views check reads each level's netlist and parasitics and fails as the other checks do, so `duplicates` lists them |
 
 The project's own checks (`make own-checks`, each seen to fail on a bad
