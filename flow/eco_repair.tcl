@@ -27,6 +27,7 @@ set ::clock_tree_built 1
 source flow/open.tcl
 set_thread_count 8
 source flow/timing.tcl
+source flow/clock_hold.tcl
 
 switch -- $eco_mode {
     func {
@@ -48,6 +49,7 @@ switch -- $eco_mode {
 }
 read_db $eco_input
 set block [ord::get_db_block]
+set clock_outside [trunk_outside $block $clock_ports $clock_layers]
 
 read_constraints $eco_sdc
 estimate_wires
@@ -371,6 +373,11 @@ if {[catch {global_route -end_incremental -allow_congestion} message]} {
     abandon $message
 }
 
+# Every clock net above the leaves that the repair left alone keeps its
+# wires through the route (clock_hold.tcl).
+set held [hold_clock_nets $block $clock_ports $touched]
+puts "eco: [dict size $held] clock nets above the leaves held"
+
 # The router can still stop on nets that were not touched (pins not
 # visited, a connectivity break, a pin without an access point). Those
 # nets lose their wires too and the route is run again. Each stop names
@@ -426,11 +433,30 @@ for {set attempt 1} {1} {incr attempt} {
     }
     foreach name [dict keys $broken] {
         set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
 }
+
+# The held nets become regular again. A held net whose wire changed, or a
+# clock net above the leaves with more wire off its layer pair than before
+# the repair, rejects the route.
+set changed [release_clock_nets $block $held]
+if {[llength $changed]} {
+    abandon "[llength $changed] held clock nets changed, first [lindex $changed 0]"
+}
+set moved {}
+dict for {name outside} [trunk_outside $block $clock_ports $clock_layers] {
+    set earlier [expr {[dict exists $clock_outside $name] ? [dict get $clock_outside $name] : 0}]
+    if {$outside > $earlier} {
+        lappend moved $name
+    }
+}
+if {[llength $moved]} {
+    abandon "[llength $moved] clock nets moved off [join $clock_layers -], first [lindex $moved 0]"
+}
+puts "eco: [dict size $held] held clock nets unchanged, no clock net moved off [join $clock_layers -]"
 
 # Extraction drops the router's patches, so the database is written first,
 # under a name of its own until it is known to be better.

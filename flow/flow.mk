@@ -120,7 +120,8 @@ build/%/5_2_route.odb: build/%/5_2_route.sum
 # the shift passes then repair shift-mode hold alone on what it kept, one
 # corner a session.
 build/%/5_3_eco.sum: build/%/5_2_route.odb FORCE
-	$(call hash_inputs,flow/eco.tcl flow/eco_repair.tcl flow/timing.tcl flow/open.tcl $(FLOW_COMMON) \
+	$(call hash_inputs,flow/eco.tcl flow/eco_repair.tcl flow/clock_hold.tcl scripts/clock_nets.tcl \
+	    scripts/clock_wires.tcl flow/timing.tcl flow/open.tcl $(FLOW_COMMON) \
 	    constraints/$*_func.sdc constraints/$*_shift.sdc constraints/grade.tcl $<)
 
 build/%/5_3_eco.odb: build/%/5_3_eco.sum

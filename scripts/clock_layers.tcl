@@ -4,6 +4,7 @@
 
 source scripts/check_session.tcl
 source scripts/clock_nets.tcl
+source scripts/clock_wires.tcl
 
 set design   $::env(DESIGN)
 set database [lindex [level_files $design SS] 0]
@@ -23,70 +24,6 @@ if {![file exists $database]} {
 read_db $database
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-
-# ============================================================================
-# Wire length by layer
-# ============================================================================
-
-# Wire on another layer within 1 um of a cell or port of the net counts as
-# pin access, because every pin of the tree's cells is on M1 and the router
-# leaves short stubs beside the via stacks. It is reported apart.
-set access_reach [expr {int(1.0 * $dbu)}]
-
-proc access_boxes {net} {
-    global access_reach
-    set boxes {}
-    foreach iterm [$net getITerms] {
-        set box [[$iterm getInst] getBBox]
-        lappend boxes [list [expr {[$box xMin] - $access_reach}] [expr {[$box yMin] - $access_reach}] \
-                            [expr {[$box xMax] + $access_reach}] [expr {[$box yMax] + $access_reach}]]
-    }
-    foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        lappend boxes [list [expr {[$box xMin] - $access_reach}] [expr {[$box yMin] - $access_reach}] \
-                            [expr {[$box xMax] + $access_reach}] [expr {[$box yMax] + $access_reach}]]
-    }
-    return $boxes
-}
-
-# Returns {layer {routed length access length} ...} in database units
-proc layer_lengths {net allowed} {
-    set lengths {}
-    set boxes [access_boxes $net]
-    set paths [odb::dbWirePathItr]
-    set path  [odb::dbWirePath]
-    set piece [odb::dbWirePathShape]
-    $paths begin [$net getWire]
-    while {[$paths getNextPath $path]} {
-        while {[$paths getNextShape $piece]} {
-            set shape [$piece cget -shape]
-            if {[$shape isVia]} continue
-            set layer  [[$shape getTechLayer] getName]
-            set length [$shape getLength]
-            set access 0
-            if {$layer ni $allowed} {
-                foreach box $boxes {
-                    lassign $box x0 y0 x1 y1
-                    if {[$shape xMin] >= $x0 && [$shape yMin] >= $y0 && [$shape xMax] <= $x1 && [$shape yMax] <= $y1} {
-                        set access 1
-                        break
-                    }
-                }
-            }
-            if {![dict exists $lengths $layer]} {
-                dict set lengths $layer {0 0}
-            }
-            lassign [dict get $lengths $layer] routed reach
-            if {$access} {
-                incr reach $length
-            } else {
-                incr routed $length
-            }
-            dict set lengths $layer [list $routed $reach]
-        }
-    }
-    return $lengths
-}
 
 # ============================================================================
 # Clock nets

@@ -1,0 +1,107 @@
+# ============================================================================
+# clock_hold.tcl : clock nets above the leaves held through an ECO route
+# ============================================================================
+
+# The detailed router of a repair reroutes wires around its markers, and on
+# a routed database it reroutes clock trunks far more than signal nets: the
+# top's two repair routes changed the wires of 93 of 1,012 trunk nets
+# against 203 of 46,919 signal nets, and left 25 more trunks off M6-M7
+# (record birzai_elm_ring_3); the slice's changed 121 of its 171 trunks.
+# Wire type FIXED and dont_touch do not stop it. The router leaves a
+# special net's wires alone and routes around them, so each trunk net
+# that the repair did not change is made special for the route, with a
+# copy of its wires as special wires, and is made a regular net with its
+# own wires again afterwards.
+
+source scripts/clock_nets.tcl
+source scripts/clock_wires.tcl
+
+# A net's wire as a sorted list of shapes: {layer x0 y0 x1 y1} for a
+# segment, {via x y} for a via at its origin
+proc wire_shapes {net} {
+    set shapes {}
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+            set shape [$piece cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set point [$piece cget -point]
+                lappend shapes [list [$via getName] [$point getX] [$point getY] \
+                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            } else {
+                lappend shapes [list [[$shape getTechLayer] getName] \
+                    [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    return [lsort -unique $shapes]
+}
+
+# Trunk nets of the clock ports with their length outside the layer pair
+proc trunk_outside {block ports allowed} {
+    set outside {}
+    dict for {name record} [trace_clock_nets $block $ports] {
+        if {![lindex $record 2]} {
+            dict set outside $name [outside_length [$block findNet $name] $allowed]
+        }
+    }
+    return $outside
+}
+
+# Makes each routed trunk net that is not in skip special, with its wire
+# copied as special wires. Returns name -> wire shapes. A via whose copy
+# does not cover its shape exactly stops the stage.
+proc hold_clock_nets {block ports skip} {
+    set tech [ord::get_db_tech]
+    set held {}
+    dict for {name record} [trace_clock_nets $block $ports] {
+        if {[lindex $record 2] || [dict exists $skip $name]} continue
+        set net [$block findNet $name]
+        if {[$net getWire] eq "NULL" || [$net isSpecial]} continue
+        set shapes [wire_shapes $net]
+        set swire [odb::dbSWire_create $net ROUTED]
+        foreach shape $shapes {
+            if {[llength $shape] == 5} {
+                lassign $shape layer x0 y0 x1 y1
+                odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
+                continue
+            }
+            lassign $shape via x y x0 y0 x1 y1
+            set master [$tech findVia $via]
+            if {$master eq "NULL"} {
+                set master [$block findVia $via]
+            }
+            set box [odb::dbSBox_create $swire $master $x $y NONE]
+            if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne [list $x0 $y0 $x1 $y1]} {
+                error "clock_hold: the copy of $via on $name at $x $y does not match its wire"
+            }
+        }
+        $net setSpecial
+        dict set held $name $shapes
+    }
+    return $held
+}
+
+# Makes the held nets regular again, without their special wires. Returns
+# the nets whose wire is no longer the one that was held.
+proc release_clock_nets {block held} {
+    set changed {}
+    dict for {name shapes} $held {
+        set net [$block findNet $name]
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+        if {[$net getWire] eq "NULL" || [wire_shapes $net] ne $shapes} {
+            lappend changed $name
+        }
+    }
+    return $changed
+}
