@@ -11,7 +11,9 @@
 # special net's wires alone and routes around them, so each trunk net
 # that the repair did not change is made special for the route, with a
 # copy of its wires as special wires, and is made a regular net with its
-# own wires again afterwards.
+# own wires again afterwards. The router stops on the guides of a net that
+# it does not route (DRT-0218, on every held net of both levels), so a held
+# net's guides are taken off for the route and put back after it.
 
 source scripts/clock_nets.tcl
 source scripts/clock_wires.tcl
@@ -55,9 +57,22 @@ proc trunk_outside {block ports allowed} {
     return $outside
 }
 
+# A net's guides as {layer via_layer x0 y0 x1 y1 congested jumper
+# connected}
+proc net_guides {net} {
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+            [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    return $guides
+}
+
 # Makes each routed trunk net that is not in skip special, with its wire
-# copied as special wires. Returns name -> wire shapes. A via whose copy
-# does not cover its shape exactly stops the stage.
+# copied as special wires and without its guides. Returns name -> {wire
+# shapes, guides}. A via whose copy does not cover its shape exactly stops
+# the stage.
 proc hold_clock_nets {block ports skip} {
     set tech [ord::get_db_tech]
     set held {}
@@ -83,22 +98,31 @@ proc hold_clock_nets {block ports skip} {
                 error "clock_hold: the copy of $via on $name at $x $y does not match its wire"
             }
         }
+        dict set held $name [list $shapes [net_guides $net]]
+        $net clearGuides
         $net setSpecial
-        dict set held $name $shapes
     }
     return $held
 }
 
-# Makes the held nets regular again, without their special wires. Returns
-# the nets whose wire is no longer the one that was held.
+# Makes the held nets regular again, with their guides and without their
+# special wires. Returns the nets whose wire is no longer the one that was
+# held.
 proc release_clock_nets {block held} {
     set changed {}
-    dict for {name shapes} $held {
+    dict for {name record} $held {
+        lassign $record shapes guides
         set net [$block findNet $name]
         foreach swire [$net getSWires] {
             odb::dbSWire_destroy $swire
         }
         $net clearSpecial
+        foreach guide $guides {
+            lassign $guide layer via_layer x0 y0 x1 y1 congested jumper connected
+            set copy [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+            $copy setIsJumper $jumper
+            $copy setIsConnectedToTerm $connected
+        }
         if {[$net getWire] eq "NULL" || [wire_shapes $net] ne $shapes} {
             lappend changed $name
         }
