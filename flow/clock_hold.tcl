@@ -13,7 +13,12 @@
 # copy of its wires as special wires, and is made a regular net with its
 # own wires again afterwards. The router stops on the guides of a net that
 # it does not route (DRT-0218, on every held net of both levels), so a held
-# net's guides are taken off for the route and put back after it.
+# net's guides are taken off for the route and put back after it. With
+# the net alone made special, the router then ended the route on both
+# levels but crashed writing its pin access points back (signal 11 in
+# dbITerm::setAccessPoint), so the held net's pins are made special too,
+# as a special net read from DEF has them, and lose their stored access
+# points, which the router writes anew for the pins that it routes.
 
 source scripts/clock_nets.tcl
 source scripts/clock_wires.tcl
@@ -101,6 +106,10 @@ proc hold_clock_nets {block ports skip} {
         dict set held $name [list $shapes [net_guides $net]]
         $net clearGuides
         $net setSpecial
+        foreach iterm [$net getITerms] {
+            $iterm clearPrefAccessPoints
+            $iterm setSpecial
+        }
     }
     return $held
 }
@@ -117,6 +126,9 @@ proc release_clock_nets {block held} {
             odb::dbSWire_destroy $swire
         }
         $net clearSpecial
+        foreach iterm [$net getITerms] {
+            $iterm clearSpecial
+        }
         foreach guide $guides {
             lassign $guide layer via_layer x0 y0 x1 y1 congested jumper connected
             set copy [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
