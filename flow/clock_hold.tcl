@@ -18,7 +18,10 @@
 # levels but crashed writing its pin access points back (signal 11 in
 # dbITerm::setAccessPoint), so the held net's pins are made special too,
 # as a special net read from DEF has them, and lose their stored access
-# points, which the router writes anew for the pins that it routes.
+# points, which the router writes anew for the pins that it routes. The
+# router then left none of the 171 held slice nets with the wire it was
+# given, so each held net's wire is detached from it for the route and
+# attached again afterwards, in place of anything the router wrote there.
 
 source scripts/clock_nets.tcl
 source scripts/clock_wires.tcl
@@ -75,9 +78,9 @@ proc net_guides {net} {
 }
 
 # Makes each routed trunk net that is not in skip special, with its wire
-# copied as special wires and without its guides. Returns name -> {wire
-# shapes, guides}. A via whose copy does not cover its shape exactly stops
-# the stage.
+# copied as special wires, then detached, and without its guides. Returns
+# name -> {wire shapes, guides, wire}. A via whose copy does not cover its
+# shape exactly stops the stage.
 proc hold_clock_nets {block ports skip} {
     set tech [ord::get_db_tech]
     set held {}
@@ -103,7 +106,9 @@ proc hold_clock_nets {block ports skip} {
                 error "clock_hold: the copy of $via on $name at $x $y does not match its wire"
             }
         }
-        dict set held $name [list $shapes [net_guides $net]]
+        set wire [$net getWire]
+        dict set held $name [list $shapes [net_guides $net] $wire]
+        $wire detach
         $net clearGuides
         $net setSpecial
         foreach iterm [$net getITerms] {
@@ -114,17 +119,24 @@ proc hold_clock_nets {block ports skip} {
     return $held
 }
 
-# Makes the held nets regular again, with their guides and without their
-# special wires. Returns the nets whose wire is no longer the one that was
-# held.
+# Makes the held nets regular again, with their own wires and guides and
+# without their special wires. Returns {rewired changed}: the held nets
+# that came back from the route with a wire of the router's, which is
+# dropped, and those whose wire is not the one that was held.
 proc release_clock_nets {block held} {
+    set rewired {}
     set changed {}
     dict for {name record} $held {
-        lassign $record shapes guides
+        lassign $record shapes guides wire
         set net [$block findNet $name]
         foreach swire [$net getSWires] {
             odb::dbSWire_destroy $swire
         }
+        if {[$net getWire] ne "NULL"} {
+            lappend rewired $name
+            odb::dbWire_destroy [$net getWire]
+        }
+        $wire attach $net
         $net clearSpecial
         foreach iterm [$net getITerms] {
             $iterm clearSpecial
@@ -139,5 +151,5 @@ proc release_clock_nets {block held} {
             lappend changed $name
         }
     }
-    return $changed
+    return [list $rewired $changed]
 }

@@ -442,7 +442,10 @@ for {set attempt 1} {1} {incr attempt} {
 # The held nets become regular again. A held net whose wire changed, or a
 # clock net above the leaves with more wire off its layer pair than before
 # the repair, rejects the route.
-set changed [release_clock_nets $block $held]
+lassign [release_clock_nets $block $held] rewired changed
+if {[llength $rewired]} {
+    puts "eco: [llength $rewired] held clock nets came back with a wire of the router's, dropped for their own"
+}
 if {[llength $changed]} {
     abandon "[llength $changed] held clock nets changed, first [lindex $changed 0]"
 }

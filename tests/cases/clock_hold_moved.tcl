@@ -1,14 +1,15 @@
 # ============================================================================
-# clock_hold_moved.tcl : a held clock net rerouted off its layer pair
+# clock_hold_moved.tcl : clock nets rerouted across a held repair route
 # ============================================================================
 
-# Reads the routed database CASE_SOURCE of the level CASE_DESIGN, holds its
-# clock nets above the leaves as the ECO stage does before a repair route,
-# then stands in for a router that moves one of them: the held net named
-# CASE_NET loses its wire and gets a 20 um segment on the layer below its
-# pair instead. The checks that follow the stage's route must name that
-# net twice: as a held net whose wire changed, and as a clock net with more
-# wire off its pair than before. Exits 1 if either misses it.
+# Reads the routed database CASE_SOURCE of the level CASE_DESIGN and holds
+# its clock nets above the leaves as the ECO stage does before a repair
+# route, all but CASE_NET, which stands for a net that the repair changed.
+# A stand-in for the router then gives CASE_NET and the first held net
+# each a new 20 um wire on the layer below the pair. After the release,
+# the held net must have its own wire back, reported as rewired, and the
+# stage's check must name CASE_NET alone as a clock net with more wire off
+# its pair than before. Exits 1 otherwise.
 
 source flow/clock_hold.tcl
 
@@ -18,38 +19,46 @@ read_db $::env(CASE_SOURCE)
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
+set below [[$tech findRoutingLayer [expr {[[$tech findLayer [lindex $allowed 0]] getRoutingLevel] - 1}]] getName]
 
-set outside_before [trunk_outside $block $clock_ports $allowed]
-set held [hold_clock_nets $block $clock_ports {}]
-if {![dict exists $held $name]} {
-    puts "clock_hold case: FAIL, $name is not held"
-    exit 1
+proc stand_in_route {net} {
+    global tech dbu below
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    lassign [[lindex [$net getITerms] 0] getAvgXY] found x y
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    $encoder newPath [$tech findLayer $below] ROUTED
+    $encoder addPoint $x $y
+    $encoder addPoint [expr {$x + 20 * $dbu}] $y
+    $encoder end
 }
 
-# The stand-in reroute, from the net's first pin
-set net [$block findNet $name]
-odb::dbWire_destroy [$net getWire]
-set below [[$tech findRoutingLayer [expr {[[$tech findLayer [lindex $allowed 0]] getRoutingLevel] - 1}]] getName]
-lassign [[lindex [$net getITerms] 0] getAvgXY] found x y
-set encoder [odb::dbWireEncoder]
-$encoder begin [odb::dbWire_create $net]
-$encoder newPath [$tech findLayer $below] ROUTED
-$encoder addPoint $x $y
-$encoder addPoint [expr {$x + 20 * $dbu}] $y
-$encoder end
+set outside_before [trunk_outside $block $clock_ports $allowed]
+set held [hold_clock_nets $block $clock_ports [dict create $name 1]]
+if {[dict exists $held $name] || ![dict size $held]} {
+    puts "clock_hold case: FAIL, $name held or nothing held"
+    exit 1
+}
+set other [lindex [dict keys $held] 0]
+set other_shapes [lindex [dict get $held $other] 0]
+stand_in_route [$block findNet $name]
+stand_in_route [$block findNet $other]
 
-# The stage's two checks
-set changed [release_clock_nets $block $held]
+# The stage's checks
+lassign [release_clock_nets $block $held] rewired changed
 set moved {}
 dict for {net_name outside} [trunk_outside $block $clock_ports $allowed] {
     if {$outside > [dict get $outside_before $net_name]} {
         lappend moved $net_name
     }
 }
-puts "clock_hold case: held nets changed: $changed"
+puts "clock_hold case: held nets rewired: $rewired; changed: $changed"
 puts "clock_hold case: nets moved off [join $allowed -]: $moved"
-if {$changed ne [list $name] || $moved ne [list $name]} {
-    puts "clock_hold case: FAIL, the checks did not name $name alone"
+if {$rewired ne [list $other] || [llength $changed] || $moved ne [list $name]
+    || [wire_shapes [$block findNet $other]] ne $other_shapes} {
+    puts "clock_hold case: FAIL, the held net did not keep its wire or the check did not name $name alone"
     exit 1
 }
-puts "clock_hold case: both checks name $name alone, as the stage would reject the route"
+puts "clock_hold case: $other kept its wire and the check names $name alone, as the stage would reject the route"
