@@ -68,6 +68,8 @@ birzai_elm_ring_1   ECO trial     +0.9     0.0      -17.2    0         0        
 elm_slice_clean_4   GDS           +15.0    0.0      +8.2     0         0        6,690 um2   3d90ab0
 birzai_elm_ring_2   GDS           +4.2     0.0      -4.0     0         0        93,162 um2  3d90ab0
 birzai_elm_ring_3   GDS           +4.4     0.0      +6.6     0         0        93,167 um2  f88c109
+elm_slice_hold_1    GDS           +14.4    0.0      +8.2     0         0        not read    b4502a1
+birzai_elm_hold_1   GDS           +4.2     0.0      +6.2     0         0        not read    b4502a1
 ==================  ============  =======  =======  =======  ========  =======  ==========  =========
 
 WNS is the worst setup slack in ps, positive where the period is met, and
@@ -151,7 +153,14 @@ of ``birzai_elm_ring_2``, its func pass at df41efd and its shift passes
 at the commit given, and then the final stage and the GDS; its figures
 are those of its final database, read one corner a session in func mode,
 and sign-off read the same (SIGNOFF OPEN on ``levels`` alone). ``make``
-at 88664d8 repeats its ECO database byte for byte. ``elm_slice_clean_3`` is the slice of ``make signoff`` from a clean
+at 88664d8 repeats its ECO database byte for byte. ``elm_slice_hold_1``
+and ``birzai_elm_hold_1`` run the ECO stage that holds the clock trunks
+through its repair routes on the routed databases of ``elm_slice_clean_4``
+and ``birzai_elm_ring_2``, then the final stage; their figures are those
+of the final databases, read one corner a session, and their DRC column
+is the detailed router's; sign-off's routing check found seven markers
+in the slice (SIGNOFF FAIL, record ``clock_hold_1``), and the top was not
+signed off. ``elm_slice_clean_3`` is the slice of ``make signoff`` from a clean
 checkout of bab7636, the 1.1 flow, whose top was stopped at placement
 (record ``signoff_5``), and its figures are those of its final database. ``elm_slice_pad_1`` builds that slice again from its placed database
 with the clock gates padded in the tree stage's band legalization, and
@@ -293,6 +302,11 @@ Record                      Decision
                             apart in the flow and at sign-off; top of
                             3d90ab0 SIGNOFF OPEN on levels alone, own
                             checks pass but clock layers
+``clock_hold_1.rst``        ECO stage holds the clock trunks through its
+                            repair routes: no clock net added off the pair
+                            at either level (57 slice, 39 top); slice
+                            SIGNOFF FAIL on seven spacing markers between
+                            held trunks and signal nets; top not signed off
 ``birzai_elm_chain_1.rst``  delay chains kept whole by the strap step, 28
                             top nets and 144.4 um off M6-M7, three centre
                             channel trunks on M5; tap lanes tried and not
