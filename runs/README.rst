@@ -159,8 +159,9 @@ through its repair routes on the routed databases of ``elm_slice_clean_4``
 and ``birzai_elm_ring_2``, then the final stage; their figures are those
 of the final databases, read one corner a session, and their DRC column
 is the detailed router's; sign-off's routing check found seven markers
-in the slice (SIGNOFF FAIL, record ``clock_hold_1``), and the top was not
-signed off. ``elm_slice_clean_3`` is the slice of ``make signoff`` from a clean
+in the slice (SIGNOFF FAIL, record ``clock_hold_1``), none in the
+slice's routed database, and the top passes the routing check alone and
+was not signed off in full. ``elm_slice_clean_3`` is the slice of ``make signoff`` from a clean
 checkout of bab7636, the 1.1 flow, whose top was stopped at placement
 (record ``signoff_5``), and its figures are those of its final database. ``elm_slice_pad_1`` builds that slice again from its placed database
 with the clock gates padded in the tree stage's band legalization, and

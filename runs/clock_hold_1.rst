@@ -112,15 +112,15 @@ FAIL, setup +14.4 ps, hold +8.2 ps:
    SIGNOFF FAIL elm_slice (not signed off): 25 passed; failed: routing, drc, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 Every one of the seven markers lies between a held clock trunk and a
-signal net. The wires of three of the pairs are the same as in the
-routed database, as far as the comparison of section 2 reads them (it
-lists path segments and vias, not the router's patches), and two of the
-four held nets are ones that the old stage had rerouted. Either the
-routed database already has these spacing misses, which the old stage
-cleared by rerouting the trunks, or the router does not check the two
-corner and end-of-line rules against a special net's wires. Which of the
-two holds was not settled: the routed database was not given to
-sign-off's routing check.
+signal net. Sign-off's routing check alone (``signoff run
+signoff/elm_slice.toml --only routing``), run on the routed database
+given as the final one, passes 5 of 5, so the markers come from the
+repair route with the trunks held. The wires of three of the pairs are
+the same as in the routed database as far as the comparison of section 2
+reads them (path segments and vias, not the router's patches), so the
+likely cause is that the router, which reported no marker, does not hold
+its new wires and patches to the corner and end-of-line rules against a
+special net's wires. That was not confirmed further.
 
 5 Top, birzai_elm_hold_1
 ========================
@@ -153,7 +153,8 @@ same nets and length as on the routed database: the stage added none.
 The top was built on the slice views from before the mend, and the
 slice's views changed (section 4), so ``make`` at b4502a1 would build the
 top again from synthesis. Sign-off of this top and its own checks were
-not run in this session; the routing check alone was started on it.
+not run in this session. Sign-off's routing check alone (``--only
+routing``) passes on it, 5 of 5 in 532 s.
 
 6 Result
 ========
@@ -162,6 +163,7 @@ Holding the clock trunks keeps every clock net above the leaves where the
 route stage left it at both levels (57 slice nets and 39 top nets off
 their pairs, none added), and the repair routes end in minutes. The
 slice built so fails sign-off on seven spacing markers between held
-clock trunks and signal nets, so the layout of record stays that of
+clock trunks and signal nets, which its routed database does not have,
+so the layout of record stays that of
 ``elm_slice_clean_4`` and ``birzai_elm_ring_3``, built with the stage
 before the mend.

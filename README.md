@@ -89,12 +89,13 @@ slice nets, and 39 top nets with 78.7 um, as routed), and its repair
 routes end in minutes (the slice's in 7 min against 1 h 41 min); the
 stage's own check, which rejects a route that changes a held net or moves
 a clock net off its pair, is seen to name a moved net in
-`tests/cases/clock_hold_moved.tcl`. Its
-slice (`elm_slice_hold_1`) has no slew miss left, but fails sign-off on
-seven spacing markers between held clock trunks and signal nets, so the
-layout of record above stays that of the stage before the mend. The top
-built with it (`birzai_elm_hold_1`, +4.2 ps setup and +6.2 ps hold in the
-flow) was not signed off. `make` at this commit therefore builds a slice
+`tests/cases/clock_hold_moved.tcl`. Its slice (`elm_slice_hold_1`) has
+no slew miss left, but fails sign-off on seven spacing markers between
+held clock trunks and signal nets, which its routed database does not
+have, so the layout of record above stays that of the stage before the
+mend. The top built with it (`birzai_elm_hold_1`, +4.2 ps setup and
++6.2 ps hold in the flow) passes sign-off's routing check alone and was
+not signed off in full. `make` at this commit therefore builds a slice
 that fails sign-off.
 
 * The top's lane and completion pins lie half on M4 and half on M6 in
@@ -198,7 +199,7 @@ are in `signoff/pending`.
 | ECO repair | at the top the ECO repairs setup first by flavour swaps, which need no detailed route; the resizer's repair stood at 283 markers after a pin without an access point (`birzai_elm_route_6`), and flavour swaps alone closed `birzai_elm_route_7`; on the release slice its repair stopped in the resizer (RSZ-0074), because the two-corner session read a false -3.1 ps; the ECO now splits a leaf whose clock pins are over their slew limit and retries a route stopped by DRT-1231 with the named nets' wires destroyed, which passed the first DRT-1231 on a copy of `elm_slice_clock_4` but was stopped before its route ended (`elm_slice_clock_5`); on the merged top with the delay chains kept whole, the ECO's hold repair (24 nets) stopped on DRT-1231, its retry ended with 259 markers, and the stage kept the database before the repair at -5.4 ps hold (`birzai_elm_chain_1`); on the 1.1 slice the repair buffered one slew net and its route passed over the whole slice in 9 passes and 1 h 40 min, mostly on one thread, and two data pins stayed over 90 ps (`signoff_5`); a repair that changes cells is now routed even when the resizer has left no wired net to list, the func pass repairs hold to 8 ps, and shift-mode passes, one corner a session, repair shift hold to 12 ps wherever it reads under 3 ps; on the top of 3d90ab0 the func pass swapped 80 cells to SLVT and inserted 67 hold buffers (repair route 4 passes, 40 min) and the shift pass at SS 7 (4 passes, about 30 min) (`birzai_elm_ring_3`) |
 | Slice data slew | open on the 1.1 flow: two data pins of the clean slice build read 91.9 ps and 90.2 ps at SS against 90 ps, each at the end of a 45 to 60 um two-pin net along an M6 band, after the ECO's repair with no margin; on the final global routes they read 63.1 and 64.2 ps, so detailed routing made them 1.41 to 1.46 times slower, more than the top's `route_slew_limit` of 72 ps allows for; rows `elm_slice:electrical:*` of `signoff/pending` (`signoff_5`) |
 | Run time of `make signoff` | about 8 hours for the 1.1 flow, so it does not end in a working session: the slice's detailed route took 2 h 42 min against 1 h 33 min in 1.0, mostly single-thread passes round a few markers beside the row clock gates that the band rule keeps just outside the M6 bands, and its ECO's repair route 1 h 40 min (`signoff_5`); padding the clock gates by 4 sites in that legalization made the route converge more slowly, 165 markers after 8 passes against 42, and is not taken (`elm_slice_pad_1`); without the band rule the slice routed in 1 h 2 min and 9 passes, but left 624.4 um of clock wire off M5-M6 against 263.4 um, so the rule stays and the route's time is open (`elm_slice_band_1`) |
-| Clock layers | open: 74 slice and 48 top clock nets above the leaves leave their layer pair on the release build; four earlier attempts are recorded (`elm_slice_clock_1` to `elm_slice_clock_4`); with the constraints read before the first global route and the slice's tree cells kept out of the M6 band rows, a routed slice trial leaves 70 nets and 247.4 um off M5-M6 (556.2 um before), 49 of them by under 2 um, and signs off at +15.1 ps, but its own clock slew check fails at SS on one leaf at 66.8 ps (`elm_slice_clock_5`); with the top's trunk cells moved clear of the straps, a routed top trial leaves 64 nets and 142.4 um off M6-M7 (598.4 um before), 35 of them short delay-chain nets on M3 (`birzai_elm_clock_1`); with each delay chain also kept whole, a routed trial of the merged top leaves 28 nets and 144.4 um, 97.0 um of it on M5 in three trunks up the centre channel, where four double-spaced clock nets share one M7 gcell column (`birzai_elm_chain_1`); tap lanes were tried there and not taken; the 1.1 slice built by `make` from a clean checkout leaves 61 nets and 263.4 um, 244.7 um of it on M4, the longest the row gates' own tree nets (`signoff_5`); the top of the present RTL leaves 62 nets and 139.6 um off M6-M7, against 39 nets and 78.7 um before its ECO's two repair routes, which moved clock wires of 25 nets off the pair (`birzai_elm_ring_3`); the ECO stage now holds the clock trunks through its repair routes and adds no net at either level (57 slice nets, 39 top nets and 78.7 um, `clock_hold_1`), but the slice built so fails sign-off on seven corner and end-of-line spacing markers between held trunks and signal nets, whose cause is not settled (the routed database may carry them, or the router may not check those rules against a special net's wires) |
+| Clock layers | open: 74 slice and 48 top clock nets above the leaves leave their layer pair on the release build; four earlier attempts are recorded (`elm_slice_clock_1` to `elm_slice_clock_4`); with the constraints read before the first global route and the slice's tree cells kept out of the M6 band rows, a routed slice trial leaves 70 nets and 247.4 um off M5-M6 (556.2 um before), 49 of them by under 2 um, and signs off at +15.1 ps, but its own clock slew check fails at SS on one leaf at 66.8 ps (`elm_slice_clock_5`); with the top's trunk cells moved clear of the straps, a routed top trial leaves 64 nets and 142.4 um off M6-M7 (598.4 um before), 35 of them short delay-chain nets on M3 (`birzai_elm_clock_1`); with each delay chain also kept whole, a routed trial of the merged top leaves 28 nets and 144.4 um, 97.0 um of it on M5 in three trunks up the centre channel, where four double-spaced clock nets share one M7 gcell column (`birzai_elm_chain_1`); tap lanes were tried there and not taken; the 1.1 slice built by `make` from a clean checkout leaves 61 nets and 263.4 um, 244.7 um of it on M4, the longest the row gates' own tree nets (`signoff_5`); the top of the present RTL leaves 62 nets and 139.6 um off M6-M7, against 39 nets and 78.7 um before its ECO's two repair routes, which moved clock wires of 25 nets off the pair (`birzai_elm_ring_3`); the ECO stage now holds the clock trunks through its repair routes and adds no net at either level (57 slice nets, 39 top nets and 78.7 um, `clock_hold_1`), but the slice built so fails sign-off on seven corner and end-of-line spacing markers between held trunks and signal nets, which its routed database does not have, likely because the router does not hold its new wires to those rules against a special net's wires (not confirmed) |
 | Timing views | closed on the release build: both levels' models within 1.0 ps of their own timing at SS, TT and FF, the top's models with the slices' own insertion in their clock figures, slice model arcs derated once at the top, and self-contained SDCs per level, mode and corner and a flat-run SDC read back outside the checkout (`views_3`); the top's layout of 1.0 was built while its flow derated the slice arcs twice |
 | Integration notes | the clock arrival table was measured on sign-off's files of the release build `birzai_elm_clean_1` by `scripts/clock_arrivals.tcl`; the pin tables, bump map and views sections describe the flow after 1.0, whose abstract and views are not yet built |
 | Ring output data in ring reset | closed as far as the slice's open rows allow: the RTL clears `ring_out_data` in ring reset since commit 3d90ab0, and the bench checks it at every ring edge and in a ring reset of minimum length at each ring cycle of four accesses (`reset_ring_phase`); laid out, the top gives SIGNOFF OPEN on `levels` alone and the slice SIGNOFF OPEN on the two pending slew pins (`birzai_elm_ring_3`, `elm_slice_clean_4`); the own checks pass but for clock layers |
@@ -212,7 +213,7 @@ are in `signoff/pending`.
 | Repeatable builds | the layout of record is not what `make` builds at the present commit: the ECO stage changed after it (`clock_hold_1`), so `make` runs both levels' ECO stages again, and the slice's views then change by up to about 0.7 ps, so the top is built again from synthesis; the tree stage repeats byte for byte with its mirroring in a session of its own, and global route and placement repeat (`repeat_1`); the top's ECO stage repeats byte for byte from its routed database (`birzai_elm_ring_3`); the shift, func and detailed route stages of the top were not repeated, and two builds of one commit have not been compared to the final DEF; the clean slice build of `signoff_5` gave the detailed route's first seven marker counts of the merged slice of `merge_1`, built from the release's placed slice, so the stages before the route agree there, but their databases were not compared |
 | Message model run time | 243 s to 256 s against the 300 s bound, on 4 threads |
 | CI time | about 13 minutes on a fresh clone of 802ce6d (passed, 6 of 6) on an otherwise idle machine, and 24 minutes on 3d90ab0 (passed, 6 of 6) while a slice's detailed route used 14 threads; 18 minutes on 88664d8 (passed, 6 of 6) beside a top ECO stage on 8 threads |
-| Repeats | the eight slice instances of the top RTL are written out by hand, the reset guard of the assertions is repeated in each of six modules, the shift-mode hold step and the func repair rounds repeat the global route stage's session set-up, the shift stage's walk from a clock pin to its port repeats the scan step's (whose depth is bounded for the placed design), the clock arrival script opens its session and fails as the checks do, each proof miter of `tests/formal` instantiates its units twice, with the record path wrapper wiring them as the slice does, the tree stage's leaf split and the ECO's split of a leaf over its slew limit divide the loads in two by the same rounds, and the views check reads each level's netlist and parasitics and fails as the other checks do, so `duplicates` lists them |
+| Repeats | the eight slice instances of the top RTL are written out by hand, the reset guard of the assertions is repeated in each of six modules, the shift-mode hold step and the func repair rounds repeat the global route stage's session set-up, the shift stage's walk from a clock pin to its port repeats the scan step's (whose depth is bounded for the placed design), the clock arrival script opens its session and fails as the checks do, each proof miter of `tests/formal` instantiates its units twice, with the record path wrapper wiring them as the slice does, the tree stage's leaf split and the ECO's split of a leaf over its slew limit divide the loads in two by the same rounds, the views check reads each level's netlist and parasitics and fails as the other checks do, and the ECO stage's wire listing of a held clock net and the clock layer check's length sum walk a wire's shapes with the same loop, so `duplicates` lists them |
 
 The project's own checks (`make own-checks`, each seen to fail on a bad
 input in `tests/cases/`) were run on sign-off's files of both levels of
