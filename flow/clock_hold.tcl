@@ -27,22 +27,52 @@ source scripts/clock_nets.tcl
 source scripts/clock_wires.tcl
 
 # A net's wire as a sorted list of shapes: {layer x0 y0 x1 y1} for a
-# segment, {via x y} for a via at its origin
+# segment or a patch, {via x y x0 y0 x1 y1} for a via at its origin.
+# The path walk returns segments and vias but not the router's patches
+# (RECT entries of the wire), so those are read from the wire's entries:
+# a patch is given relative to the point before it, on the layer that the
+# wire has there, and that point ends the last path shape or starts the
+# last path whose entry lies before it.
 proc wire_shapes {net} {
+    set wire   [$net getWire]
     set shapes {}
+    # Entries of the wire that start a path (PATH, SHORT, JUNCTION and
+    # VWIRE) and that hold a patch (RECT); the low five bits of an entry's
+    # opcode give its kind
+    set starts {}
+    set patches {}
+    for {set entry 0} {$entry < [$wire length]} {incr entry} {
+        set kind [expr {[$wire getOpcode $entry] & 31}]
+        if {$kind in {0 1 2 13}} {
+            lappend starts $entry
+        } elseif {$kind == 14} {
+            lappend patches $entry
+        }
+    }
+    # Each path start and path shape as {entry layer x y}, the entry being
+    # where the path starts or the shape's end point lies
+    set points {}
     set paths [odb::dbWirePathItr]
     set path  [odb::dbWirePath]
     set piece [odb::dbWirePathShape]
-    $paths begin [$net getWire]
+    $paths begin $wire
     while {[$paths getNextPath $path]} {
+        if {[llength $points] && ![llength $starts]} {
+            error "clock_hold: [$net getName] has more paths than path entries"
+        }
+        set point [$path cget -point]
+        lappend points [list [lindex $starts 0] [[$path cget -layer] getName] [$point getX] [$point getY]]
+        set starts [lrange $starts 1 end]
         while {[$paths getNextShape $piece]} {
             set shape [$piece cget -shape]
+            set point [$piece cget -point]
+            lappend points [list [$piece cget -junction_id] [[$piece cget -layer] getName] \
+                [$point getX] [$point getY]]
             if {[$shape isVia]} {
                 set via [$shape getTechVia]
                 if {$via eq "NULL"} {
                     set via [$shape getVia]
                 }
-                set point [$piece cget -point]
                 lappend shapes [list [$via getName] [$point getX] [$point getY] \
                     [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
             } else {
@@ -50,6 +80,27 @@ proc wire_shapes {net} {
                     [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
             }
         }
+    }
+    if {[llength $starts]} {
+        error "clock_hold: [$net getName] has path entries that the path walk did not return"
+    }
+    foreach patch $patches {
+        set owner {}
+        foreach candidate $points {
+            set at [lindex $candidate 0]
+            if {$at < $patch && (![llength $owner] || $at > [lindex $owner 0])} {
+                set owner $candidate
+            }
+        }
+        if {![llength $owner]} {
+            error "clock_hold: the patch at entry $patch of [$net getName] has no point before it"
+        }
+        lassign $owner at layer x y
+        lappend shapes [list $layer \
+            [expr {$x + [$wire getData $patch]}] \
+            [expr {$y + [$wire getData [expr {$patch + 1}]]}] \
+            [expr {$x + [$wire getData [expr {$patch + 2}]]}] \
+            [expr {$y + [$wire getData [expr {$patch + 3}]]}]]
     }
     return [lsort -unique $shapes]
 }

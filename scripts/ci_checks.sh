@@ -52,6 +52,11 @@ step top_early   signoff run signoff/birzai_elm.toml --early build/birzai_elm/1_
 # ----------------------------------------------------------------------------
 step slice_floorplan make check-floorplan-elm_slice
 
+# ----------------------------------------------------------------------------
+# ECO stage: a held clock net keeps its patches through a repair route
+# ----------------------------------------------------------------------------
+step clock_hold_patch openroad -no_init -exit tests/cases/clock_hold_patch.tcl
+
 echo
 if [ "$failed" -gt 0 ]; then
     echo "failed steps: ${failures[*]}"
