@@ -3,25 +3,21 @@
 # ============================================================================
 
 # The detailed router of a repair reroutes wires around its markers, and on
-# a routed database it reroutes clock trunks far more than signal nets: the
-# top's two repair routes changed the wires of 93 of 1,012 trunk nets
-# against 203 of 46,919 signal nets, and left 25 more trunks off M6-M7
-# (record birzai_elm_ring_3); the slice's changed 121 of its 171 trunks.
-# Wire type FIXED and dont_touch do not stop it. The router leaves a
-# special net's wires alone and routes around them, so each trunk net
-# that the repair did not change is made special for the route, with a
-# copy of its wires as special wires, and is made a regular net with its
-# own wires again afterwards. The router stops on the guides of a net that
-# it does not route (DRT-0218, on every held net of both levels), so a held
-# net's guides are taken off for the route and put back after it. With
-# the net alone made special, the router then ended the route on both
-# levels but crashed writing its pin access points back (signal 11 in
-# dbITerm::setAccessPoint), so the held net's pins are made special too,
-# as a special net read from DEF has them, and lose their stored access
-# points, which the router writes anew for the pins that it routes. The
-# router then left none of the 171 held slice nets with the wire it was
-# given, so each held net's wire is detached from it for the route and
-# attached again afterwards, in place of anything the router wrote there.
+# a routed database it reroutes clock trunks far more than signal nets,
+# some of them off their layer pair; wire type FIXED and dont_touch do not
+# stop it. It leaves a special net's wires alone and keeps its own wires
+# clear of them. So each trunk net that the repair did not change is held
+# for the route:
+# - its wire, segments, vias and the router's patches, is copied as
+#   special wires, and the net is made special;
+# - its pins are made special and lose their stored access points, as a
+#   special net read from DEF has them (the router would otherwise write
+#   access points back to them and crash);
+# - its guides are taken off (the router stops on the guides of a net that
+#   it does not route, DRT-0218);
+# - its own wire is detached (the router would otherwise rewrite it).
+# After the route each held net is made regular again with its own wire
+# and guides, and the stage checks that the wire is the one it held.
 
 source scripts/clock_nets.tcl
 source scripts/clock_wires.tcl
