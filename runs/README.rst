@@ -70,6 +70,7 @@ birzai_elm_ring_2   GDS           +4.2     0.0      -4.0     0         0        
 birzai_elm_ring_3   GDS           +4.4     0.0      +6.6     0         0        93,167 um2  f88c109
 elm_slice_hold_1    GDS           +14.4    0.0      +8.2     0         0        not read    b4502a1
 birzai_elm_hold_1   GDS           +4.2     0.0      +6.2     0         0        not read    b4502a1
+elm_slice_hold_2    routed        not run  not run  not run  not read  0        not read    e3a6d95
 ==================  ============  =======  =======  =======  ========  =======  ==========  =========
 
 WNS is the worst setup slack in ps, positive where the period is met, and
@@ -161,7 +162,12 @@ of the final databases, read one corner a session, and their DRC column
 is the detailed router's; sign-off's routing check found seven markers
 in the slice (SIGNOFF FAIL, record ``clock_hold_1``), none in the
 slice's routed database, and the top passes the routing check alone and
-was not signed off in full. ``elm_slice_clean_3`` is the slice of ``make signoff`` from a clean
+was not signed off in full. ``elm_slice_hold_2`` is the slice of
+the held stage with the router's patches, built by ``make`` from an empty
+build folder; its detailed route ended clean after 19 passes in 5 h 52 min,
+and its ECO stage was not finished in the session, so it has no figures
+yet (record ``clock_hold_2``).
+``elm_slice_clean_3`` is the slice of ``make signoff`` from a clean
 checkout of bab7636, the 1.1 flow, whose top was stopped at placement
 (record ``signoff_5``), and its figures are those of its final database. ``elm_slice_pad_1`` builds that slice again from its placed database
 with the clock gates padded in the tree stage's band legalization, and
@@ -308,6 +314,11 @@ Record                      Decision
                             at either level (57 slice, 39 top); slice
                             SIGNOFF FAIL on seven spacing markers between
                             held trunks and signal nets; top not signed off
+``clock_hold_2.rst``        held clock nets given to the router with their
+                            patches, and a case that fails without them;
+                            four of seven slice markers at patches the
+                            router was not given; slice rebuilt to its
+                            routed database, not signed off
 ``birzai_elm_chain_1.rst``  delay chains kept whole by the strap step, 28
                             top nets and 144.4 um off M6-M7, three centre
                             channel trunks on M5; tap lanes tried and not

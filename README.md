@@ -59,17 +59,19 @@ slice alone took 4 h 37 min, 2 h 42 min of it in detailed routing and
 1 h 40 min in its ECO's repair route, and the top's build was stopped at
 placement. The 1.1 slice (`elm_slice_clean_3`) does not sign off: two
 data pins read 91.9 and 90.2 ps against the 90 ps slew limit at SS
-(SIGNOFF FAIL, both pins now rows of `signoff/pending`), at setup
+(SIGNOFF FAIL), at setup
 +15.0 ps and hold +8.2 ps. Its own checks pass but for clock layers: the
 worst clock pin is 57.4 ps at SS, so the `clock_slew` row is gone, and
 61 clock nets with 263.4 um of wire leave M5-M6 (556.2 um in 1.0). The
 figures in the table below are those of the release build unless a row
 names another run.
 
-The present RTL, commit 3d90ab0, is laid out at both levels. Its slice
+The last finished layout of both levels is that of the present RTL,
+commit 3d90ab0, built with the ECO stage before the held one. Its slice
 (`elm_slice_clean_4`, record `signoff_6`) equals `elm_slice_clean_3` in
-every figure read and gives SIGNOFF OPEN, failing only on the two pending
-slew pins. Its top (`birzai_elm_ring_3`) is the routed top of `make
+every figure read and gave SIGNOFF OPEN, failing only on two slew pins
+that were pending then; against the present `signoff/pending`, which no
+longer lists them, it fails. Its top (`birzai_elm_ring_3`) is the routed top of `make
 signoff` on 3d90ab0 with the ECO stage of commit f88c109 run on it, which
 repairs func hold to 8 ps and shift hold to 12 ps, one corner a session.
 The top gives SIGNOFF OPEN (setup +4.4 ps, hold +6.6 ps): every check
@@ -80,23 +82,27 @@ top in a copy of the build, gives the same ECO database byte for byte.
 The layout is not the output of one `make signoff` from a clean checkout,
 which needs about 9 hours.
 
-The ECO stage has changed since that layout: it now holds every clock net
+The ECO stage has changed since that layout: it holds every clock net
 above the leaves that a repair leaves alone through its repair routes
-(`flow/clock_hold.tcl`), because the old stage's routes moved 25 top clock
-nets off M6-M7 (record `clock_hold_1`). Run on the routed databases of
-3d90ab0, the stage adds no net to either level's clock layer list (57
-slice nets, and 39 top nets with 78.7 um, as routed), and its repair
-routes end in minutes (the slice's in 7 min against 1 h 41 min); the
-stage's own check, which rejects a route that changes a held net or moves
-a clock net off its pair, is seen to name a moved net in
-`tests/cases/clock_hold_moved.tcl`. Its slice (`elm_slice_hold_1`) has
-no slew miss left, but fails sign-off on seven spacing markers between
-held clock trunks and signal nets, which its routed database does not
-have, so the layout of record above stays that of the stage before the
-mend. The top built with it (`birzai_elm_hold_1`, +4.2 ps setup and
-+6.2 ps hold in the flow) passes sign-off's routing check alone and was
-not signed off in full. `make` at this commit therefore builds a slice
-that fails sign-off.
+(`flow/clock_hold.tcl`), with a copy of its wire, patches included, as
+special wires, because the old stage's routes moved 25 top clock nets off
+M6-M7. No layout has been finished with the present stage, so `make` at
+this commit builds a slice and a top that have not been seen, and the
+design is not signed off. The last layouts built with the held stage,
+before it gave the router the patches (record `clock_hold_1`), add no
+clock net off its pair (57 slice nets, and 39 top nets with 78.7 um, as
+routed). Their slice (`elm_slice_hold_1`) has no slew miss, but fails
+sign-off on seven routing markers and three DRC markers (M3.S.6) between
+held clock trunks and signal nets. Their top (`birzai_elm_hold_1`)
+passes sign-off's routing check alone and was not signed off in full.
+Four of the seven routing markers lie at patches of held trunks that the
+router was not given, since the stage's wire listing left patches out;
+the other three are not explained. The present stage gives the router
+the patches: `tests/cases/clock_hold_patch.tcl` fails on the stage
+before and passes on it, but no slice built with it has been signed off
+(record `clock_hold_2`: the slice's detailed route from an empty build
+folder took 5 h 52 min on this machine). `signoff/pending`
+lists the slice's markers with that cause and the clock layer counts.
 
 * The top's lane and completion pins lie half on M4 and half on M6 in
   lane order over the spine, and `core_clk` at the middle of the south
@@ -197,12 +203,12 @@ are in `signoff/pending`.
 | Flat timing across both levels | closed: flat timing passes in both modes at every corner (func setup +1.2 ps at SS, hold +6.2 ps at FF, shift hold +23.8, +6.2 and +15.7 ps at SS, FF and TT, `birzai_elm_clean_1`); the tree places the slices by their latest register at SS (216.9 ps) from the derated models, and the flat port budget counts from about the top's own mean, where before it counted 24.7 ps later and func setup missed by 21.8 ps (`birzai_elm_cts_3`, `birzai_elm_route_6`) |
 | Top clock tree | closed: core_clk 525.3 ps and 68.1 ps, ring_clk 537.3 ps and 41.9 ps (targets 600 ps and 100 ps), worst tree pin 50.3 ps at SS (`birzai_elm_clean_1`); a tree buffer that drove twelve stacked split copies 37 um away at up to 63.7 ps (`birzai_elm_route_6`) is now moved to its loads (`birzai_elm_route_7`) |
 | ECO repair | at the top the ECO repairs setup first by flavour swaps, which need no detailed route; the resizer's repair stood at 283 markers after a pin without an access point (`birzai_elm_route_6`), and flavour swaps alone closed `birzai_elm_route_7`; on the release slice its repair stopped in the resizer (RSZ-0074), because the two-corner session read a false -3.1 ps; the ECO now splits a leaf whose clock pins are over their slew limit and retries a route stopped by DRT-1231 with the named nets' wires destroyed, which passed the first DRT-1231 on a copy of `elm_slice_clock_4` but was stopped before its route ended (`elm_slice_clock_5`); on the merged top with the delay chains kept whole, the ECO's hold repair (24 nets) stopped on DRT-1231, its retry ended with 259 markers, and the stage kept the database before the repair at -5.4 ps hold (`birzai_elm_chain_1`); on the 1.1 slice the repair buffered one slew net and its route passed over the whole slice in 9 passes and 1 h 40 min, mostly on one thread, and two data pins stayed over 90 ps (`signoff_5`); a repair that changes cells is now routed even when the resizer has left no wired net to list, the func pass repairs hold to 8 ps, and shift-mode passes, one corner a session, repair shift hold to 12 ps wherever it reads under 3 ps; on the top of 3d90ab0 the func pass swapped 80 cells to SLVT and inserted 67 hold buffers (repair route 4 passes, 40 min) and the shift pass at SS 7 (4 passes, about 30 min) (`birzai_elm_ring_3`) |
-| Slice data slew | open on the 1.1 flow: two data pins of the clean slice build read 91.9 ps and 90.2 ps at SS against 90 ps, each at the end of a 45 to 60 um two-pin net along an M6 band, after the ECO's repair with no margin; on the final global routes they read 63.1 and 64.2 ps, so detailed routing made them 1.41 to 1.46 times slower, more than the top's `route_slew_limit` of 72 ps allows for; rows `elm_slice:electrical:*` of `signoff/pending` (`signoff_5`) |
-| Run time of `make signoff` | about 8 hours for the 1.1 flow, so it does not end in a working session: the slice's detailed route took 2 h 42 min against 1 h 33 min in 1.0, mostly single-thread passes round a few markers beside the row clock gates that the band rule keeps just outside the M6 bands, and its ECO's repair route 1 h 40 min (`signoff_5`); padding the clock gates by 4 sites in that legalization made the route converge more slowly, 165 markers after 8 passes against 42, and is not taken (`elm_slice_pad_1`); without the band rule the slice routed in 1 h 2 min and 9 passes, but left 624.4 um of clock wire off M5-M6 against 263.4 um, so the rule stays and the route's time is open (`elm_slice_band_1`) |
-| Clock layers | open: 74 slice and 48 top clock nets above the leaves leave their layer pair on the release build; four earlier attempts are recorded (`elm_slice_clock_1` to `elm_slice_clock_4`); with the constraints read before the first global route and the slice's tree cells kept out of the M6 band rows, a routed slice trial leaves 70 nets and 247.4 um off M5-M6 (556.2 um before), 49 of them by under 2 um, and signs off at +15.1 ps, but its own clock slew check fails at SS on one leaf at 66.8 ps (`elm_slice_clock_5`); with the top's trunk cells moved clear of the straps, a routed top trial leaves 64 nets and 142.4 um off M6-M7 (598.4 um before), 35 of them short delay-chain nets on M3 (`birzai_elm_clock_1`); with each delay chain also kept whole, a routed trial of the merged top leaves 28 nets and 144.4 um, 97.0 um of it on M5 in three trunks up the centre channel, where four double-spaced clock nets share one M7 gcell column (`birzai_elm_chain_1`); tap lanes were tried there and not taken; the 1.1 slice built by `make` from a clean checkout leaves 61 nets and 263.4 um, 244.7 um of it on M4, the longest the row gates' own tree nets (`signoff_5`); the top of the present RTL leaves 62 nets and 139.6 um off M6-M7, against 39 nets and 78.7 um before its ECO's two repair routes, which moved clock wires of 25 nets off the pair (`birzai_elm_ring_3`); the ECO stage now holds the clock trunks through its repair routes and adds no net at either level (57 slice nets, 39 top nets and 78.7 um, `clock_hold_1`), but the slice built so fails sign-off on seven corner and end-of-line spacing markers between held trunks and signal nets, which its routed database does not have, likely because the router does not hold its new wires to those rules against a special net's wires (not confirmed) |
+| Slice data slew | open on the layout of record: two data pins of `elm_slice_clean_4` read 91.9 ps and 90.2 ps at SS against 90 ps after the old ECO stage's repair (`signoff_5`, `signoff_6`); the slice built with the held stage has no slew miss, and its sign-off asked for the two pending rows to be removed (`elm_slice_hold_1`), so they are gone from `signoff/pending`, and the layout of record would now fail sign-off on them |
+| Run time of `make signoff` | more than a working session: the slice's detailed route took 2 h 42 min in `signoff_5` and 3 h 7 min in `signoff_6`, and 5 h 52 min on the present machine, 16 to 45 min a pass and on one thread from the sixth pass on (`clock_hold_2`), round a few markers beside the row clock gates that the band rule keeps just outside the M6 bands; without the band rule the slice routed in 1 h 2 min, but left 624.4 um of clock wire off M5-M6 against 263.4 um, so the rule stays (`elm_slice_band_1`); the held ECO stage's repair routes end in minutes (`clock_hold_1`) |
+| Clock layers | open: with the held ECO stage, 57 slice clock nets above the leaves leave M5-M6 and 39 top nets with 78.7 um leave M6-M7, as the detailed route left them (`elm_slice_hold_1`, `birzai_elm_hold_1`; the layout of record, built with the stage before, has 61 and 62); the global route's guides already drop trunks to the layer below, in short jogs from a pin to the first via up, in the slice as M4 wire on the row clock gates' own tree nets beside the M6 bands (`signoff_5`), and at the top as delay-chain nets on M3 and trunks dropped where the M6 or M7 straps leave a pin's gcell short of tracks (`birzai_elm_clock_1`, `birzai_elm_chain_1`); row `clock_layers` of `signoff/pending` |
 | Timing views | closed on the release build: both levels' models within 1.0 ps of their own timing at SS, TT and FF, the top's models with the slices' own insertion in their clock figures, slice model arcs derated once at the top, and self-contained SDCs per level, mode and corner and a flat-run SDC read back outside the checkout (`views_3`); the top's layout of 1.0 was built while its flow derated the slice arcs twice |
 | Integration notes | the clock arrival table was measured on sign-off's files of the release build `birzai_elm_clean_1` by `scripts/clock_arrivals.tcl`; the pin tables, bump map and views sections describe the flow after 1.0, whose abstract and views are not yet built |
-| Ring output data in ring reset | closed as far as the slice's open rows allow: the RTL clears `ring_out_data` in ring reset since commit 3d90ab0, and the bench checks it at every ring edge and in a ring reset of minimum length at each ring cycle of four accesses (`reset_ring_phase`); laid out, the top gives SIGNOFF OPEN on `levels` alone and the slice SIGNOFF OPEN on the two pending slew pins (`birzai_elm_ring_3`, `elm_slice_clean_4`); the own checks pass but for clock layers |
+| Ring output data in ring reset | closed as far as the slice's open rows allow: the RTL clears `ring_out_data` in ring reset since commit 3d90ab0, and the bench checks it at every ring edge and in a ring reset of minimum length at each ring cycle of four accesses (`reset_ring_phase`); laid out, the top gives SIGNOFF OPEN on `levels` alone and the slice SIGNOFF OPEN on the two slew pins then pending (`birzai_elm_ring_3`, `elm_slice_clean_4`); the own checks pass but for clock layers |
 | Top's own cells | 19,945 at synthesis with the ring output reset (19,937 as sign-off counts them), against the plan's 16,000 (locked limit 32,000); the drain unit's counter file is most of it |
 | Mutant survivors | slice 2, 6, 97, 101, 104 and top 7, 92, 96 survive, and no test within the interface shows any of them at the ports; `make prove-mutants` proves seven of them equivalent at the scope of their argument (slice 2, 6, 97, 101, 104, top 7, 96), the three of the ring access crossing for a `core_clk` of the interface's 943 ps and up to 1.33 ns, and top 92 (an argument over the whole tree) is not proved; top 25, which keeps a slice closed 180 cycles longer, is caught by the bench's closure check, alone and in the whole mutation check of the CI run on commit d4079bc (top 29 of 30), where the check also proved control mutant 109 equivalent (notes on surviving mutants); CI on 3d90ab0, after the ring output change, gave the same survivors and counts (slice 28 / 17, top 29 / 18), and the nine proof runs that read the ring head (slice 6, 7, 97 and top 96) end as required |
 | `make signoff` from a clean checkout | run on 7c054f6 with `ROUTE_THREADS=14` (`signoff_4`): the slice in 2 h 4 min with the same DEF, SPEF and views as `elm_slice_clean_1`, the top in 3 h 44 min, SIGNOFF PASS at both levels with and without `--release`; the own checks, run again in full on that build after the session that ran `make signoff` ended, all pass except clock layers, so the run as a whole fails; run on bab7636 with `SIGNOFF_FLAGS=--release` (`signoff_5`): the slice took 4 h 37 min (detailed route 2 h 42 min in 19 passes, ECO repair route 1 h 40 min for one buffered net) and failed its sign-off on two data slew pins and on five bench figures then missing from `runs/signoff.csv`, since recorded; the top was stopped at placement, because the whole run needs about 8 hours as it stands |
@@ -210,9 +216,9 @@ are in `signoff/pending`.
 | Top pins | closed at global route: 300 lane pins a layer on M4 and M6 over 85.06 um, completions likewise, lanes in order, `core_clk` at 251.868 um, and the floorplan check holds layer, spread and order; global route +7.0 ps setup and +7.0 ps hold without overflow (`birzai_elm_pins_1`); routed with the present RTL in `birzai_elm_ring_3` |
 | Power feed | a bump map of 54 VDD and 50 VSS bumps, each rail on a 50 um lattice with 16 um pads, is the feed; on the release layout with the new M8/M9 grid, sign-off's IR check reads 1.260% VDD and 1.337% VSS against the top's 1.5% (5.93% and 4.17% on the old grid) (`birzai_elm_ir_2`); the top of the present RTL, routed on the new grid, reads 1.261% and 1.338% (`birzai_elm_ring_3`) |
 | Flow and sign-off agreement | the final reading one corner a session equals sign-off's at both levels (slice +0.5 ps setup, top +3.6 ps on the release build, `elm_slice_timing_1`; top +4.4 ps and +6.6 ps on `birzai_elm_ring_3`); open in shift mode: the shift SDC counts the input budgets from the register nearest the mean clock arrival, and a flow session chose one 7.2 ps later at SS than sign-off did, so the shift passes repair to 12 ps; the repair stages before the ECO still load both corners |
-| Repeatable builds | the layout of record is not what `make` builds at the present commit: the ECO stage changed after it (`clock_hold_1`), so `make` runs both levels' ECO stages again, and the slice's views then change by up to about 0.7 ps, so the top is built again from synthesis; the tree stage repeats byte for byte with its mirroring in a session of its own, and global route and placement repeat (`repeat_1`); the top's ECO stage repeats byte for byte from its routed database (`birzai_elm_ring_3`); the shift, func and detailed route stages of the top were not repeated, and two builds of one commit have not been compared to the final DEF; the clean slice build of `signoff_5` gave the detailed route's first seven marker counts of the merged slice of `merge_1`, built from the release's placed slice, so the stages before the route agree there, but their databases were not compared |
+| Repeatable builds | the layout of record is not what `make` builds at the present commit: the ECO stage changed after it, so `make` runs both levels' ECO stages again, and the slice's views then change (by up to about 0.7 ps with the stage of `clock_hold_1`), so the top is built again from synthesis; the tree stage repeats byte for byte with its mirroring in a session of its own, and global route and placement repeat (`repeat_1`); the slice's detailed route gave the same marker counts in three builds from an empty build folder, for all 19 passes in `signoff_5`, `signoff_6` and `clock_hold_2`; two builds of one commit have not been compared to the final DEF |
 | Message model run time | 243 s to 256 s against the 300 s bound, on 4 threads |
-| CI time | about 13 minutes on a fresh clone of 802ce6d (passed, 6 of 6) on an otherwise idle machine, and 24 minutes on 3d90ab0 (passed, 6 of 6) while a slice's detailed route used 14 threads; 18 minutes on 88664d8 (passed, 6 of 6) beside a top ECO stage on 8 threads; 20 minutes on aacc097 (passed, 6 of 6) beside two sign-off routing checks |
+| CI time | about 13 minutes on a fresh clone of 802ce6d (passed, 6 of 6) on an otherwise idle machine, and 24 minutes on 3d90ab0 (passed, 6 of 6) while a slice's detailed route used 14 threads; 18 minutes on 88664d8 (passed, 6 of 6) beside a top ECO stage on 8 threads; 20 minutes on aacc097 (passed, 6 of 6) beside two sign-off routing checks; 25 minutes on b6a40b3 (passed, 7 of 7, with the held-patch case) beside the slice's detailed route |
 | Repeats | the eight slice instances of the top RTL are written out by hand, the reset guard of the assertions is repeated in each of six modules, the shift-mode hold step and the func repair rounds repeat the global route stage's session set-up, the shift stage's walk from a clock pin to its port repeats the scan step's (whose depth is bounded for the placed design), the clock arrival script opens its session and fails as the checks do, each proof miter of `tests/formal` instantiates its units twice, with the record path wrapper wiring them as the slice does, the tree stage's leaf split and the ECO's split of a leaf over its slew limit divide the loads in two by the same rounds, the views check reads each level's netlist and parasitics and fails as the other checks do, and the ECO stage's wire listing of a held clock net and the clock layer check's length sum walk a wire's shapes with the same loop, so `duplicates` lists them |
 
 The project's own checks (`make own-checks`, each seen to fail on a bad
@@ -232,7 +238,8 @@ the row in `signoff/pending`.
 The test command is `make ci`, which `.ci/run` calls. It runs
 `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice's
 flow through global placement with its constraint checks, `signoff run
---early` on both levels and the floorplan check `scripts/check_floorplan.tcl`.
+--early` on both levels, the floorplan check `scripts/check_floorplan.tcl`
+and the held-patch case `tests/cases/clock_hold_patch.tcl`.
 
 | Command | Result |
 |---|---|
