@@ -146,7 +146,26 @@ The detailed route gave the same marker counts as the builds of records
 
 Its passes took 16 to 45 minutes each, from the sixth on on one thread
 (load 1.0 on 15 cores). The ECO stage with the mend was started on it
-at 02:17, too late for the slice's sign-off and own checks in this
+at 02:17 and ended at 02:37:
+
+.. code-block:: text
+
+   eco: 4 drivers swapped to SLVT, setup 14.3 ps, hold 8.2 ps, 1 slew or capacitance misses
+   eco: 1 nets rerouted
+   eco: 171 clock nets above the leaves held
+   202. 165. 165. 0.
+   eco: 171 held clock nets unchanged, no clock net moved off M5-M6
+   eco: repaired setup 14.3 ps, hold 8.2 ps, 5 slew or capacitance misses
+   eco: shift at fast, setup 4883.1 ps, hold 10.8 ps
+   eco: shift at slow, setup 4793.0 ps, hold 30.8 ps
+
+With the patches given, the repair route started from 202 markers
+against 106 in ``elm_slice_hold_1`` and ended clean in 4 passes, and
+every held net came back unchanged. The repair left 5 slew or
+capacitance misses as the flow counts them, against none in
+``elm_slice_hold_1``; which pins they are, and whether sign-off's 90 ps
+data slew limit is missed, was not read. The final stage, the slice's
+sign-off, its views, the top and the own checks were not run in this
 session, so the slice of this commit has no sign-off figure yet.
 
 5 Top
