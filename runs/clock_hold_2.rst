@@ -164,9 +164,16 @@ against 106 in ``elm_slice_hold_1`` and ended clean in 4 passes, and
 every held net came back unchanged. The repair left 5 slew or
 capacitance misses as the flow counts them, against none in
 ``elm_slice_hold_1``; which pins they are, and whether sign-off's 90 ps
-data slew limit is missed, was not read. The final stage, the slice's
-sign-off, its views, the top and the own checks were not run in this
-session, so the slice of this commit has no sign-off figure yet.
+data slew limit is missed, was not read. The final stage then read, one corner a
+session:
+
+.. code-block:: text
+
+   final timing at slow: setup WNS 14.4 ps, TNS 0.0 ps, hold WNS 16.6 ps, TNS 0.0 ps
+   final timing at fast: setup WNS 128.2 ps, TNS 0.0 ps, hold WNS 8.2 ps, TNS 0.0 ps
+
+The slice's sign-off, its views, the top and the own checks were not run
+in this session, so the slice of this commit has no sign-off figure yet.
 
 5 Top
 =====
