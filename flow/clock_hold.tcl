@@ -9,7 +9,11 @@
 # clear of them. So each trunk net that the repair did not change is held
 # for the route:
 # - its wire, segments, vias and the router's patches, is copied as
-#   special wires, and the net is made special;
+#   special wires, and the net is made special; each box is given a shape
+#   type (COREWIRE), since the router reads a box of shape type NONE as a
+#   path between its two ends and extends it by half its width at each,
+#   and would then check its own wires against held wires longer than
+#   they are;
 # - its pins are made special and lose their stored access points, as a
 #   special net read from DEF has them (the router would otherwise write
 #   access points back to them and crash);
@@ -140,7 +144,7 @@ proc hold_clock_nets {block ports skip} {
         foreach shape $shapes {
             if {[llength $shape] == 5} {
                 lassign $shape layer x0 y0 x1 y1
-                odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 NONE
+                odb::dbSBox_create $swire [$tech findLayer $layer] $x0 $y0 $x1 $y1 COREWIRE
                 continue
             }
             lassign $shape via x y x0 y0 x1 y1

@@ -53,9 +53,11 @@ step top_early   signoff run signoff/birzai_elm.toml --early build/birzai_elm/1_
 step slice_floorplan make check-floorplan-elm_slice
 
 # ----------------------------------------------------------------------------
-# ECO stage: a held clock net keeps its patches through a repair route
+# ECO stage: a held clock net keeps its patches through a repair route, and
+# the router sees it as it is routed
 # ----------------------------------------------------------------------------
 step clock_hold_patch openroad -no_init -exit tests/cases/clock_hold_patch.tcl
+step clock_hold_view  openroad -no_init -exit tests/cases/clock_hold_view.tcl
 
 echo
 if [ "$failed" -gt 0 ]; then
