@@ -71,6 +71,7 @@ birzai_elm_ring_3   GDS           +4.4     0.0      +6.6     0         0        
 elm_slice_hold_1    GDS           +14.4    0.0      +8.2     0         0        not read    b4502a1
 birzai_elm_hold_1   GDS           +4.2     0.0      +6.2     0         0        not read    b4502a1
 elm_slice_hold_2    routed        not run  not run  not run  not read  0        not read    e3a6d95
+elm_slice_hold_3    routing       not run  not run  not run  not read  not run  not read    c0d5977
 ==================  ============  =======  =======  =======  ========  =======  ==========  =========
 
 WNS is the worst setup slack in ps, positive where the period is met, and
@@ -166,7 +167,10 @@ was not signed off in full. ``elm_slice_hold_2`` is the slice of
 the held stage with the router's patches, built by ``make`` from an empty
 build folder; its detailed route ended clean after 19 passes in 5 h 52 min,
 and its ECO stage was not finished in the session, so it has no figures
-yet (record ``clock_hold_2``).
+yet (record ``clock_hold_2``). ``elm_slice_hold_3`` is the slice of the
+held stage whose wire boxes the router reads as routed, built by ``make``
+from an empty build folder; it had not reached its ECO stage when its
+record was written (record ``clock_hold_3``).
 ``elm_slice_clean_3`` is the slice of ``make signoff`` from a clean
 checkout of bab7636, the 1.1 flow, whose top was stopped at placement
 (record ``signoff_5``), and its figures are those of its final database. ``elm_slice_pad_1`` builds that slice again from its placed database
@@ -319,6 +323,12 @@ Record                      Decision
                             four of seven slice markers at patches the
                             router was not given; slice rebuilt to its
                             routed database, not signed off
+``clock_hold_3.rst``        held wire boxes of shape type NONE read by the
+                            router half a width longer at each end, the
+                            cause of the spacing markers between held
+                            trunks and signal nets at both levels; boxes
+                            now COREWIRE, and a case that fails without;
+                            sign-off misses of 3819d07's make signoff
 ``birzai_elm_chain_1.rst``  delay chains kept whole by the strap step, 28
                             top nets and 144.4 um off M6-M7, three centre
                             channel trunks on M5; tap lanes tried and not

@@ -82,27 +82,25 @@ top in a copy of the build, gives the same ECO database byte for byte.
 The layout is not the output of one `make signoff` from a clean checkout,
 which needs about 9 hours.
 
-The ECO stage has changed since that layout: it holds every clock net
-above the leaves that a repair leaves alone through its repair routes
-(`flow/clock_hold.tcl`), with a copy of its wire, patches included, as
-special wires, because the old stage's routes moved 25 top clock nets off
-M6-M7. No layout has been finished with the present stage, so `make` at
-this commit builds a slice and a top that have not been seen, and the
-design is not signed off. The last layouts built with the held stage,
-before it gave the router the patches (record `clock_hold_1`), add no
-clock net off its pair (57 slice nets, and 39 top nets with 78.7 um, as
-routed). Their slice (`elm_slice_hold_1`) has no slew miss, but fails
-sign-off on seven routing markers and three DRC markers (M3.S.6) between
-held clock trunks and signal nets. Their top (`birzai_elm_hold_1`)
-passes sign-off's routing check alone and was not signed off in full.
-Four of the seven routing markers lie at patches of held trunks that the
-router was not given, since the stage's wire listing left patches out;
-the other three are not explained. The present stage gives the router
-the patches: `tests/cases/clock_hold_patch.tcl` fails on the stage
-before and passes on it, but no slice built with it has been signed off
-(record `clock_hold_2`: the slice's detailed route from an empty build
-folder took 5 h 52 min on this machine). `signoff/pending`
-lists the slice's markers with that cause and the clock layer counts.
+The ECO stage holds every clock net above the leaves that a repair
+leaves alone through its repair routes (`flow/clock_hold.tcl`): the
+router is given a copy of the net's wire, patches included, as special
+wires that it reads as routed, and the net comes back with its own wire.
+No layout has been finished with the present stage, so `make` at this
+commit builds a slice and a top that have not been seen, and the design
+is not signed off. The last builds with the held stage fail sign-off:
+the slice of `make signoff` at 3819d07 from a clean checkout, run outside
+this machine, on five data pins over the 90 ps slew limit at SS (worst
+91.96 ps) and three M4 corner spacing markers, and its top on two M3
+corner spacing markers and three M3 DRC markers; the slice
+`elm_slice_hold_1` fails on seven routing and three DRC markers. Every
+spacing marker pairs a held clock trunk with a signal net. The router
+read each held wire box half its width longer at each end than it is,
+so it let true corner relations at a held wire's end pass and rerouted
+signal nets round false ones; `tests/cases/clock_hold_view.tcl` fails on
+the stage of those builds and passes on the present one (record
+`clock_hold_3`). `signoff/pending` lists each miss with its figure and
+cause.
 
 * The top's lane and completion pins lie half on M4 and half on M6 in
   lane order over the spine, and `core_clk` at the middle of the south
@@ -185,7 +183,7 @@ The following table gives the targets against the measured results.
 | SLVT share | at most 35% | 2.0% slice, 2.4% top; 1.1 slice 1.9%; present RTL top 2.6% | own checks on `elm_slice_clean_2`, `birzai_elm_clean_1`; `elm_slice_clean_3`; `birzai_elm_ring_3` |
 | Static IR drop | 0.5% slice, 1.5% top | 0.392% slice, 1.204% top at the release's feed points 21.6 um apart; 1.337% top under a 50 um bump map on the widened M8/M9 mesh, on the release layout with only its grid rebuilt; present RTL top, routed on that mesh, 1.338% | `elm_slice_clean_2`, `birzai_elm_clean_1`; `birzai_elm_ir_2`; `birzai_elm_ring_3` |
 | Power at the workload, TT | none set | slice 28.2 mW, top 244.9 mW; present RTL top 244.5 mW | `elm_slice_clean_2`, `birzai_elm_clean_1`; `birzai_elm_ring_3` |
-| DRC, LVS, routing, antennas | clean | clean at both levels (DRC beyond the stock cells' markers) | `elm_slice_clean_2`, `birzai_elm_clean_1`; sign-off's DRC, LVS and routing checks pass on `elm_slice_clean_4` and `birzai_elm_ring_3`, whose ECO routes were not checked for antennas |
+| DRC, LVS, routing, antennas | clean | clean at both levels (DRC beyond the stock cells' markers); with the held ECO stage, missed: slice 3 M4 corner spacing markers, top 2 M3 corner spacing and 3 M3 DRC markers (3819d07), slice 7 routing and 3 DRC markers (`elm_slice_hold_1`) | `elm_slice_clean_2`, `birzai_elm_clean_1`; sign-off's DRC, LVS and routing checks pass on `elm_slice_clean_4` and `birzai_elm_ring_3`, whose ECO routes were not checked for antennas; `make signoff` at 3819d07 run outside this machine (`clock_hold_3`), `clock_hold_1` |
 
 Every timing figure that crosses a RAM rests on its typical-only view with
 a 10% derate, so it is an estimate.
@@ -203,7 +201,7 @@ are in `signoff/pending`.
 | Flat timing across both levels | closed: flat timing passes in both modes at every corner (func setup +1.2 ps at SS, hold +6.2 ps at FF, shift hold +23.8, +6.2 and +15.7 ps at SS, FF and TT, `birzai_elm_clean_1`); the tree places the slices by their latest register at SS (216.9 ps) from the derated models, and the flat port budget counts from about the top's own mean, where before it counted 24.7 ps later and func setup missed by 21.8 ps (`birzai_elm_cts_3`, `birzai_elm_route_6`) |
 | Top clock tree | closed: core_clk 525.3 ps and 68.1 ps, ring_clk 537.3 ps and 41.9 ps (targets 600 ps and 100 ps), worst tree pin 50.3 ps at SS (`birzai_elm_clean_1`); a tree buffer that drove twelve stacked split copies 37 um away at up to 63.7 ps (`birzai_elm_route_6`) is now moved to its loads (`birzai_elm_route_7`) |
 | ECO repair | at the top the ECO repairs setup first by flavour swaps, which need no detailed route; the resizer's repair stood at 283 markers after a pin without an access point (`birzai_elm_route_6`), and flavour swaps alone closed `birzai_elm_route_7`; on the release slice its repair stopped in the resizer (RSZ-0074), because the two-corner session read a false -3.1 ps; the ECO now splits a leaf whose clock pins are over their slew limit and retries a route stopped by DRT-1231 with the named nets' wires destroyed, which passed the first DRT-1231 on a copy of `elm_slice_clock_4` but was stopped before its route ended (`elm_slice_clock_5`); on the merged top with the delay chains kept whole, the ECO's hold repair (24 nets) stopped on DRT-1231, its retry ended with 259 markers, and the stage kept the database before the repair at -5.4 ps hold (`birzai_elm_chain_1`); on the 1.1 slice the repair buffered one slew net and its route passed over the whole slice in 9 passes and 1 h 40 min, mostly on one thread, and two data pins stayed over 90 ps (`signoff_5`); a repair that changes cells is now routed even when the resizer has left no wired net to list, the func pass repairs hold to 8 ps, and shift-mode passes, one corner a session, repair shift hold to 12 ps wherever it reads under 3 ps; on the top of 3d90ab0 the func pass swapped 80 cells to SLVT and inserted 67 hold buffers (repair route 4 passes, 40 min) and the shift pass at SS 7 (4 passes, about 30 min) (`birzai_elm_ring_3`) |
-| Slice data slew | open on the layout of record: two data pins of `elm_slice_clean_4` read 91.9 ps and 90.2 ps at SS against 90 ps after the old ECO stage's repair (`signoff_5`, `signoff_6`); the slice built with the held stage has no slew miss, and its sign-off asked for the two pending rows to be removed (`elm_slice_hold_1`), so they are gone from `signoff/pending`, and the layout of record would now fail sign-off on them |
+| Slice data slew | open: the slice of `make signoff` at 3819d07 from a clean checkout, run outside this machine, has five data pins over 90 ps at SS, worst place10501/A 91.96 ps and _28881_/C2 91.27 ps (record `clock_hold_3`); its ECO repair route rerouted signal nets round false markers at held wire ends, and the stage keeps a repair whose slew misses rose (1 after its flavour swaps, 5 after the repair, `clock_hold_2`); the cause of the five is not confirmed; the layout of record `elm_slice_clean_4` has two pins at 91.9 ps and 90.2 ps (`signoff_6`) |
 | Run time of `make signoff` | more than a working session: the slice's detailed route took 2 h 42 min in `signoff_5` and 3 h 7 min in `signoff_6`, and 5 h 52 min on the present machine, 16 to 45 min a pass and on one thread from the sixth pass on (`clock_hold_2`), round a few markers beside the row clock gates that the band rule keeps just outside the M6 bands; without the band rule the slice routed in 1 h 2 min, but left 624.4 um of clock wire off M5-M6 against 263.4 um, so the rule stays (`elm_slice_band_1`); the held ECO stage's repair routes end in minutes (`clock_hold_1`) |
 | Clock layers | open: with the held ECO stage, 57 slice clock nets above the leaves leave M5-M6 and 39 top nets with 78.7 um leave M6-M7, as the detailed route left them (`elm_slice_hold_1`, `birzai_elm_hold_1`; the layout of record, built with the stage before, has 61 and 62); the global route's guides already drop trunks to the layer below, in short jogs from a pin to the first via up, in the slice as M4 wire on the row clock gates' own tree nets beside the M6 bands (`signoff_5`), and at the top as delay-chain nets on M3 and trunks dropped where the M6 or M7 straps leave a pin's gcell short of tracks (`birzai_elm_clock_1`, `birzai_elm_chain_1`); row `clock_layers` of `signoff/pending` |
 | Timing views | closed on the release build: both levels' models within 1.0 ps of their own timing at SS, TT and FF, the top's models with the slices' own insertion in their clock figures, slice model arcs derated once at the top, and self-contained SDCs per level, mode and corner and a flat-run SDC read back outside the checkout (`views_3`); the top's layout of 1.0 was built while its flow derated the slice arcs twice |
@@ -239,7 +237,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs
 `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice's
 flow through global placement with its constraint checks, `signoff run
 --early` on both levels, the floorplan check `scripts/check_floorplan.tcl`
-and the held-patch case `tests/cases/clock_hold_patch.tcl`.
+and the ECO stage's held-net cases `tests/cases/clock_hold_patch.tcl` and
+`tests/cases/clock_hold_view.tcl`.
 
 | Command | Result |
 |---|---|
