@@ -36,9 +36,9 @@ The sign-off reports of that run gave, for the slice and the top:
 That run's databases are not on this machine, so nothing beyond these
 lines was read of it. Every spacing marker pairs a clock net above the
 leaves, which the ECO stage holds through its repair routes, with a
-signal net. The third top DRC marker lies over ``u_slice0`` (placed R0
-at 6.0, 6.0 um), at (34.98, 59.26) um in the slice's frame; it has no
-routing marker, and its nets were not read.
+signal net. The third top DRC marker lies over ``u_slice0``, which the floorplan
+places R0 at the 6 um die margin, so at about (35.0, 59.3) um in the
+slice's frame; it has no routing marker, and its shapes were not read.
 
 3 Cause
 =======
