@@ -169,8 +169,9 @@ build folder; its detailed route ended clean after 19 passes in 5 h 52 min,
 and its ECO stage was not finished in the session, so it has no figures
 yet (record ``clock_hold_2``). ``elm_slice_hold_3`` is the slice of the
 held stage whose wire boxes the router reads as routed, built by ``make``
-from an empty build folder; it had not reached its ECO stage when its
-record was written (record ``clock_hold_3``).
+from an empty build folder; its detailed route stood at 42 markers
+after nine passes and 4 h 48 min, and could not end within the session, so it
+has no figures (record ``clock_hold_3``).
 ``elm_slice_clean_3`` is the slice of ``make signoff`` from a clean
 checkout of bab7636, the 1.1 flow, whose top was stopped at placement
 (record ``signoff_5``), and its figures are those of its final database. ``elm_slice_pad_1`` builds that slice again from its placed database

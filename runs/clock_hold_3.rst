@@ -142,17 +142,30 @@ The case runs in ``make ci`` (step ``clock_hold_view``).
 
 The machine had been replaced, so the build folder was empty.
 ``make build/elm_slice/5_2_route.odb`` was started at 22:53 UTC on
-3819d07's flow, whose stages before the ECO stage are those of c0d5977.
-The ECO stage with the mend, the final stage, the slice's sign-off, its
-views and the top on them had not been run when this record was
-written.
+3819d07's flow, whose stages before the ECO stage are those of c0d5977,
+and reached detailed routing at 23:24 with the figures of
+``elm_slice_hold_2`` (record ``clock_hold_2``). Its passes gave the same
+marker counts as that build, and took longer on this machine:
+
+.. code-block:: text
+
+   pass      0     1     2     3    4    5    6    7    8    9
+   markers   17320 4575  3989  360  114  75   71   50   42   (running at 04:24)
+   minutes   21    31    29    29   21   19   49   32   57
+
+From pass 6 on the router ran on one thread (cpu time equal to elapsed, load 1.0 on 15
+cores). The build of ``clock_hold_2`` needed 19 passes, the last ten of
+them a few markers each, so this route could not end within the
+session, and an ended session stops it: the flow's detailed route
+writes its database only when it ends. The ECO stage with the mend, the final stage,
+the slice's sign-off, its views and the top on them were not run.
 
 6 Result
 ========
 
 The router read every held wire box half its width longer at each end
-than the wire that sign-off reads, which accounts for the spacing
-markers between held trunks and signal nets at both levels. The stage
+than the wire that sign-off reads, which can give every spacing marker
+between a held trunk and a signal net at both levels. The stage
 now gives the boxes so that the router reads them as they are, and a
 case that fails on the stage before shows it. No slice or top built
 with the mend has been signed off, so ``signoff/pending`` lists the
