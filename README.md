@@ -216,7 +216,7 @@ are in `signoff/pending`.
 | Flow and sign-off agreement | the final reading one corner a session equals sign-off's at both levels (slice +0.5 ps setup, top +3.6 ps on the release build, `elm_slice_timing_1`; top +4.4 ps and +6.6 ps on `birzai_elm_ring_3`); open in shift mode: the shift SDC counts the input budgets from the register nearest the mean clock arrival, and a flow session chose one 7.2 ps later at SS than sign-off did, so the shift passes repair to 12 ps; the repair stages before the ECO still load both corners |
 | Repeatable builds | the layout of record is not what `make` builds at the present commit: the ECO stage changed after it, so `make` runs both levels' ECO stages again, and the slice's views then change (by up to about 0.7 ps with the stage of `clock_hold_1`), so the top is built again from synthesis; the tree stage repeats byte for byte with its mirroring in a session of its own, and global route and placement repeat (`repeat_1`); the slice's detailed route gave the same marker counts in three builds from an empty build folder, for all 19 passes in `signoff_5`, `signoff_6` and `clock_hold_2`; two builds of one commit have not been compared to the final DEF |
 | Message model run time | 243 s to 256 s against the 300 s bound, on 4 threads |
-| CI time | about 13 minutes on a fresh clone of 802ce6d (passed, 6 of 6) on an otherwise idle machine, and 24 minutes on 3d90ab0 (passed, 6 of 6) while a slice's detailed route used 14 threads; 18 minutes on 88664d8 (passed, 6 of 6) beside a top ECO stage on 8 threads; 20 minutes on aacc097 (passed, 6 of 6) beside two sign-off routing checks; 25 minutes on b6a40b3 (passed, 7 of 7, with the held-patch case) beside the slice's detailed route; 27 minutes on c0d5977 (passed, 8 of 8, with both held-net cases) beside the slice's placement, tree and global route stages |
+| CI time | about 13 minutes on a fresh clone of 802ce6d (passed, 6 of 6) on an otherwise idle machine, and 24 minutes on 3d90ab0 (passed, 6 of 6) while a slice's detailed route used 14 threads; 18 minutes on 88664d8 (passed, 6 of 6) beside a top ECO stage on 8 threads; 20 minutes on aacc097 (passed, 6 of 6) beside two sign-off routing checks; 25 minutes on b6a40b3 (passed, 7 of 7, with the held-patch case) beside the slice's detailed route; 27 minutes on c0d5977 (passed, 8 of 8, with both held-net cases) beside the slice's placement, tree and global route stages, and 27 minutes on 1430ec5 (passed, 8 of 8) beside its detailed route |
 | Repeats | the eight slice instances of the top RTL are written out by hand, the reset guard of the assertions is repeated in each of six modules, the shift-mode hold step and the func repair rounds repeat the global route stage's session set-up, the shift stage's walk from a clock pin to its port repeats the scan step's (whose depth is bounded for the placed design), the clock arrival script opens its session and fails as the checks do, each proof miter of `tests/formal` instantiates its units twice, with the record path wrapper wiring them as the slice does, the tree stage's leaf split and the ECO's split of a leaf over its slew limit divide the loads in two by the same rounds, the views check reads each level's netlist and parasitics and fails as the other checks do, and the ECO stage's wire listing of a held clock net and the clock layer check's length sum walk a wire's shapes with the same loop, so `duplicates` lists them |
 
 The project's own checks (`make own-checks`, each seen to fail on a bad
