@@ -72,6 +72,8 @@ elm_slice_hold_1    GDS           +14.4    0.0      +8.2     0         0        
 birzai_elm_hold_1   GDS           +4.2     0.0      +6.2     0         0        not read    b4502a1
 elm_slice_hold_2    routed        not run  not run  not run  not read  0        not read    e3a6d95
 elm_slice_hold_3    routing       not run  not run  not run  not read  not run  not read    c0d5977
+elm_slice_hold_4    routing       not run  not run  not run  not read  not run  not read    35367e7
+birzai_elm_probe_3  routed        +14.5    0.0      +10.9    0         0        not read    35367e7
 ==================  ============  =======  =======  =======  ========  =======  ==========  =========
 
 WNS is the worst setup slack in ps, positive where the period is met, and
@@ -172,6 +174,13 @@ held stage whose wire boxes the router reads as routed, built by ``make``
 from an empty build folder; its detailed route stood at 42 markers
 after nine passes and 4 h 48 min, and could not end within the session, so it
 has no figures (record ``clock_hold_3``).
+``elm_slice_hold_4`` routes the same slice again from the global route
+of ``elm_slice_hold_3``, with the same marker counts, and stood at 42
+markers after ten passes and 5 h 7 min (record ``clock_hold_4``).
+``birzai_elm_probe_3`` is the top on estimate slice views from the
+placed slice, whose figures are the func repair's on the final global
+routes and its detailed route's markers; it is the start of both ECO
+stages, with and without the held-view mend (record ``clock_hold_4``).
 ``elm_slice_clean_3`` is the slice of ``make signoff`` from a clean
 checkout of bab7636, the 1.1 flow, whose top was stopped at placement
 (record ``signoff_5``), and its figures are those of its final database. ``elm_slice_pad_1`` builds that slice again from its placed database
@@ -330,6 +339,10 @@ Record                      Decision
                             trunks and signal nets at both levels; boxes
                             now COREWIRE, and a case that fails without;
                             sign-off misses of 3819d07's make signoff
+``clock_hold_4.rst``        the slice's detailed route again, longer
+                            than a session here; a top on estimate slice
+                            views for both ECO stages; a stopped ECO
+                            stage taken as done by the next make
 ``birzai_elm_chain_1.rst``  delay chains kept whole by the strap step, 28
                             top nets and 144.4 um off M6-M7, three centre
                             channel trunks on M5; tap lanes tried and not
