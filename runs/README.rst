@@ -175,12 +175,14 @@ from an empty build folder; its detailed route stood at 42 markers
 after nine passes and 4 h 48 min, and could not end within the session, so it
 has no figures (record ``clock_hold_3``).
 ``elm_slice_hold_4`` routes the same slice again from the global route
-of ``elm_slice_hold_3``, with the same marker counts, and stood at 42
-markers after ten passes and 5 h 7 min (record ``clock_hold_4``).
+of ``elm_slice_hold_3``, with the same marker counts, and stood at 12
+markers after 17 passes and 6 h 52 min (record ``clock_hold_4``).
 ``birzai_elm_probe_3`` is the top on estimate slice views from the
 placed slice, whose figures are the func repair's on the final global
 routes and its detailed route's markers; it is the start of both ECO
-stages, with and without the held-view mend (record ``clock_hold_4``).
+stages, with and without the held-view mend; with the mend the func
+pass's repair route ended clean in two passes, and the stage rejected
+the repair for setup on the estimate views (record ``clock_hold_4``).
 ``elm_slice_clean_3`` is the slice of ``make signoff`` from a clean
 checkout of bab7636, the 1.1 flow, whose top was stopped at placement
 (record ``signoff_5``), and its figures are those of its final database. ``elm_slice_pad_1`` builds that slice again from its placed database

@@ -34,13 +34,14 @@ at 05:40 UTC. Its passes repeat the marker counts of
 
 .. code-block:: text
 
-   pass      0     1     2     3    4    5    6    7    8    9    10
-   markers   17320 4575  3989  360  114  75   71   50   42   42   (running at 11:10)
-   minutes   24    35    29    24   19   16   43   32   53   32
+   pass      0     1     2     3    4    5    6    7    8    9    10   11   12   13   14   15   16   17
+   markers   17320 4575  3989  360  114  75   71   50   42   42   11   10   10   1    1    1    12   (running at 12:35)
+   minutes   24    35    29    24   19   16   43   32   53   32   20   12   11   41   2    2    17
 
-From pass 6 on the router ran on one thread (cpu time equal to elapsed).
-The builds of ``clock_hold_2`` and ``clock_hold_3`` needed 19 passes, the
-last nine of them 12 markers or fewer.
+Passes 6 to 12 and 14 and 15 ran on one thread (cpu time equal to
+elapsed), passes 13 and 16 on several. The builds of ``clock_hold_2`` and
+``clock_hold_3`` ended clean after 19 passes, so this route needs more
+than 7 hours on this machine.
 
 3 Top probe, birzai_elm_probe_3
 ===============================
@@ -88,3 +89,47 @@ on the unrepaired database. It was seen in this probe, where the target
 was removed by hand before the stage was run again. A session that ends
 between the ECO stage's sessions leaves the same state. It is not
 mended, and the README lists it.
+
+5 Top probe's ECO stage with the mend
+=====================================
+
+With the mend, the func pass of the ECO stage on ``birzai_elm_probe_3``
+held the clock nets above the leaves through its repair route, which
+ended clean after 2 passes in 55 minutes:
+
+.. code-block:: text
+
+   eco: routed setup 0.9 ps, hold -17.2 ps, 24 slew or capacitance misses
+   eco: 8 drivers swapped to SLVT, setup -36.9 ps, hold -1.7 ps, 24 slew or capacitance misses
+   eco: 52 cells new, resized or moved
+   eco: 871 clock nets above the leaves held
+   eco: 871 held clock nets unchanged, no clock net moved off M6-M7
+   eco: repaired setup -36.9 ps, hold 8.4 ps, 24 slew or capacitance misses
+   eco: repair rejected, database before it kept
+
+The repair route's log gave 4 markers after pass 0 (one M2 short, one V3
+cut spacing and two M4 shorts, no corner spacing) and 0 after pass 1.
+The stage rejected the repair, because setup fell from +0.9 to -36.9 ps
+at SS on the estimate slice views, so the routed database went on to the
+shift passes unrepaired. The same fall of setup after the driver swaps
+was not read further: the probe's views are estimates, and the figure
+holds for this probe alone. The shift pass at SS then repaired 9 cells
+and started a repair route of its own at 12:30. For comparison, the
+repair route of 3819d07's stage on the slice of ``clock_hold_2`` began
+at 202 markers. The ECO stage of 3819d07 on the same routed top, and the
+routing check of either, were not run in the session.
+
+6 Result
+========
+
+Read in this session:
+
+- The slice's detailed route repeats the marker counts of the earlier
+  builds and takes more than 7 hours here, so the slice's ECO stage with
+  the mend and its sign-off did not fit the session.
+- On a top built with the mend on estimate views, the ECO stage's repair
+  route around 871 held clock nets ended clean in 2 passes, and its
+  first pass found no corner spacing marker. That stage on the same top
+  before the mend was not run, so the probe does not show a difference.
+- A stopped ECO stage is taken as done by the next ``make`` (section 4),
+  and is listed in the README.
