@@ -34,14 +34,14 @@ at 05:40 UTC. Its passes repeat the marker counts of
 
 .. code-block:: text
 
-   pass      0     1     2     3    4    5    6    7    8    9    10   11   12   13   14   15   16   17
-   markers   17320 4575  3989  360  114  75   71   50   42   42   11   10   10   1    1    1    12   (running at 12:35)
-   minutes   24    35    29    24   19   16   43   32   53   32   20   12   11   41   2    2    17
+   pass      0     1     2     3    4    5    6    7    8    9    10   11   12   13   14   15   16   17   18
+   markers   17320 4575  3989  360  114  75   71   50   42   42   11   10   10   1    1    1    12   12   0
+   minutes   24    35    29    24   19   16   43   32   53   32   20   12   11   41   2    2    17   6    1
 
-Passes 6 to 12 and 14 and 15 ran on one thread (cpu time equal to
-elapsed), passes 13 and 16 on several. The builds of ``clock_hold_2`` and
-``clock_hold_3`` ended clean after 19 passes, so this route needs more
-than 7 hours on this machine.
+Passes 6 to 12, 14, 15, 17 and 18 ran on one thread (cpu time equal to
+elapsed), passes 13 and 16 on several. The route ended clean at 12:39,
+6 h 58 min after it started, as the route of ``clock_hold_2`` did after
+19 passes. The ECO stage with the mend started on it at once.
 
 3 Top probe, birzai_elm_probe_3
 ===============================
@@ -125,8 +125,9 @@ routing check of either, were not run in the session.
 Read in this session:
 
 - The slice's detailed route repeats the marker counts of the earlier
-  builds and takes more than 7 hours here, so the slice's ECO stage with
-  the mend and its sign-off did not fit the session.
+  builds and took 6 h 58 min here, so the slice's ECO stage with the
+  mend and its sign-off started less than an hour before the session's
+  end.
 - On a top built with the mend on estimate views, the ECO stage's repair
   route around 871 held clock nets ended clean in 2 passes, and its
   first pass found no corner spacing marker. That stage on the same top
