@@ -119,15 +119,68 @@ repair route of 3819d07's stage on the slice of ``clock_hold_2`` began
 at 202 markers. The ECO stage of 3819d07 on the same routed top, and the
 routing check of either, were not run in the session.
 
-6 Result
+6 Slice's ECO stage with the mend
+=================================
+
+The ECO stage with the mend ran on the routed slice from 12:39 to 12:58,
+and the final and GDS stages followed by 13:02:
+
+.. code-block:: text
+
+   eco: routed setup 14.3 ps, hold 8.2 ps, 6 slew or capacitance misses
+   eco: 4 drivers swapped to SLVT, setup 14.3 ps, hold 8.2 ps, 1 slew or capacitance misses
+   eco: swapped database kept
+   eco: 1 nets rerouted
+   eco: 1 cells new, resized or moved
+   eco: 171 clock nets above the leaves held
+   eco: 171 held clock nets unchanged, no clock net moved off M5-M6
+   eco: repaired setup 14.3 ps, hold 8.1 ps, 0 slew or capacitance misses
+   eco: repaired database kept
+   eco: shift hold met with 3 ps, database kept
+   final timing at slow: setup WNS 14.6 ps, TNS 0.0 ps, hold WNS 16.6 ps, TNS 0.0 ps
+   final timing at fast: setup WNS 128.2 ps, TNS 0.0 ps, hold WNS 8.1 ps, TNS 0.0 ps
+
+Its repair route's markers after each pass were 41, 4, 4 and 0. The
+stage of 3819d07 on the same routed slice (``elm_slice_hold_2``, record
+``clock_hold_2``) also swapped 4 drivers and rerouted one net, and its
+repair route went 202, 165, 165 and 0, and it kept a repair with
+5 slew or capacitance misses. With the mend the repair route starts from
+a fifth of the markers, and the repair leaves no slew or capacitance
+miss in the flow's own reading.
+
+7 Slice's sign-off
+==================
+
+``signoff run signoff/elm_slice.toml -j 12`` on this build, against the
+``signoff/pending`` of 35367e7, gave for the rows of the reported items:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 15 items passed, 143 s
+           fail pending/slew/func/SS: nothing fails under the pending row elm_slice:electrical:slew/func/SS: remove the row
+           fail pending/slew/shift/SS: nothing fails under the pending row elm_slice:electrical:slew/shift/SS: remove the row
+   FAIL  routing      5 of 9 items passed, 462 s
+           fail pending/rules/Corner_Spacing/M3: nothing fails under the pending row elm_slice:routing:rules/Corner_Spacing/M3: remove the row
+           fail pending/rules/Corner_Spacing/M4: nothing fails under the pending row elm_slice:routing:rules/Corner_Spacing/M4: remove the row
+           fail pending/rules/Corner_Spacing/M5: nothing fails under the pending row elm_slice:routing:rules/Corner_Spacing/M5: remove the row
+           fail pending/rules/Lef58EolKeepOut/M4: nothing fails under the pending row elm_slice:routing:rules/Lef58EolKeepOut/M4: remove the row
+
+So no routing marker and no slew miss is left in the slice, and those six
+rows are removed. Placement, macros, crossings, design, parasitics,
+slack, corners, LVS, equivalence, constraints, clocks, exceptions, SDC,
+RTL and coverage passed. The checks still running when this record was
+written are not given here.
+
+8 Result
 ========
 
 Read in this session:
 
 - The slice's detailed route repeats the marker counts of the earlier
-  builds and took 6 h 58 min here, so the slice's ECO stage with the
-  mend and its sign-off started less than an hour before the session's
-  end.
+  builds and took 6 h 58 min here. With the mend, the slice's ECO repair
+  route started from 41 markers against 202, left no slew or
+  capacitance miss, and sign-off's routing and electrical checks find
+  nothing under the six reported slice rows.
 - On a top built with the mend on estimate views, the ECO stage's repair
   route around 871 held clock nets ended clean in 2 passes, and its
   first pass found no corner spacing marker. That stage on the same top

@@ -100,9 +100,11 @@ so it let true corner relations at a held wire's end pass and rerouted
 signal nets round false ones; `tests/cases/clock_hold_view.tcl` fails on
 the stage of those builds and passes on the present one (record
 `clock_hold_3`). `signoff/pending` lists each miss with its figure and
-cause. On the present machine the slice's detailed route, which must end
-before its ECO stage can run, takes 6 h 58 min of a working session, so
-the slice's ECO stage with the mend has not been finished. On a top built with the mend
+cause. The slice built with the mend (`elm_slice_hold_4`, record
+`clock_hold_4`) passes sign-off's routing and electrical checks: no
+routing marker and no data pin over the slew limit. Its detailed route
+took 6 h 58 min of a working session on the present machine, so the top
+on its views has not been built. On a top built with the mend
 on estimate slice views, the ECO stage's repair route around 871 held
 clock nets ended clean in two passes, with no corner spacing marker in
 the first; the stage before the mend was not run on that top, and the
@@ -189,7 +191,7 @@ The following table gives the targets against the measured results.
 | SLVT share | at most 35% | 2.0% slice, 2.4% top; 1.1 slice 1.9%; present RTL top 2.6% | own checks on `elm_slice_clean_2`, `birzai_elm_clean_1`; `elm_slice_clean_3`; `birzai_elm_ring_3` |
 | Static IR drop | 0.5% slice, 1.5% top | 0.392% slice, 1.204% top at the release's feed points 21.6 um apart; 1.337% top under a 50 um bump map on the widened M8/M9 mesh, on the release layout with only its grid rebuilt; present RTL top, routed on that mesh, 1.338% | `elm_slice_clean_2`, `birzai_elm_clean_1`; `birzai_elm_ir_2`; `birzai_elm_ring_3` |
 | Power at the workload, TT | none set | slice 28.2 mW, top 244.9 mW; present RTL top 244.5 mW | `elm_slice_clean_2`, `birzai_elm_clean_1`; `birzai_elm_ring_3` |
-| DRC, LVS, routing, antennas | clean | clean at both levels (DRC beyond the stock cells' markers); with the held ECO stage, missed: slice 3 M4 corner spacing markers, top 2 M3 corner spacing and 3 M3 DRC markers (3819d07), slice 7 routing and 3 DRC markers (`elm_slice_hold_1`) | `elm_slice_clean_2`, `birzai_elm_clean_1`; sign-off's DRC, LVS and routing checks pass on `elm_slice_clean_4` and `birzai_elm_ring_3`, whose ECO routes were not checked for antennas; `make signoff` at 3819d07 run outside this machine (`clock_hold_3`), `clock_hold_1` |
+| DRC, LVS, routing, antennas | clean | clean at both levels (DRC beyond the stock cells' markers); with the held ECO stage before the mend, missed: slice 3 M4 corner spacing markers, top 2 M3 corner spacing and 3 M3 DRC markers (3819d07), slice 7 routing and 3 DRC markers (`elm_slice_hold_1`); with the mend, the slice's routing check passes (`elm_slice_hold_4`) | `elm_slice_clean_2`, `birzai_elm_clean_1`; sign-off's DRC, LVS and routing checks pass on `elm_slice_clean_4` and `birzai_elm_ring_3`, whose ECO routes were not checked for antennas; `make signoff` at 3819d07 run outside this machine (`clock_hold_3`), `clock_hold_1`, `clock_hold_4` |
 
 Every timing figure that crosses a RAM rests on its typical-only view with
 a 10% derate, so it is an estimate.
@@ -207,7 +209,7 @@ are in `signoff/pending`.
 | Flat timing across both levels | closed: flat timing passes in both modes at every corner (func setup +1.2 ps at SS, hold +6.2 ps at FF, shift hold +23.8, +6.2 and +15.7 ps at SS, FF and TT, `birzai_elm_clean_1`); the tree places the slices by their latest register at SS (216.9 ps) from the derated models, and the flat port budget counts from about the top's own mean, where before it counted 24.7 ps later and func setup missed by 21.8 ps (`birzai_elm_cts_3`, `birzai_elm_route_6`) |
 | Top clock tree | closed: core_clk 525.3 ps and 68.1 ps, ring_clk 537.3 ps and 41.9 ps (targets 600 ps and 100 ps), worst tree pin 50.3 ps at SS (`birzai_elm_clean_1`); a tree buffer that drove twelve stacked split copies 37 um away at up to 63.7 ps (`birzai_elm_route_6`) is now moved to its loads (`birzai_elm_route_7`) |
 | ECO repair | at the top the ECO repairs setup first by flavour swaps, which need no detailed route; the resizer's repair stood at 283 markers after a pin without an access point (`birzai_elm_route_6`), and flavour swaps alone closed `birzai_elm_route_7`; on the release slice its repair stopped in the resizer (RSZ-0074), because the two-corner session read a false -3.1 ps; the ECO now splits a leaf whose clock pins are over their slew limit and retries a route stopped by DRT-1231 with the named nets' wires destroyed, which passed the first DRT-1231 on a copy of `elm_slice_clock_4` but was stopped before its route ended (`elm_slice_clock_5`); on the merged top with the delay chains kept whole, the ECO's hold repair (24 nets) stopped on DRT-1231, its retry ended with 259 markers, and the stage kept the database before the repair at -5.4 ps hold (`birzai_elm_chain_1`); on the 1.1 slice the repair buffered one slew net and its route passed over the whole slice in 9 passes and 1 h 40 min, mostly on one thread, and two data pins stayed over 90 ps (`signoff_5`); a repair that changes cells is now routed even when the resizer has left no wired net to list, the func pass repairs hold to 8 ps, and shift-mode passes, one corner a session, repair shift hold to 12 ps wherever it reads under 3 ps; on the top of 3d90ab0 the func pass swapped 80 cells to SLVT and inserted 67 hold buffers (repair route 4 passes, 40 min) and the shift pass at SS 7 (4 passes, about 30 min) (`birzai_elm_ring_3`) |
-| Slice data slew | open: the slice of `make signoff` at 3819d07 from a clean checkout, run outside this machine, has five data pins over 90 ps at SS, worst place10501/A 91.96 ps and _28881_/C2 91.27 ps (record `clock_hold_3`); its ECO repair route rerouted signal nets round false markers at held wire ends, and the stage keeps a repair whose slew misses rose (1 after its flavour swaps, 5 after the repair, `clock_hold_2`); the cause of the five is not confirmed; the layout of record `elm_slice_clean_4` has two pins at 91.9 ps and 90.2 ps (`signoff_6`) |
+| Slice data slew | closed on the slice built with the mended ECO stage: sign-off finds no data pin over 90 ps at SS (`elm_slice_hold_4`, record `clock_hold_4`), where the slice of `make signoff` at 3819d07 had five, worst place10501/A 91.96 ps (`clock_hold_3`); with the mend the ECO repair route started from 41 markers against 202, and the repair left no slew or capacitance miss against 5; the layout of record `elm_slice_clean_4` has two pins at 91.9 ps and 90.2 ps (`signoff_6`) |
 | Run time of `make signoff` | more than a working session: the slice's detailed route took 2 h 42 min in `signoff_5` and 3 h 7 min in `signoff_6`, 5 h 52 min on the machine of `clock_hold_2`, 16 to 45 min a pass and on one thread from the sixth pass on, and on the present machine 4 h 48 min for its first nine passes, up to 57 min a pass (`clock_hold_3`), and 6 h 58 min for all 19 when run again (`clock_hold_4`), round a few markers beside the row clock gates that the band rule keeps just outside the M6 bands; without the band rule the slice routed in 1 h 2 min, but left 624.4 um of clock wire off M5-M6 against 263.4 um, so the rule stays (`elm_slice_band_1`); the held ECO stage's repair routes end in minutes (`clock_hold_1`) |
 | Clock layers | open: with the held ECO stage, 57 slice clock nets above the leaves leave M5-M6 and 39 top nets with 78.7 um leave M6-M7, as the detailed route left them (`elm_slice_hold_1`, `birzai_elm_hold_1`; the layout of record, built with the stage before, has 61 and 62); the global route's guides already drop trunks to the layer below, in short jogs from a pin to the first via up, in the slice as M4 wire on the row clock gates' own tree nets beside the M6 bands (`signoff_5`), and at the top as delay-chain nets on M3 and trunks dropped where the M6 or M7 straps leave a pin's gcell short of tracks (`birzai_elm_clock_1`, `birzai_elm_chain_1`); row `clock_layers` of `signoff/pending` |
 | Timing views | closed on the release build: both levels' models within 1.0 ps of their own timing at SS, TT and FF, the top's models with the slices' own insertion in their clock figures, slice model arcs derated once at the top, and self-contained SDCs per level, mode and corner and a flat-run SDC read back outside the checkout (`views_3`); the top's layout of 1.0 was built while its flow derated the slice arcs twice |
