@@ -72,7 +72,7 @@ elm_slice_hold_1    GDS           +14.4    0.0      +8.2     0         0        
 birzai_elm_hold_1   GDS           +4.2     0.0      +6.2     0         0        not read    b4502a1
 elm_slice_hold_2    routed        not run  not run  not run  not read  0        not read    e3a6d95
 elm_slice_hold_3    routing       not run  not run  not run  not read  not run  not read    c0d5977
-elm_slice_hold_4    routed        not run  not run  not run  not read  0        not read    35367e7
+elm_slice_hold_4    GDS           +14.6    0.0      +8.1     not read  0        not read    35367e7
 birzai_elm_probe_3  routed        +14.5    0.0      +10.9    0         0        not read    35367e7
 ==================  ============  =======  =======  =======  ========  =======  ==========  =========
 
@@ -176,8 +176,9 @@ after nine passes and 4 h 48 min, and could not end within the session, so it
 has no figures (record ``clock_hold_3``).
 ``elm_slice_hold_4`` routes the same slice again from the global route
 of ``elm_slice_hold_3``, with the same marker counts, and ended clean
-after 19 passes and 6 h 58 min; its ECO stage with the mend was not
-finished in the session (record ``clock_hold_4``).
+after 19 passes and 6 h 58 min; its figures are those of its final
+database after the ECO stage with the mend, and sign-off's routing and
+electrical checks pass on it (record ``clock_hold_4``).
 ``birzai_elm_probe_3`` is the top on estimate slice views from the
 placed slice, whose figures are the func repair's on the final global
 routes and its detailed route's markers; it is the start of both ECO
