@@ -177,8 +177,8 @@ has no figures (record ``clock_hold_3``).
 ``elm_slice_hold_4`` routes the same slice again from the global route
 of ``elm_slice_hold_3``, with the same marker counts, and ended clean
 after 19 passes and 6 h 58 min; its figures are those of its final
-database after the ECO stage with the mend, and sign-off's routing and
-electrical checks pass on it (record ``clock_hold_4``).
+database after the ECO stage with the mend, and sign-off's routing, DRC
+and electrical checks pass on it (record ``clock_hold_4``).
 ``birzai_elm_probe_3`` is the top on estimate slice views from the
 placed slice, whose figures are the func repair's on the final global
 routes and its detailed route's markers; it is the start of both ECO

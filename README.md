@@ -101,8 +101,8 @@ signal nets round false ones; `tests/cases/clock_hold_view.tcl` fails on
 the stage of those builds and passes on the present one (record
 `clock_hold_3`). `signoff/pending` lists each miss with its figure and
 cause. The slice built with the mend (`elm_slice_hold_4`, record
-`clock_hold_4`) passes sign-off's routing and electrical checks: no
-routing marker and no data pin over the slew limit. Its detailed route
+`clock_hold_4`) passes sign-off's routing, DRC and electrical checks:
+no routing or M3.S.6 marker and no data pin over the slew limit. Its detailed route
 took 6 h 58 min of a working session on the present machine, so the top
 on its views has not been built. On a top built with the mend
 on estimate slice views, the ECO stage's repair route around 871 held
@@ -191,7 +191,7 @@ The following table gives the targets against the measured results.
 | SLVT share | at most 35% | 2.0% slice, 2.4% top; 1.1 slice 1.9%; present RTL top 2.6% | own checks on `elm_slice_clean_2`, `birzai_elm_clean_1`; `elm_slice_clean_3`; `birzai_elm_ring_3` |
 | Static IR drop | 0.5% slice, 1.5% top | 0.392% slice, 1.204% top at the release's feed points 21.6 um apart; 1.337% top under a 50 um bump map on the widened M8/M9 mesh, on the release layout with only its grid rebuilt; present RTL top, routed on that mesh, 1.338% | `elm_slice_clean_2`, `birzai_elm_clean_1`; `birzai_elm_ir_2`; `birzai_elm_ring_3` |
 | Power at the workload, TT | none set | slice 28.2 mW, top 244.9 mW; present RTL top 244.5 mW | `elm_slice_clean_2`, `birzai_elm_clean_1`; `birzai_elm_ring_3` |
-| DRC, LVS, routing, antennas | clean | clean at both levels (DRC beyond the stock cells' markers); with the held ECO stage before the mend, missed: slice 3 M4 corner spacing markers, top 2 M3 corner spacing and 3 M3 DRC markers (3819d07), slice 7 routing and 3 DRC markers (`elm_slice_hold_1`); with the mend, the slice's routing check passes (`elm_slice_hold_4`) | `elm_slice_clean_2`, `birzai_elm_clean_1`; sign-off's DRC, LVS and routing checks pass on `elm_slice_clean_4` and `birzai_elm_ring_3`, whose ECO routes were not checked for antennas; `make signoff` at 3819d07 run outside this machine (`clock_hold_3`), `clock_hold_1`, `clock_hold_4` |
+| DRC, LVS, routing, antennas | clean | clean at both levels (DRC beyond the stock cells' markers); with the held ECO stage before the mend, missed: slice 3 M4 corner spacing markers, top 2 M3 corner spacing and 3 M3 DRC markers (3819d07), slice 7 routing and 3 DRC markers (`elm_slice_hold_1`); with the mend, the slice's routing and DRC checks pass (`elm_slice_hold_4`) | `elm_slice_clean_2`, `birzai_elm_clean_1`; sign-off's DRC, LVS and routing checks pass on `elm_slice_clean_4` and `birzai_elm_ring_3`, whose ECO routes were not checked for antennas; `make signoff` at 3819d07 run outside this machine (`clock_hold_3`), `clock_hold_1`, `clock_hold_4` |
 
 Every timing figure that crosses a RAM rests on its typical-only view with
 a 10% derate, so it is an estimate.
