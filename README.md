@@ -86,9 +86,10 @@ The ECO stage holds every clock net above the leaves that a repair
 leaves alone through its repair routes (`flow/clock_hold.tcl`): the
 router is given a copy of the net's wire, patches included, as special
 wires that it reads as routed, and the net comes back with its own wire.
-No layout has been finished with the present stage, so `make` at this
-commit builds a slice and a top that have not been seen, and the design
-is not signed off. The last builds with the held stage fail sign-off:
+The slice has been built with the present stage (`elm_slice_hold_4`);
+the top has not, so `make` at this commit builds a top that has not been
+seen, and the design is not signed off. The builds with the held stage
+before its mend failed sign-off:
 the slice of `make signoff` at 3819d07 from a clean checkout, run outside
 this machine, on five data pins over the 90 ps slew limit at SS (worst
 91.96 ps) and three M4 corner spacing markers, and its top on two M3
