@@ -2,9 +2,9 @@
 .. clock_hold_4.rst : builds with the held wires read as routed
 .. ============================================================================
 
-=====================================================
+=======================================================
 clock_hold_4: builds with the held wires read as routed
-=====================================================
+=======================================================
 
 1 Purpose
 =========
