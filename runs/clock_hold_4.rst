@@ -173,8 +173,15 @@ miss in the flow's own reading.
 So no routing marker, no M3.S.6 marker in the windows that the deck ran
 on, and no slew miss is left in the slice, and those seven rows are
 removed. Every other check passed, with setup +14.6 ps and hold +8.1 ps.
-A second run against the pending list without the seven rows was started
-at 13:16.
+A second run against the pending list without the seven rows, started
+at 13:16, gave:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 115 s
+   PASS  routing      5 of 5 items passed, 339 s
+   PASS  drc          3 of 3 items passed, 767 s
+   SIGNOFF PASS elm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 8 Result
 ========

@@ -102,8 +102,9 @@ signal nets round false ones; `tests/cases/clock_hold_view.tcl` fails on
 the stage of those builds and passes on the present one (record
 `clock_hold_3`). `signoff/pending` lists each miss with its figure and
 cause. The slice built with the mend (`elm_slice_hold_4`, record
-`clock_hold_4`) passes sign-off's routing, DRC and electrical checks:
-no routing or M3.S.6 marker and no data pin over the slew limit. Its detailed route
+`clock_hold_4`) gives SIGNOFF PASS (29 checks): no routing or M3.S.6
+marker and no data pin over the slew limit. The own checks were not run
+on it. Its detailed route
 took 6 h 58 min of a working session on the present machine, so the top
 on its views has not been built. On a top built with the mend
 on estimate slice views, the ECO stage's repair route around 871 held
